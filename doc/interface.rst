@@ -5,8 +5,8 @@ Kamsack-ABE takes one 256-bit AXI4-Stream from the core's router on
 ``fabric_clk`` and returns (P, dS) pairs to the matrix engine on a 64-bit
 valid/ready link on ``core_clk``. This page gives everything that is visible
 at the ports of the block (``kamsack_abe``) and of its hardened tile
-(``kab_tile``), enough to build a testbench from. The numerics of every value
-are given in the numerics section of the specification (``doc/numerics.rst``).
+(``kab_tile``), enough to build a testbench from. The value of every field and
+result is defined bit by bit in *Kamsack-ABE numerics*.
 
 Parameters
 ----------
@@ -187,7 +187,8 @@ Errors
 Each of the following aborts the job that the stream is in:
 
 * an unknown packet type, or a CONFIG without its signature;
-* ``kv_blocks`` or ``groups`` equal to zero;
+* ``kv_blocks`` or ``groups`` equal to zero, a cap ``c`` that is not a
+  positive normal FP32 number, or a ``scale`` with exponent field 255;
 * TLAST before the packet's last beat (early), or not on its last beat
   (late or missing);
 * a KV_CHUNK or Q_GROUP with no job open (before any CONFIG, after an abort,
