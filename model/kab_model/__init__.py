@@ -1,0 +1,1 @@
+"""Reference model of the Kamsack-ABE numerics and its tables."""
