@@ -1,0 +1,194 @@
+Kamsack-ABE design review
+=========================
+
+Before design work started, the plan was given with the requirements to
+reviewers who had no part in it. They worked concrete cases through it
+(area and pins against the floorplan, budgets across boundaries and
+corners, the clock and power plans, and the block's own hazards) and
+reported only faults that they could show. R1 to R11 are those faults.
+R12 to R16 came from the same kind of review of the job, error and reset
+rules and of the stream order, after the interface was first drafted.
+
+Every fix below is in the specification or in *Kamsack-ABE interface*. A
+row is closed when the test or run in its last column exists and passes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 32 15
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The row store swaps at a group boundary while the old group's last
+       keys are still in the soft-cap chain, which reads L about 12 cycles,
+       D about 17 and the query position about 20 cycles after a key's last
+       slice. Keys 61 to 63 (24 of a group's 512 pairs) took the next
+       group's values, and a CONFIG during a job's last group did the same
+       to c, k and scale.
+     - major
+     - L, D, the query and key positions and the job constants travel down
+       the pipeline with each key. The tiles shadow the job constants with
+       the row set, and the feeder double-buffers the job registers.
+     - Tile bench run with back-to-back groups, and top bench run with two
+       back-to-back jobs and the causal diagonal in a group's last three
+       keys. Not yet run.
+   * - R2
+     - With out_ready registered at the port, the collector learns of an
+       acceptance one cycle late. It then repeats or loses a beat, or must
+       drop out_valid every other cycle, which caps the link at one pair a
+       cycle and rules out W = 16.
+     - major
+     - out_ready drives the output register's load enable directly, a path
+       of 0.514 ns whose reason is written in the constraints.
+     - Top bench run with random short and long out_ready drops and an
+       exactly-once scoreboard, the sustained-workload run's
+       pair_rate_milli, and the top's timing. Not yet run.
+   * - R3
+     - The rule "the power of two nearest 345,000 cells" picks W = 4 when
+       the first synthesis comes in about 9% over the estimates, and W = 4
+       gives half a pair a cycle against the required one.
+     - critical
+     - W is 8 or 16, whichever comes nearer the planned size. A remaining
+       gap corrects the planned size, and the design is neither padded nor
+       cut.
+     - The first synthesis of both levels, counted by unit, and
+       pair_rate_milli of at least 1,000. Not yet run.
+   * - R4
+     - The soft-cap chain needs six multiplies of FP32 width, about five
+       narrower ones, three adds, two tables and about 1,500 pipeline flops.
+       That is about 24,000 cells against the planned 14,000, so a tile may
+       come out near 50,000.
+     - major
+     - The unit's estimate is a range of 14,000 to 24,000 cells. The first
+       synthesis counts every unit, and the operators may be shared over
+       the 64/W-cycle score interval under a written schedule.
+     - Trial synthesis of the soft-cap unit and of the tile with hierarchy
+       kept. Not yet run.
+   * - R5
+     - A tile's 7,100 scan flops (SDFHx1, 0.3645 um2 each) take 2,588 um2,
+       54% of the 4,810 um2 that a 131 x 54 um outline holds at 68%. That
+       leaves 0.068 um2 for each of the other 32,900 cells, below the 0.09
+       to 0.105 um2 that ASAP7 logic takes.
+     - major
+     - The tile outline is the scan-inserted synthesis area divided by
+       0.68, and the L is derived again from it.
+     - Utilization of the placed tile in the floorplan check. Not yet run.
+   * - R6
+     - A 14 um trunk under the horizontal leg offers about 426 usable
+       horizontal tracks on M4 and M6, against 483 wires for the broadcast
+       (277), one load lane (74) and four result links (132), before scan.
+     - major
+     - The trunk is 20 to 24 um and carries the broadcast and the lower
+       row's loads and results. The 10 um channel between the rows carries
+       the upper row's, and the broadcast climbs to the upper row on M7.
+     - Global route of the top with tile abstracts, overflow per channel,
+       and the track count in the floorplan check. Not yet run.
+   * - R7
+     - The eight 256x128 macros draw 32 mW. Packed in one block they come
+       to about 2.5 W/mm2, which is estimated to drop more than the whole
+       2% rail limit by itself.
+     - major
+     - The K/V pairs are spread across the corner region with logic between
+       them, the M8 and M9 straps are widened over it, the grid is fed at
+       the core's bump sites at a 40 um pitch for each rail, and the limit
+       is split into 1.7% for the top and 0.3% for a tile.
+     - Static IR drop check of the top, with the feed points at those
+       sites, and of the tile. Not yet run.
+   * - R8
+     - At SS, alignment and sum in one cycle, tanh and exp in three cycles
+       each and c·t − L as a multiply and a separately rounded add close
+       only on SLVT. On LVT the map grows to 26 cycles, over the bound of
+       25, and SLVT is capped at 25% of cells.
+     - major
+     - Nothing is rounded in the chain after S (u, t and the exp argument
+       are fixed point), c·t − L is fused into exp's range reduction, the
+       alignment and sum take two cycles, and the accumulator loop is the
+       one region planned for SLVT.
+     - Synthesis of the dot engines and the soft-cap unit at SS on RVT and
+       LVT with slack per stage, and latency_cycles in the tile's
+       sustained run with the Vt mix in place. Not yet run.
+   * - R9
+     - A core reset alone also reset the unpacker, which then dropped beats
+       up to the next TLAST. A CONFIG sent right after the reset, with the
+       stream idle, was thrown away whole.
+     - major
+     - The core side's reset request resets only the FIFO on the fabric
+       side. The unpacker drops the rest of a packet only if one was open
+       when the request arrived.
+     - Top bench reset run: a core reset with the stream idle and at every
+       beat of a packet, each followed by a CONFIG in the first cycle that
+       s_axis_tready is high. Not yet run.
+   * - R10
+     - A K/V chunk with TLAST early, late or missing is found only at its
+       end, after its beats are in the buffer. Its block never completes,
+       the Q groups fill every buffer, and s_axis_tready stays low until a
+       reset.
+     - major
+     - Any protocol error aborts the job. Beats are dropped up to the next
+       complete CONFIG, the job's buffers are emptied and its keys not yet
+       issued are dropped. s_axis_tready stays high while discarding, but for at
+       most one cycle.
+     - Top bench error run, with TLAST early, late and missing in chunks
+       and groups, each followed by a new job. Not yet run.
+   * - R11
+     - A tile holds about 7,100 flops, which four chains of 1,500 cannot
+       hold.
+     - minor
+     - Chains are at most about 1,500 flops long, and a tile has eight.
+     - Scan shift simulation through every chain, and the chain check in
+       the floorplan check. Not yet run.
+   * - R12
+     - After an abort, or a reset of the fabric side alone, the matrix
+       engine cannot tell where the next job's pairs start among those of
+       the unfinished one.
+     - major
+     - out_first is high on the first beat of every job. out_error clears
+       at a reset, or when the first beat of a job whose CONFIG followed
+       the abort is taken.
+     - Top bench error and reset runs. Not yet run.
+   * - R13
+     - An error in the next job emptied every buffer and flushed the tiles,
+       so a complete, legal job whose last group was still computing lost
+       its remaining pairs.
+     - major
+     - Buffer states and groups carry the tag of their job. An abort
+       discards only the faulty job's entries, and earlier jobs finish and
+       leave the link first.
+     - Top bench error run with an abort in one job while the previous
+       job's last group computes. Not yet run.
+   * - R14
+     - A packet for a half still in use was an error. Whether a half is
+       free depends on out_ready, so legal streams were aborted, while an
+       illegal one that waited instead could hang.
+     - major
+     - Legality depends only on the packet sequence and its counts (rules
+       3 and 4 of the legal order). A legal packet that finds its buffer in
+       use waits, with backpressure on the stream.
+     - Top bench run with legal streams in which a chunk must wait for its
+       half, and the error run for breaks of rules 3 and 4. Not yet run.
+   * - R15
+     - A core reset alone left s_axis_tready high while the FIFO entered
+       reset, so beats taken then were erased without a trace.
+     - major
+     - The fabric side lowers s_axis_tready first, the core side enters
+       reset only after the synchronized acknowledgement, and
+       s_axis_tready rises only after the core side has left reset. The
+       handshake is part of the minimum reset length.
+     - Top bench reset run at the minimum length, in every cycle of a
+       transfer between the clocks. Not yet run.
+   * - R16
+     - With two Q groups a pass and block p+1's chunks spread between pass
+       p's groups, group 1 of pass p+1 sits behind block p+2's first four
+       chunks, which cannot be written before pass p ends. Those chunks
+       and the group take 409 ns of stream, and the group's row loads
+       252 ns more, against the 461 ns of group 0, so the tiles idle at
+       every pass boundary.
+     - critical
+     - The stream order of the interface: groups 1 to G − 1 of pass p come
+       before block p+1's chunks, and group 0 of pass p+1 comes after its
+       first four.
+     - pair_rate_milli at two groups a pass in the top's sustained-workload
+       run. Not yet run.
