@@ -13,6 +13,10 @@ package kab_pkg;
   localparam int ROW_WORDS = 35;
   localparam int ROW_ADDR_BITS = 6;
 
+  // pipeline and flow control
+  localparam int SOFTCAP_LATENCY = 15;
+  localparam int COLLECTOR_KEYS = 8;
+
   // scan chains
   localparam int TILE_CHAINS = 8;
   localparam int TOP_CORE_CHAINS = 4;
