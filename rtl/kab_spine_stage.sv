@@ -92,7 +92,9 @@ module kab_spine_stage
 
   // results back
   for (genvar lane = 0; lane < LANES; lane++) begin : g_result
-    logic result_clk;
+    logic        result_clk;
+    logic [15:0] p;
+    logic [15:0] ds;
 
     kab_clock_gate u_result_gate (
       .clk(clk),
@@ -102,9 +104,12 @@ module kab_spine_stage
     );
 
     always_ff @(posedge result_clk) begin
-      res_p_out[lane] <= res_p_in[lane];
-      res_ds_out[lane] <= res_ds_in[lane];
+      p <= res_p_in[lane];
+      ds <= res_ds_in[lane];
     end
+
+    assign res_p_out[lane] = p;
+    assign res_ds_out[lane] = ds;
   end
 
 endmodule

@@ -3,3 +3,5 @@
 lint_off -rule UNUSEDPARAM -file "*rtl/kab_pkg.sv"
 // The clock gate model is a latch by design.
 lint_off -rule LATCH -file "*tb/models/ICGx1_ASAP7_75t_R.v"
+// The top's own scan chains are stitched in the layout.
+lint_off -rule UNUSEDSIGNAL -file "*rtl/kamsack_abe.sv" -match "*scan_in*"
