@@ -1,0 +1,20 @@
+# The team's tools, and the commands that the flow's make rules run
+
+THREADS ?= 4
+
+# synthesis
+SYNTHESIS := gatesyn tools/synth.tcl
+SYNTHESIS_VERSION := $(shell gatesyn --version 2>/dev/null | head -n 1)
+
+# router
+ROUTER := laypnr -no_init -no_splash -threads $(THREADS) -exit
+ROUTER_VERSION := $(shell laypnr -version 2>/dev/null | head -n 1)
+
+# simulator
+SIMULATOR := tools/simulate
+
+# equivalence checker
+EQUIVALENCE := tools/eqcheck/run
+
+# Pictures come from OpenROAD itself, which the router cannot stand in for.
+VIEWER := env QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads $(THREADS) -exit
