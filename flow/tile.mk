@@ -1,0 +1,106 @@
+# kab_tile: synthesis, floorplan, power grid, scan, placement and views
+
+TILE := build/tile
+TILE_DESIGN := designs/kab_tile.json
+TILE_RTL := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(TILE_DESIGN))
+TILE_SDC_FUNC := constraints/kab_tile_func.sdc
+TILE_SDC_SHIFT := constraints/kab_tile_shift.sdc
+TILE_SETTINGS := flow/tile/settings.toml
+
+PLATFORM := $(FLOW_HOME)/platforms/asap7
+ASAP7_LIB := $(PLATFORM)/lib/NLDM
+STAGE := python3 flow/common/stage.py
+
+# settings
+$(TILE)/settings.mk $(TILE)/settings.tcl: $(TILE_SETTINGS) flow/common/settings.py
+	@mkdir -p $(TILE)
+	python3 flow/common/settings.py $(TILE_SETTINGS) --prefix tile --tcl $(TILE)/settings.tcl --make $(TILE)/settings.mk
+
+include $(TILE)/settings.mk
+
+# Liberty at one corner, in the order that synthesis and layout want: the
+# first Vt gives the flops and clock gates.
+asap7_libs = $(foreach vt,$(2),$(foreach group,SEQ INVBUF SIMPLE AO OA,$(firstword $(wildcard $(ASAP7_LIB)/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_*.lib*))))
+TILE_LIBS_SLOW := $(call asap7_libs,SS,$(TILE_SYNTH_VT))
+TILE_LIBS_TYPICAL := $(call asap7_libs,TT,$(TILE_SYNTH_VT))
+TILE_LIBS_FAST := $(call asap7_libs,FF,$(TILE_SYNTH_VT))
+asap7_vt_tag = $(patsubst RVT,R,$(patsubst LVT,L,$(patsubst SLVT,SL,$(1))))
+TILE_LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
+	$(foreach vt,$(TILE_SYNTH_VT),$(wildcard $(PLATFORM)/lef/asap7sc7p5t_28_$(call asap7_vt_tag,$(vt))_1x_*.lef))
+
+LAYOUT_ENV = FLOW_LEFS="$(TILE_LEFS)" FLOW_LIBS="$(TILE_LIBS_SLOW)" FLOW_PLATFORM=$(PLATFORM) \
+	FLOW_SETTINGS=$(TILE)/settings.tcl FLOW_THREADS=$(THREADS) FLOW_SDC=$(TILE_SDC_FUNC)
+LAYOUT_COMMON := flow/common/open.tcl $(TILE)/settings.tcl $(TILE_SDC_FUNC)
+
+.PHONY: tile-synth tile-floorplan tile-power-grid tile-scan tile-global-place tile-place \
+	tile-picture tile-views tile-check tile-flow
+
+# synthesis
+tile-synth: $(TILE)/settings.mk
+	$(STAGE) $(TILE)/synth --inputs $(TILE_RTL) $(TILE_SDC_FUNC) $(TILE_SETTINGS) tools/synth.tcl \
+		--outputs synth.v -- env SYNTH_TOP=kab_tile SYNTH_OUT=$(TILE)/synth SYNTH_FILES="$(TILE_RTL)" \
+		SYNTH_LIBS="$(TILE_LIBS_SLOW)" SYNTH_DONT_USE="$(TILE_SYNTH_DONT_USE)" \
+		SYNTH_EFFORT=$(TILE_SYNTH_EFFORT) SYNTH_SDC=$(TILE_SDC_FUNC) THREADS=$(THREADS) $(SYNTHESIS)
+	python3 flow/common/count_cells.py $(TILE)/synth/synth.v --top kab_tile | tee $(TILE)/synth/cells_by_unit.txt
+
+# layout stages
+tile-floorplan: tile-synth
+	$(STAGE) $(TILE)/floorplan --inputs $(TILE)/synth/synth.v flow/tile/floorplan.tcl $(LAYOUT_COMMON) \
+		--outputs floorplan.odb -- env $(LAYOUT_ENV) FLOW_NETLIST=$(TILE)/synth/synth.v FLOW_OUT=$(TILE)/floorplan \
+		$(ROUTER) flow/tile/floorplan.tcl
+
+tile-power-grid: tile-floorplan
+	$(STAGE) $(TILE)/power_grid --inputs $(TILE)/floorplan/floorplan.odb flow/tile/power_grid.tcl $(LAYOUT_COMMON) \
+		--outputs power_grid.odb -- env $(LAYOUT_ENV) FLOW_IN=$(TILE)/floorplan/floorplan.odb FLOW_OUT=$(TILE)/power_grid \
+		$(ROUTER) flow/tile/power_grid.tcl
+
+tile-scan: tile-power-grid
+	$(STAGE) $(TILE)/scan --inputs $(TILE)/power_grid/power_grid.odb flow/common/scan_swap.tcl $(LAYOUT_COMMON) \
+		--outputs scan.odb -- env $(LAYOUT_ENV) FLOW_IN=$(TILE)/power_grid/power_grid.odb FLOW_OUT=$(TILE)/scan \
+		$(ROUTER) flow/common/scan_swap.tcl
+
+tile-global-place: tile-scan
+	$(STAGE) $(TILE)/global_place --inputs $(TILE)/scan/scan.odb flow/tile/global_place.tcl flow/common/scan_stitch.tcl \
+		$(LAYOUT_COMMON) --outputs global_place.odb -- env $(LAYOUT_ENV) FLOW_IN=$(TILE)/scan/scan.odb \
+		FLOW_OUT=$(TILE)/global_place $(ROUTER) flow/tile/global_place.tcl
+
+tile-place: tile-global-place
+	$(STAGE) $(TILE)/place --inputs $(TILE)/global_place/global_place.odb flow/tile/place.tcl $(LAYOUT_COMMON) \
+		--outputs placed.odb placed.def placed.v -- env $(LAYOUT_ENV) FLOW_IN=$(TILE)/global_place/global_place.odb \
+		FLOW_OUT=$(TILE)/place $(ROUTER) flow/tile/place.tcl
+
+tile-picture: tile-place
+	$(STAGE) $(TILE)/picture --inputs $(TILE)/place/placed.def flow/common/picture.tcl \
+		--outputs placed.png -- env FLOW_LEFS="$(TILE_LEFS)" FLOW_DEF=$(TILE)/place/placed.def \
+		FLOW_IMAGE=$(TILE)/picture/placed.png $(VIEWER) flow/common/picture.tcl
+
+# Abstract views for the top, one corner a session. The driving cells come
+# out of the constraints, or the models would count them into every arc.
+$(TILE)/views/kab_tile_views.sdc: $(TILE_SDC_FUNC)
+	@mkdir -p $(@D)
+	{ echo "# generated from $(TILE_SDC_FUNC) by flow/tile.mk, without driving cells"; \
+	  grep -v set_driving_cell $(TILE_SDC_FUNC); } > $@
+
+TILE_CORNERS := slow typical fast
+TILE_CORNER_NAME_slow := SS
+TILE_CORNER_NAME_typical := TT
+TILE_CORNER_NAME_fast := FF
+
+tile-views: tile-place $(TILE)/views/kab_tile_views.sdc
+	$(STAGE) $(TILE)/views/lef --inputs $(TILE)/place/placed.odb flow/tile/abstract.tcl \
+		--outputs kab_tile.lef -- env $(LAYOUT_ENV) FLOW_IN=$(TILE)/place/placed.odb FLOW_OUT=$(TILE)/views/lef \
+		$(ROUTER) flow/tile/abstract.tcl
+	$(foreach corner,$(TILE_CORNERS),$(STAGE) $(TILE)/views/$(corner) \
+		--inputs $(TILE)/place/placed.odb flow/tile/timing_model.tcl $(TILE)/views/kab_tile_views.sdc \
+		--outputs kab_tile_$(TILE_CORNER_NAME_$(corner)).lib -- env $(LAYOUT_ENV) \
+		FLOW_LIBS="$(TILE_LIBS_$(call uppercase,$(corner)))" FLOW_SDC=$(TILE)/views/kab_tile_views.sdc \
+		FLOW_CORNER=$(TILE_CORNER_NAME_$(corner)) FLOW_IN=$(TILE)/place/placed.odb FLOW_OUT=$(TILE)/views/$(corner) \
+		$(ROUTER) flow/tile/timing_model.tcl &&) true
+
+uppercase = $(shell echo $(1) | tr a-z A-Z)
+
+tile-check: tile-place
+	python3 flow/check_floorplan.py --level tile --settings $(TILE_SETTINGS) --def $(TILE)/place/placed.def \
+		--lef $(PLATFORM)/lef/asap7_tech_1x_201209.lef
+
+tile-flow: tile-place tile-picture tile-views tile-check
