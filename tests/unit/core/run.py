@@ -1,0 +1,62 @@
+#!/usr/bin/env python3
+"""Run the core unit benches in the simulator: python3 tests/unit/core/run.py [BENCH ...]."""
+
+import argparse
+import os
+import subprocess
+import sys
+
+ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__)))))
+HERE = os.path.join("tests", "unit", "core")
+BUILD = os.path.join("build", "core")
+CASES = os.path.join(BUILD, "cases")
+
+MODELS = ["tb/models/ICGx1_ASAP7_75t_R.v"]
+
+BENCHES = {
+    "divider": {
+        "top": "divider_tb",
+        "files": ["rtl/kab_clock_gate.sv", "rtl/kab_fp32_div.sv", f"{HERE}/divider_tb.sv"],
+        "runs": [[]],
+    },
+}
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("benches", nargs="*", default=list(BENCHES))
+    parser.add_argument("--seed", type=int, default=1)
+    args = parser.parse_args()
+    os.chdir(ROOT)
+
+    generate = [sys.executable, f"{HERE}/gen_core_cases.py", "--out", CASES, "--seed", str(args.seed)]
+    if subprocess.run(generate).returncode != 0:
+        print("run: case generation failed", file=sys.stderr)
+        return 1
+
+    failed = []
+    for name in args.benches:
+        if name not in BENCHES:
+            print(f"run: no bench {name}", file=sys.stderr)
+            return 1
+        bench = BENCHES[name]
+        for index, plusargs in enumerate(bench["runs"]):
+            label = "_".join([name] + [p.lstrip("+").replace("=", "-") for p in plusargs])
+            command = [os.path.join("tools", "simulate"), "--top", bench["top"],
+                       "--out", os.path.join(BUILD, label), "--seed", str(args.seed),
+                       "--plusarg", f"+cases={CASES}"]
+            for plusarg in plusargs:
+                command += ["--plusarg", plusarg]
+            command += ["rtl/kab_pkg.sv"] + MODELS + bench["files"]
+            if subprocess.run(command, stdout=subprocess.DEVNULL).returncode != 0:
+                failed.append(label)
+            print(f"{label}: {'FAIL' if label in failed else 'PASS'}")
+
+    if failed:
+        print(f"run: {len(failed)} run(s) failed: {' '.join(failed)}", file=sys.stderr)
+        return 1
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
