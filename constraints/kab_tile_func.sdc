@@ -18,7 +18,7 @@ set_timing_derate -late -net_delay 1.05
 set_case_analysis 0 [get_ports scan_en]
 
 # port electrical
-set data_inputs [get_ports {rst_n bc_* ld_* scan_in*}]
+set data_inputs [get_ports {clk rst_n bc_* ld_* scan_in*}]
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $data_inputs
 set_load 2.0 [all_outputs]
 

@@ -3,7 +3,11 @@
 foreach lef $::env(FLOW_LEFS) { read_lef $lef }
 read_def $::env(FLOW_DEF)
 
-gui::set_display_controls "Instances/StdCells" visible true
-gui::set_display_controls "Nets/Power" visible false
-gui::set_display_controls "Nets/Ground" visible false
+# The straps would hide the cells, and the picture is of placement, so the
+# supply wires are dropped from this copy before it is drawn.
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+        foreach wire [$net getSWires] { odb::dbSWire_destroy $wire }
+    }
+}
 save_image -width 1200 $::env(FLOW_IMAGE)
