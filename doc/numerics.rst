@@ -70,3 +70,237 @@ sign.
 For example, with Q = K = 1.0 (0x3F80) in all 64 elements, every product
 has ``m = 16384`` and ``t = 254``, every slice sums to ``8 · 2^30 = 2^33``, and
 eight slices give ``a = 2^36`` at ``ea = 254``, which is ``2^36 · 2^−30 = 64.0``.
+
+Job constant k
+--------------
+
+The soft-cap chain never divides by ``c``. Once a job, the configuration
+unit forms ``k = scale / c`` rounded once to FP32, nearest even, and every
+score of the job uses that ``k``. The CONFIG checks guarantee a positive
+normal ``c`` and a ``scale`` with an exponent field below 255. A subnormal
+``scale`` is read as zero and gives a ``k`` of zero with the sign of
+``scale``. A quotient below 2^−126 after rounding is written as zero with
+that sign, and one at or above 2^128 as infinity with that sign, which the
+chain below reads as a large finite number. For example, ``scale = 0.125``
+and ``c = 30`` give ``k = 0x3B888889``, the FP32 value nearest 1/240.
+
+Soft-cap chain
+--------------
+
+For each score the chain forms
+
+    ``t = tanh(k·S)``, ``P = exp(c·t − L)``, ``dS = P·(dP − D)·(1 − t²)·scale``
+
+and writes P and dS as BF16. Only the last step rounds to a floating-point
+format. Between S and the BF16 results every value is an integer in a fixed
+format, shifted and truncated as stated, so that no step needs a
+normalization or a rounding of its own. Here ``>>`` is a shift right that
+rounds toward minus infinity, ``min`` and ``max`` clamp, and
+``clamp(v, a, b)`` is ``min(max(v, a), b)``.
+
+Every FP32 input (S, dP, L, D, c, k and scale) is decoded into a sign ``s``,
+an exponent field ``e`` and a significand ``m = 2^23 + f``, standing for
+``(−1)^s · m · 2^(e − 150)``. An exponent field of 0 gives ``m = 0``, so a
+zero or subnormal input is zero. The exponent field 255 is read as an
+ordinary exponent, so an infinity or NaN is a large finite number to the
+chain, and no infinity or NaN leaves it.
+
+Formats
+~~~~~~~
+
+==========  =============  ============  ============================================
+value       integer        unit          range
+==========  =============  ============  ============================================
+``|u|``     ``U``          2^−26         0 to 2^30 − 1 (saturates at 16)
+``|t|``     ``T``          2^−24         0 to 2^24 − 1, with the sign of u
+``c``       ``C``          2^−20         0 to 2^32 − 1 (saturates at 2^12)
+``L``       ``Lf``         2^−24         two's complement, magnitude at most 2^37 − 1
+``x``       ``X``          2^−24         two's complement, 39 bits
+``y``       ``Y``          2^−20         two's complement, 35 bits
+``2^f``     ``E``          2^−18         2^18 to 2^19 − 1
+``1 − t²``  ``G``          2^−48         2^25 − 1 to 2^48
+==========  =============  ============  ============================================
+
+Scaled argument u
+~~~~~~~~~~~~~~~~~
+
+The product of the significands is exact, and its magnitude is placed in
+the u format with the bits below 2^−26 dropped:
+
+    ``U = min(floor(mk · ms · 2^(ek + es − 274)), 2^30 − 1)``
+
+with ``U = 0`` when k or S is zero. The sign of u is ``sk xor ss``. The
+saturation at 16 loses nothing, since tanh(16) differs from 1 by less than
+2^−45.
+
+Hyperbolic tangent
+~~~~~~~~~~~~~~~~~~
+
+The range 0 ≤ \|u\| < 16 is split into 228 segments, narrow where tanh bends
+and wide where it is flat. The top bits of U select the region, then the
+segment and a 20-bit offset ``d`` within it:
+
+============  ===========  =======================  ===================
+region        segments     index                    ``d``
+============  ===========  =======================  ===================
+0 ≤ u < 2     128 of 2^−6  ``U[26:20]``             ``U[19:0]``
+2 ≤ u < 4     64 of 2^−5   ``128 + U[26:21]``       ``U[20:1]``
+4 ≤ u < 8     32 of 1/8    ``192 + U[27:23]``       ``U[22:3]``
+8 ≤ u < 16    4 of 2       ``224 + U[28:27]``       ``U[26:7]``
+============  ===========  =======================  ===================
+
+Each segment has coefficients ``c0`` (28 bits, signed), ``c1`` (21 bits,
+unsigned) and ``c2`` (14 bits, signed) in units of 2^−26, and
+
+    ``q = d·d >> 26``
+    ``v = c0 + (c1·d >> 20) + (c2·q >> 14)``
+    ``T = clamp(v >> 2, 0, 2^24 − 1)``
+
+and ``t`` is ``T · 2^−24`` with the sign of u.
+
+The coefficients are part of this definition. They come from
+``model/kab_model/tables.py``, which fits the quadratic through three
+Chebyshev nodes of each segment, rounds each coefficient to the unit, and
+adds 2 to ``c0`` so that the final shift rounds to nearest. The same
+generator writes the table modules of the RTL.
+
+Exponent argument
+~~~~~~~~~~~~~~~~~
+
+The cap and L are placed in fixed point with the bits below their unit
+dropped:
+
+    ``C = min(floor(mc · 2^(ec − 130)), 2^32 − 1)``
+    ``Lf = ±min(floor(ml · 2^(el − 126)), 2^37 − 1)``, with the sign of L
+
+The sign bit of c is ignored. Then c·t − L is formed in one step from the
+exact product, dropping its low bits only once:
+
+    ``X = (C · (±T) − Lf · 2^20) >> 20``
+
+Because \|c·t\| < 2^12 and \|L\| is held below 2^13, ``X`` always fits in 39
+bits, and nothing saturates after this point. The conversion to base 2
+uses ``LOG2E = 0x5C551D9``, log2 e rounded to 26 fraction bits:
+
+    ``Y = X · LOG2E >> 30``, ``n = Y >> 20``, ``F = Y mod 2^20``
+
+so that x·log2 e is ``n + F · 2^−20`` with an integer ``n`` and a fraction
+``0 ≤ F · 2^−20 < 1``.
+
+Power of two
+~~~~~~~~~~~~
+
+2^f on 0 ≤ f < 1 uses 32 equal segments. The index is ``F[19:15]`` and the
+offset is ``d = F[14:0]``. The coefficients ``c0`` (24 bits), ``c1`` (18
+bits) and ``c2`` (12 bits) are unsigned, in units of 2^−22, fitted as for
+tanh with 8 added to ``c0``:
+
+    ``q = d·d >> 18``
+    ``v = c0 + (c1·d >> 15) + (c2·q >> 12)``
+    ``E = clamp(v >> 4, 2^18, 2^19 − 1)``
+
+Probability P
+~~~~~~~~~~~~~
+
+P is ``E · 2^(n − 18)`` rounded to BF16, nearest even. A result below
+2^−126 after rounding is +0, and a result above the largest finite BF16 is
+0x7F7F. P is never negative.
+
+Gradient dS
+~~~~~~~~~~~
+
+Three factors are prepared beside the P path, each normalized to a
+significand and an exponent.
+
+``1 − t²``. ``G = 2^48 − T²`` is exact. With ``g`` = 48 minus the position
+of its leading one (0 to 24), ``Gn = G · 2^g >> 33``, a 16-bit significand
+with ``1 − t² ≈ Gn · 2^(−15 − g)``.
+
+``dP − D``. Both are placed in a 32-bit window below the larger exponent
+field ``e_top`` of the nonzero ones, and their difference is exact from
+there on:
+
+    ``a = (mp · 2^8) >> (e_top − ep)``, ``b = (md · 2^8) >> (e_top − ed)``
+    ``σ = (±a) − (±b)``, each with its own sign
+
+with 0 for a zero operand. ``σ`` stands for ``σ · 2^(e_top − 158)``. If it
+is not zero, with its leading one at bit ``j``, ``Dn = |σ| · 2^23 >> j`` is
+a 24-bit significand and ``e_diff = e_top − 158 + j``.
+
+``scale``. Its significand ``ms`` and exponent field ``esc``.
+
+The products are truncated to 18 bits each before the last multiply:
+
+    ``X1 = E · Dn >> 25``, ``X2 = Gn · ms >> 22``, ``Q = X1 · X2``
+
+and dS is ``Q · 2^(n + e_diff − g + esc − 127 − 32)`` with the sign of σ
+xor the sign of scale, rounded to BF16, nearest even. A result below
+2^−126 after rounding is zero with that sign, and one above the largest
+finite BF16 is 0x7F7F with that sign. dS is +0 when ``σ = 0`` or scale is
+zero.
+
+Causal mask
+~~~~~~~~~~~
+
+With the causal flag set, a score whose key position is above its query
+position (as unsigned 16-bit numbers) gives P = dS = +0. The diagonal,
+where the two positions are equal, is computed as any other score.
+
+Worked example
+~~~~~~~~~~~~~~
+
+With ``c = 30``, ``scale = 0.125`` (so ``k = 0x3B888889``), S = 1.0,
+L = 2.0, dP = 1.5 and D = 0.5, the chain gives ``U = 279620``,
+``T = 69905`` (t ≈ 0.0041667), ``X = −31457282`` (x ≈ −1.875),
+``n = −3`` and ``E = 321608``, so P = 0x3E1D (0.1533). For dS,
+``Gn = 65534`` with ``g = 1``, ``Dn = 2^23`` with ``e_diff = 0``,
+``X1 = 80402``, ``X2 = 131068``, and dS = 0x3C9D (0.01917).
+
+Inputs outside the normal range
+-------------------------------
+
+==============================  ==============================================
+input                           outcome
+==============================  ==============================================
+S or k zero or subnormal        u = 0, t = 0, P = BF16(exp(−L))
+\|k·S\| ≥ 16, S or k infinite   t = ±(1 − 2^−24), as for a large finite value
+c ≥ 2^12, or c infinite         c is taken as 2^12 − 2^−20
+L ≥ 2^13, or L = +infinity      P = +0, dS = ±0
+L ≤ −2^13, or L = −infinity     P = 0x7F7F, dS = ±0x7F7F (+0 if dP = D or
+                                scale is zero)
+dP or D infinite or NaN         read as ``m · 2^105``, so dS is usually ±0x7F7F
+P below 2^−126 after rounding   P = +0, dS as computed (usually ±0)
+P above the largest BF16        P = 0x7F7F, dS as computed
+==============================  ==============================================
+
+In the last two rows dS is still formed from ``E`` and ``n``, so a large
+``dP − D`` can give a finite dS beside a P that was flushed or saturated.
+
+Accuracy
+--------
+
+``python3 tests/unit/softcap/accuracy.py`` draws 20,000 random scores in
+each band below (seed 1), with ``scale`` from 2^−6 to 1, x from −85 to 85,
+dP and D from 2^−8 to 2^8 in magnitude (a quarter of them close to each
+other), and compares the model with ``math.tanh`` and ``math.exp`` on the
+same FP32 inputs and the same ``k``. The error is in units in the last
+place of the exact result, counted only where the exact result is a normal
+BF16 number.
+
+=========================  =======  ======  ========  =======
+band                       P worst  P mean  dS worst  dS mean
+=========================  =======  ======  ========  =======
+1 ≤ c < 64, \|u\| < 4      0.500    0.250   0.507     0.250
+1 ≤ c < 64, \|u\| < 6      0.500    0.251   1.189     0.254
+1 ≤ c < 64, \|u\| < 8      0.500    0.250   33.7      1.007
+64 ≤ c < 4096, \|u\| < 4   0.528    0.252   0.524     0.250
+1/16 ≤ c < 1, \|u\| < 4    0.500    0.249   0.508     0.249
+=========================  =======  ======  ========  =======
+
+The same run finds the largest error of T at 1.505 units of 2^−24 (near
+u = 4.02, in the first segments of width 1/8) and the largest relative
+error of 2^f at 2^−18.77. So P is within 0.53 units of its exact value for
+every c below 2^12. dS is within 1.2 units for \|u\| < 6. Beyond that,
+1 − t² falls below 2^−15, and the absolute error of T, about 2^−23, becomes
+a large part of it, so dS loses relative precision. Such a dS is less than
+2^−15 of P·(dP − D)·scale.

@@ -38,6 +38,8 @@ Soft-cap chain
 
 import struct
 
+from kab_model import tables
+
 W = 8
 HEAD_DIM = 64
 
@@ -234,6 +236,163 @@ def fp32_div_rne(scale_bits, c_bits):
     magnitude = (quotient << 1) | (remainder != 0)
     fields = round_rne(ss, magnitude, es - ec - 61, 24, -126, 127)
     return _pack(*fields, 8, 23)
+
+
+# soft-cap chain
+
+U_FRACTION = 26
+U_MAX = (1 << 30) - 1
+T_FRACTION = 24
+T_MAX = (1 << 24) - 1
+C_FRACTION = 20
+C_MAX = (1 << 32) - 1
+X_FRACTION = 24
+L_MAX = (1 << 37) - 1
+LOG2E = 0x5C551D9
+LOG2E_FRACTION = 26
+Y_FRACTION = 20
+E_FRACTION = 18
+E_MIN = 1 << E_FRACTION
+E_MAX = (1 << (E_FRACTION + 1)) - 1
+BF16_SIGN = 0x8000
+
+
+def _decode(bits):
+    """``(sign, field, significand)`` of FP32 bits, exponent field 255 taken as ordinary.
+
+    A zero exponent field (zero or subnormal) gives significand 0.
+    """
+    sign, exponent, fraction = _fields(bits & 0xFFFFFFFF, 8, 23)
+    if exponent == 0:
+        return sign, 0, 0
+    return sign, exponent, (1 << 23) | fraction
+
+
+def _shift(value, amount):
+    """``value * 2^amount`` truncated toward zero, for a non-negative ``value``."""
+    return value << amount if amount >= 0 else value >> -amount
+
+
+def _quadratic(table, index, delta, delta_bits, square_bits):
+    c0, c1, c2 = table[index]
+    square = (delta * delta) >> (2 * delta_bits - square_bits)
+    return c0 + ((c1 * delta) >> delta_bits) + ((c2 * square) >> square_bits)
+
+
+def _tanh_magnitude(u):
+    """T = tanh(u) in units of 2^-24, for u = U * 2^-26 with 0 <= U < 2^30."""
+    if u >> 29:
+        index, delta = 224 + ((u >> 27) & 3), (u >> 7) & 0xFFFFF
+    elif u >> 28:
+        index, delta = 192 + ((u >> 23) & 31), (u >> 3) & 0xFFFFF
+    elif u >> 27:
+        index, delta = 128 + ((u >> 21) & 63), (u >> 1) & 0xFFFFF
+    else:
+        index, delta = u >> 20, u & 0xFFFFF
+    value = _quadratic(tables.TANH_TABLE, index, delta,
+                       tables.TANH_DELTA_BITS, tables.TANH_SQUARE_BITS)
+    return min(max(value >> tables.TANH_ROUND_BITS, 0), T_MAX)
+
+
+def _exp2_significand(f):
+    """E = 2^f in units of 2^-18, for f = F * 2^-20 with 0 <= F < 2^20."""
+    value = _quadratic(tables.EXP_TABLE, f >> 15, f & 0x7FFF,
+                       tables.EXP_DELTA_BITS, tables.EXP_SQUARE_BITS)
+    return min(max(value >> tables.EXP_ROUND_BITS, E_MIN), E_MAX)
+
+
+def _round_bf16(sign, magnitude, exponent):
+    """BF16 bits of ``(-1)^sign * magnitude * 2^exponent``, saturated at 0x7F7F."""
+    sign, field, fraction = round_rne(sign, magnitude, exponent, 8, -126, 127)
+    if field == 255:
+        return (sign << 15) | BF16_MAX_FINITE
+    return _pack(sign, field, fraction, 8, 7)
+
+
+def softcap_trace(s, dp, l, d, c, k, scale, query_pos, key_pos, causal):
+    """Every intermediate value of the soft-cap chain, as a dictionary."""
+    trace = {}
+
+    # u = k * S, magnitude in units of 2^-26
+    sk, ek, mk = _decode(k)
+    ss, es, ms = _decode(s)
+    u_sign = sk ^ ss
+    if mk == 0 or ms == 0:
+        u = 0
+    else:
+        u = min(_shift(mk * ms, ek + es - 274), U_MAX)
+    trace.update(u_sign=u_sign, u=u)
+
+    # t = tanh(u), magnitude in units of 2^-24
+    t = _tanh_magnitude(u)
+    t_signed = -t if u_sign else t
+    trace.update(t=t)
+
+    # x = c * t - L in units of 2^-24
+    _, ec, mc = _decode(c)
+    c_fixed = min(_shift(mc, ec - 130), C_MAX)
+    sl, el, ml = _decode(l)
+    l_fixed = min(_shift(ml, el - 126), L_MAX)
+    if sl:
+        l_fixed = -l_fixed
+    x = (c_fixed * t_signed - (l_fixed << C_FRACTION)) >> C_FRACTION
+    trace.update(c_fixed=c_fixed, l_fixed=l_fixed, x=x)
+
+    # P = 2^n * E with y = x * log2(e) in units of 2^-20
+    y = (x * LOG2E) >> (X_FRACTION + LOG2E_FRACTION - Y_FRACTION)
+    n = y >> Y_FRACTION
+    e = _exp2_significand(y & ((1 << Y_FRACTION) - 1))
+    trace.update(y=y, n=n, e=e)
+
+    # G = 1 - t^2, normalized to 16 bits
+    g = (1 << 48) - t * t
+    g_lead = 48 - (g.bit_length() - 1)
+    g_norm = (g << g_lead) >> 33
+    trace.update(g=g, g_lead=g_lead, g_norm=g_norm)
+
+    # dP - D in a window below the larger exponent, normalized to 24 bits
+    sp, ep, mp = _decode(dp)
+    sd, ed, md = _decode(d)
+    top = max(ep if mp else 0, ed if md else 0)
+    a = (mp << 8) >> (top - ep) if mp else 0
+    b = (md << 8) >> (top - ed) if md else 0
+    sigma = (-a if sp else a) - (-b if sd else b)
+    diff_sign = 1 if sigma < 0 else 0
+    magnitude = abs(sigma)
+    if magnitude:
+        lead = magnitude.bit_length() - 1
+        diff_norm = (magnitude << 23) >> lead
+        diff_exp = top - 158 + lead
+    else:
+        diff_norm = diff_exp = 0
+    trace.update(sigma=sigma, diff_norm=diff_norm, diff_exp=diff_exp)
+
+    # dS = P * (dP - D) * (1 - t^2) * scale
+    sc, esc, msc = _decode(scale)
+    x1 = (e * diff_norm) >> 25
+    x2 = (g_norm * msc) >> 22
+    q = x1 * x2
+    ds_exp = n + diff_exp - g_lead + esc - 127
+    trace.update(x1=x1, x2=x2, q=q, ds_exp=ds_exp)
+
+    # BF16 results and the mask
+    masked = bool(causal) and (key_pos & 0xFFFF) > (query_pos & 0xFFFF)
+    if masked:
+        p_bits = ds_bits = 0
+    else:
+        p_bits = _round_bf16(0, e, n - E_FRACTION)
+        if magnitude == 0 or msc == 0:
+            ds_bits = 0
+        else:
+            ds_bits = _round_bf16(diff_sign ^ sc, q, ds_exp - 32)
+    trace.update(masked=masked, p=p_bits, ds=ds_bits)
+    return trace
+
+
+def softcap(s, dp, l, d, c, k, scale, query_pos, key_pos, causal):
+    """``(p_bits, ds_bits)`` of one score, both BF16."""
+    trace = softcap_trace(s, dp, l, d, c, k, scale, query_pos, key_pos, causal)
+    return trace["p"], trace["ds"]
 
 
 # self-test
