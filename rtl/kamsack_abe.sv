@@ -51,8 +51,37 @@ module kamsack_abe
     .rd_last(rd_last)
   );
 
-  // stager
-  logic abort_seen;
+  // stager, with the K/V and Q/dO buffers
+  logic                  abort_seen;
+  logic                  abort_kill;
+  logic                  abort_job;
+  logic                  config_valid;
+  logic                  config_job;
+  logic [31:0]           config_c;
+  logic [31:0]           config_scale;
+  logic                  config_causal;
+  logic [15:0]           config_kv_blocks;
+  logic [15:0]           config_groups;
+  logic                  config_clear_error;
+  logic [1:0]            job_busy;
+  logic                  kv_ready;
+  logic                  kv_reading;
+  logic                  kv_release;
+  logic                  kv_read_enable;
+  logic [5:0]            kv_read_key;
+  logic [SLICE_BITS-1:0] kv_read_slice;
+  logic [W*16-1:0]       kv_read_k;
+  logic [W*16-1:0]       kv_read_v;
+  logic                  q_ready;
+  logic                  q_job;
+  logic                  q_release;
+  logic                  q_read_enable;
+  logic [5:0]            q_read_address;
+  logic [255:0]          q_read_data;
+  logic [2:0]            q_row;
+  logic [31:0]           q_row_l;
+  logic [31:0]           q_row_d;
+  logic [15:0]           q_position;
 
   kab_stager u_stager (
     .clk(core_clk),
@@ -63,7 +92,36 @@ module kamsack_abe
     .rd_data(rd_data),
     .rd_tag(rd_tag),
     .rd_last(rd_last),
-    .abort_seen(abort_seen)
+    .abort_seen(abort_seen),
+    .abort_kill(abort_kill),
+    .abort_job(abort_job),
+    .config_valid(config_valid),
+    .config_job(config_job),
+    .config_c(config_c),
+    .config_scale(config_scale),
+    .config_causal(config_causal),
+    .config_kv_blocks(config_kv_blocks),
+    .config_groups(config_groups),
+    .config_clear_error(config_clear_error),
+    .job_busy(job_busy),
+    .kv_ready(kv_ready),
+    .kv_reading(kv_reading),
+    .kv_release(kv_release),
+    .kv_read_enable(kv_read_enable),
+    .kv_read_key(kv_read_key),
+    .kv_read_slice(kv_read_slice),
+    .kv_read_k(kv_read_k),
+    .kv_read_v(kv_read_v),
+    .q_ready(q_ready),
+    .q_job(q_job),
+    .q_release(q_release),
+    .q_read_enable(q_read_enable),
+    .q_read_address(q_read_address),
+    .q_read_data(q_read_data),
+    .q_row(q_row),
+    .q_row_l(q_row_l),
+    .q_row_d(q_row_d),
+    .q_position(q_position)
   );
 
   // feeder
@@ -85,6 +143,35 @@ module kamsack_abe
     .clk(core_clk),
     .rst_n(core_reset_n),
     .test_enable(scan_en),
+    .config_valid(config_valid),
+    .config_job(config_job),
+    .config_c(config_c),
+    .config_scale(config_scale),
+    .config_causal(config_causal),
+    .config_kv_blocks(config_kv_blocks),
+    .config_groups(config_groups),
+    .config_clear_error(config_clear_error),
+    .job_busy(job_busy),
+    .abort_kill(abort_kill),
+    .abort_job(abort_job),
+    .kv_ready(kv_ready),
+    .kv_reading(kv_reading),
+    .kv_release(kv_release),
+    .kv_read_enable(kv_read_enable),
+    .kv_read_key(kv_read_key),
+    .kv_read_slice(kv_read_slice),
+    .kv_read_k(kv_read_k),
+    .kv_read_v(kv_read_v),
+    .q_ready(q_ready),
+    .q_job(q_job),
+    .q_release(q_release),
+    .q_read_enable(q_read_enable),
+    .q_read_address(q_read_address),
+    .q_read_data(q_read_data),
+    .q_row(q_row),
+    .q_row_l(q_row_l),
+    .q_row_d(q_row_d),
+    .q_position(q_position),
     .bc_valid(bc_valid),
     .bc_slice(bc_slice),
     .bc_k(bc_k),
