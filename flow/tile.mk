@@ -100,7 +100,6 @@ tile-views: tile-place $(TILE)/views/kab_tile_views.sdc
 uppercase = $(shell echo $(1) | tr a-z A-Z)
 
 tile-check: tile-place
-	python3 flow/check_floorplan.py --level tile --settings $(TILE_SETTINGS) --def $(TILE)/place/placed.def \
-		--lef $(PLATFORM)/lef/asap7_tech_1x_201209.lef
+	python3 flow/check_floorplan.py --settings $(TILE_SETTINGS) --def $(TILE)/place/placed.def --lef $(TILE_LEFS)
 
 tile-flow: tile-place tile-picture tile-views tile-check
