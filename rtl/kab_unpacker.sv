@@ -1,0 +1,333 @@
+// Stream unpacker: AXI4-Stream slave, packet and job checks, FIFO write
+//
+// Beats go straight from the port into a two-entry skid, and s_axis_tready is
+// registered from the skid's fill, so a beat can still arrive in the cycle
+// after the head stalls. The head beat is checked against its packet's
+// length and against the open job's counts (legal order rules 1 to 4), and
+// written to the stream FIFO as a header or data entry. An error writes one
+// abort marker in place of the offending beat and drops every later beat up
+// to a complete CONFIG, even while the FIFO is full.
+module kab_unpacker
+  import kab_pkg::PKT_CONFIG, kab_pkg::PKT_KV_CHUNK, kab_pkg::PKT_Q_GROUP, kab_pkg::CONFIG_SIGNATURE,
+         kab_pkg::KV_CHUNK_BEATS, kab_pkg::Q_GROUP_BEATS, kab_pkg::TAG_DATA, kab_pkg::TAG_HEADER, kab_pkg::TAG_ABORT;
+(
+  input  logic         clk,
+  input  logic         test_enable,
+  input  logic         position_reset,
+  input  logic         hold,
+  input  logic         stream_enable,
+  input  logic [255:0] s_axis_tdata,
+  input  logic         s_axis_tvalid,
+  input  logic         s_axis_tlast,
+  output logic         s_axis_tready,
+  output logic         fifo_write,
+  output logic [255:0] fifo_data,
+  output logic [1:0]   fifo_tag,
+  output logic         fifo_last,
+  input  logic         fifo_full
+);
+
+  // port position
+  // A core reset alone keeps this, so the rest of an open packet can be
+  // dropped through its TLAST when the stream resumes.
+  logic accept;
+  logic port_open;
+  logic drop_rest;
+  logic take;
+
+  assign accept = s_axis_tvalid && s_axis_tready;
+  assign take = accept && !drop_rest;
+
+  always_ff @(posedge clk) begin
+    if (position_reset) begin
+      port_open <= 1'b0;
+    end else if (accept) begin
+      port_open <= !s_axis_tlast;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (hold) begin
+      drop_rest <= port_open;
+    end else if (accept && s_axis_tlast) begin
+      drop_rest <= 1'b0;
+    end
+  end
+
+  // skid entries
+  logic [1:0][255:0] skid_data;
+  logic [1:0]        skid_last;
+  logic [1:0]        skid_count;
+  logic [1:0]        skid_count_next;
+  logic              skid_write_select;
+  logic              skid_read_select;
+  logic              pop;
+
+  for (genvar entry = 0; entry < 2; entry++) begin : g_skid
+    logic         entry_clk;
+    logic [255:0] entry_data;
+    logic         entry_last;
+
+    kab_clock_gate u_entry_gate (
+      .clk(clk),
+      .enable(take && (skid_write_select == 1'(entry))),
+      .test_enable(test_enable),
+      .gated_clk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry_data <= s_axis_tdata;
+      entry_last <= s_axis_tlast;
+    end
+
+    assign skid_data[entry] = entry_data;
+    assign skid_last[entry] = entry_last;
+  end
+
+  assign skid_count_next = skid_count + 2'(take) - 2'(pop);
+
+  always_ff @(posedge clk) begin
+    if (hold) begin
+      skid_count <= 2'd0;
+      skid_write_select <= 1'b0;
+      skid_read_select <= 1'b0;
+    end else begin
+      skid_count <= skid_count_next;
+      skid_write_select <= skid_write_select ^ take;
+      skid_read_select <= skid_read_select ^ pop;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    s_axis_tready <= stream_enable && (skid_count_next <= 2'd1);
+  end
+
+  // head beat
+  logic         head_valid;
+  logic [255:0] head_data;
+  logic         head_last;
+
+  assign head_valid = skid_count != 2'd0;
+  assign head_data = skid_data[skid_read_select];
+  assign head_last = skid_last[skid_read_select];
+
+  // parser state
+  logic        discard;
+  logic        in_packet;
+  logic        packet_is_group;
+  logic        job_active;
+  logic        marker_pending;
+  logic        marker_last;
+  logic [6:0]  beat_count;
+  logic [15:0] kv_blocks;
+  logic [15:0] groups;
+  logic [15:0] block_next;
+  logic [2:0]  chunk_next;
+  logic [15:0] group_pass;
+  logic [15:0] group_index;
+
+  // header fields
+  logic [3:0]  head_type;
+  logic        head_config;
+  logic        complete_config;
+  logic [7:0]  cap_exponent;
+  logic [7:0]  scale_exponent;
+  logic        config_fields_ok;
+
+  assign head_type = head_data[3:0];
+  assign head_config = (head_type == PKT_CONFIG) && (head_data[255:224] == CONFIG_SIGNATURE);
+  assign complete_config = head_config && head_last;
+  assign cap_exponent = head_data[62:55];
+  assign scale_exponent = head_data[94:87];
+  assign config_fields_ok = !head_data[63]
+                         && (cap_exponent != 8'd0)
+                         && (cap_exponent != 8'hFF)
+                         && (scale_exponent != 8'hFF)
+                         && (head_data[143:128] != 16'd0)
+                         && (head_data[159:144] != 16'd0);
+
+  // job counts
+  logic job_open;
+  logic chunk_ok;
+  logic group_ok;
+
+  assign job_open = job_active && !((block_next == kv_blocks) && (group_pass == kv_blocks));
+
+  // Rule 3 is block_next <= group_pass + 1 and rule 4 is group_index < 2 or
+  // block_next > group_pass, both taken before this packet is counted.
+  assign chunk_ok = job_open
+                 && (block_next != kv_blocks)
+                 && (head_data[47:32] == block_next)
+                 && (head_data[18:16] == chunk_next)
+                 && ({1'b0, block_next} <= {1'b0, group_pass} + 17'd1);
+  assign group_ok = job_open
+                 && (group_pass != kv_blocks)
+                 && ((group_index < 16'd2) || (block_next > group_pass));
+
+  // beat classification
+  logic expected_last;
+  logic length_error;
+  logic header_error;
+  logic head_drop;
+  logic error;
+  logic restart;
+  logic beat_ok;
+  logic beat_write;
+  logic marker_request;
+  logic marker_write;
+
+  assign expected_last = beat_count == (packet_is_group ? 7'(Q_GROUP_BEATS - 2) : 7'(KV_CHUNK_BEATS - 2));
+  assign length_error = head_last != expected_last;
+
+  always_comb begin
+    case (head_type)
+      PKT_CONFIG:   header_error = !complete_config || !config_fields_ok;
+      PKT_KV_CHUNK: header_error = head_last || !chunk_ok;
+      PKT_Q_GROUP:  header_error = head_last || !group_ok;
+      default:      header_error = 1'b1;
+    endcase
+  end
+
+  assign head_drop = head_valid && discard && !complete_config;
+  assign error = head_valid && !head_drop && (in_packet ? length_error : header_error);
+
+  // A good CONFIG inside an open job aborts that job and then starts the
+  // next one, so it stays at the head for one cycle behind the marker.
+  assign restart = head_valid && !head_drop && !in_packet && !header_error && (head_type == PKT_CONFIG) && job_open;
+  assign beat_ok = head_valid && !head_drop && !error && !restart;
+
+  // Markers with nothing written between them are merged into one.
+  assign marker_request = marker_pending || ((error || restart) && !marker_last);
+  assign marker_write = marker_request && !fifo_full;
+  assign beat_write = beat_ok && !marker_pending && !fifo_full;
+  assign pop = head_drop || error || beat_write;
+
+  // FIFO write
+  assign fifo_write = marker_write || beat_write;
+  assign fifo_data = head_data;
+  assign fifo_tag = marker_write ? TAG_ABORT : (in_packet ? TAG_DATA : TAG_HEADER);
+  assign fifo_last = marker_write || head_last;
+
+  // parser control
+  logic config_write;
+  logic chunk_write;
+  logic group_write;
+  logic data_write;
+
+  assign config_write = beat_write && !in_packet && (head_type == PKT_CONFIG);
+  assign chunk_write = beat_write && !in_packet && (head_type == PKT_KV_CHUNK);
+  assign group_write = beat_write && !in_packet && (head_type == PKT_Q_GROUP);
+  assign data_write = beat_write && in_packet;
+
+  always_ff @(posedge clk) begin
+    if (hold) begin
+      discard <= 1'b0;
+      in_packet <= 1'b0;
+      job_active <= 1'b0;
+      marker_pending <= 1'b0;
+      marker_last <= 1'b0;
+    end else begin
+      marker_pending <= marker_request && fifo_full;
+
+      if (marker_write) begin
+        marker_last <= 1'b1;
+      end else if (beat_write) begin
+        marker_last <= 1'b0;
+      end
+
+      if (error) begin
+        discard <= 1'b1;
+        in_packet <= 1'b0;
+        job_active <= 1'b0;
+      end else if (restart) begin
+        job_active <= 1'b0;
+      end else if (config_write) begin
+        discard <= 1'b0;
+        job_active <= 1'b1;
+      end else if (chunk_write || group_write) begin
+        in_packet <= 1'b1;
+        packet_is_group <= group_write;
+      end else if (data_write && head_last) begin
+        in_packet <= 1'b0;
+      end
+    end
+  end
+
+  // job constants
+  logic constants_clk;
+
+  kab_clock_gate u_constants_gate (
+    .clk(clk),
+    .enable(config_write),
+    .test_enable(test_enable),
+    .gated_clk(constants_clk)
+  );
+
+  always_ff @(posedge constants_clk) begin
+    kv_blocks <= head_data[143:128];
+    groups <= head_data[159:144];
+  end
+
+  // chunk count
+  logic chunk_count_clk;
+
+  kab_clock_gate u_chunk_count_gate (
+    .clk(clk),
+    .enable(config_write || chunk_write),
+    .test_enable(test_enable),
+    .gated_clk(chunk_count_clk)
+  );
+
+  always_ff @(posedge chunk_count_clk) begin
+    if (config_write) begin
+      block_next <= 16'd0;
+      chunk_next <= 3'd0;
+    end else begin
+      chunk_next <= chunk_next + 3'd1;
+      if (chunk_next == 3'd7) begin
+        block_next <= block_next + 16'd1;
+      end
+    end
+  end
+
+  // group count
+  logic group_count_clk;
+
+  kab_clock_gate u_group_count_gate (
+    .clk(clk),
+    .enable(config_write || group_write),
+    .test_enable(test_enable),
+    .gated_clk(group_count_clk)
+  );
+
+  always_ff @(posedge group_count_clk) begin
+    if (config_write) begin
+      group_pass <= 16'd0;
+      group_index <= 16'd0;
+    end else if (group_index == groups - 16'd1) begin
+      group_pass <= group_pass + 16'd1;
+      group_index <= 16'd0;
+    end else begin
+      group_index <= group_index + 16'd1;
+    end
+  end
+
+  // beat count
+  logic beat_count_clk;
+
+  kab_clock_gate u_beat_count_gate (
+    .clk(clk),
+    .enable(chunk_write || group_write || data_write),
+    .test_enable(test_enable),
+    .gated_clk(beat_count_clk)
+  );
+
+  always_ff @(posedge beat_count_clk) begin
+    if (data_write) begin
+      beat_count <= beat_count + 7'd1;
+    end else begin
+      beat_count <= 7'd0;
+    end
+  end
+
+endmodule
