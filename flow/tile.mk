@@ -32,7 +32,7 @@ LAYOUT_ENV = FLOW_LEFS="$(TILE_LEFS)" FLOW_LIBS="$(TILE_LIBS_SLOW)" FLOW_PLATFOR
 	FLOW_SETTINGS=$(TILE)/settings.tcl FLOW_THREADS=$(THREADS) FLOW_SDC=$(TILE_SDC_FUNC)
 LAYOUT_COMMON := flow/common/open.tcl $(TILE)/settings.tcl $(TILE_SDC_FUNC)
 
-.PHONY: tile-synth tile-floorplan tile-power-grid tile-scan tile-global-place tile-place \
+.PHONY: tile-equivalence tile-synth tile-floorplan tile-power-grid tile-scan tile-global-place tile-place \
 	tile-picture tile-views tile-check tile-flow
 
 # synthesis
@@ -103,3 +103,10 @@ tile-check: tile-place
 	python3 flow/check_floorplan.py --settings $(TILE_SETTINGS) --def $(TILE)/place/placed.def --lef $(TILE_LEFS)
 
 tile-flow: tile-place tile-picture tile-views tile-check
+
+# The placed netlist against the RTL, in functional mode: scan_en is held at
+# 0 and the rewired scan outputs are left out of the comparison.
+tile-equivalence: tile-place
+	$(EQUIVALENCE) --top kab_tile --netlist $(TILE)/place/placed.v --stages $(TILE)/synth/stages \
+		--folder $(TILE)/equivalence --libs $(TILE_LIBS_SLOW) --rtl $(TILE_RTL) --clock clk \
+		--constant scan_en=0 --remove-port scan_out --threads $(THREADS) --budget 1800
