@@ -60,6 +60,137 @@ def divider_cases(rng, count):
     return [(s, c, numerics.fp32_div_rne(s, c)) for s, c in cases]
 
 
+# stager and feeder
+
+TAG_DATA = 0
+TAG_HEADER = 1
+TAG_ABORT = 2
+
+
+class Scenario:
+    """FIFO entries with the slices, key records and row sets they must give."""
+
+    def __init__(self):
+        self.entries = []
+        self.slices = []
+        self.shadows = []
+
+    def entry(self, tag, last, data):
+        self.entries.append(tag << 257 | int(last) << 256 | data)
+
+    def abort(self):
+        self.entry(TAG_ABORT, True, 0)
+
+    def packet(self, packet, beats=None, last_at=None):
+        """A packet's entries, optionally cut to ``beats`` with TLAST at ``last_at``."""
+        count = len(packet.beats) if beats is None else beats
+        final = len(packet.beats) - 1 if last_at is None else last_at
+        for index in range(count):
+            data = packet.beats[index] if index < len(packet.beats) else packet.beats[-1]
+            self.entry(TAG_HEADER if index == 0 else TAG_DATA, index == final, data)
+
+    def expect_group(self, job, pass_index, group, first, clear, optional):
+        """Slices of one group against block ``pass_index`` and its row sets."""
+        group_id = len(self.shadows)
+        words = []
+        for tile in range(block.ROWS):
+            words += block.shadow_words(job, group, tile)
+        self.shadows.append(words)
+        kv = job.blocks[pass_index]
+        for key in range(block.KEYS):
+            position = (block.KEYS * pass_index + key) & 0xFFFF
+            flags = int(optional) << 3 | int(first and key == 0) << 2 | int(clear) << 1
+            for index, (k, v) in enumerate(block.key_slices(kv.k[key], kv.v[key])):
+                swap = int(key == 0 and index == 0)
+                self.slices.append((flags | swap) << 284 | group_id << 272 | position << 256 | v << 128 | k)
+
+    def job(self, job, clear=False, optional_passes=0, stop_at=None):
+        """Entries of a whole job and its expected slices.
+
+        ``stop_at`` is the index of the packet where the stream breaks off;
+        the job then yields only keys of its first ``optional_passes``
+        passes, and those may or may not be issued before the abort.
+        """
+        packets = block.job_packets(job)
+        if stop_at is not None:
+            packets = packets[:stop_at]
+        for packet in packets:
+            self.packet(packet)
+        passes = job.kv_blocks if stop_at is None else optional_passes
+        for p in range(passes):
+            for i in range(job.groups_per_pass):
+                group = job.groups[p * job.groups_per_pass + i]
+                self.expect_group(job, p, group, p == 0 and i == 0, clear, stop_at is not None)
+        return block.job_packets(job)
+
+
+def make_job(rng, kv_blocks, groups, c, scale, causal, q0):
+    blocks = [block.random_block(rng) for _ in range(kv_blocks)]
+    all_groups = []
+    for p in range(kv_blocks):
+        for i in range(groups):
+            group = block.random_group(rng, q0 + 8 * i)
+            group.l = [numerics.float_to_fp32(rng.uniform(-4.0, 40.0)) for _ in range(block.ROWS)]
+            group.d = [numerics.float_to_fp32(rng.uniform(-2.0, 2.0)) for _ in range(block.ROWS)]
+            all_groups.append(group)
+    return block.Job(numerics.float_to_fp32(c), numerics.float_to_fp32(scale), causal,
+                     groups, blocks, all_groups)
+
+
+def sustained_scenario(rng):
+    scenario = Scenario()
+    scenario.job(make_job(rng, 4, 2, 30.0, 0.125, False, 200))
+    return scenario
+
+
+def jobs_scenario(rng):
+    scenario = Scenario()
+    scenario.job(make_job(rng, 2, 2, 30.0, 0.125, False, 64))
+    scenario.job(make_job(rng, 1, 3, 12.5, 0.09, True, 40))
+    scenario.job(make_job(rng, 3, 2, 50.0, -0.2, True, 0xFFF8))
+    return scenario
+
+
+def abort_scenario(rng):
+    scenario = Scenario()
+    scenario.job(make_job(rng, 1, 2, 30.0, 0.125, False, 0))
+
+    # early TLAST in a chunk: the aborted job has no complete block
+    aborted = make_job(rng, 1, 2, 20.0, 0.5, True, 8)
+    packets = scenario.job(aborted, stop_at=6)
+    scenario.packet(packets[6], beats=21, last_at=20)
+    scenario.abort()
+    scenario.job(make_job(rng, 1, 2, 15.0, 0.25, True, 16), clear=True)
+
+    # late TLAST in block 1: pass 0 keys may be issued, pass 1 never is
+    aborted = make_job(rng, 2, 2, 40.0, 0.0625, False, 100)
+    packets = scenario.job(aborted, optional_passes=1, stop_at=16)
+    scenario.packet(packets[16], beats=len(packets[16].beats) + 1, last_at=-1)
+    scenario.abort()
+    scenario.job(make_job(rng, 1, 2, 25.0, 0.125, False, 24), clear=True)
+
+    # a Q group with no job open
+    spare = make_job(rng, 1, 1, 10.0, 1.0, False, 0)
+    scenario.packet(block.job_packets(spare)[-1])
+    scenario.abort()
+    scenario.job(make_job(rng, 1, 1, 35.0, 0.1, True, 56), clear=True)
+    return scenario
+
+
+SCENARIOS = {
+    "sustained": sustained_scenario,
+    "jobs": jobs_scenario,
+    "abort": abort_scenario,
+}
+
+
+def write_scenario(out, name, scenario):
+    write_hex(os.path.join(out, f"{name}_entries.hex"), 260, scenario.entries)
+    write_hex(os.path.join(out, f"{name}_slices.hex"), 288, scenario.slices)
+    words = [word for group in scenario.shadows for word in group]
+    write_hex(os.path.join(out, f"{name}_rows.hex"), 64, words)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", required=True)
@@ -71,6 +202,9 @@ def main():
     cases = divider_cases(rng, 2000)
     write_hex(os.path.join(args.out, "divider.hex"), 96,
               [s << 64 | c << 32 | k for s, c, k in cases])
+
+    for name, build in SCENARIOS.items():
+        write_scenario(args.out, name, build(rng))
 
 
 if __name__ == "__main__":

@@ -11,13 +11,27 @@ HERE = os.path.join("tests", "unit", "core")
 BUILD = os.path.join("build", "core")
 CASES = os.path.join(BUILD, "cases")
 
-MODELS = ["tb/models/ICGx1_ASAP7_75t_R.v"]
+MODELS = ["tb/models/ICGx1_ASAP7_75t_R.v", "tb/models/fakeram_256x128.v", "tb/models/fakeram7_64x256.v"]
+CORE = ["rtl/kab_clock_gate.sv", "rtl/kab_sram_kv.sv", "rtl/kab_sram_qdo.sv", "rtl/kab_kv_buffer.sv",
+        "rtl/kab_qdo_buffer.sv", "rtl/kab_fp32_div.sv", "rtl/kab_stager.sv", "rtl/kab_feeder.sv"]
 
 BENCHES = {
     "divider": {
         "top": "divider_tb",
         "files": ["rtl/kab_clock_gate.sv", "rtl/kab_fp32_div.sv", f"{HERE}/divider_tb.sv"],
         "runs": [[]],
+    },
+    "core": {
+        "top": "core_tb",
+        "files": CORE + [f"{HERE}/core_tb.sv"],
+        "runs": [
+            ["+test=sustained", "+pace=fabric", "+credit=fixed"],
+            ["+test=jobs", "+pace=fabric", "+credit=fixed"],
+            ["+test=jobs", "+pace=random", "+credit=random"],
+            ["+test=abort", "+pace=fabric", "+credit=fixed"],
+            ["+test=abort", "+pace=full", "+credit=random"],
+            ["+test=abort", "+pace=random", "+credit=random"],
+        ],
     },
 }
 
@@ -41,7 +55,7 @@ def main():
             return 1
         bench = BENCHES[name]
         for index, plusargs in enumerate(bench["runs"]):
-            label = "_".join([name] + [p.lstrip("+").replace("=", "-") for p in plusargs])
+            label = "_".join([name] + [p.split("=")[1] for p in plusargs])
             command = [os.path.join("tools", "simulate"), "--top", bench["top"],
                        "--out", os.path.join(BUILD, label), "--seed", str(args.seed),
                        "--plusarg", f"+cases={CASES}"]
