@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Hold a placed DEF and the flow's settings to the floorplan and scan targets."""
 import argparse
+import json
 import re
 import sys
 import tomllib
@@ -8,7 +9,6 @@ import tomllib
 # cells that pass a chain's bit on unchanged or inverted
 REPEATER = re.compile(r"^(BUF|INV|HB)")
 FILLER = re.compile(r"^(FILLER|DECAP)")
-CHANNEL_LIMIT_UM = 10.0
 
 
 class Unreadable(Exception):
@@ -318,40 +318,47 @@ def check_chains(report, design, masters, settings):
                 f"{chains} chains of {lengths}, {len(scan_flops)} scan flops; {faults[:3]}")
 
 
-def check_channels(report, design, masters, settings, block):
+def check_top(report, design, masters, settings, outline, block):
+    """Tile gaps, block orientation and channel tracks in the top's DEF."""
+    blocks = [(name, component) for name, component in design["components"].items()
+              if masters.get(component["master"], {}).get("class") == "BLOCK"]
+    turned = [name for name, component in blocks if component["orient"] not in ("N", "FN")]
+    report.item("top orientation", bool(blocks) and not turned,
+                f"{len(blocks)} macros and tiles, {len(turned)} not R0 or MY {turned[:3]}")
+
     tiles = [(name, component) for name, component in design["components"].items()
              if component["master"] == block]
     if not tiles:
         raise Unreadable(f"the top DEF holds no {block}")
     width = masters[block]["width"]
     height = masters[block]["height"]
-    horizontal = [track for track in design["tracks"] if track[0] == "Y"]
-    wanted = settings.get("channels", {}).get("horizontal_wires", {})
-    faults = []
-    lines = []
+    limit = settings["floorplan"]["tile_gap_um"]
+    gaps = []
     for lower_name, lower in tiles:
-        for upper_name, upper in tiles:
-            if upper is lower or upper["y"] <= lower["y"]:
-                continue
-            overlap = min(lower["x"], upper["x"]) + width - max(lower["x"], upper["x"])
-            if overlap <= 0:
-                continue
-            low = lower["y"] + height
-            high = upper["y"]
-            if any(other["x"] < lower["x"] + width and other["x"] + width > lower["x"]
-                   and low <= other["y"] < high for _, other in tiles):
-                continue
-            gap = high - low
-            count = 0
-            for _, start, number, step, layer in horizontal:
-                count += sum(1 for k in range(number) if low < start + k * step < high)
-            lines.append(f"{lower_name}/{upper_name} {gap:.2f} um {count} tracks")
-            if gap > CHANNEL_LIMIT_UM + 1e-6:
-                faults.append(f"{lower_name}/{upper_name} channel {gap:.2f} um")
-            need = wanted.get(f"{lower_name}/{upper_name}")
-            if need is not None and count < need:
-                faults.append(f"{lower_name}/{upper_name} {count} tracks for {need} wires")
-    report.item("channels", bool(lines) and not faults, f"{'; '.join(lines)}; {faults[:3]}")
+        above = [(upper["y"] - lower["y"] - height, upper_name) for upper_name, upper in tiles
+                 if upper["y"] > lower["y"] and abs(upper["x"] - lower["x"]) < width]
+        if above:
+            gaps.append((min(above)[0], f"{lower_name}/{min(above)[1]}"))
+    wide = [f"{pair} {gap:.3f} um" for gap, pair in gaps if gap > limit + 1e-6]
+    report.item("tile channels", bool(gaps) and not wide,
+                f"{len(gaps)} channels between stacked tiles, at most {limit} um; too wide: {wide[:3]}")
+
+    share = settings["floorplan"]["track_share"]
+    horizontal = [track for track in design["tracks"] if track[0] == "Y" and track[4] in ("M4", "M6")]
+    lines = []
+    short = []
+    for name, channel in outline["channels"].items():
+        wires = channel["wires"]
+        if not wires:
+            continue
+        low, high = channel["box"][1], channel["box"][3]
+        tracks = sum(1 for _, start, number, step, _ in horizontal
+                     for k in range(number) if low < start + k * step < high)
+        usable = int(tracks * share)
+        lines.append(f"{name} {usable} of {tracks} tracks for {wires} wires")
+        if usable < wires:
+            short.append(name)
+    report.item("channel tracks", bool(lines) and not short, f"{'; '.join(lines)}; short: {short}")
 
 
 def main():
@@ -361,6 +368,8 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--top-def")
     parser.add_argument("--top-settings")
+    parser.add_argument("--top-outline", help="the top's outline JSON with its channels")
+    parser.add_argument("--top-lef", nargs="*", default=[], help="macro LEFs of the top")
     parser.add_argument("--block", default="kab_tile")
     parser.add_argument("--block-lef")
     args = parser.parse_args()
@@ -379,14 +388,16 @@ def main():
         check_layers(report, design, layers, settings)
         check_chains(report, design, masters, settings)
         if args.top_def:
-            if not args.block_lef or not args.top_settings:
-                raise Unreadable("--top-def needs --block-lef and --top-settings")
-            block_masters, _ = read_lef([args.block_lef])
-            masters.update(block_masters)
+            if not (args.block_lef and args.top_settings and args.top_outline):
+                raise Unreadable("--top-def needs --block-lef, --top-settings and --top-outline")
+            top_masters, _ = read_lef([args.block_lef] + args.top_lef)
+            masters.update(top_masters)
             with open(args.top_settings, "rb") as handle:
                 top_settings = tomllib.load(handle)
-            check_channels(report, read_def(args.top_def), masters, top_settings, args.block)
-    except (Unreadable, OSError, KeyError, ValueError, tomllib.TOMLDecodeError) as error:
+            with open(args.top_outline) as handle:
+                outline = json.load(handle)
+            check_top(report, read_def(args.top_def), masters, top_settings, outline, args.block)
+    except (Unreadable, OSError, KeyError, ValueError, tomllib.TOMLDecodeError, json.JSONDecodeError) as error:
         print(f"FAIL  input: {error}")
         print("floorplan check: could not read its input")
         return 2

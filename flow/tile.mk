@@ -110,3 +110,13 @@ tile-equivalence: tile-place
 	$(EQUIVALENCE) --top kab_tile --netlist $(TILE)/place/placed.v --stages $(TILE)/synth/stages \
 		--folder $(TILE)/equivalence --libs $(TILE_LIBS_SLOW) --rtl $(TILE_RTL) --clock clk \
 		--constant scan_en=0 --remove-port scan_out --threads $(THREADS) --budget 1800
+
+# sign-off runs
+SIGNOFF := signoff run -j $(THREADS)
+
+.PHONY: tile-signoff-function tile-early
+tile-signoff-function:
+	$(SIGNOFF) signoff/kab_tile.toml --only lock,design,bench --out build/signoff_tile_function
+
+tile-early: tile-place
+	$(SIGNOFF) signoff/kab_tile.toml --early $(TILE)/place/placed.def --out build/signoff_tile_early
