@@ -1,22 +1,19 @@
-// Exact product of two BF16 elements, zero when either exponent field is 0
+// Sign, exponent sum and zero test of the product of two BF16 elements
 module kab_bf16_product (
-  input  logic [15:0] a,
-  input  logic [15:0] b,
-  output logic        nonzero,
-  output logic        negative,
-  output logic [15:0] magnitude,
-  output logic [8:0]  exponent_sum
+  input  logic       sign_a,
+  input  logic [7:0] exponent_a,
+  input  logic       sign_b,
+  input  logic [7:0] exponent_b,
+  output logic       nonzero,
+  output logic       negative,
+  output logic [8:0] exponent_sum
 );
 
-  logic [7:0] significand_a;
-  logic [7:0] significand_b;
+  assign nonzero = (exponent_a != 8'd0) && (exponent_b != 8'd0);
+  assign negative = nonzero && (sign_a ^ sign_b);
 
-  assign significand_a = {1'b1, a[6:0]};
-  assign significand_b = {1'b1, b[6:0]};
-
-  assign nonzero = (a[14:7] != 8'd0) && (b[14:7] != 8'd0);
-  assign negative = nonzero && (a[15] ^ b[15]);
-  assign magnitude = significand_a * significand_b;
-  assign exponent_sum = {1'b0, a[14:7]} + {1'b0, b[14:7]};
+  // Sums of nonzero products are at least 2, so a zero product given 0
+  // never wins the slice maximum.
+  assign exponent_sum = nonzero ? ({1'b0, exponent_a} + {1'b0, exponent_b}) : 9'd0;
 
 endmodule

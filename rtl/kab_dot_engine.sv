@@ -1,10 +1,10 @@
 // Dot-product engine for S = Q·K or dP = dO·V
 //
-// Each cycle takes one slice of W BF16 pairs. The exact products and their
-// largest exponent are registered first, then every product is aligned into
-// the 32-bit window below that exponent, and the signed sum goes to the
-// accumulator, which adds one slice a cycle. After a key's last slice the
-// accumulator value is rounded once to FP32, six cycles after that slice.
+// Each cycle takes one slice of W BF16 pairs. We register the decoded
+// operands, then the exact products with their largest exponent, then every
+// product aligned into the 32-bit window below that exponent, and the
+// accumulator adds the slice sum in. After a key's last slice the value is
+// rounded once to FP32 and leaves seven cycles after that slice came in.
 module kab_dot_engine
   import kab_pkg::*;
 (
@@ -23,32 +23,75 @@ module kab_dot_engine
   localparam int SUM_BITS = 33 + $clog2(W);
   localparam int ACC_BITS = 40;
 
-  // products
-  logic [W-1:0]       nonzero;
-  logic [W-1:0]       negative;
+  // operand decode
+  logic [W-1:0]      nonzero;
+  logic [W-1:0]      negative;
+  logic [W-1:0][8:0] exponent_sum;
+
+  for (genvar j = 0; j < W; j++) begin : g_operand
+    kab_bf16_product u_product (
+      .sign_a(in_a[16*j+15]),
+      .exponent_a(in_a[16*j+7 +: 8]),
+      .sign_b(in_b[16*j+15]),
+      .exponent_b(in_b[16*j+7 +: 8]),
+      .nonzero(nonzero[j]),
+      .negative(negative[j]),
+      .exponent_sum(exponent_sum[j])
+    );
+  end
+
+  // operand register
+  logic              operand_valid;
+  logic              operand_first;
+  logic              operand_last;
+  logic [W-1:0]      operand_nonzero;
+  logic [W-1:0]      operand_negative;
+  logic [W-1:0][8:0] operand_exponent;
+  logic [W-1:0][6:0] operand_fraction_a;
+  logic [W-1:0][6:0] operand_fraction_b;
+  logic              operand_clk;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      operand_valid <= 1'b0;
+      operand_first <= 1'b0;
+      operand_last <= 1'b0;
+    end else begin
+      operand_valid <= in_valid;
+      operand_first <= in_first;
+      operand_last <= in_last;
+    end
+  end
+
+  kab_clock_gate u_operand_gate (
+    .clk(clk),
+    .enable(in_valid),
+    .test_enable(test_enable),
+    .gated_clk(operand_clk)
+  );
+
+  always_ff @(posedge operand_clk) begin
+    operand_nonzero <= nonzero;
+    operand_negative <= negative;
+    operand_exponent <= exponent_sum;
+    for (int j = 0; j < W; j++) begin
+      operand_fraction_a[j] <= in_a[16*j +: 7];
+      operand_fraction_b[j] <= in_b[16*j +: 7];
+    end
+  end
+
+  // products and maximum exponent
   logic [W-1:0][15:0] magnitude;
-  logic [W-1:0][8:0]  exponent_sum;
-  logic [W-1:0][8:0]  exponent;
   logic [8:0]         max_exponent;
 
   for (genvar j = 0; j < W; j++) begin : g_product
-    kab_bf16_product u_product (
-      .a(in_a[16*j +: 16]),
-      .b(in_b[16*j +: 16]),
-      .nonzero(nonzero[j]),
-      .negative(negative[j]),
-      .magnitude(magnitude[j]),
-      .exponent_sum(exponent_sum[j])
-    );
-
-    // Exponent sums are at least 2, so 0 never wins over a nonzero product.
-    assign exponent[j] = nonzero[j] ? exponent_sum[j] : 9'd0;
+    assign magnitude[j] = {1'b1, operand_fraction_a[j]} * {1'b1, operand_fraction_b[j]};
   end
 
   kab_dot_max_exponent #(
     .COUNT(W)
   ) u_max_exponent (
-    .exponent(exponent),
+    .exponent(operand_exponent),
     .maximum(max_exponent)
   );
 
@@ -69,24 +112,24 @@ module kab_dot_engine
       product_first <= 1'b0;
       product_last <= 1'b0;
     end else begin
-      product_valid <= in_valid;
-      product_first <= in_first;
-      product_last <= in_last;
+      product_valid <= operand_valid;
+      product_first <= operand_first;
+      product_last <= operand_last;
     end
   end
 
   kab_clock_gate u_product_gate (
     .clk(clk),
-    .enable(in_valid),
+    .enable(operand_valid),
     .test_enable(test_enable),
     .gated_clk(product_clk)
   );
 
   always_ff @(posedge product_clk) begin
-    product_nonzero <= nonzero;
-    product_negative <= negative;
+    product_nonzero <= operand_nonzero;
+    product_negative <= operand_negative;
     product_magnitude <= magnitude;
-    product_exponent <= exponent;
+    product_exponent <= operand_exponent;
     product_max <= max_exponent;
   end
 

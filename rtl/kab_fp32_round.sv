@@ -1,10 +1,10 @@
 // Accumulator value to FP32, rounded to nearest even in two stages
 //
-// The first stage takes the magnitude of the two's complement value and
-// counts its leading zeros. The second normalizes, rounds the 24 kept bits
-// on the guard and sticky bits, and writes zero below 2^-126 and infinity at
-// 2^128 or above, both with the value's sign. An empty key or a zero value
-// gives +0.
+// The first stage forms the magnitude of the two's complement value, counts
+// the leading zeros of its ones' complement in parallel, and makes the
+// coarse normalizing shift by whole bytes. The second makes the fine shift,
+// rounds on the guard and sticky bits, and writes zero below 2^-126 and
+// infinity at 2^128 or above, both with the value's sign.
 module kab_fp32_round #(
   parameter int ACC_BITS = 40
 ) (
@@ -19,38 +19,52 @@ module kab_fp32_round #(
   output logic [31:0]         out_value
 );
 
+  localparam int LEAD_BITS = $clog2(ACC_BITS + 1);
+  localparam int NORMAL_BITS = ACC_BITS + 1;
+
   // The value stands for in_value x 2^(in_exponent - 284). With its leading
   // one at bit p = ACC_BITS - 1 - lead, the FP32 exponent field is
   // in_exponent + p - 157.
   localparam int EXPONENT_OFFSET = 157 - (ACC_BITS - 1);
 
   // magnitude and leading zeros
-  logic                        negative;
-  logic                        is_zero;
-  logic [ACC_BITS-1:0]         magnitude;
-  logic [5:0]                  lead;
+  logic                   negative;
+  logic                   is_zero;
+  logic [ACC_BITS-1:0]    ones;
+  logic [ACC_BITS-1:0]    magnitude;
+  logic [LEAD_BITS-1:0]   lead;
+  logic [NORMAL_BITS-1:0] coarse;
+  logic signed [10:0]     biased;
 
   assign negative = in_value[ACC_BITS-1];
   assign is_zero = !in_live || (in_value == '0);
-  assign magnitude = negative ? -in_value : in_value;
+  assign ones = in_value ^ {ACC_BITS{negative}};
+  assign magnitude = ones + ACC_BITS'(negative);
 
+  // We count on the ones' complement to keep the count off the negation's
+  // carry. For a negative power of two it is one too many, so the shift
+  // carries the leading one into the extra top bit, which stage two reads
+  // as an exponent one higher.
   always_comb begin
-    lead = 6'd0;
+    lead = LEAD_BITS'(ACC_BITS);
     for (int i = 0; i < ACC_BITS; i++) begin
-      if (magnitude[i]) begin
-        lead = 6'(ACC_BITS - 1 - i);
+      if (ones[i]) begin
+        lead = LEAD_BITS'(ACC_BITS - 1 - i);
       end
     end
   end
 
+  assign coarse = NORMAL_BITS'({1'b0, magnitude} << {lead[LEAD_BITS-1:3], 3'd0});
+  assign biased = 11'(in_exponent) - 11'(lead) - 11'(EXPONENT_OFFSET);
+
   // first stage register
-  logic                mid_valid;
-  logic                mid_negative;
-  logic                mid_zero;
-  logic [ACC_BITS-1:0] mid_magnitude;
-  logic [5:0]          mid_lead;
-  logic [8:0]          mid_exponent;
-  logic                mid_clk;
+  logic                   mid_valid;
+  logic                   mid_negative;
+  logic                   mid_zero;
+  logic [NORMAL_BITS-1:0] mid_coarse;
+  logic [2:0]             mid_fine;
+  logic signed [10:0]     mid_biased;
+  logic                   mid_clk;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -70,12 +84,14 @@ module kab_fp32_round #(
   always_ff @(posedge mid_clk) begin
     mid_negative <= negative;
     mid_zero <= is_zero;
-    mid_magnitude <= magnitude;
-    mid_lead <= lead;
-    mid_exponent <= in_exponent;
+    mid_coarse <= coarse;
+    mid_fine <= lead[2:0];
+    mid_biased <= biased;
   end
 
-  // normalize and round
+  // fine shift and round
+  logic                overflow;
+  logic                leading;
   logic [ACC_BITS-2:0] below_lead;
   logic [22:0]         fraction;
   logic                guard;
@@ -83,28 +99,47 @@ module kab_fp32_round #(
   logic                round_up;
   logic                round_carry;
   logic [22:0]         rounded;
-  logic signed [10:0]  biased;
-  logic [31:0]         result;
+  logic                bump;
 
-  // The leading one is dropped by the shift, so a carry out of the rounded
-  // fraction means the significand became 2.0 and the exponent moves up.
-  assign below_lead = (ACC_BITS-1)'(mid_magnitude << mid_lead);
+  // Below the leading one all bits are zero after an overflow, so the
+  // fraction, guard and sticky bits need no select.
+  assign {overflow, leading, below_lead} = mid_coarse << mid_fine;
   assign fraction = below_lead[ACC_BITS-2 -: 23];
   assign guard = below_lead[ACC_BITS-25];
   assign sticky = |below_lead[ACC_BITS-26:0];
   assign round_up = guard && (sticky || fraction[0]);
   assign {round_carry, rounded} = {1'b0, fraction} + 24'(round_up);
-  assign biased = 11'(mid_exponent) - 11'(mid_lead) - 11'(EXPONENT_OFFSET) + 11'(round_carry);
+  assign bump = overflow || round_carry;
+
+  // exponent and range, for both values of the bump
+  logic       under_plain;
+  logic       under_bumped;
+  logic       over_plain;
+  logic       over_bumped;
+  logic [7:0] field_plain;
+  logic [7:0] field_bumped;
+  logic       underflow;
+  logic       too_large;
+  logic [31:0] result;
+
+  assign under_plain = mid_biased <= 11'sd0;
+  assign under_bumped = mid_biased <= -11'sd1;
+  assign over_plain = mid_biased >= 11'sd255;
+  assign over_bumped = mid_biased >= 11'sd254;
+  assign field_plain = mid_biased[7:0];
+  assign field_bumped = mid_biased[7:0] + 8'd1;
+  assign underflow = bump ? under_bumped : under_plain;
+  assign too_large = bump ? over_bumped : over_plain;
 
   always_comb begin
     if (mid_zero) begin
       result = 32'd0;
-    end else if (biased <= 11'sd0) begin
+    end else if (underflow) begin
       result = {mid_negative, 31'd0};
-    end else if (biased >= 11'sd255) begin
+    end else if (too_large) begin
       result = {mid_negative, 8'hFF, 23'd0};
     end else begin
-      result = {mid_negative, biased[7:0], rounded};
+      result = {mid_negative, bump ? field_bumped : field_plain, rounded};
     end
   end
 
@@ -129,5 +164,8 @@ module kab_fp32_round #(
   always_ff @(posedge out_clk) begin
     out_value <= result;
   end
+
+  // checks
+  leading_one_placed: assert property (@(posedge clk) disable iff (!rst_n) mid_valid && !mid_zero |-> overflow != leading);
 
 endmodule

@@ -31,7 +31,7 @@ module kab_tile
 );
 
   // cycles from a slice at the dot engines' inputs to S and dP
-  localparam int DOT_LATENCY = 6;
+  localparam int DOT_LATENCY = 7;
 
   assign scan_out = '0;
 

@@ -52,6 +52,20 @@ def cases(rng, count):
     yield "zero times ones", [0] * HEAD_DIM, [0x3F80] * HEAD_DIM
     yield "negative zeros", [0x8000] * HEAD_DIM, [0x3F80] * HEAD_DIM
 
+    # negative powers of two, down to an accumulator of -1 after a shift
+    # of 50 places
+    yield "negative ones", [0xBF80] * HEAD_DIM, [0x3F80] * HEAD_DIM
+    for j in range(0, HEAD_DIM, 7):
+        a_row = [0] * HEAD_DIM
+        a_row[j] = bf16(1, rng.randint(60, 190), 0)
+        yield "one negative power of two", a_row, [0x3F80] * HEAD_DIM
+    a_row = [0] * HEAD_DIM
+    b_row = [0x3F80] * HEAD_DIM
+    a_row[0] = 0xBF80
+    a_row[numerics.W] = bf16(0, 177, 0)
+    a_row[numerics.W + 1] = bf16(1, 177, 0)
+    yield "minus one after a long shift", a_row, b_row
+
     # first slices empty, then one live slice
     for live_slice in range(HEAD_DIM // numerics.W):
         a_row = [0] * HEAD_DIM
