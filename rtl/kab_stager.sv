@@ -81,7 +81,7 @@ module kab_stager
   logic         take_entry;
   logic         entry_clk;
 
-  assign rd_ready = !held_valid || consume;
+  assign rd_ready = rst_n && (!held_valid || consume);
   assign take_entry = rd_valid && rd_ready;
 
   always_ff @(posedge clk) begin
