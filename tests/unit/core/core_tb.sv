@@ -177,18 +177,22 @@ module core_tb;
   logic [63:0]  rows [MAX_WORDS + 1];
   int           entry_count;
   int           slice_count;
+  int           resume;
+  int           reset_at;
 
   initial begin
     if (!$value$plusargs("test=%s", test_name)) test_name = "sustained";
     if (!$value$plusargs("pace=%s", pace)) pace = "fabric";
     if (!$value$plusargs("credit=%s", credit_mode)) credit_mode = "fixed";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if (!$value$plusargs("reset_at=%d", reset_at)) reset_at = -1;
     if (!$value$plusargs("cases=%s", case_dir)) $fatal(1, "no +cases=DIR");
     void'($urandom(seed));
     $readmemh({case_dir, "/", test_name, "_entries.hex"}, entries);
     $readmemh({case_dir, "/", test_name, "_slices.hex"}, slices);
     $readmemh({case_dir, "/", test_name, "_rows.hex"}, rows);
-    entry_count = int'(entries[0]);
+    entry_count = int'(entries[0][31:0]);
+    resume = int'(entries[0][63:32]);
     slice_count = int'(slices[0]);
     if (entry_count < 1 || entry_count > MAX_ENTRIES) $fatal(1, "bad entry count %0d", entry_count);
     if (slice_count < 1 || slice_count > MAX_SLICES) $fatal(1, "bad slice count %0d", slice_count);
@@ -368,6 +372,28 @@ module core_tb;
     return count;
   endfunction
 
+  // Core reset in mid-traffic: the cut job's keys are all optional, and the
+  // stream resumes at the next job's first entry in the first cycle after it.
+  task automatic core_reset();
+    @(negedge clk);
+    rst_n = 1'b0;
+    repeat (2) @(negedge clk);
+    if (rd_ready || bc_valid || ld_valid != '0 || key_valid) fail("port active in reset");
+    repeat (2) @(negedge clk);
+    taken = resume;
+    arrived = resume + 1;
+    credit_due.delete();
+    outstanding = 0;
+    while (expected <= slice_count && slices[expected][287]) begin
+      expected++;
+    end
+    key_start = expected;
+    previous_valid = 1'b0;
+    for (int t = 0; t < NTILES; t++) loaded[t] = '0;
+    rst_n = 1'b1;
+    $display("core reset at cycle %0d, stream resumes at entry %0d", reset_at, resume);
+  endtask
+
   initial begin
     int idle;
     int gaps;
@@ -380,6 +406,7 @@ module core_tb;
     idle = 0;
     while (idle < 2000 && cycle < WATCHDOG_CYCLES) begin
       @(posedge clk);
+      if (cycle == reset_at) core_reset();
       if (bc_valid || ld_valid != '0 || taken < entry_count) idle = 0;
       else idle++;
     end
