@@ -138,6 +138,46 @@ def make_job(rng, kv_blocks, groups, c, scale, causal, q0):
                      groups, blocks, all_groups)
 
 
+def random_order(rng, kv_blocks, groups):
+    """A legal packet order drawn at random.
+
+    Rule 4 alone lets groups 0 and 1 of every pass run ahead of block 0 when
+    a pass has one or two groups, which no pair of Q/dO buffers can hold, so
+    a group also waits here for the last chunk of the block of the group two
+    places before it.
+    """
+    order = [("config",)]
+    chunks = 0
+    queries = 0
+    while chunks < kv_blocks * block.CHUNKS or queries < kv_blocks * groups:
+        b, n = divmod(chunks, block.CHUNKS)
+        p, i = divmod(queries, groups)
+        choices = []
+        if b < kv_blocks and (b < 2 or queries >= (b - 1) * groups):
+            choices.append(("kv", b, n))
+        held = queries < 2 or chunks >= ((queries - 2) // groups + 1) * block.CHUNKS
+        if p < kv_blocks and held and (i < 2 or chunks >= (p + 1) * block.CHUNKS):
+            choices.append(("q", p, i))
+        token = rng.choice(choices)
+        order.append(token)
+        if token[0] == "kv":
+            chunks += 1
+        else:
+            queries += 1
+    block.check_order(kv_blocks, groups, order)
+    return order
+
+
+def orders_scenario(rng):
+    scenario = Scenario()
+    for kv_blocks, groups, c, scale, causal in ((3, 3, 30.0, 0.125, True), (2, 1, 8.0, 0.5, False),
+                                                (4, 2, 60.0, 0.0442, True), (1, 4, 22.0, 0.3, False)):
+        job = make_job(rng, kv_blocks, groups, c, scale, causal, rng.randrange(0, 256))
+        job.order = random_order(rng, kv_blocks, groups)
+        scenario.job(job)
+    return scenario
+
+
 def sustained_scenario(rng):
     scenario = Scenario()
     scenario.job(make_job(rng, 4, 2, 30.0, 0.125, False, 200))
@@ -201,6 +241,7 @@ SCENARIOS = {
     "jobs": jobs_scenario,
     "abort": abort_scenario,
     "reset": reset_scenario,
+    "orders": orders_scenario,
 }
 
 

@@ -31,6 +31,8 @@ BENCHES = {
             ["+test=abort", "+pace=fabric", "+credit=fixed"],
             ["+test=abort", "+pace=full", "+credit=random"],
             ["+test=abort", "+pace=random", "+credit=random"],
+            ["+test=orders", "+pace=full", "+credit=random"],
+            ["+test=orders", "+pace=random", "+credit=fixed"],
             ["+test=reset", "+pace=full", "+credit=fixed", "+reset_at=700"],
             ["+test=reset", "+pace=fabric", "+credit=random", "+reset_at=2200"],
         ],
