@@ -166,6 +166,7 @@ module kab_stager
   logic chunk_done;
   logic block_done;
   logic group_done;
+  logic last_group;
   logic pass_done;
   logic accept_config;
   logic claim_half;
@@ -210,7 +211,8 @@ module kab_stager
   assign chunk_done = kv_write_enable && last_beat && held_last;
   assign block_done = chunk_done && chunk == 3'd7;
   assign group_done = consume && !is_abort && mode == GROUP && last_beat && held_last;
-  assign pass_done = group_done && group_count == groups - 16'd1;
+  assign last_group = group_count == groups - 16'd1;
+  assign pass_done = group_done && last_group;
 
   // next state
   logic kv_keep;
@@ -376,23 +378,27 @@ module kab_stager
     .gated_clk(counter_clk)
   );
 
+  // The counter clock runs only for a CONFIG, a block's last chunk or a
+  // group's last beat, so the mode alone selects the update and the wide
+  // load select stays off the entry decode.
   always_ff @(posedge counter_clk) begin
-    if (accept_config) begin
-      groups <= held_data[159:144];
-      group_count <= '0;
-      blocks_left <= held_data[143:128];
-      passes_left <= held_data[143:128];
-    end else begin
-      if (block_done) begin
+    case (mode)
+      CHUNK: begin
         blocks_left <= blocks_left - 16'd1;
       end
-      if (group_done) begin
-        group_count <= pass_done ? '0 : group_count + 16'd1;
+      GROUP: begin
+        group_count <= last_group ? '0 : group_count + 16'd1;
+        if (last_group) begin
+          passes_left <= passes_left - 16'd1;
+        end
       end
-      if (pass_done) begin
-        passes_left <= passes_left - 16'd1;
+      default: begin
+        groups <= held_data[159:144];
+        group_count <= '0;
+        blocks_left <= held_data[143:128];
+        passes_left <= held_data[143:128];
       end
-    end
+    endcase
   end
 
   kab_clock_gate u_header_gate (
