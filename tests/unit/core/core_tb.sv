@@ -8,7 +8,7 @@ module core_tb;
   localparam int MAX_SLICES = 16384;
   localparam int MAX_WORDS = 8192;
   localparam int FIFO_DEPTH = 64;
-  localparam int WATCHDOG_CYCLES = 40000;
+  localparam int WATCHDOG_CYCLES = 60000;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
@@ -200,19 +200,34 @@ module core_tb;
              test_name, entry_count, slice_count, pace, credit_mode);
   end
 
-  // stream FIFO model: entries arrive at the pace chosen, at most FIFO_DEPTH ahead
-  int arrived = 0;
-  int taken = 0;
-  int fabric_phase = 0;
+  // stream FIFO model: entries arrive at the pace chosen, at most FIFO_DEPTH
+  // ahead, and a pause entry holds the stream back for the cycles it gives
+  localparam logic [1:0] TAG_PAUSE = 2'd3;
 
-  assign rd_valid = rst_n && taken < arrived;
+  int   arrived = 0;
+  int   taken = 0;
+  int   fabric_phase = 0;
+  int   pause_cycles = 0;
+  logic at_pause;
+
+  assign at_pause = taken < arrived && entries[taken + 1][258:257] == TAG_PAUSE;
+  assign rd_valid = rst_n && taken < arrived && !at_pause;
   assign rd_tag = entries[taken + 1][258:257];
   assign rd_last = entries[taken + 1][256];
   assign rd_data = entries[taken + 1][255:0];
 
   always @(posedge clk) begin
     if (rst_n) begin
-      if (rd_valid && rd_ready) taken <= taken + 1;
+      if (at_pause) begin
+        if (pause_cycles >= int'(entries[taken + 1][31:0])) begin
+          taken <= taken + 1;
+          pause_cycles <= 0;
+        end else begin
+          pause_cycles <= pause_cycles + 1;
+        end
+      end else if (rd_valid && rd_ready) begin
+        taken <= taken + 1;
+      end
       if (arrived < entry_count && arrived - taken < FIFO_DEPTH) begin
         case (pace)
           "full": arrived <= arrived + 1;

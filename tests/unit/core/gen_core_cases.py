@@ -65,6 +65,7 @@ def divider_cases(rng, count):
 TAG_DATA = 0
 TAG_HEADER = 1
 TAG_ABORT = 2
+TAG_PAUSE = 3
 
 
 class Scenario:
@@ -81,6 +82,10 @@ class Scenario:
 
     def abort(self):
         self.entry(TAG_ABORT, True, 0)
+
+    def pause(self, cycles):
+        """Not an entry: the bench holds the stream back for ``cycles``."""
+        self.entry(TAG_PAUSE, False, cycles)
 
     def packet(self, packet, beats=None, last_at=None):
         """A packet's entries, optionally cut to ``beats`` with TLAST at ``last_at``."""
@@ -217,6 +222,26 @@ def abort_scenario(rng):
     scenario.job(aborted, stop_at=9)
     scenario.abort()
     scenario.job(make_job(rng, 1, 1, 45.0, 0.2, False, 32), clear=True)
+
+    # a CONFIG aborted at once, while its k is still being divided
+    aborted = make_job(rng, 1, 1, 3.0, 7.0, True, 0)
+    scenario.job(aborted, stop_at=1)
+    scenario.abort()
+    scenario.job(make_job(rng, 1, 2, 27.0, 0.15, False, 72), clear=True)
+
+    # Jobs aborted while their first group loads, early and late, and once
+    # it is loaded and waits for its block; each comes after a pause long
+    # enough for the earlier jobs to finish, so the loader is free for it.
+    for cut, beats in ((2, 0), (3, 30), (7, 20)):
+        scenario.pause(2500)
+        aborted = make_job(rng, 1, 2, 9.0, 1.5, False, 0)
+        aborted.order = [("config",), ("q", 0, 0), ("kv", 0, 0), ("q", 0, 1)] + [
+            ("kv", 0, n) for n in range(1, block.CHUNKS)]
+        packets = scenario.job(aborted, stop_at=cut)
+        if beats:
+            scenario.packet(packets[cut], beats=beats, last_at=-1)
+        scenario.abort()
+    scenario.job(make_job(rng, 1, 2, 33.0, 0.11, True, 80), clear=True)
 
     # a Q group with no job open, written whole
     spare = make_job(rng, 1, 1, 10.0, 1.0, False, 0)
