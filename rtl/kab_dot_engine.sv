@@ -1,7 +1,7 @@
 // Dot-product engine for S = Q·K or dP = dO·V
 //
-// Each cycle takes one slice of W BF16 pairs. We register the decoded
-// operands, then the exact products with their largest exponent, then every
+// Each cycle takes one slice of W BF16 pairs. We register the operands,
+// then the exact products with their largest exponent, then every
 // product aligned into the 32-bit window below that exponent, and the
 // accumulator adds the slice sum in. After a key's last slice the value is
 // rounded once to FP32 and leaves seven cycles after that slice came in.
@@ -23,33 +23,13 @@ module kab_dot_engine
   localparam int SUM_BITS = 33 + $clog2(W);
   localparam int ACC_BITS = 40;
 
-  // operand decode
-  logic [W-1:0]      nonzero;
-  logic [W-1:0]      negative;
-  logic [W-1:0][8:0] exponent_sum;
-
-  for (genvar j = 0; j < W; j++) begin : g_operand
-    kab_bf16_product u_product (
-      .sign_a(in_a[16*j+15]),
-      .exponent_a(in_a[16*j+7 +: 8]),
-      .sign_b(in_b[16*j+15]),
-      .exponent_b(in_b[16*j+7 +: 8]),
-      .nonzero(nonzero[j]),
-      .negative(negative[j]),
-      .exponent_sum(exponent_sum[j])
-    );
-  end
-
   // operand register
-  logic              operand_valid;
-  logic              operand_first;
-  logic              operand_last;
-  logic [W-1:0]      operand_nonzero;
-  logic [W-1:0]      operand_negative;
-  logic [W-1:0][8:0] operand_exponent;
-  logic [W-1:0][6:0] operand_fraction_a;
-  logic [W-1:0][6:0] operand_fraction_b;
-  logic              operand_clk;
+  logic            operand_valid;
+  logic            operand_first;
+  logic            operand_last;
+  logic [W*16-1:0] operand_a;
+  logic [W*16-1:0] operand_b;
+  logic            operand_clk;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -71,27 +51,35 @@ module kab_dot_engine
   );
 
   always_ff @(posedge operand_clk) begin
-    operand_nonzero <= nonzero;
-    operand_negative <= negative;
-    operand_exponent <= exponent_sum;
-    for (int j = 0; j < W; j++) begin
-      operand_fraction_a[j] <= in_a[16*j +: 7];
-      operand_fraction_b[j] <= in_b[16*j +: 7];
-    end
+    operand_a <= in_a;
+    operand_b <= in_b;
   end
 
   // products and maximum exponent
+  logic [W-1:0]       nonzero;
+  logic [W-1:0]       negative;
+  logic [W-1:0][8:0]  exponent_sum;
   logic [W-1:0][15:0] magnitude;
   logic [8:0]         max_exponent;
 
   for (genvar j = 0; j < W; j++) begin : g_product
-    assign magnitude[j] = {1'b1, operand_fraction_a[j]} * {1'b1, operand_fraction_b[j]};
+    kab_bf16_product u_product (
+      .sign_a(operand_a[16*j+15]),
+      .exponent_a(operand_a[16*j+7 +: 8]),
+      .sign_b(operand_b[16*j+15]),
+      .exponent_b(operand_b[16*j+7 +: 8]),
+      .nonzero(nonzero[j]),
+      .negative(negative[j]),
+      .exponent_sum(exponent_sum[j])
+    );
+
+    assign magnitude[j] = {1'b1, operand_a[16*j +: 7]} * {1'b1, operand_b[16*j +: 7]};
   end
 
   kab_dot_max_exponent #(
     .COUNT(W)
   ) u_max_exponent (
-    .exponent(operand_exponent),
+    .exponent(exponent_sum),
     .maximum(max_exponent)
   );
 
@@ -126,10 +114,10 @@ module kab_dot_engine
   );
 
   always_ff @(posedge product_clk) begin
-    product_nonzero <= operand_nonzero;
-    product_negative <= operand_negative;
+    product_nonzero <= nonzero;
+    product_negative <= negative;
     product_magnitude <= magnitude;
-    product_exponent <= operand_exponent;
+    product_exponent <= exponent_sum;
     product_max <= max_exponent;
   end
 

@@ -34,7 +34,6 @@ module kab_fp32_round #(
   logic [ACC_BITS-1:0]    magnitude;
   logic [LEAD_BITS-1:0]   lead;
   logic [NORMAL_BITS-1:0] coarse;
-  logic signed [10:0]     biased;
 
   assign negative = in_value[ACC_BITS-1];
   assign is_zero = !in_live || (in_value == '0);
@@ -55,15 +54,14 @@ module kab_fp32_round #(
   end
 
   assign coarse = NORMAL_BITS'({1'b0, magnitude} << {lead[LEAD_BITS-1:3], 3'd0});
-  assign biased = 11'(in_exponent) - 11'(lead) - 11'(EXPONENT_OFFSET);
 
   // first stage register
   logic                   mid_valid;
   logic                   mid_negative;
   logic                   mid_zero;
   logic [NORMAL_BITS-1:0] mid_coarse;
-  logic [2:0]             mid_fine;
-  logic signed [10:0]     mid_biased;
+  logic [LEAD_BITS-1:0]   mid_lead;
+  logic [8:0]             mid_exponent;
   logic                   mid_clk;
 
   always_ff @(posedge clk) begin
@@ -85,8 +83,8 @@ module kab_fp32_round #(
     mid_negative <= negative;
     mid_zero <= is_zero;
     mid_coarse <= coarse;
-    mid_fine <= lead[2:0];
-    mid_biased <= biased;
+    mid_lead <= lead;
+    mid_exponent <= in_exponent;
   end
 
   // fine shift and round
@@ -103,7 +101,7 @@ module kab_fp32_round #(
 
   // Below the leading one all bits are zero after an overflow, so the
   // fraction, guard and sticky bits need no select.
-  assign {overflow, leading, below_lead} = mid_coarse << mid_fine;
+  assign {overflow, leading, below_lead} = mid_coarse << mid_lead[2:0];
   assign fraction = below_lead[ACC_BITS-2 -: 23];
   assign guard = below_lead[ACC_BITS-25];
   assign sticky = |below_lead[ACC_BITS-26:0];
@@ -112,6 +110,7 @@ module kab_fp32_round #(
   assign bump = overflow || round_carry;
 
   // exponent and range, for both values of the bump
+  logic signed [10:0] biased;
   logic       under_plain;
   logic       under_bumped;
   logic       over_plain;
@@ -122,12 +121,13 @@ module kab_fp32_round #(
   logic       too_large;
   logic [31:0] result;
 
-  assign under_plain = mid_biased <= 11'sd0;
-  assign under_bumped = mid_biased <= -11'sd1;
-  assign over_plain = mid_biased >= 11'sd255;
-  assign over_bumped = mid_biased >= 11'sd254;
-  assign field_plain = mid_biased[7:0];
-  assign field_bumped = mid_biased[7:0] + 8'd1;
+  assign biased = 11'(mid_exponent) - 11'(mid_lead) - 11'(EXPONENT_OFFSET);
+  assign under_plain = biased <= 11'sd0;
+  assign under_bumped = biased <= -11'sd1;
+  assign over_plain = biased >= 11'sd255;
+  assign over_bumped = biased >= 11'sd254;
+  assign field_plain = biased[7:0];
+  assign field_bumped = biased[7:0] + 8'd1;
   assign underflow = bump ? under_bumped : under_plain;
   assign too_large = bump ? over_bumped : over_plain;
 
