@@ -60,11 +60,19 @@ def read_def(path):
     except OSError as error:
         raise Unreadable(f"{path}: {error.strerror}")
     units = re.search(r"UNITS DISTANCE MICRONS (\d+)", text)
-    die = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
+    die = re.search(r"^DIEAREA (.*?);", text, re.M)
     if not units or not die:
         raise Unreadable(f"{path}: no UNITS or DIEAREA")
     scale = float(units.group(1))
-    design = {"die": [int(value) / scale for value in die.groups()], "scale": scale}
+    points = [(int(x) / scale, int(y) / scale) for x, y in re.findall(r"\( (-?\d+) (-?\d+) \)", die.group(1))]
+    if len(points) == 2:
+        (lx, ly), (ux, uy) = points
+        points = [(lx, ly), (ux, ly), (ux, uy), (lx, uy)]
+    if len(points) < 3:
+        raise Unreadable(f"{path}: DIEAREA has {len(points)} points")
+    xs = [x for x, _ in points]
+    ys = [y for _, y in points]
+    design = {"die": [min(xs), min(ys), max(xs), max(ys)], "polygon": points, "scale": scale}
 
     rows = []
     for match in re.finditer(r"^ROW \S+ \S+ (-?\d+) (-?\d+) \S+ DO (\d+) BY (\d+) STEP (\d+) (\d+)", text, re.M):
@@ -238,7 +246,7 @@ def check_layers(report, design, layers, settings):
     report.item("routing layers", not above, f"pins and wires up to {top}; above it: {above}")
 
 
-def check_chains(report, design, masters, settings):
+def check_chains(report, design, masters, chain_numbers, longest):
     drivers = {}
     loads = {}
     for net, pins in design["nets"].items():
@@ -277,12 +285,10 @@ def check_chains(report, design, masters, settings):
 
     scan_flops = {name for name, component in design["components"].items()
                   if "SI" in masters[component["master"]]["pins"]}
-    chains = settings["scan"]["chains"]
-    longest = settings["scan"]["max_length"]
     visited = set()
     lengths = []
     faults = []
-    for chain in range(chains):
+    for chain in chain_numbers:
         port = f"scan_in[{chain}]"
         if port not in net_of_port:
             faults.append(f"no port {port}")
@@ -315,7 +321,45 @@ def check_chains(report, design, masters, settings):
     if any(length > longest for length in lengths):
         faults.append(f"a chain is longer than {longest}")
     report.item("scan chains", not faults,
-                f"{chains} chains of {lengths}, {len(scan_flops)} scan flops; {faults[:3]}")
+                f"{len(chain_numbers)} chains of {lengths}, {len(scan_flops)} scan flops; {faults[:3]}")
+
+
+def on_boundary(polygon, x, y, tolerance=0.5):
+    for (x1, y1), (x2, y2) in zip(polygon, polygon[1:] + polygon[:1]):
+        if abs(x1 - x2) < 1e-9 and abs(x - x1) < tolerance and min(y1, y2) - tolerance <= y <= max(y1, y2) + tolerance:
+            return True
+        if abs(y1 - y2) < 1e-9 and abs(y - y1) < tolerance and min(x1, x2) - tolerance <= x <= max(x1, x2) + tolerance:
+            return True
+    return False
+
+
+def check_top_pins(report, design):
+    signal = [(name, pin) for name, pin in design["pins"].items() if pin["use"] not in ("POWER", "GROUND")]
+    inside = [name for name, pin in signal
+              if pin["x"] is None or not on_boundary(design["polygon"], pin["x"], pin["y"])]
+    report.item("pins", bool(signal) and not inside,
+                f"{len(signal)} signal pins on the outline; {len(inside)} off it {inside[:3]}")
+
+
+def check_halos(report, design, masters, halo):
+    blocks = []
+    for name, component in design["components"].items():
+        master = masters[component["master"]]
+        if master["class"] == "BLOCK" and component["placed"]:
+            width, height = master["width"], master["height"]
+            blocks.append((component["x"] - halo, component["y"] - halo,
+                           component["x"] + width + halo, component["y"] + height + halo))
+    crowded = []
+    for name, component in design["components"].items():
+        master = masters[component["master"]]
+        if master["class"] != "CORE" or not component["placed"]:
+            continue
+        x, y = component["x"], component["y"]
+        for lx, ly, ux, uy in blocks:
+            if x < ux - 1e-6 and x + master["width"] > lx + 1e-6 and y < uy - 1e-6 and y + master["height"] > ly + 1e-6:
+                crowded.append(name)
+                break
+    report.item("keepouts", not crowded, f"{len(crowded)} cells within {halo} um of a macro or tile {crowded[:3]}")
 
 
 def check_top(report, design, masters, settings, outline, block):
@@ -361,17 +405,37 @@ def check_top(report, design, masters, settings, outline, block):
     report.item("channel tracks", bool(lines) and not short, f"{'; '.join(lines)}; short: {short}")
 
 
+def check_tile(report, design, masters, layers, settings):
+    check_outline(report, design, settings)
+    check_utilization(report, design, masters, settings)
+    check_keepouts(report, design, masters, settings)
+    check_pins(report, design, settings)
+    check_macros(report, design, masters)
+    check_layers(report, design, layers, settings)
+    check_chains(report, design, masters, list(range(settings["scan"]["chains"])), settings["scan"]["max_length"])
+
+
+def check_top_level(report, design, masters, layers, settings, outline, block):
+    if block not in masters:
+        raise Unreadable(f"no LEF for {block}")
+    check_top(report, design, masters, settings, outline, block)
+    check_halos(report, design, masters, settings["floorplan"]["macro_halo_um"])
+    check_top_pins(report, design)
+    check_layers(report, design, layers, settings)
+    scan = settings["scan"]
+    chains = list(range(scan["first_core_chain"], scan["first_core_chain"] + scan["core_chains"]))
+    check_chains(report, design, masters, chains + [scan["fabric_chain"]], scan["max_length"])
+
+
 def main():
-    parser = argparse.ArgumentParser()
-    parser.add_argument("--settings", required=True)
-    parser.add_argument("--def", dest="def_file", required=True)
-    parser.add_argument("--lef", nargs="+", required=True)
-    parser.add_argument("--top-def")
-    parser.add_argument("--top-settings")
-    parser.add_argument("--top-outline", help="the top's outline JSON with its channels")
-    parser.add_argument("--top-lef", nargs="*", default=[], help="macro LEFs of the top")
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--level", choices=["tile", "top"], default="tile")
+    parser.add_argument("--settings", required=True, help="the level's settings.toml")
+    parser.add_argument("--def", dest="def_file", required=True, help="the level's placed DEF")
+    parser.add_argument("--lef", nargs="+", required=True,
+                        help="technology, cell and, at the top, macro and tile LEFs")
+    parser.add_argument("--outline", help="the top's outline JSON, with its channels")
     parser.add_argument("--block", default="kab_tile")
-    parser.add_argument("--block-lef")
     args = parser.parse_args()
 
     report = Report()
@@ -380,25 +444,16 @@ def main():
             settings = tomllib.load(handle)
         masters, layers = read_lef(args.lef)
         design = read_def(args.def_file)
-        check_outline(report, design, settings)
-        check_utilization(report, design, masters, settings)
-        check_keepouts(report, design, masters, settings)
-        check_pins(report, design, settings)
-        check_macros(report, design, masters)
-        check_layers(report, design, layers, settings)
-        check_chains(report, design, masters, settings)
-        if args.top_def:
-            if not (args.block_lef and args.top_settings and args.top_outline):
-                raise Unreadable("--top-def needs --block-lef, --top-settings and --top-outline")
-            top_masters, _ = read_lef([args.block_lef] + args.top_lef)
-            masters.update(top_masters)
-            with open(args.top_settings, "rb") as handle:
-                top_settings = tomllib.load(handle)
-            with open(args.top_outline) as handle:
+        if args.level == "tile":
+            check_tile(report, design, masters, layers, settings)
+        else:
+            if not args.outline:
+                raise Unreadable("the top needs --outline")
+            with open(args.outline) as handle:
                 outline = json.load(handle)
-            check_top(report, read_def(args.top_def), masters, top_settings, outline, args.block)
+            check_top_level(report, design, masters, layers, settings, outline, args.block)
     except (Unreadable, OSError, KeyError, ValueError, tomllib.TOMLDecodeError, json.JSONDecodeError) as error:
-        print(f"FAIL  input: {error}")
+        print(f"FAIL  input: {error!r}")
         print("floorplan check: could not read its input")
         return 2
     print(f"floorplan check: {report.failures} failed")

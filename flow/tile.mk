@@ -100,7 +100,7 @@ tile-views: tile-place $(TILE)/views/kab_tile_views.sdc
 uppercase = $(shell echo $(1) | tr a-z A-Z)
 
 tile-check: tile-place
-	python3 flow/check_floorplan.py --settings $(TILE_SETTINGS) --def $(TILE)/place/placed.def --lef $(TILE_LEFS)
+	python3 flow/check_floorplan.py --level tile --settings $(TILE_SETTINGS) --def $(TILE)/place/placed.def --lef $(TILE_LEFS)
 
 tile-flow: tile-place tile-picture tile-views tile-check
 
