@@ -1,11 +1,11 @@
 // Reset synchronizers and the reset handshake between the two domains
 //
 // Each pin is synchronized in its own domain. Either request first stops the
-// stream on the fabric side (fabric_stopped), and the core side enters reset
-// only once it has seen that. The fabric side keeps the stream stopped until
-// the core side has seen it, and then until the core side has left reset, so
-// a request of any length runs the whole sequence and no beat is accepted
-// while either side is held.
+// stream on the fabric side, and fabric_stopped and core_hold then run a
+// four-phase handshake: the core side enters reset when it sees
+// fabric_stopped and leaves it when fabric_stopped has fallen and its own pin
+// is released. The fabric side keeps the port closed until it sees core_hold
+// fall, so no beat is accepted while either side is held.
 module kab_reset_ctrl (
   input  logic fabric_clk,
   input  logic core_clk,
@@ -23,8 +23,11 @@ module kab_reset_ctrl (
   logic core_request_seen;
   logic core_hold_seen;
   logic fabric_stopped;
+  logic fabric_stopped_next;
   logic fabric_stopped_seen;
   logic fabric_request;
+  logic request_pending;
+  logic raise;
 
   // pin synchronizers
   kab_sync2 u_fabric_pin_sync (
@@ -60,21 +63,29 @@ module kab_reset_ctrl (
   );
 
   // fabric side
+  // fabric_stopped rises only once core_hold is seen low, so a core_hold
+  // still high from the previous reset is never taken as the answer to a new
+  // request. A request that comes while that is pending waits in
+  // request_pending with the port closed.
   assign fabric_request = !fabric_pin_n || core_request_seen;
+  assign raise = (fabric_request || request_pending) && !fabric_stopped && !core_hold_seen;
+  assign fabric_stopped_next = raise || (fabric_stopped && (!core_hold_seen || fabric_request));
 
   always_ff @(posedge fabric_clk) begin
     fabric_position_reset <= !fabric_pin_n;
-    fabric_stopped <= fabric_request || (fabric_stopped && !core_hold_seen);
+    fabric_stopped <= fabric_stopped_next;
+    request_pending <= !fabric_stopped_next && (fabric_request || request_pending);
   end
 
-  assign fabric_hold = fabric_stopped || core_hold_seen;
-  assign stream_enable = !fabric_request && !fabric_stopped && !core_hold_seen;
+  assign fabric_hold = fabric_stopped || core_hold_seen || request_pending;
+  assign stream_enable = !fabric_request && !fabric_hold;
 
   // core side
-  // The request stays up until the core side is in reset, so that a pin
-  // pulse shorter than the fabric synchronizer's sampling window is not lost.
+  // A request is raised only from outside reset and stays up until the core
+  // side is in reset, so a pin pulse shorter than the fabric synchronizer's
+  // sampling window is not lost. A pin pulse during the reset only extends it.
   always_ff @(posedge core_clk) begin
-    core_request <= !core_pin_n || (core_request && !core_hold);
+    core_request <= !core_hold && (!core_pin_n || core_request);
     core_hold <= fabric_stopped_seen || (core_hold && !core_pin_n);
   end
 

@@ -96,6 +96,7 @@ module kab_stream_fifo (
   // read pointer
   logic empty;
   logic fetch;
+  logic output_valid;
   logic read_pointer_clk;
 
   kab_sync2 #(
@@ -107,7 +108,7 @@ module kab_stream_fifo (
   );
 
   assign empty = read_gray == write_gray_seen;
-  assign fetch = !read_reset && !empty && (!read_valid || read_ready);
+  assign fetch = !read_reset && !empty && (!output_valid || read_ready);
   assign read_pointer_next = read_pointer + POINTER_BITS'(1);
 
   kab_clock_gate u_read_pointer_gate (
@@ -132,13 +133,16 @@ module kab_stream_fifo (
 
   always_ff @(posedge read_clk) begin
     if (read_reset) begin
-      read_valid <= 1'b0;
+      output_valid <= 1'b0;
     end else if (fetch) begin
-      read_valid <= 1'b1;
+      output_valid <= 1'b1;
     end else if (read_ready) begin
-      read_valid <= 1'b0;
+      output_valid <= 1'b0;
     end
   end
+
+  // The register clears one cycle into the reset, so the reset masks it.
+  assign read_valid = output_valid && !read_reset;
 
   kab_clock_gate u_output_gate (
     .clk(read_clk),

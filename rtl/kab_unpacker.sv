@@ -8,8 +8,7 @@
 // abort marker in place of the offending beat and drops every later beat up
 // to a complete CONFIG, even while the FIFO is full.
 module kab_unpacker
-  import kab_pkg::PKT_CONFIG, kab_pkg::PKT_KV_CHUNK, kab_pkg::PKT_Q_GROUP, kab_pkg::CONFIG_SIGNATURE,
-         kab_pkg::KV_CHUNK_BEATS, kab_pkg::Q_GROUP_BEATS, kab_pkg::TAG_DATA, kab_pkg::TAG_HEADER, kab_pkg::TAG_ABORT;
+  import kab_pkg::*;
 (
   input  logic         clk,
   input  logic         test_enable,
