@@ -28,6 +28,8 @@ module kab_reset_ctrl (
   logic fabric_request;
   logic request_pending;
   logic raise;
+  logic pin_held;
+  logic pin_settled;
 
   // pin synchronizers
   kab_sync2 u_fabric_pin_sync (
@@ -65,20 +67,36 @@ module kab_reset_ctrl (
   // fabric side
   // fabric_stopped rises only once core_hold is seen low, so a core_hold
   // still high from the previous reset is never taken as the answer to a new
-  // request. A request that comes while that is pending waits in
-  // request_pending with the port closed.
+  // request. A request that comes meanwhile waits in request_pending with the
+  // port closed.
   assign fabric_request = !fabric_pin_n || core_request_seen;
-  assign raise = (fabric_request || request_pending) && !fabric_stopped && !core_hold_seen;
-  assign fabric_stopped_next = raise || (fabric_stopped && (!core_hold_seen || fabric_request));
+  assign raise = pin_held || ((fabric_request || request_pending) && !fabric_stopped && !core_hold_seen);
+  assign fabric_stopped_next = raise || (fabric_stopped && (!core_hold_seen || fabric_request || !pin_settled));
 
   always_ff @(posedge fabric_clk) begin
-    fabric_position_reset <= !fabric_pin_n;
     fabric_stopped <= fabric_stopped_next;
     request_pending <= !fabric_stopped_next && (fabric_request || request_pending);
   end
 
   assign fabric_hold = fabric_stopped || core_hold_seen || request_pending;
   assign stream_enable = !fabric_request && !fabric_hold;
+
+  // fabric pin history
+  // A pin held for PIN_HOLD_CYCLES raises fabric_stopped whatever the
+  // handshake's state, which is what sets it at power-up. The stop then
+  // lasts until the pin has been gone as long, which covers the round trip
+  // to the core side, so the forced stop never takes a stale core_hold.
+  localparam int PIN_HOLD_CYCLES = 8;
+
+  logic [PIN_HOLD_CYCLES-1:0] pin_history;
+
+  always_ff @(posedge fabric_clk) begin
+    pin_history <= {pin_history[PIN_HOLD_CYCLES-2:0], !fabric_pin_n};
+  end
+
+  assign pin_held = &pin_history;
+  assign pin_settled = !(|pin_history);
+  assign fabric_position_reset = pin_history[0];
 
   // core side
   // A request is raised only from outside reset and stays up until the core
