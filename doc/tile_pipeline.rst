@@ -16,24 +16,24 @@ Cycle 0 is the cycle in which a key's slice 7 is on the ``bc_`` inputs.
 Each row names the logic between two register banks and the registers at
 its end. The S and dP engines are identical and run side by side.
 
-=======  ====================================================  ==========================
-cycle    logic                                                 registers at its end
-=======  ====================================================  ==========================
-0        tile edge                                             ``slice_*``, ``load_*``
-1        row store slice select, with the shadow bypass        ``operand_a``, ``operand_b``
-2        zero test, exponent sums, slice maximum, 8x8 products ``product_*``
-3        alignment into the 32-bit window below the maximum    ``aligned_*``
-4        slice sum, accumulator exponent and shift selects     ``step_*``, ``exponent``
-5        accumulator loop: one shift, conditional-sum add      ``running``, ``result_*``
-6        rounder: negation, leading zeros, byte shift          ``mid_*``
-7        rounder: fine shift, round to nearest even, exponent  ``out_value`` (S, dP)
-8, 9     u = k·S                                               soft-cap unit
-10 - 12  t = tanh(u)                                           soft-cap unit
-13, 14   c·t − L, fused                                        soft-cap unit
-15 - 18  exp, with range reduction                             soft-cap unit
-19 - 22  dS, with dP − D and (1 − t²)·scale formed beside      soft-cap unit
-23       tile edge                                             ``res_*``
-=======  ====================================================  ==========================
+=======  =====================================================  ============================
+cycle    logic                                                  registers at its end
+=======  =====================================================  ============================
+0        tile edge                                              ``slice_*``, ``load_*``
+1        row store slice select, with the shadow bypass         ``operand_a``, ``operand_b``
+2        zero test, exponent sums, slice maximum, 8x8 products  ``product_*``
+3        alignment into the 32-bit window below the maximum     ``aligned_*``
+4        slice sum, accumulator exponent and shift selects      ``step_*``, ``exponent``
+5        accumulator loop: one shift, conditional-sum add       ``running``, ``result_*``
+6        rounder: negation, leading zeros, byte shift           ``mid_*``
+7        rounder: fine shift, round to nearest even, exponent   ``out_value`` (S, dP)
+8, 9     u = k·S                                                soft-cap unit
+10 - 12  t = tanh(u)                                            soft-cap unit
+13, 14   c·t − L, fused                                         soft-cap unit
+15 - 18  exp, with range reduction                              soft-cap unit
+19 - 22  dS, with dP − D and (1 − t²)·scale formed beside       soft-cap unit
+23       tile edge                                              ``res_*``
+=======  =====================================================  ============================
 
 The pair is on the ``res_`` outputs in cycle 24, so the latency is 24
 cycles against the interface's bound of 25. It is the same for every key,
