@@ -267,6 +267,7 @@ module kab_top_tb;
       if (held_valid && !reset_held &&
           (out_valid !== 1'b1 || out_data !== held_data || out_first !== held_first))
         fail($sformatf("core cycle %0d: a beat changed or left before it was taken", core_cycle));
+      if (out_valid === 1'b1 && !out_ready) ready_drops++;
       if (out_valid === 1'b1 && out_ready) take_beat(out_data, out_first, out_error);
       held_valid = out_valid === 1'b1 && !out_ready;
       held_data = out_data;
@@ -278,6 +279,8 @@ module kab_top_tb;
   bit discarding = 1'b0;
   int discard_stalls = 0;
   int beats_sent = 0;
+  int stream_stalls = 0;
+  int ready_drops = 0;
 
   always @(negedge fabric_clk) begin
     if (outputs_known && s_axis_tready !== 1'b0 && s_axis_tready !== 1'b1)
@@ -300,6 +303,7 @@ module kab_top_tb;
     s_axis_tdata = data;
     s_axis_tlast = last;
     while (s_axis_tready !== 1'b1) begin
+      stream_stalls++;
       if (discarding && !reset_held) begin
         discard_stalls++;
         if (discard_stalls == 2)
@@ -523,7 +527,8 @@ module kab_top_tb;
       if (!job_queue[i].optional && job_queue[i].count > 0)
         fail($sformatf("job %0d never started", job_queue[i].instance_id));
 
-    $display("top %s: %0d stream beats sent, %0d core cycles", test, beats_sent, core_cycle);
+    $display("top %s: %0d stream beats sent in %0d core cycles, %0d stream stalls, %0d beats held by out_ready",
+             test, beats_sent, core_cycle, stream_stalls, ready_drops);
     if (measured_beats > 0) begin
       rate = (2 * measured_beats * 1000) / (measured_last_cycle - measured_first_cycle + 1);
       $display("top %s: %0d pairs in %0d core cycles", test, 2 * measured_beats,
