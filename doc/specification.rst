@@ -1,0 +1,238 @@
+Kamsack-ABE specification
+=========================
+
+Kamsack-ABE recomputes attention scores for the backward pass of a
+soft-capped softmax. It takes K, V, Q, dO and the row statistics L and D on a
+256-bit AXI4-Stream from the compute core's router, keeps them in 14 SRAM
+macros, and sends one (P, dS) pair a core cycle to the core's matrix engine,
+which forms dQ, dK and dV. The block is built in ASAP7 for 1.11 GHz at the
+slow corner (SS, 0.63 V, 100 C, 5% OCV), as eight copies of one hardened
+tile (``kab_tile``) under a top level (``kamsack_abe``).
+
+What is seen at the ports, the packet formats and the legal stream order
+are in *Kamsack-ABE interface*. Every value is defined bit by bit in
+*Kamsack-ABE numerics*. The tile's stage map is in *Kamsack-ABE tile
+pipeline*, the reset sequence in *Kamsack-ABE resets* and the top's
+floorplan in *Kamsack-ABE floorplan*.
+
+Operation
+---------
+
+A job is one CONFIG packet followed by passes. A pass holds one 64-key block
+of K and V against a series of Q groups, where a group is eight query rows
+of Q and dO with their L and D. K and V stay outer and Q inner, because
+refilling K and V for every group would take 640 ns of stream against
+461 ns of compute.
+
+Each tile owns one query row of the current group. Every core cycle the
+feeder broadcasts one slice of W = 8 elements of K and of V to all eight
+tiles. A tile multiplies the slice with its stored Q and dO elements, so
+after eight cycles it holds S = Q·K and dP = dO·V for one key. Its soft-cap
+unit then forms
+
+    t = tanh(scale·S/c), P = exp(c·t − L), dS = P·(dP − D)·(1 − t²)·scale
+
+and zeros both where the causal flag is set and the key position is above
+the query position. Eight tiles give one pair a cycle, so a group against
+one block takes 512 cycles, and the collector sends two pairs a beat on the
+64-bit output link.
+
+The tiles never stall. The feeder issues a key only when it holds a credit
+from the collector, which has room for eight keys' pairs, so backpressure on
+the output link stops the feeder and nothing else. Each tile receives its
+next row set into shadow registers over the load lane during the previous
+group, and swaps it in with slice 0 of the next group's first key. L, D,
+the positions and the job constants travel down the tile's pipeline with
+each key, so the swap never reaches a key that is still in the chain
+(finding R1 of *Kamsack-ABE design review*).
+
+Units
+-----
+
+The first synthesis at the slow corner counts every unit. The table gives
+the plan's estimates next to those counts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Clock
+     - Level
+     - Job
+     - Cells (plan)
+   * - unpacker
+     - fabric
+     - top
+     - stream slave, header and length checks, legal order, CONFIG decode, FIFO write
+     - 2,500
+   * - stream FIFO
+     - both
+     - top
+     - 64 entries in four 64x64 two-port macros, tags in flops, Gray pointers
+     - 1,000
+   * - stager
+     - core
+     - top
+     - FIFO read, K/V and Q/dO writes, L and D registers, buffer states
+     - 2,500
+   * - feeder
+     - core
+     - top
+     - pass and group sequencing, slice reads, tile loads, credits, k divider
+     - 3,000
+   * - spine
+     - core
+     - top
+     - register stages for every tile tap, out and back
+     - 6,500
+   * - collector
+     - core
+     - top
+     - result queues, row order, two pairs a beat, output link
+     - 5,000
+   * - resets and clock gates
+     - both
+     - top
+     - reset synchronizers and handshake, reset pipeline
+     - 1,500
+   * - row store
+     - core
+     - tile
+     - current and shadow row set, slice select
+     - 9,000
+   * - dot engines
+     - core
+     - tile
+     - two engines of W exact products, alignment, sum, accumulator, FP32 rounding
+     - 17,000
+   * - soft-cap unit
+     - core
+     - tile
+     - u = k·S, tanh and exp tables, fused c·t − L, dS chain, BF16 rounding, mask
+     - 14,000 to 24,000
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Role
+     - Macro
+     - Count
+     - Use
+   * - stream FIFO
+     - fakeregfile_64x64
+     - 4
+     - written on fabric_clk, read on core_clk, 64 bits of each entry in each
+   * - K buffer
+     - fakeram_256x128
+     - 4
+     - two halves of two macros, one filling while the other is read
+   * - V buffer
+     - fakeram_256x128
+     - 4
+     - as K
+   * - Q/dO buffer
+     - fakeram7_64x256
+     - 2
+     - one group each, one filling while the other loads the tiles
+
+Block ``b`` of a job uses K/V half ``b mod 2``. Slice ``s`` of key ``j`` lies
+in macro ``s mod 2`` of its half at address ``4j + s/2``, so a stream beat,
+which carries two slices, writes both macros of a half in one cycle, and the
+feeder reads one word a cycle from each. A half is either filling or being
+read, so no single-port macro is read and written in the same cycle. In a
+Q/dO buffer, word ``8r + b`` holds beat ``b`` of row ``r``'s Q (b from 0 to 3)
+and word ``8r + 4 + b`` the same beat of its dO.
+
+The macros have a typical timing view only, so their timing carries a 10%
+derate, and every figure that rests on them is an estimate.
+
+Stream bandwidth
+----------------
+
+A pass at G groups takes 8 × 65 + 67·G stream beats, 1.25 ns each, against
+512·G core cycles of compute. At G = 2 that is 654 beats (818 ns) against
+1,024 cycles (922 ns), so the stream keeps up on average. The order in
+which the packets come matters as much, because a group's rows must be in
+the tiles' shadow registers before the previous group ends. The stream
+order of the interface sends the first half of block p's chunks, then group
+0 of pass p, then the other half, then the rest of pass p's groups, which
+keeps every load ahead of its use at two groups a pass (finding R16).
+
+Clocks and interface budgets
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Period
+     - Setup / hold uncertainty
+     - Domain
+   * - core
+     - core_clk
+     - 0.9009 ns
+     - 27 ps / 8 ps
+     - stager, feeder, spine, collector, tiles, FIFO read side
+   * - fabric
+     - fabric_clk
+     - 1.25 ns
+     - 38 ps / 8 ps
+     - unpacker, FIFO write side
+
+The clocks are asynchronous. The only crossings are the FIFO's Gray
+pointers, each through a two-flop synchronizer with the data qualified by
+them, and the reset request and acknowledgement. Every input is registered
+at the port and every output comes from a register, with one exception.
+
+The stream inputs arrive 560 ps into the fabric cycle, which leaves
+1.25 − 0.560 − 0.038 = 0.652 ns for the path into the input registers. The
+output link leaves 360 ps for the matrix engine. out_ready drives the
+output register's load enable directly, because a link that registers
+ready either loses or repeats a beat or runs at half rate (finding R2), and
+that path has 0.9009 − 0.360 − 0.027 = 0.514 ns.
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Clocks
+     - Held
+   * - func
+     - core_clk 0.9009 ns, fabric_clk 1.25 ns
+     - scan_en = 0
+   * - shift
+     - both at 10 ns
+     - scan_en = 1
+
+Every register is a scan flop except those in the macros, and scan chains
+never mix the clocks. A tile has eight chains of under 1,500 flops, and the
+top has four core chains and one fabric chain. Every register bank sits
+behind an ASAP7 clock gate (ICGx1) whose test enable is scan_en.
+
+Power
+-----
+
+The static drop limit of 2% for each rail is shared as 1.7% for the top and
+0.3% inside a tile, since the drops add. The grid runs from the tiles' M6
+straps through the top's M7 to an M8 and M9 mesh. It is fed at the core
+grid's bump sites, which lie on M9 on a 40 um pitch for each rail, VDD and
+VSS sites alternating along both axes. The SRAMs are counted at 4 mW for
+each 256x128, 3 mW for each 64x256 and 1 mW for each 64x64 macro. The eight
+K/V macros draw 32 mW, so they are spread in mirrored pairs across the
+corner region with logic between them (finding R7).
+
+Threshold voltages
+------------------
+
+Timing is closed at the slow corner first, with SLVT only where the stage
+map needs it (the accumulator loop is the one region planned for it). Once
+timing closes, cells move to RVT for leakage until each tile and the top
+hold at most 25% SLVT and at least 30% RVT, with setup and hold met in
+every mode and corner.
