@@ -62,6 +62,45 @@ dict for {master slots} [dict get $outline macros] {
     }
 }
 
+# Rows are cut out of the strips beside the tiles that no channel crosses,
+# before the taps go in, so that no tap or endcap is left there.
+set strips {}
+foreach box [dict get $outline blockages] {
+    lappend strips [lmap value $box { expr {round($value * $dbu)} }]
+}
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    set pieces [list [list [$box xMin] [$box xMax]]]
+    foreach strip $strips {
+        lassign $strip x0 y0 x1 y1
+        if {[$box yMax] <= $y0 || [$box yMin] >= $y1} continue
+        set kept {}
+        foreach piece $pieces {
+            lassign $piece low high
+            if {$high <= $x0 || $low >= $x1} { lappend kept $piece; continue }
+            if {$low < $x0} { lappend kept [list $low $x0] }
+            if {$high > $x1} { lappend kept [list $x1 $high] }
+        }
+        set pieces $kept
+    }
+    if {$pieces eq [list [list [$box xMin] [$box xMax]]]} continue
+    set site [$row getSite]
+    set step [$site getWidth]
+    set name [$row getName]
+    set orient [$row getOrient]
+    set y [$box yMin]
+    odb::dbRow_destroy $row
+    set part 0
+    foreach piece $pieces {
+        lassign $piece low high
+        set first [expr {$low + ($step - ($low - [$box xMin]) % $step) % $step}]
+        set sites [expr {($high - $first) / $step}]
+        if {$sites < 1} continue
+        odb::dbRow_create $block ${name}_$part $site $first $y $orient HORIZONTAL $sites $step
+        incr part
+    }
+}
+
 # taps
 # The halo cuts the rows around every macro and tile, which keeps cells out
 # of the macros' pin escapes.
@@ -82,12 +121,21 @@ lassign [dict get $outline notch] notch_x notch_y
 set die_width [dict get $outline width]
 
 # Ports in order along an edge from a start point, alternating between the
-# edge's two layers.
-proc place_row {ports layers x y dx dy} {
+# edge's two layers. Each pin lies wholly inside the die, reaching inwards
+# by its depth, because global routing gives no room to the half of a pin
+# that would stand in the notch.
+set depth [dict get $settings pins depth_um]
+proc place_row {ports layers x y dx dy inward_x inward_y} {
+    global depth
+    set tech [ord::get_db_tech]
+    set dbu [$tech getDbUnitsPerMicron]
     set index 0
     foreach port $ports {
         set layer [lindex $layers [expr {$index % 2}]]
-        place_pin -pin_name $port -layer $layer -location [list $x $y]
+        set width [expr {double([[$tech findLayer $layer] getWidth]) / $dbu}]
+        set size [expr {$inward_x == 0 ? [list $width $depth] : [list $depth $width]}]
+        set location [list [expr {$x + $inward_x * $depth / 2}] [expr {$y + $inward_y * $depth / 2}]]
+        place_pin -pin_name $port -layer $layer -location $location -pin_size $size
         set x [expr {$x + $dx}]
         set y [expr {$y + $dy}]
         incr index
@@ -106,9 +154,9 @@ proc bus {name low high} {
 set fabric_chain [dict get $settings scan fabric_chain]
 set horizontal_stream [concat {fabric_clk fabric_rst_n s_axis_tvalid s_axis_tlast} \
     [bus s_axis_tdata 128 255] [list "scan_in\[$fabric_chain\]" "scan_out\[$fabric_chain\]"]]
-place_row $horizontal_stream $vertical_layers [expr {$notch_x + $clearance}] $notch_y $pitch 0
+place_row $horizontal_stream $vertical_layers [expr {$notch_x + $clearance}] $notch_y $pitch 0 0 -1
 place_row [concat s_axis_tready [bus s_axis_tdata 0 127]] $horizontal_layers \
-    $notch_x [expr {$notch_y + $clearance}] 0 $pitch
+    $notch_x [expr {$notch_y + $clearance}] 0 $pitch -1 0
 
 # The output link leaves on the bottom edge below the collector, centred on
 # the K/V row, with the core clock, reset and scan enable beside it.
@@ -119,7 +167,7 @@ set bottom_ports [concat out_valid out_ready out_first out_error [bus out_data 0
     core_clk core_rst_n scan_en [bus scan_in $first_core_chain $last_core_chain] \
     [bus scan_out $first_core_chain $last_core_chain]]
 set bottom_start [expr {($row_left + $row_right) / 2 - [llength $bottom_ports] * $pitch / 2}]
-place_row $bottom_ports $vertical_layers $bottom_start 0 $pitch 0
+place_row $bottom_ports $vertical_layers $bottom_start 0 $pitch 0 0 1
 
 # Tile chains. Those of the vertical leg enter on the left edge in the
 # channel below their tile, those of the lower row straight below their
@@ -135,7 +183,7 @@ dict for {tile slot} [dict get $outline tiles] {
         [bus scan_out [expr {8 * $tile}] [expr {8 * $tile + 7}]]]
     switch $tile {
         0 - 1 - 2 - 3 {
-            place_row $ports $horizontal_layers 0 [expr {$y - $gap + $clearance}] 0 $pitch
+            place_row $ports $horizontal_layers 0 [expr {$y - $gap + $clearance}] 0 $pitch 1 0
         }
         5 - 7 {
             set upper_y $y
@@ -147,12 +195,12 @@ dict for {tile slot} [dict get $outline tiles] {
                 set mterm [$tile_master findMTerm "$kind\[[expr {$chain % 8}]\]"]
                 set pin_x [expr {double([[$mterm getBBox] xCenter]) / $dbu}]
                 if {$orient eq "MY"} { set pin_x [expr {$tile_width - $pin_x}] }
-                place_pin -pin_name $port -layer M5 -location [list [expr {$x + $pin_x}] 0]
+                place_row [list $port] {M5 M5} [expr {$x + $pin_x}] 0 0 0 0 1
             }
         }
     }
 }
-place_row $upper_ports $horizontal_layers $die_width [expr {$upper_y - $gap + $clearance}] 0 $pitch
+place_row $upper_ports $horizontal_layers $die_width [expr {$upper_y - $gap + $clearance}] 0 $pitch -1 0
 
 write_db $::env(FLOW_OUT)/floorplan.odb
 write_def $::env(FLOW_OUT)/floorplan.def

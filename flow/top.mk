@@ -1,0 +1,116 @@
+# kamsack_abe: synthesis, outline, floorplan, power grid, scan, placement,
+# global route and early sign-off
+
+TOP := build/top
+TOP_DESIGN := designs/kamsack_abe.json
+TOP_RTL ?= $(if $(wildcard $(TOP_DESIGN)),$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(TOP_DESIGN)))
+TOP_SDC_FUNC := constraints/kamsack_abe_func.sdc
+TOP_SDC_SHIFT := constraints/kamsack_abe_shift.sdc
+TOP_SETTINGS := flow/top/settings.toml
+
+# settings
+$(TOP)/settings.mk $(TOP)/settings.tcl: $(TOP_SETTINGS) flow/common/settings.py
+	@mkdir -p $(TOP)
+	python3 flow/common/settings.py $(TOP_SETTINGS) --prefix top --tcl $(TOP)/settings.tcl --make $(TOP)/settings.mk
+
+include $(TOP)/settings.mk
+
+# The tile enters as its abstract and its timing model at each corner.
+TOP_TILE_LEF := $(TILE)/views/lef/kab_tile.lef
+TOP_TILE_LIB_SLOW := $(TILE)/views/slow/kab_tile_SS.lib
+TOP_MACROS := fakeram_256x128 fakeram7_64x256 fakeregfile_64x64
+TOP_MACRO_LEFS := $(foreach macro,$(TOP_MACROS),$(PLATFORM)/lef/$(macro).lef)
+TOP_MACRO_LIBS := $(foreach macro,$(TOP_MACROS),$(ASAP7_LIB)/$(macro).lib)
+
+TOP_LIBS_SLOW := $(call asap7_libs,SS,$(TOP_SYNTH_VT))
+TOP_LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
+	$(foreach vt,$(TOP_SYNTH_VT),$(wildcard $(PLATFORM)/lef/asap7sc7p5t_28_$(call asap7_vt_tag,$(vt))_1x_*.lef)) \
+	$(TOP_MACRO_LEFS) $(TOP_TILE_LEF)
+
+TOP_LAYOUT_ENV = FLOW_LEFS="$(TOP_LEFS)" FLOW_LIBS="$(TOP_LIBS_SLOW) $(TOP_MACRO_LIBS) $(TOP_TILE_LIB_SLOW)" \
+	FLOW_PLATFORM=$(PLATFORM) FLOW_SETTINGS=$(TOP)/settings.tcl FLOW_THREADS=$(THREADS) \
+	FLOW_SDC=$(TOP_SDC_FUNC) FLOW_OUTLINE=$(TOP)/outline/outline.tcl
+TOP_LAYOUT_COMMON := flow/common/open.tcl $(TOP)/settings.tcl $(TOP)/outline/outline.tcl $(TOP_SDC_FUNC) \
+	$(TOP_TILE_LEF) $(TOP_TILE_LIB_SLOW)
+
+.PHONY: top-synth top-outline top-floorplan top-power-grid top-scan top-global-place top-place \
+	top-global-route top-picture top-check top-equivalence top-early top-flow
+
+# synthesis
+# The tile is a black box here. Its own flow hardens it, and the top's
+# layout reads its views.
+top-synth: $(TOP)/settings.mk
+	$(STAGE) $(TOP)/synth --inputs $(TOP_RTL) $(TOP_SDC_FUNC) $(TOP_SETTINGS) tools/synth.tcl \
+		--outputs synth.v -- env SYNTH_TOP=kamsack_abe SYNTH_OUT=$(TOP)/synth SYNTH_FILES="$(TOP_RTL)" \
+		SYNTH_LIBS="$(TOP_LIBS_SLOW) $(TOP_MACRO_LIBS)" SYNTH_DONT_USE="$(TOP_SYNTH_DONT_USE)" \
+		SYNTH_BLACKBOXES="$(TOP_SYNTH_BLACKBOXES)" SYNTH_EFFORT=$(TOP_SYNTH_EFFORT) \
+		SYNTH_SDC=$(TOP_SDC_FUNC) THREADS=$(THREADS) $(SYNTHESIS)
+	python3 flow/common/count_cells.py $(TOP)/synth/synth.v --top kamsack_abe --depth 1 | tee $(TOP)/synth/cells_by_unit.txt
+
+# outline, from the tile's abstract
+top-outline: $(TOP)/settings.mk
+	$(STAGE) $(TOP)/outline --inputs $(TOP_SETTINGS) $(TOP_TILE_LEF) flow/top/outline.py \
+		--outputs outline.tcl outline.json -- python3 flow/top/outline.py --settings $(TOP_SETTINGS) \
+		--tile-lef $(TOP_TILE_LEF) --platform $(PLATFORM) --json $(TOP)/outline/outline.json \
+		--tcl $(TOP)/outline/outline.tcl
+	@head -n 3 $(TOP)/outline/log.txt
+
+# layout stages
+top-floorplan: top-synth top-outline
+	$(STAGE) $(TOP)/floorplan --inputs $(TOP)/synth/synth.v flow/top/floorplan.tcl $(TOP_LAYOUT_COMMON) \
+		--outputs floorplan.odb floorplan.def -- env $(TOP_LAYOUT_ENV) FLOW_NETLIST=$(TOP)/synth/synth.v \
+		FLOW_OUT=$(TOP)/floorplan $(ROUTER) flow/top/floorplan.tcl
+
+top-power-grid: top-floorplan
+	$(STAGE) $(TOP)/power_grid --inputs $(TOP)/floorplan/floorplan.odb flow/top/power_grid.tcl $(TOP_LAYOUT_COMMON) \
+		--outputs power_grid.odb power_grid.def -- env $(TOP_LAYOUT_ENV) FLOW_IN=$(TOP)/floorplan/floorplan.odb \
+		FLOW_OUT=$(TOP)/power_grid $(ROUTER) flow/top/power_grid.tcl
+
+top-scan: top-power-grid
+	$(STAGE) $(TOP)/scan --inputs $(TOP)/power_grid/power_grid.odb flow/common/scan_swap.tcl $(TOP_LAYOUT_COMMON) \
+		--outputs scan.odb scan.def -- env $(TOP_LAYOUT_ENV) FLOW_IN=$(TOP)/power_grid/power_grid.odb \
+		FLOW_OUT=$(TOP)/scan $(ROUTER) flow/common/scan_swap.tcl
+
+top-global-place: top-scan
+	$(STAGE) $(TOP)/global_place --inputs $(TOP)/scan/scan.odb flow/top/global_place.tcl flow/top/scan_stitch.tcl \
+		flow/common/scan_stitch.tcl $(TOP_LAYOUT_COMMON) --outputs global_place.odb global_place.def \
+		-- env $(TOP_LAYOUT_ENV) FLOW_IN=$(TOP)/scan/scan.odb FLOW_OUT=$(TOP)/global_place \
+		$(ROUTER) flow/top/global_place.tcl
+
+top-place: top-global-place
+	$(STAGE) $(TOP)/place --inputs $(TOP)/global_place/global_place.odb flow/top/place.tcl $(TOP_LAYOUT_COMMON) \
+		--outputs placed.odb placed.def placed.v summary.txt -- env $(TOP_LAYOUT_ENV) \
+		FLOW_IN=$(TOP)/global_place/global_place.odb FLOW_OUT=$(TOP)/place $(ROUTER) flow/top/place.tcl
+	@cat $(TOP)/place/summary.txt
+
+# Global route of the placed top, with the overflow read per channel
+top-global-route: top-place
+	$(STAGE) $(TOP)/global_route --inputs $(TOP)/place/placed.odb flow/top/global_route.tcl $(TOP_LAYOUT_COMMON) \
+		--outputs global_route.def -- env $(TOP_LAYOUT_ENV) FLOW_IN=$(TOP)/place/placed.odb \
+		FLOW_OUT=$(TOP)/global_route $(ROUTER) flow/top/global_route.tcl
+	python3 flow/top/channels.py --outline $(TOP)/outline/outline.json --report $(TOP)/global_route/congestion.rpt \
+		--log $(TOP)/global_route/log.txt \
+		| tee $(TOP)/global_route/channels.txt
+
+top-picture: top-place
+	$(STAGE) $(TOP)/picture --inputs $(TOP)/place/placed.def flow/common/picture.tcl \
+		--outputs placed.png -- env FLOW_LEFS="$(TOP_LEFS)" FLOW_DEF=$(TOP)/place/placed.def \
+		FLOW_IMAGE=$(TOP)/picture/placed.png $(VIEWER) flow/common/picture.tcl
+
+top-check: top-place
+	python3 flow/check_floorplan.py --level top --settings $(TOP_SETTINGS) --def $(TOP)/place/placed.def \
+		--lef $(TOP_LEFS) --outline $(TOP)/outline/outline.json
+
+# The placed netlist against the RTL, in functional mode. The tile and the
+# macros are compared at their pins, so the tile's RTL stays out and its
+# timing model stands for it on both sides.
+top-equivalence: top-place
+	$(EQUIVALENCE) --top kamsack_abe --netlist $(TOP)/place/placed.v --stages $(TOP)/synth/stages \
+		--folder $(TOP)/equivalence --libs $(TOP_LIBS_SLOW) $(TOP_MACRO_LIBS) $(TOP_TILE_LIB_SLOW) \
+		--rtl $(filter-out %/kab_tile.sv,$(TOP_RTL)) --clock core_clk fabric_clk \
+		--constant scan_en=0 --remove-port scan_out --threads $(THREADS) --budget 1800
+
+top-early: top-place
+	$(SIGNOFF) signoff/kamsack_abe.toml --early $(TOP)/place/placed.def --out build/signoff_top_early
+
+top-flow: top-place top-global-route top-picture top-check

@@ -1,0 +1,24 @@
+# kamsack_abe global route of the placed top, for the congestion by channel
+
+source flow/common/open.tcl
+read_db $::env(FLOW_IN)
+read_sdc $::env(FLOW_SDC)
+source $::env(FLOW_PLATFORM)/setRC.tcl
+
+set_routing_layers \
+    -signal [dict get $settings route signal_layers] \
+    -clock [dict get $settings route clock_layers]
+
+# The route is kept with its overflow, since the overflow is what this
+# stage measures. The router writes no report when nothing overflows, so
+# an older one is removed first.
+set report $::env(FLOW_OUT)/congestion.rpt
+file delete -force $report
+global_route -congestion_report_file $report -allow_congestion -verbose
+
+estimate_parasitics -global_routing
+report_worst_slack -max > $::env(FLOW_OUT)/summary.txt
+report_worst_slack -min >> $::env(FLOW_OUT)/summary.txt
+
+write_db $::env(FLOW_OUT)/global_route.odb
+write_def $::env(FLOW_OUT)/global_route.def

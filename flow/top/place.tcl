@@ -1,0 +1,39 @@
+# kamsack_abe timing-driven placement and repair at the slow corner
+
+source flow/common/open.tcl
+read_db $::env(FLOW_IN)
+read_sdc $::env(FLOW_SDC)
+source $::env(FLOW_PLATFORM)/setRC.tcl
+
+# The chains are timed here at the functional period, so that the shift
+# paths between neighbouring flops get their hold repair.
+unset_case_analysis [get_ports scan_en]
+
+global_placement -timing_driven -skip_initial_place -density [dict get $settings place density]
+
+# electrical repair
+estimate_parasitics -placement
+repair_design
+detailed_placement
+
+# timing repair
+estimate_parasitics -placement
+repair_timing -setup
+repair_timing -hold
+detailed_placement
+check_placement
+
+# reports
+set reports $::env(FLOW_OUT)
+estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 20 -format full_clock_expanded > $reports/setup_paths.txt
+report_checks -path_delay min -group_path_count 5 > $reports/hold_paths.txt
+report_tns > $reports/summary.txt
+report_wns >> $reports/summary.txt
+report_worst_slack -max >> $reports/summary.txt
+report_worst_slack -min >> $reports/summary.txt
+report_design_area >> $reports/summary.txt
+
+write_db $::env(FLOW_OUT)/placed.odb
+write_def $::env(FLOW_OUT)/placed.def
+write_verilog $::env(FLOW_OUT)/placed.v
