@@ -25,6 +25,7 @@ module kab_feeder
   output logic [1:0]               job_busy,
   input  logic                     abort_kill,
   input  logic                     abort_job,
+  input  logic                     abort_seen,
 
   // K/V halves
   input  logic                     kv_ready,
@@ -139,6 +140,22 @@ module kab_feeder
     end
   end
 
+  // Only a job whose CONFIG came after the latest abort may clear out_error,
+  // so every abort, with or without an open job, drops the flag of the jobs
+  // already in the slots. A CONFIG in the same cycle is newer and keeps its own.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slot_clear_error <= '0;
+    end else begin
+      if (abort_seen) begin
+        slot_clear_error <= '0;
+      end
+      if (config_valid) begin
+        slot_clear_error[config_job] <= config_clear_error;
+      end
+    end
+  end
+
   assign job_busy = slot_valid;
 
   for (genvar j = 0; j < 2; j++) begin : g_slot
@@ -149,7 +166,6 @@ module kab_feeder
     logic        causal_bit;
     logic [15:0] kv_blocks_bits;
     logic [15:0] groups_bits;
-    logic        clear_bit;
     logic [31:0] k_bits;
 
     kab_clock_gate u_config_gate (
@@ -165,7 +181,6 @@ module kab_feeder
       causal_bit <= config_causal;
       kv_blocks_bits <= config_kv_blocks;
       groups_bits <= config_groups;
-      clear_bit <= config_clear_error;
     end
 
     kab_clock_gate u_k_gate (
@@ -184,7 +199,6 @@ module kab_feeder
     assign slot_causal[j] = causal_bit;
     assign slot_kv_blocks[j] = kv_blocks_bits;
     assign slot_groups[j] = groups_bits;
-    assign slot_clear_error[j] = clear_bit;
     assign slot_k[j] = k_bits;
   end
 
@@ -491,6 +505,8 @@ module kab_feeder
     end
   end
 
+  // A key still in this pipeline when an abort is seen loses its clear flag
+  // as well, because the collector cancels only keys recorded up to the abort.
   kab_clock_gate u_issue_gate (
     .clk(clk),
     .enable(issue),
@@ -503,7 +519,7 @@ module kab_feeder
     issue_position <= {issue_pass, issue_key};
     issue_swap <= group_start;
     issue_first <= group_start && next_first;
-    issue_clear <= slot_clear_error[issue_job];
+    issue_clear <= slot_clear_error[issue_job] && !abort_seen;
   end
 
   kab_clock_gate u_broadcast_gate (
@@ -518,7 +534,7 @@ module kab_feeder
     bc_key <= issue_position;
     bc_swap <= issue_swap;
     key_first <= issue_first;
-    key_clear_error <= issue_clear;
+    key_clear_error <= issue_clear && !abort_seen;
   end
 
   assign bc_k = kv_read_k;
