@@ -125,6 +125,7 @@ module core_tb;
     .job_busy(job_busy),
     .abort_kill(abort_kill),
     .abort_job(abort_job),
+    .abort_seen(abort_seen),
     .kv_ready(kv_ready),
     .kv_reading(kv_reading),
     .kv_release(kv_release),
@@ -270,14 +271,26 @@ module core_tb;
     end
   end
 
-  // aborts seen
+  // Aborts seen. A key recorded after an abort pulse may clear out_error only
+  // if its job's CONFIG was taken after that abort's marker; a key recorded
+  // in the pulse's own cycle is cancelled by the collector and not judged.
   int abort_markers = 0;
   int abort_pulses = 0;
+  int configs_taken = 0;
+  int configs_before_marker [$];
+  int cleared_jobs = 0;
 
   always @(posedge clk) begin
     if (rst_n) begin
-      if (rd_valid && rd_ready && rd_tag == TAG_ABORT) abort_markers++;
-      if (abort_seen) abort_pulses++;
+      if (rd_valid && rd_ready && rd_tag == TAG_ABORT) begin
+        abort_markers++;
+        configs_before_marker.push_back(configs_taken);
+      end
+      if (rd_valid && rd_ready && rd_tag == TAG_HEADER && rd_data[3:0] == PKT_CONFIG) configs_taken++;
+      if (abort_seen) begin
+        abort_pulses++;
+        if (configs_before_marker.size() > 0) cleared_jobs = configs_before_marker.pop_front();
+      end
     end
   end
 
@@ -359,8 +372,11 @@ module core_tb;
           end
           if (bc_slice == 3'd0) begin
             if (key_first !== e[286]) fail($sformatf("key_first %b, expected %b at slice %0d", key_first, e[286], expected));
-            if (key_clear_error !== e[285]) fail($sformatf("key_clear_error %b, expected %b", key_clear_error, e[285]));
-            if (bc_swap) check_rows(int'(e[283:272]));
+            if (!abort_seen && key_clear_error !== (e[285] && int'(e[283:280]) >= cleared_jobs)) begin
+              fail($sformatf("key_clear_error %b, expected %b at slice %0d", key_clear_error,
+                             e[285] && int'(e[283:280]) >= cleared_jobs, expected));
+            end
+            if (bc_swap) check_rows(int'(e[279:272]));
           end
         end
         if (bc_slice != 3'd0 && !(previous_valid && previous_slice == bc_slice - 3'd1)) begin

@@ -76,6 +76,7 @@ class Scenario:
         self.slices = []
         self.shadows = []
         self.resume = 0
+        self.jobs = 0
 
     def entry(self, tag, last, data):
         self.entries.append(tag << 257 | int(last) << 256 | data)
@@ -95,9 +96,10 @@ class Scenario:
             data = packet.beats[index] if index < len(packet.beats) else packet.beats[-1]
             self.entry(TAG_HEADER if index == 0 else TAG_DATA, index == final, data)
 
-    def expect_group(self, job, pass_index, group, first, clear, optional):
+    def expect_group(self, job_id, job, pass_index, group, first, clear, optional):
         """Slices of one group against block ``pass_index`` and its row sets."""
         group_id = len(self.shadows)
+        assert group_id < 256 and job_id < 16
         words = []
         for tile in range(block.ROWS):
             words += block.shadow_words(job, group, tile)
@@ -108,7 +110,8 @@ class Scenario:
             flags = int(optional) << 3 | int(first and key == 0) << 2 | int(clear) << 1
             for index, (k, v) in enumerate(block.key_slices(kv.k[key], kv.v[key])):
                 swap = int(key == 0 and index == 0)
-                self.slices.append((flags | swap) << 284 | group_id << 272 | position << 256 | v << 128 | k)
+                self.slices.append((flags | swap) << 284 | job_id << 280 | group_id << 272
+                                   | position << 256 | v << 128 | k)
 
     def job(self, job, clear=False, optional_passes=0, stop_at=None):
         """Entries of a whole job and its expected slices.
@@ -117,6 +120,8 @@ class Scenario:
         the job then yields only keys of its first ``optional_passes``
         passes, and those may or may not be issued before the abort.
         """
+        job_id = self.jobs
+        self.jobs += 1
         packets = block.job_packets(job)
         if stop_at is not None:
             packets = packets[:stop_at]
@@ -126,7 +131,7 @@ class Scenario:
         for p in range(passes):
             for i in range(job.groups_per_pass):
                 group = job.groups[p * job.groups_per_pass + i]
-                self.expect_group(job, p, group, p == 0 and i == 0, clear, stop_at is not None)
+                self.expect_group(job_id, job, p, group, p == 0 and i == 0, clear, stop_at is not None)
         return block.job_packets(job)
 
 
