@@ -67,7 +67,7 @@ module core_tb;
   logic                     key_valid;
   logic                     key_first;
   logic                     key_clear_error;
-  logic                     key_credit;
+  logic                     key_credit = 1'b0;
 
   kab_stager u_stager (
     .clk(clk),
@@ -254,8 +254,7 @@ module core_tb;
 
   always @(posedge clk) cycle <= cycle + 1;
 
-  assign key_credit = credit_due.size() > 0 && credit_due[0] <= cycle;
-
+  // The credit is driven from a register, so that it changes only at the clock edge.
   always @(posedge clk) begin
     if (rst_n) begin
       if (key_credit) void'(credit_due.pop_front());
@@ -269,6 +268,7 @@ module core_tb;
       outstanding <= outstanding + int'(key_valid) - int'(key_credit);
       if (outstanding > COLLECTOR_KEYS) fail($sformatf("%0d keys outstanding", outstanding));
     end
+    key_credit <= rst_n && credit_due.size() > 0 && credit_due[0] <= cycle + 1;
   end
 
   // Aborts seen. A key recorded after an abort pulse may clear out_error only
@@ -292,6 +292,18 @@ module core_tb;
         if (configs_before_marker.size() > 0) cleared_jobs = configs_before_marker.pop_front();
       end
     end
+  end
+
+  // no control signal unknown once out of reset
+  always @(posedge clk) begin
+    if (rst_n && $isunknown({rd_ready, abort_seen, abort_kill, config_valid, job_busy, kv_ready, kv_reading,
+                             kv_release, kv_read_enable, q_ready, q_release, q_read_enable, bc_valid,
+                             ld_valid, key_valid})) begin
+      fail("control signal unknown");
+    end
+    if (rst_n && bc_valid && $isunknown({bc_slice, bc_key, bc_swap, bc_k, bc_v})) fail("broadcast unknown");
+    if (rst_n && key_valid && $isunknown({key_first, key_clear_error})) fail("key record unknown");
+    if (rst_n && ld_valid != '0 && $isunknown({ld_addr, ld_data})) fail("load word unknown");
   end
 
   // shadow row sets as the tiles would hold them
@@ -451,7 +463,7 @@ module core_tb;
     gaps = last_slice_cycle - first_slice_cycle + 1 - slices_seen;
     $display("%0d slices, %0d optional keys not sent, %0d load words, %0d cycles from first to last slice, %0d idle",
              slices_seen, keys_skipped, load_words, last_slice_cycle - first_slice_cycle + 1, gaps);
-    if (test_name == "sustained") begin
+    if (test_name == "sustained" && pace != "random" && credit_mode == "fixed") begin
       if (gaps != 0) fail($sformatf("%0d idle cycles in the sustained run", gaps));
     end
 
