@@ -1,7 +1,7 @@
 // Dot-product engine for S = Q·K or dP = dO·V
 //
-// Each cycle takes one slice of W BF16 pairs. We register the operands,
-// then the exact products with their largest exponent, then every
+// Each cycle takes one slice of W BF16 pairs. We register the products in
+// carry-save form, then added with their largest exponent, then every
 // product aligned into the 32-bit window below that exponent, and the
 // accumulator adds the slice sum in. After a key's last slice the value is
 // rounded once to FP32 and leaves seven cycles after that slice came in.
@@ -23,13 +23,35 @@ module kab_dot_engine
   localparam int SUM_BITS = 33 + $clog2(W);
   localparam int ACC_BITS = 40;
 
+  // operands in carry-save form
+  logic [W-1:0]       nonzero;
+  logic [W-1:0]       negative;
+  logic [W-1:0][8:0]  exponent_sum;
+  logic [W-1:0][15:0] sum_row;
+  logic [W-1:0][15:0] carry_row;
+
+  for (genvar j = 0; j < W; j++) begin : g_operand
+    kab_bf16_product u_product (
+      .a(in_a[16*j +: 16]),
+      .b(in_b[16*j +: 16]),
+      .nonzero(nonzero[j]),
+      .negative(negative[j]),
+      .exponent_sum(exponent_sum[j]),
+      .sum_row(sum_row[j]),
+      .carry_row(carry_row[j])
+    );
+  end
+
   // operand register
-  logic            operand_valid;
-  logic            operand_first;
-  logic            operand_last;
-  logic [W*16-1:0] operand_a;
-  logic [W*16-1:0] operand_b;
-  logic            operand_clk;
+  logic               operand_valid;
+  logic               operand_first;
+  logic               operand_last;
+  logic [W-1:0]       operand_nonzero;
+  logic [W-1:0]       operand_negative;
+  logic [W-1:0][8:0]  operand_exponent;
+  logic [W-1:0][15:0] operand_sum_row;
+  logic [W-1:0][15:0] operand_carry_row;
+  logic               operand_clk;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -51,35 +73,31 @@ module kab_dot_engine
   );
 
   always_ff @(posedge operand_clk) begin
-    operand_a <= in_a;
-    operand_b <= in_b;
+    operand_nonzero <= nonzero;
+    operand_negative <= negative;
+    operand_exponent <= exponent_sum;
+    operand_sum_row <= sum_row;
+    operand_carry_row <= carry_row;
   end
 
   // products and maximum exponent
-  logic [W-1:0]       nonzero;
-  logic [W-1:0]       negative;
-  logic [W-1:0][8:0]  exponent_sum;
   logic [W-1:0][15:0] magnitude;
   logic [8:0]         max_exponent;
 
   for (genvar j = 0; j < W; j++) begin : g_product
-    kab_bf16_product u_product (
-      .sign_a(operand_a[16*j+15]),
-      .exponent_a(operand_a[16*j+7 +: 8]),
-      .sign_b(operand_b[16*j+15]),
-      .exponent_b(operand_b[16*j+7 +: 8]),
-      .nonzero(nonzero[j]),
-      .negative(negative[j]),
-      .exponent_sum(exponent_sum[j])
+    kab_cond_sum_adder #(
+      .WIDTH(16)
+    ) u_adder (
+      .a(operand_sum_row[j]),
+      .b(operand_carry_row[j]),
+      .sum(magnitude[j])
     );
-
-    assign magnitude[j] = {1'b1, operand_a[16*j +: 7]} * {1'b1, operand_b[16*j +: 7]};
   end
 
   kab_dot_max_exponent #(
     .COUNT(W)
   ) u_max_exponent (
-    .exponent(exponent_sum),
+    .exponent(operand_exponent),
     .maximum(max_exponent)
   );
 
@@ -114,10 +132,10 @@ module kab_dot_engine
   );
 
   always_ff @(posedge product_clk) begin
-    product_nonzero <= nonzero;
-    product_negative <= negative;
+    product_nonzero <= operand_nonzero;
+    product_negative <= operand_negative;
     product_magnitude <= magnitude;
-    product_exponent <= exponent_sum;
+    product_exponent <= operand_exponent;
     product_max <= max_exponent;
   end
 

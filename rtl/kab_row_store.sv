@@ -1,20 +1,23 @@
 // Row store of a tile: shadow and current row sets and the slice select
 //
-// The load lane writes the shadow set one 64-bit word at a time. A swap
-// copies the whole shadow set into the current set at the end of the cycle
-// in which the swapping slice is selected, so that slice reads its Q and dO
-// elements straight from the shadow set. Every other slice, and the row
-// constants, come from the current set.
+// The load lane writes the shadow set one 64-bit word at a time, and a swap
+// copies it into the current set at the end of the swapping slice's cycle.
+// Because the slices of a key come in order in consecutive cycles, we select
+// each slice one cycle ahead into a register, so the dot engines see it with
+// no multiplexer in front. The swapping slice and the one after it come
+// from the shadow set, since the current set still holds the old row then.
 module kab_row_store
   import kab_pkg::*;
 (
   input  logic                     clk,
+  input  logic                     rst_n,
   input  logic                     test_enable,
   input  logic                     load_valid,
   input  logic [ROW_ADDR_BITS-1:0] load_addr,
   input  logic [63:0]              load_data,
-  input  logic                     swap,
+  input  logic                     slice_valid,
   input  logic [SLICE_BITS-1:0]    slice,
+  input  logic                     swap,
   output logic [W*16-1:0]          q_slice,
   output logic [W*16-1:0]          do_slice,
   output logic [31:0]              row_l,
@@ -36,6 +39,8 @@ module kab_row_store
   logic [ROW_WORDS-1:0][63:0]   current;
   logic [SLICE_WORDS-1:0][63:0] shadow_q_first;
   logic [SLICE_WORDS-1:0][63:0] shadow_do_first;
+  logic [SLICE_WORDS-1:0][63:0] shadow_q_second;
+  logic [SLICE_WORDS-1:0][63:0] shadow_do_second;
 
   for (genvar word = 0; word < ROW_WORDS; word++) begin : g_word
     localparam int BITS = (word == ROW_WORDS - 1) ? LAST_WORD_BITS : 64;
@@ -74,27 +79,69 @@ module kab_row_store
 
     assign current[word] = 64'(current_bits);
 
-    // first slice of the shadow set, for the swap bypass
+    // first two slices of the shadow set, for the swap
     if (word < SLICE_WORDS) begin : g_q_first
       assign shadow_q_first[word] = shadow_bits;
+    end
+    if (word >= SLICE_WORDS && word < 2 * SLICE_WORDS) begin : g_q_second
+      assign shadow_q_second[word - SLICE_WORDS] = shadow_bits;
     end
     if (word >= DO_WORD && word < DO_WORD + SLICE_WORDS) begin : g_do_first
       assign shadow_do_first[word - DO_WORD] = shadow_bits;
     end
+    if (word >= DO_WORD + SLICE_WORDS && word < DO_WORD + 2 * SLICE_WORDS) begin : g_do_second
+      assign shadow_do_second[word - DO_WORD - SLICE_WORDS] = shadow_bits;
+    end
   end
 
-  // slice select
+  // next slice
   localparam int SLICE_WIDTH = W * 16;
   localparam int DO_BASE = HEAD_DIM * 16;
 
   logic [ROW_WORDS*64-1:0] current_flat;
+  logic [SLICE_BITS-1:0]   next_slice;
+  logic [W*16-1:0]         next_q;
+  logic [W*16-1:0]         next_do;
 
   assign current_flat = current;
 
-  // A swap comes only with slice 0, so the bypass needs the shadow set's
+  // After slice 7, or with no slice, the next one is slice 0 of a key.
+  always_comb begin
+    next_slice = '0;
+    if (slice_valid && slice != SLICE_BITS'(SLICES - 1)) begin
+      next_slice = slice + SLICE_BITS'(1);
+    end
+  end
+
+  assign next_q = swap ? shadow_q_second : current_flat[next_slice*SLICE_WIDTH +: SLICE_WIDTH];
+  assign next_do = swap ? shadow_do_second : current_flat[DO_BASE + next_slice*SLICE_WIDTH +: SLICE_WIDTH];
+
+  // slice register
+  logic [W*16-1:0] selected_q;
+  logic [W*16-1:0] selected_do;
+  logic            selected_load;
+  logic            selected_clk;
+
+  // We also load during a reset, so that a key cut off by it leaves no
+  // later slice selected.
+  assign selected_load = slice_valid || !rst_n;
+
+  kab_clock_gate u_selected_gate (
+    .clk(clk),
+    .enable(selected_load),
+    .test_enable(test_enable),
+    .gated_clk(selected_clk)
+  );
+
+  always_ff @(posedge selected_clk) begin
+    selected_q <= next_q;
+    selected_do <= next_do;
+  end
+
+  // A swap comes only with slice 0, so its bypass needs the shadow set's
   // first slice alone.
-  assign q_slice = swap ? shadow_q_first : current_flat[slice*SLICE_WIDTH +: SLICE_WIDTH];
-  assign do_slice = swap ? shadow_do_first : current_flat[DO_BASE + slice*SLICE_WIDTH +: SLICE_WIDTH];
+  assign q_slice = swap ? shadow_q_first : selected_q;
+  assign do_slice = swap ? shadow_do_first : selected_do;
 
   // row constants
   assign row_l = current[32][31:0];
@@ -104,5 +151,9 @@ module kab_row_store
   assign row_scale = current[34][31:0];
   assign row_query_pos = current[34][47:32];
   assign row_causal = current[34][48];
+
+  // checks
+  slices_in_order: assert property (@(posedge clk) disable iff (!rst_n) slice_valid && $past(slice_valid) && $past(slice) != SLICE_BITS'(SLICES - 1) |-> slice == $past(slice) + SLICE_BITS'(1));
+  key_starts_at_slice_zero: assert property (@(posedge clk) disable iff (!rst_n) slice_valid && (!$past(slice_valid) || $past(slice) == SLICE_BITS'(SLICES - 1)) |-> slice == '0);
 
 endmodule

@@ -99,12 +99,14 @@ module kab_tile
 
   kab_row_store u_row_store (
     .clk(clk),
+    .rst_n(rst_n),
     .test_enable(scan_en),
     .load_valid(load_valid),
     .load_addr(load_addr),
     .load_data(load_data),
-    .swap(slice_swap),
+    .slice_valid(slice_valid),
     .slice(slice_index[SLICE_BITS-1:0]),
+    .swap(slice_swap),
     .q_slice(q_slice),
     .do_slice(do_slice),
     .row_l(row_l),
