@@ -115,8 +115,8 @@ value       integer        unit          range
 ``|t|``     ``T``          2^−24         0 to 2^24 − 1, with the sign of u
 ``c``       ``C``          2^−20         0 to 2^32 − 1 (saturates at 2^12)
 ``L``       ``Lf``         2^−24         two's complement, magnitude at most 2^37 − 1
-``x``       ``X``          2^−24         two's complement, 39 bits
-``y``       ``Y``          2^−20         two's complement, 35 bits
+``x``       ``X``          2^−24         two's complement, 34 bits (clamped)
+``y``       ``Y``          2^−20         two's complement, 31 bits
 ``2^f``     ``E``          2^−18         2^18 to 2^19 − 1
 ``1 − t²``  ``G``          2^−48         2^25 − 1 to 2^48
 ==========  =============  ============  ============================================
@@ -150,11 +150,11 @@ region        segments     index                    ``d``
 ============  ===========  =======================  ===================
 
 Each segment has coefficients ``c0`` (28 bits, signed), ``c1`` (21 bits,
-unsigned) and ``c2`` (14 bits, signed) in units of 2^−26, and
+unsigned) and ``c2`` (14 bits, signed) in units of 2^−26. The three terms
+are added exactly, in units of 2^−46, and truncated once:
 
     ``q = d·d >> 26``
-    ``v = c0 + (c1·d >> 20) + (c2·q >> 14)``
-    ``T = clamp(v >> 2, 0, 2^24 − 1)``
+    ``T = clamp((c0·2^20 + c1·d + c2·q·2^6) >> 22, 0, 2^24 − 1)``
 
 and ``t`` is ``T · 2^−24`` with the sign of u.
 
@@ -174,13 +174,15 @@ dropped:
     ``Lf = ±min(floor(ml · 2^(el − 126)), 2^37 − 1)``, with the sign of L
 
 The sign bit of c is ignored. Then c·t − L is formed in one step from the
-exact product, dropping its low bits only once:
+exact product, dropping its low bits only once, and clamped to
+−512 ≤ x < 512:
 
-    ``X = (C · (±T) − Lf · 2^20) >> 20``
+    ``X = clamp((C · (±T) − Lf · 2^20) >> 20, −2^33, 2^33 − 1)``
 
-Because \|c·t\| < 2^12 and \|L\| is held below 2^13, ``X`` always fits in 39
-bits, and nothing saturates after this point. The conversion to base 2
-uses ``LOG2E = 0x5C551D9``, log2 e rounded to 26 fraction bits:
+The clamp changes no result. Below −512, P and dS are zero whatever the
+other inputs, and at 512 or above P saturates and dS saturates unless it is
+zero. The conversion to base 2 uses ``LOG2E = 0x5C551D9``, log2 e rounded
+to 26 fraction bits:
 
     ``Y = X · LOG2E >> 30``, ``n = Y >> 20``, ``F = Y mod 2^20``
 
@@ -193,11 +195,11 @@ Power of two
 2^f on 0 ≤ f < 1 uses 32 equal segments. The index is ``F[19:15]`` and the
 offset is ``d = F[14:0]``. The coefficients ``c0`` (24 bits), ``c1`` (18
 bits) and ``c2`` (12 bits) are unsigned, in units of 2^−22, fitted as for
-tanh with 8 added to ``c0``:
+tanh with 8 added to ``c0``, and the terms are added exactly in units of
+2^−37:
 
     ``q = d·d >> 18``
-    ``v = c0 + (c1·d >> 15) + (c2·q >> 12)``
-    ``E = clamp(v >> 4, 2^18, 2^19 − 1)``
+    ``E = clamp((c0·2^15 + c1·d + c2·q·2^3) >> 19, 2^18, 2^19 − 1)``
 
 Probability P
 ~~~~~~~~~~~~~
@@ -209,12 +211,8 @@ P is ``E · 2^(n − 18)`` rounded to BF16, nearest even. A result below
 Gradient dS
 ~~~~~~~~~~~
 
-Three factors are prepared beside the P path, each normalized to a
-significand and an exponent.
-
-``1 − t²``. ``G = 2^48 − T²`` is exact. With ``g`` = 48 minus the position
-of its leading one (0 to 24), ``Gn = G · 2^g >> 33``, a 16-bit significand
-with ``1 − t² ≈ Gn · 2^(−15 − g)``.
+dS is built from three factors beside the P path, each a significand with
+an exponent.
 
 ``dP − D``. Both are placed in a 32-bit window below the larger exponent
 field ``e_top`` of the nonzero ones, and their difference is exact from
@@ -227,13 +225,18 @@ with 0 for a zero operand. ``σ`` stands for ``σ · 2^(e_top − 158)``. If it
 is not zero, with its leading one at bit ``j``, ``Dn = |σ| · 2^23 >> j`` is
 a 24-bit significand and ``e_diff = e_top − 158 + j``.
 
+``1 − t²``. ``G = 2^48 − T²`` is exact. With ``g`` = 48 minus the position
+of its leading one (0 to 24), ``Gn = G · 2^g >> 33``, a 16-bit significand
+with ``1 − t² ≈ Gn · 2^(−15 − g)``.
+
 ``scale``. Its significand ``ms`` and exponent field ``esc``.
 
-The products are truncated to 18 bits each before the last multiply:
+The products keep their top bits at fixed places:
 
-    ``X1 = E · Dn >> 25``, ``X2 = Gn · ms >> 22``, ``Q = X1 · X2``
+    ``R = Dn · ms >> 30`` (18 bits), ``Wt = R · Gn >> 15`` (19 bits),
+    ``Q = E · Wt`` (38 bits)
 
-and dS is ``Q · 2^(n + e_diff − g + esc − 127 − 32)`` with the sign of σ
+and dS is ``Q · 2^(n + e_diff − g + esc − 127 − 34)`` with the sign of σ
 xor the sign of scale, rounded to BF16, nearest even. A result below
 2^−126 after rounding is zero with that sign, and one above the largest
 finite BF16 is 0x7F7F with that sign. dS is +0 when ``σ = 0`` or scale is
@@ -253,8 +256,9 @@ With ``c = 30``, ``scale = 0.125`` (so ``k = 0x3B888889``), S = 1.0,
 L = 2.0, dP = 1.5 and D = 0.5, the chain gives ``U = 279620``,
 ``T = 69905`` (t ≈ 0.0041667), ``X = −31457282`` (x ≈ −1.875),
 ``n = −3`` and ``E = 321608``, so P = 0x3E1D (0.1533). For dS,
-``Gn = 65534`` with ``g = 1``, ``Dn = 2^23`` with ``e_diff = 0``,
-``X1 = 80402``, ``X2 = 131068``, and dS = 0x3C9D (0.01917).
+``Dn = 2^23`` with ``e_diff = 0``, ``Gn = 65534`` with ``g = 1``,
+``R = 65536``, ``Wt = 131068`` and ``Q = 42152517344``, so dS = 0x3C9D
+(0.01917).
 
 Inputs outside the normal range
 -------------------------------
@@ -290,17 +294,69 @@ BF16 number.
 =========================  =======  ======  ========  =======
 band                       P worst  P mean  dS worst  dS mean
 =========================  =======  ======  ========  =======
-1 ≤ c < 64, \|u\| < 4      0.500    0.250   0.507     0.250
-1 ≤ c < 64, \|u\| < 6      0.500    0.251   1.189     0.254
-1 ≤ c < 64, \|u\| < 8      0.500    0.250   33.7      1.007
+1 ≤ c < 64, \|u\| < 4      0.500    0.250   0.509     0.250
+1 ≤ c < 64, \|u\| < 6      0.500    0.251   0.927     0.253
+1 ≤ c < 64, \|u\| < 8      0.500    0.250   32.6      0.935
 64 ≤ c < 4096, \|u\| < 4   0.528    0.252   0.524     0.250
-1/16 ≤ c < 1, \|u\| < 4    0.500    0.249   0.508     0.249
+1/16 ≤ c < 1, \|u\| < 4    0.500    0.249   0.507     0.249
 =========================  =======  ======  ========  =======
 
-The same run finds the largest error of T at 1.505 units of 2^−24 (near
-u = 4.02, in the first segments of width 1/8) and the largest relative
-error of 2^f at 2^−18.77. So P is within 0.53 units of its exact value for
-every c below 2^12. dS is within 1.2 units for \|u\| < 6. Beyond that,
+The same run finds the largest error of T at 1.366 units of 2^−24 (near
+u = 4.03, in the first segments of width 1/8) and the largest relative
+error of 2^f at 2^−18.89. So P is within 0.53 units of its exact value for
+every c below 2^12. dS is within 0.93 units for \|u\| < 6. Beyond that,
 1 − t² falls below 2^−15, and the absolute error of T, about 2^−23, becomes
 a large part of it, so dS loses relative precision. Such a dS is less than
 2^−15 of P·(dP − D)·scale.
+
+Soft-cap pipeline
+-----------------
+
+The soft-cap unit (``kab_softcap``) takes one score a cycle and gives its
+pair exactly ``SOFTCAP_LATENCY`` = 15 cycles later, with no stall. Every
+operand of a score (L, D, c, k, scale, the positions and the causal flag)
+enters with it and is carried beside it, so a new row set or job never
+reaches a score that is already inside. The stages are:
+
+=====  ====================================================  ==========================
+stage  main path                                             beside it
+=====  ====================================================  ==========================
+1      k·S significand product in two halves                 C and Lf, dP − D aligned
+2      halves added, shifted to U, saturated                 σ
+3      tanh segment lookup, d²                               \|σ\| and its leading one
+4      linear term in two halves, quadratic term             Dn and e_diff
+5      T                                                     Dn · ms in two halves
+6      C·\|T\| in two halves                                 R, T² in two halves
+7      X = ±C·T − Lf, clamped                                G
+8      Y = X · LOG2E (carry-save rows)                       g
+9      2^f segment lookup, d²                                Gn
+10     linear term in two halves, quadratic term             R · Gn in two halves
+11     E                                                     Wt
+12     P rounded to BF16                                     E · Wt in two halves
+13                                                           Q
+14                                                           dS rounded to BF16
+15     mask and zeros applied, output register
+=====  ====================================================  ==========================
+
+Every product of FP32 width is split into two halves over two stages, so
+that no stage holds more than a 16 by 24 bit product or the 20-bit square
+of the tanh offset. The 61-bit product by log2 e is one carry-save
+reduction of eleven rows followed by one add. Only the valid bits have a reset, and every
+register bank has its own clock gate, enabled by the valid bit of the score
+that enters it.
+
+A trial synthesis of the unit alone at SS (0.63 V, 100 C) with RVT and
+LVT cells and 5% derates gave the figures below. They come from the
+synthesis estimate of the layout, before placement.
+
+==========================  ===================  ===================
+figure                      at 0.9009 ns         at 0.856 ns (−5%)
+==========================  ===================  ===================
+cells                       20,133               20,856
+registers                   2,143                2,143
+area                        2,650 um2            2,727 um2
+estimated setup slack       met                  met
+==========================  ===================  ===================
+
+With RVT cells alone each part meets 0.9009 ns except the c·t product of
+stage 6, which misses by 14 ps (1.5%) on its own.

@@ -2,10 +2,10 @@
 //
 // One score enters every cycle that in_valid is high and its pair leaves
 // exactly SOFTCAP_LATENCY cycles later, with no stall. The main path runs
-// u = k·S, tanh, c·t − L and exp in fixed point, while the difference
-// dP − D and the slope (1 − t²)·scale are normalized beside it, and the
-// gradient stages multiply them into dS. Every operand travels with its
-// score, so a row or job change never reaches a score already inside.
+// u = k·S, tanh, c·t − L and exp in fixed point, while (dP − D)·scale and
+// the slope 1 − t² are normalized beside it, and the gradient stages
+// multiply them into dS. Every operand travels with its score, so a row or
+// job change never reaches a score already inside.
 module kab_softcap (
   input  logic        clk,
   input  logic        rst_n,
@@ -86,11 +86,11 @@ module kab_softcap (
 
   kab_softcap_delay #(
     .WIDTH(34),
-    .STAGES(9)
+    .STAGES(4)
   ) u_scale_delay (
     .clk(clk),
     .test_enable(test_enable),
-    .stage_valid(valid[8:0]),
+    .stage_valid(valid[3:0]),
     .in_data({significand_scale, in_scale[30:23], in_scale[31], masked}),
     .out_data({scale_significand, scale_exponent, scale_sign, scale_masked})
   );
@@ -124,7 +124,7 @@ module kab_softcap (
   );
 
   // x = c·t − L
-  logic signed [38:0] x;
+  logic signed [33:0] x;
 
   kab_softcap_exponent u_exponent (
     .clk(clk),
@@ -137,10 +137,9 @@ module kab_softcap (
     .out_x(x)
   );
 
-  // P = exp(x)
-  logic signed [15:0] n;
+  // exp(x) = 2^n · 2^f
+  logic signed [10:0] n;
   logic [18:0]        e;
-  logic [15:0]        p;
 
   kab_softcap_exp u_exp (
     .clk(clk),
@@ -148,25 +147,23 @@ module kab_softcap (
     .stage_valid(valid[10:7]),
     .in_x(x),
     .out_n(n),
-    .out_e(e),
-    .out_p(p)
+    .out_e(e)
   );
 
-  // (1 − t²)·scale
-  logic [17:0] slope;
+  // 1 − t²
+  logic [15:0] slope;
   logic [4:0]  slope_lead;
 
   kab_softcap_slope u_slope (
     .clk(clk),
     .test_enable(test_enable),
-    .stage_valid(valid[9:5]),
+    .stage_valid(valid[8:5]),
     .in_t(t),
-    .in_scale(scale_significand),
     .out_slope(slope),
     .out_lead(slope_lead)
   );
 
-  // dP − D
+  // (dP − D)·scale
   logic [23:0]       difference;
   logic signed [9:0] difference_exponent;
   logic              difference_sign;
@@ -184,106 +181,64 @@ module kab_softcap (
     .out_zero(difference_zero)
   );
 
-  logic [23:0]       late_difference;
-  logic signed [9:0] late_difference_exponent;
-  logic              late_difference_sign;
-  logic              late_difference_zero;
+  logic [17:0]       scaled;
+  logic signed [9:0] scaled_exponent;
+  logic              scaled_sign;
+  logic              scaled_zero;
+  logic              scaled_masked;
+
+  kab_softcap_scaled_difference u_scaled_difference (
+    .clk(clk),
+    .test_enable(test_enable),
+    .stage_valid(valid[5:4]),
+    .in_difference(difference),
+    .in_difference_exponent(difference_exponent),
+    .in_difference_sign(difference_sign),
+    .in_difference_zero(difference_zero),
+    .in_scale(scale_significand),
+    .in_scale_exponent(scale_exponent),
+    .in_scale_sign(scale_sign),
+    .in_masked(scale_masked),
+    .out_product(scaled),
+    .out_exponent(scaled_exponent),
+    .out_sign(scaled_sign),
+    .out_zero(scaled_zero),
+    .out_masked(scaled_masked)
+  );
+
+  logic [17:0]       late_scaled;
+  logic signed [9:0] late_scaled_exponent;
+  logic              late_scaled_sign;
+  logic              late_scaled_zero;
+  logic              late_scaled_masked;
 
   kab_softcap_delay #(
-    .WIDTH(36),
-    .STAGES(6)
-  ) u_difference_delay (
+    .WIDTH(31),
+    .STAGES(3)
+  ) u_scaled_delay (
     .clk(clk),
     .test_enable(test_enable),
-    .stage_valid(valid[9:4]),
-    .in_data({difference, difference_exponent, difference_sign, difference_zero}),
-    .out_data({late_difference, late_difference_exponent, late_difference_sign, late_difference_zero})
+    .stage_valid(valid[8:6]),
+    .in_data({scaled, scaled_exponent, scaled_sign, scaled_zero, scaled_masked}),
+    .out_data({late_scaled, late_scaled_exponent, late_scaled_sign, late_scaled_zero, late_scaled_masked})
   );
 
-  logic [7:0] late_scale_exponent;
-  logic       late_scale_sign;
-  logic       late_scale_zero;
-  logic       late_masked;
-
-  kab_softcap_delay #(
-    .WIDTH(11),
-    .STAGES(1)
-  ) u_scale_tail_delay (
-    .clk(clk),
-    .test_enable(test_enable),
-    .stage_valid(valid[9:9]),
-    .in_data({scale_exponent, scale_sign, !scale_significand[23], scale_masked}),
-    .out_data({late_scale_exponent, late_scale_sign, late_scale_zero, late_masked})
-  );
-
-  // gradient operands
-  // The exponent of dS, less n, is e_diff − lead + e_scale − 127, and the
-  // rounder takes the product in units of 2^-32, hence the 159.
-  logic [23:0]       gradient_difference;
-  logic signed [9:0] gradient_exponent;
-  logic [17:0]       gradient_slope;
-  logic              gradient_sign;
-  logic              gradient_zero;
-  logic              gradient_masked;
-  logic              gradient_clk;
-
-  kab_clock_gate u_gradient_gate (
-    .clk(clk),
-    .enable(valid[10]),
-    .test_enable(test_enable),
-    .gated_clk(gradient_clk)
-  );
-
-  always_ff @(posedge gradient_clk) begin
-    gradient_difference <= late_difference;
-    gradient_exponent <= late_difference_exponent - 10'(slope_lead) + $signed({2'd0, late_scale_exponent}) - 10'sd159;
-    gradient_slope <= slope;
-    gradient_sign <= late_difference_sign ^ late_scale_sign;
-    gradient_zero <= late_difference_zero || late_scale_zero || late_masked;
-    gradient_masked <= late_masked;
-  end
-
-  // dS
+  // dS, and the mask on both results
   kab_softcap_gradient u_gradient (
     .clk(clk),
     .test_enable(test_enable),
-    .stage_valid(valid[14:11]),
+    .stage_valid(valid[14:9]),
+    .in_scaled(late_scaled),
+    .in_exponent(late_scaled_exponent),
+    .in_sign(late_scaled_sign),
+    .in_zero(late_scaled_zero),
+    .in_masked(late_scaled_masked),
+    .in_slope(slope),
+    .in_slope_lead(slope_lead),
     .in_e(e),
     .in_n(n),
-    .in_difference(gradient_difference),
-    .in_exponent(gradient_exponent),
-    .in_slope(gradient_slope),
-    .in_sign(gradient_sign),
-    .in_zero(gradient_zero),
+    .out_p(out_p),
     .out_ds(out_ds)
   );
-
-  // P and the mask
-  logic [15:0] final_p;
-  logic        final_masked;
-
-  kab_softcap_delay #(
-    .WIDTH(17),
-    .STAGES(3)
-  ) u_probability_delay (
-    .clk(clk),
-    .test_enable(test_enable),
-    .stage_valid(valid[13:11]),
-    .in_data({p, gradient_masked}),
-    .out_data({final_p, final_masked})
-  );
-
-  logic result_clk;
-
-  kab_clock_gate u_result_gate (
-    .clk(clk),
-    .enable(valid[14]),
-    .test_enable(test_enable),
-    .gated_clk(result_clk)
-  );
-
-  always_ff @(posedge result_clk) begin
-    out_p <= final_masked ? 16'd0 : final_p;
-  end
 
 endmodule

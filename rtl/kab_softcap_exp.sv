@@ -1,29 +1,54 @@
-// P = exp(x) as 2^n · 2^f with f by segmented quadratic interpolation, in four stages
+// exp(x) as 2^n · 2^f with 2^f by segmented quadratic interpolation, in four stages
 //
 // The first stage multiplies x by log2 e, so that the integer part of the
 // product is the exponent n and its fraction selects one of 32 segments of
 // 2^f. The next stages read the segment's coefficients and square the
-// offset, form the two terms, and add them. The last stage also rounds
-// 2^n · 2^f to the BF16 value of P.
+// offset, form the terms, and add them exactly before one truncation.
 module kab_softcap_exp (
   input  logic               clk,
   input  logic               test_enable,
   input  logic [3:0]         stage_valid,
-  input  logic signed [38:0] in_x,
-  output logic signed [15:0] out_n,
-  output logic [18:0]        out_e,
-  output logic [15:0]        out_p
+  input  logic signed [33:0] in_x,
+  output logic signed [10:0] out_n,
+  output logic [18:0]        out_e
 );
 
-  // log2 e rounded to 26 fraction bits
-  localparam logic signed [27:0] LOG2E = 28'sh5C551D9;
-
   // base-2 argument in units of 2^-20
-  logic signed [65:0] product;
+  // x is multiplied by log2 e rounded to 26 fraction bits (0x5C551D9), as the
+  // sum of its eleven signed digits. A negative digit's row is inverted, and
+  // the four ones that complete those negations form the last row.
+  logic [60:0]       x_wide;
+  logic [11:0][60:0] rows;
+  logic [60:0]       row_sum;
+  logic [60:0]       row_carry;
+  logic [60:0]       product;
 
-  assign product = 66'(in_x) * 66'(LOG2E);
+  assign x_wide = 61'(in_x);
+  assign rows[0] = x_wide << 27;
+  assign rows[1] = ~(x_wide << 25);
+  assign rows[2] = ~(x_wide << 22);
+  assign rows[3] = x_wide << 18;
+  assign rows[4] = x_wide << 16;
+  assign rows[5] = x_wide << 14;
+  assign rows[6] = x_wide << 12;
+  assign rows[7] = x_wide << 9;
+  assign rows[8] = ~(x_wide << 5);
+  assign rows[9] = ~(x_wide << 3);
+  assign rows[10] = x_wide;
+  assign rows[11] = 61'd4;
 
-  logic signed [35:0] base_y;
+  kab_carry_save #(
+    .ROWS(12),
+    .BITS(61)
+  ) u_log2e (
+    .in_rows(rows),
+    .out_sum(row_sum),
+    .out_carry(row_carry)
+  );
+
+  assign product = row_sum + row_carry;
+
+  logic signed [30:0] base_y;
   logic               base_clk;
 
   kab_clock_gate u_base_gate (
@@ -34,7 +59,7 @@ module kab_softcap_exp (
   );
 
   always_ff @(posedge base_clk) begin
-    base_y <= product[65:30];
+    base_y <= product[60:30];
   end
 
   // segment lookup and offset square
@@ -60,7 +85,7 @@ module kab_softcap_exp (
   logic [11:0]        lookup_c2;
   logic [14:0]        lookup_offset;
   logic [11:0]        lookup_square;
-  logic signed [15:0] lookup_n;
+  logic signed [10:0] lookup_n;
   logic               lookup_clk;
 
   kab_clock_gate u_lookup_gate (
@@ -76,20 +101,23 @@ module kab_softcap_exp (
     lookup_c2 <= c2;
     lookup_offset <= offset;
     lookup_square <= offset_square[29:18];
-    lookup_n <= base_y[35:20];
+    lookup_n <= base_y[30:20];
   end
 
   // linear and quadratic terms
-  logic [32:0] linear;
+  logic [25:0] linear_high;
+  logic [24:0] linear_low;
   logic [23:0] quadratic;
 
-  assign linear = lookup_c1 * lookup_offset;
+  assign linear_high = lookup_c1 * lookup_offset[14:7];
+  assign linear_low = lookup_c1 * lookup_offset[6:0];
   assign quadratic = lookup_c2 * lookup_square;
 
   logic [23:0]        term_c0;
-  logic [17:0]        term_linear;
-  logic [11:0]        term_quadratic;
-  logic signed [15:0] term_n;
+  logic [25:0]        term_linear_high;
+  logic [24:0]        term_linear_low;
+  logic [23:0]        term_quadratic;
+  logic signed [10:0] term_n;
   logic               term_clk;
 
   kab_clock_gate u_term_gate (
@@ -101,38 +129,30 @@ module kab_softcap_exp (
 
   always_ff @(posedge term_clk) begin
     term_c0 <= lookup_c0;
-    term_linear <= linear[32:15];
-    term_quadratic <= quadratic[23:12];
+    term_linear_high <= linear_high;
+    term_linear_low <= linear_low;
+    term_quadratic <= quadratic;
     term_n <= lookup_n;
   end
 
-  // sum, clamp and round P
-  logic [24:0] sum;
+  // sum and clamp
+  // The sum is exact in units of 2^-37, and c0 carries the rounding half of
+  // the truncation to units of 2^-18.
+  logic [39:0] sum;
   logic [18:0] significand;
-  logic [15:0] p;
 
-  assign sum = {1'b0, term_c0} + {7'd0, term_linear} + {13'd0, term_quadratic};
+  assign sum = {1'b0, term_c0, 15'd0} + {7'd0, term_linear_high, 7'd0} + {15'd0, term_linear_low}
+             + {13'd0, term_quadratic, 3'd0};
 
   always_comb begin
-    if (sum[24:22] == 3'd0) begin
+    if (sum[39:37] == 3'd0) begin
       significand = 19'h40000;
-    end else if (sum[24:23] != 2'd0) begin
+    end else if (sum[39:38] != 2'd0) begin
       significand = 19'h7FFFF;
     end else begin
-      significand = sum[22:4];
+      significand = sum[37:19];
     end
   end
-
-  kab_bf16_round #(
-    .BITS(19),
-    .LEAD_LOW(18),
-    .EXP_BITS(17)
-  ) u_round (
-    .sign(1'b0),
-    .magnitude(significand),
-    .exponent(17'(term_n) - 17'sd18),
-    .result(p)
-  );
 
   logic result_clk;
 
@@ -146,7 +166,6 @@ module kab_softcap_exp (
   always_ff @(posedge result_clk) begin
     out_n <= term_n;
     out_e <= significand;
-    out_p <= p;
   end
 
 endmodule

@@ -3,6 +3,7 @@
 // The first stage multiplies the fixed-point cap by |t| in two halves. The
 // second adds the halves with the sign of t, subtracts L and drops the bits
 // below 2^-24 only once, so that the result is exact up to that truncation.
+// x is clamped to [−512, 512), beyond which P and dS no longer change.
 module kab_softcap_exponent (
   input  logic               clk,
   input  logic               test_enable,
@@ -11,7 +12,7 @@ module kab_softcap_exponent (
   input  logic               in_sign,
   input  logic [31:0]        in_c,
   input  logic signed [37:0] in_l,
-  output logic signed [38:0] out_x
+  output logic signed [33:0] out_x
 );
 
   // product halves
@@ -50,6 +51,12 @@ module kab_softcap_exponent (
   assign l_term = {product_l[37], product_l, 20'd0};
   assign sum = high_term + low_term + negate_carry - l_term;
 
+  logic [5:0] top_bits;
+  logic       outside;
+
+  assign top_bits = sum[58:53];
+  assign outside = (top_bits != 6'd0) && (top_bits != 6'h3F);
+
   logic sum_clk;
 
   kab_clock_gate u_sum_gate (
@@ -60,7 +67,11 @@ module kab_softcap_exponent (
   );
 
   always_ff @(posedge sum_clk) begin
-    out_x <= $signed(sum[58:20]);
+    if (outside) begin
+      out_x <= {sum[58], {33{!sum[58]}}};
+    end else begin
+      out_x <= $signed(sum[53:20]);
+    end
   end
 
 endmodule

@@ -1,15 +1,13 @@
-// Slope factor (1 − t²)·scale, normalized, over five stages
+// Slope 1 − t² as a normalized 16-bit significand, over four stages
 //
 // We square |t| in two halves and subtract from one, which is exact, then
-// count the leading zeros and normalize to a 16-bit significand. The last
-// stage multiplies that by the significand of scale and keeps 18 bits.
+// count the leading zeros and normalize, keeping the top 16 bits.
 module kab_softcap_slope (
   input  logic        clk,
   input  logic        test_enable,
-  input  logic [4:0]  stage_valid,
+  input  logic [3:0]  stage_valid,
   input  logic [23:0] in_t,
-  input  logic [23:0] in_scale,
-  output logic [17:0] out_slope,
+  output logic [15:0] out_slope,
   output logic [4:0]  out_lead
 );
 
@@ -80,9 +78,7 @@ module kab_softcap_slope (
 
   assign normalized = count_complement << count_lead;
 
-  logic [15:0] norm_significand;
-  logic [4:0]  norm_lead;
-  logic        norm_clk;
+  logic norm_clk;
 
   kab_clock_gate u_norm_gate (
     .clk(clk),
@@ -92,27 +88,8 @@ module kab_softcap_slope (
   );
 
   always_ff @(posedge norm_clk) begin
-    norm_significand <= normalized[48:33];
-    norm_lead <= count_lead;
-  end
-
-  // times scale
-  logic [39:0] product;
-
-  assign product = norm_significand * in_scale;
-
-  logic result_clk;
-
-  kab_clock_gate u_result_gate (
-    .clk(clk),
-    .enable(stage_valid[4]),
-    .test_enable(test_enable),
-    .gated_clk(result_clk)
-  );
-
-  always_ff @(posedge result_clk) begin
-    out_slope <= product[39:22];
-    out_lead <= norm_lead;
+    out_slope <= normalized[48:33];
+    out_lead <= count_lead;
   end
 
 endmodule

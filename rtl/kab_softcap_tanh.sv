@@ -2,8 +2,8 @@
 //
 // The first stage picks the segment from the top bits of |u|, reads its
 // coefficients and squares the offset within it. The second forms the linear
-// and quadratic terms, and the third adds them to c0, rounds to units of
-// 2^-24 and clamps to the range of the format.
+// and quadratic terms, and the third adds them to c0, truncates to units of
+// 2^-24 (c0 carries the rounding half) and clamps to the range of the format.
 module kab_softcap_tanh (
   input  logic        clk,
   input  logic        test_enable,
@@ -74,15 +74,20 @@ module kab_softcap_tanh (
   end
 
   // linear and quadratic terms
-  logic [40:0]        linear;
+  // The linear term is formed in two halves of the offset, and the third
+  // stage adds all four parts exactly before its one truncation.
+  logic [30:0]        linear_high;
+  logic [30:0]        linear_low;
   logic signed [28:0] quadratic;
 
-  assign linear = lookup_c1 * lookup_offset;
+  assign linear_high = lookup_c1 * lookup_offset[19:10];
+  assign linear_low = lookup_c1 * lookup_offset[9:0];
   assign quadratic = $signed(lookup_c2) * $signed({1'b0, lookup_square});
 
   logic [27:0]        term_c0;
-  logic [20:0]        term_linear;
-  logic signed [13:0] term_quadratic;
+  logic [30:0]        term_linear_high;
+  logic [30:0]        term_linear_low;
+  logic signed [27:0] term_quadratic;
   logic               term_sign;
   logic               term_clk;
 
@@ -95,16 +100,19 @@ module kab_softcap_tanh (
 
   always_ff @(posedge term_clk) begin
     term_c0 <= lookup_c0;
-    term_linear <= linear[40:20];
-    term_quadratic <= quadratic[27:14];
+    term_linear_high <= linear_high;
+    term_linear_low <= linear_low;
+    term_quadratic <= quadratic[27:0];
     term_sign <= lookup_sign;
   end
 
   // sum, round and clamp
-  logic signed [28:0] sum;
+  logic signed [48:0] sum;
 
-  assign sum = $signed({term_c0[27], term_c0}) + $signed({8'd0, term_linear})
-             + 29'(term_quadratic);
+  assign sum = $signed({term_c0[27], term_c0, 20'd0})
+             + $signed({8'd0, term_linear_high, 10'd0})
+             + $signed({18'd0, term_linear_low})
+             + $signed({{15{term_quadratic[27]}}, term_quadratic, 6'd0});
 
   logic result_clk;
 
@@ -116,12 +124,12 @@ module kab_softcap_tanh (
   );
 
   always_ff @(posedge result_clk) begin
-    if (sum[28]) begin
+    if (sum[48]) begin
       out_t <= 24'd0;
-    end else if (sum[27:26] != 2'd0) begin
+    end else if (sum[47:46] != 2'd0) begin
       out_t <= '1;
     end else begin
-      out_t <= sum[25:2];
+      out_t <= sum[45:22];
     end
     out_sign <= term_sign;
   end

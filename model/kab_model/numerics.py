@@ -248,6 +248,7 @@ C_FRACTION = 20
 C_MAX = (1 << 32) - 1
 X_FRACTION = 24
 L_MAX = (1 << 37) - 1
+X_LIMIT = 1 << 33
 LOG2E = 0x5C551D9
 LOG2E_FRACTION = 26
 Y_FRACTION = 20
@@ -273,10 +274,12 @@ def _shift(value, amount):
     return value << amount if amount >= 0 else value >> -amount
 
 
-def _quadratic(table, index, delta, delta_bits, square_bits):
+def _quadratic(table, index, delta, delta_bits, square_bits, round_bits):
+    """Segment value, summed exactly in units of the linear term and truncated once."""
     c0, c1, c2 = table[index]
     square = (delta * delta) >> (2 * delta_bits - square_bits)
-    return c0 + ((c1 * delta) >> delta_bits) + ((c2 * square) >> square_bits)
+    total = (c0 << delta_bits) + c1 * delta + ((c2 * square) << (delta_bits - square_bits))
+    return total >> (delta_bits + round_bits)
 
 
 def _tanh_magnitude(u):
@@ -289,16 +292,16 @@ def _tanh_magnitude(u):
         index, delta = 128 + ((u >> 21) & 63), (u >> 1) & 0xFFFFF
     else:
         index, delta = u >> 20, u & 0xFFFFF
-    value = _quadratic(tables.TANH_TABLE, index, delta,
-                       tables.TANH_DELTA_BITS, tables.TANH_SQUARE_BITS)
-    return min(max(value >> tables.TANH_ROUND_BITS, 0), T_MAX)
+    value = _quadratic(tables.TANH_TABLE, index, delta, tables.TANH_DELTA_BITS,
+                       tables.TANH_SQUARE_BITS, tables.TANH_ROUND_BITS)
+    return min(max(value, 0), T_MAX)
 
 
 def _exp2_significand(f):
     """E = 2^f in units of 2^-18, for f = F * 2^-20 with 0 <= F < 2^20."""
-    value = _quadratic(tables.EXP_TABLE, f >> 15, f & 0x7FFF,
-                       tables.EXP_DELTA_BITS, tables.EXP_SQUARE_BITS)
-    return min(max(value >> tables.EXP_ROUND_BITS, E_MIN), E_MAX)
+    value = _quadratic(tables.EXP_TABLE, f >> 15, f & 0x7FFF, tables.EXP_DELTA_BITS,
+                       tables.EXP_SQUARE_BITS, tables.EXP_ROUND_BITS)
+    return min(max(value, E_MIN), E_MAX)
 
 
 def _round_bf16(sign, magnitude, exponent):
@@ -336,6 +339,7 @@ def softcap_trace(s, dp, l, d, c, k, scale, query_pos, key_pos, causal):
     if sl:
         l_fixed = -l_fixed
     x = (c_fixed * t_signed - (l_fixed << C_FRACTION)) >> C_FRACTION
+    x = min(max(x, -X_LIMIT), X_LIMIT - 1)
     trace.update(c_fixed=c_fixed, l_fixed=l_fixed, x=x)
 
     # P = 2^n * E with y = x * log2(e) in units of 2^-20
@@ -367,13 +371,13 @@ def softcap_trace(s, dp, l, d, c, k, scale, query_pos, key_pos, causal):
         diff_norm = diff_exp = 0
     trace.update(sigma=sigma, diff_norm=diff_norm, diff_exp=diff_exp)
 
-    # dS = P * (dP - D) * (1 - t^2) * scale
+    # dS = P * (dP - D) * (1 - t^2) * scale, as 2^ds_exp * q * 2^-34
     sc, esc, msc = _decode(scale)
-    x1 = (e * diff_norm) >> 25
-    x2 = (g_norm * msc) >> 22
-    q = x1 * x2
+    r = (diff_norm * msc) >> 30
+    w = (r * g_norm) >> 15
+    q = e * w
     ds_exp = n + diff_exp - g_lead + esc - 127
-    trace.update(x1=x1, x2=x2, q=q, ds_exp=ds_exp)
+    trace.update(r=r, w=w, q=q, ds_exp=ds_exp)
 
     # BF16 results and the mask
     masked = bool(causal) and (key_pos & 0xFFFF) > (query_pos & 0xFFFF)
@@ -384,7 +388,7 @@ def softcap_trace(s, dp, l, d, c, k, scale, query_pos, key_pos, causal):
         if magnitude == 0 or msc == 0:
             ds_bits = 0
         else:
-            ds_bits = _round_bf16(diff_sign ^ sc, q, ds_exp - 32)
+            ds_bits = _round_bf16(diff_sign ^ sc, q, ds_exp - 34)
     trace.update(masked=masked, p=p_bits, ds=ds_bits)
     return trace
 
