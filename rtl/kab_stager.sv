@@ -2,10 +2,11 @@
 //
 // Every FIFO entry is taken into one register and decoded there. A CONFIG
 // hands its constants to the feeder, a K/V chunk claims the next half and a
-// Q group the next Q/dO buffer, and a buffer becomes ready for the feeder only
-// when its packet ended with rd_last on its last beat. Each buffer carries
-// the bit of its job, so an abort marker empties only the open job's buffers
-// while an earlier job finishes.
+// Q group the next Q/dO buffer, and a packet's buffer is handed to the
+// feeder at its rd_last entry. The fabric side has already checked every
+// packet, and a broken one is cut off by an abort marker. Each buffer carries
+// the bit of its job, so the marker empties only the open job's buffers while
+// an earlier job finishes.
 module kab_stager
   import kab_pkg::*;
 (
@@ -68,8 +69,7 @@ module kab_stager
   typedef enum logic [1:0] {
     HEADER,
     CHUNK,
-    GROUP,
-    DISCARD
+    GROUP
   } mode_t;
 
   // entry register
@@ -111,13 +111,13 @@ module kab_stager
   logic        is_abort;
   logic        is_header;
   logic [3:0]  packet_type;
-  logic [2:0]  header_chunk;
+  logic [2:0]  header_chunk_index;
   logic [15:0] header_position;
 
   assign is_abort = held_tag == TAG_ABORT;
   assign is_header = held_tag == TAG_HEADER;
   assign packet_type = held_data[3:0];
-  assign header_chunk = held_data[18:16];
+  assign header_chunk_index = held_data[18:16];
   assign header_position = held_data[47:32];
 
   // parse state and job state
@@ -159,11 +159,11 @@ module kab_stager
 
   // packet events
   logic header_config;
+  logic header_chunk;
   logic header_chunk_claim;
   logic header_group;
-  logic last_beat;
-  logic beat_ok;
-  logic chunk_done;
+  logic in_header;
+  logic packet_end;
   logic block_done;
   logic group_done;
   logic last_group;
@@ -177,15 +177,17 @@ module kab_stager
   logic l_write;
   logic d_write;
 
+  assign in_header = mode == HEADER;
   assign header_config = is_header && packet_type == PKT_CONFIG;
-  assign header_chunk_claim = is_header && packet_type == PKT_KV_CHUNK && job_open && header_chunk == 3'd0;
-  assign header_group = is_header && packet_type == PKT_Q_GROUP && job_open;
+  assign header_chunk = is_header && packet_type == PKT_KV_CHUNK;
+  assign header_chunk_claim = header_chunk && header_chunk_index == 3'd0;
+  assign header_group = is_header && packet_type == PKT_Q_GROUP;
 
   // A legal packet whose buffer is still in use waits in the entry register.
   always_comb begin
     if (!held_valid) begin
       consume = 1'b0;
-    end else if (is_abort || (mode != HEADER && mode != DISCARD)) begin
+    end else if (is_abort || !in_header) begin
       consume = 1'b1;
     end else if (header_config) begin
       consume = !job_busy[!job_bit];
@@ -198,19 +200,17 @@ module kab_stager
     end
   end
 
-  assign last_beat = mode == CHUNK ? beat == 7'd63 : beat == 7'd65;
-  assign beat_ok = last_beat == held_last;
   assign take_abort = consume && is_abort;
-  assign accept_config = consume && !is_abort && (mode == HEADER || mode == DISCARD) && header_config && held_last;
-  assign claim_half = consume && !is_abort && (mode == HEADER || mode == DISCARD) && header_chunk_claim;
-  assign claim_buffer = consume && !is_abort && (mode == HEADER || mode == DISCARD) && header_group;
+  assign accept_config = consume && !is_abort && in_header && header_config;
+  assign claim_half = consume && !is_abort && in_header && header_chunk_claim;
+  assign claim_buffer = consume && !is_abort && in_header && header_group;
   assign kv_write_enable = consume && !is_abort && mode == CHUNK;
   assign q_write_enable = consume && !is_abort && mode == GROUP && beat >= 7'd2;
   assign l_write = consume && !is_abort && mode == GROUP && beat == 7'd0;
   assign d_write = consume && !is_abort && mode == GROUP && beat == 7'd1;
-  assign chunk_done = kv_write_enable && last_beat && held_last;
-  assign block_done = chunk_done && chunk == 3'd7;
-  assign group_done = consume && !is_abort && mode == GROUP && last_beat && held_last;
+  assign packet_end = consume && !is_abort && !in_header && held_last;
+  assign block_done = packet_end && mode == CHUNK && chunk == 3'd7;
+  assign group_done = packet_end && mode == GROUP;
   assign last_group = group_count == groups - 16'd1;
   assign pass_done = group_done && last_group;
 
@@ -239,30 +239,19 @@ module kab_stager
 
     // parse
     if (consume && !is_abort) begin
-      case (mode)
-        CHUNK, GROUP: begin
-          beat_next = beat + 7'd1;
-          if (!beat_ok) begin
-            mode_next = DISCARD;
-          end else if (last_beat) begin
-            mode_next = HEADER;
-          end
+      if (!in_header) begin
+        beat_next = beat + 7'd1;
+        if (held_last) begin
+          mode_next = HEADER;
         end
-        default: begin
-          beat_next = '0;
-          if (!is_header) begin
-            mode_next = mode;
-          end else if (header_config) begin
-            mode_next = held_last ? HEADER : DISCARD;
-          end else if (is_header && packet_type == PKT_KV_CHUNK && job_open) begin
-            mode_next = CHUNK;
-          end else if (header_group) begin
-            mode_next = GROUP;
-          end else begin
-            mode_next = DISCARD;
-          end
+      end else begin
+        beat_next = '0;
+        if (header_chunk) begin
+          mode_next = CHUNK;
+        end else if (header_group) begin
+          mode_next = GROUP;
         end
-      endcase
+      end
     end
 
     // jobs
@@ -403,13 +392,13 @@ module kab_stager
 
   kab_clock_gate u_header_gate (
     .clk(clk),
-    .enable(consume && is_header && mode != CHUNK && mode != GROUP),
+    .enable(consume && is_header && in_header),
     .test_enable(test_enable),
     .gated_clk(header_clk)
   );
 
   always_ff @(posedge header_clk) begin
-    chunk <= header_chunk;
+    chunk <= header_chunk_index;
   end
 
   // job constants to the feeder

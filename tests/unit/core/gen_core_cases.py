@@ -88,13 +88,11 @@ class Scenario:
         """Not an entry: the bench holds the stream back for ``cycles``."""
         self.entry(TAG_PAUSE, False, cycles)
 
-    def packet(self, packet, beats=None, last_at=None):
-        """A packet's entries, optionally cut to ``beats`` with TLAST at ``last_at``."""
-        count = len(packet.beats) if beats is None else beats
-        final = len(packet.beats) - 1 if last_at is None else last_at
-        for index in range(count):
-            data = packet.beats[index] if index < len(packet.beats) else packet.beats[-1]
-            self.entry(TAG_HEADER if index == 0 else TAG_DATA, index == final, data)
+    def packet(self, packet, cut=None):
+        """A packet's entries, or as the unpacker writes a broken one, its first ``cut`` without TLAST."""
+        beats = packet.beats if cut is None else packet.beats[:cut]
+        for index, data in enumerate(beats):
+            self.entry(TAG_HEADER if index == 0 else TAG_DATA, cut is None and index == len(beats) - 1, data)
 
     def expect_group(self, job_id, job, pass_index, group, first, clear, optional):
         """Slices of one group against block ``pass_index`` and its row sets."""
@@ -210,15 +208,15 @@ def abort_scenario(rng):
     # unpacker writes the chunk's beats before the early one without TLAST
     aborted = make_job(rng, 1, 2, 20.0, 0.5, True, 8)
     packets = scenario.job(aborted, stop_at=6)
-    scenario.packet(packets[6], beats=20, last_at=-1)
+    scenario.packet(packets[6], cut=20)
     scenario.abort()
     scenario.job(make_job(rng, 1, 2, 15.0, 0.25, True, 16), clear=True)
 
-    # late TLAST in block 1: pass 0 keys may be issued, pass 1 never is;
-    # the marker follows a full chunk and one more beat, all without TLAST
+    # late TLAST in block 1: pass 0 keys may be issued, pass 1 never is; the
+    # unpacker drops the last beat, which lacks TLAST, and writes the marker
     aborted = make_job(rng, 2, 2, 40.0, 0.0625, False, 100)
     packets = scenario.job(aborted, optional_passes=1, stop_at=16)
-    scenario.packet(packets[16], beats=len(packets[16].beats) + 1, last_at=-1)
+    scenario.packet(packets[16], cut=len(packets[16].beats) - 1)
     scenario.abort()
     scenario.job(make_job(rng, 1, 2, 25.0, 0.125, False, 24), clear=True)
 
@@ -244,13 +242,11 @@ def abort_scenario(rng):
             ("kv", 0, n) for n in range(1, block.CHUNKS)]
         packets = scenario.job(aborted, stop_at=cut)
         if beats:
-            scenario.packet(packets[cut], beats=beats, last_at=-1)
+            scenario.packet(packets[cut], cut=beats)
         scenario.abort()
     scenario.job(make_job(rng, 1, 2, 33.0, 0.11, True, 80), clear=True)
 
-    # a Q group with no job open, written whole
-    spare = make_job(rng, 1, 1, 10.0, 1.0, False, 0)
-    scenario.packet(block.job_packets(spare)[-1])
+    # a Q group with no job open, of which only the marker is written
     scenario.abort()
     scenario.job(make_job(rng, 1, 1, 35.0, 0.1, True, 56), clear=True)
     return scenario
