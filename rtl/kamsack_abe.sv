@@ -152,6 +152,7 @@ module kamsack_abe
     .config_groups(config_groups),
     .config_clear_error(config_clear_error),
     .job_busy(job_busy),
+    .abort_seen(abort_seen),
     .abort_kill(abort_kill),
     .abort_job(abort_job),
     .kv_ready(kv_ready),
