@@ -4,12 +4,6 @@
 module top_smoke_tb;
   import kab_pkg::*;
 
-  localparam int KV_BLOCKS = 2;
-  localparam int GROUPS = 2;
-  localparam int EXPECTED_BEATS = KV_BLOCKS * GROUPS * KEYS * ROWS / 2;
-  localparam logic [31:0] CAP = 32'h41F0_0000;
-  localparam logic [31:0] SCALE = 32'h3E00_0000;
-
   logic                   core_clk = 1'b0;
   logic                   fabric_clk = 1'b0;
   logic                   core_rst_n = 1'b0;
@@ -47,84 +41,38 @@ module top_smoke_tb;
   always #0.45045 core_clk = ~core_clk;
   always #0.625 fabric_clk = ~fabric_clk;
 
-  // stream
+  // stream and expected beats, from the model
   typedef struct {
     logic [255:0] data;
     logic         last;
   } beat_t;
 
-  beat_t stream [$];
+  beat_t       stream [$];
+  logic [63:0] expected [$];
 
-  function automatic logic [15:0] random_element();
-    logic [15:0] element;
-    element = 16'($urandom);
-    element[14:7] = 8'd120 + 8'($urandom % 8);
-    return element;
-  endfunction
-
-  function automatic logic [255:0] random_row_beat();
-    logic [255:0] beat;
-    for (int e = 0; e < 16; e++) beat[16*e +: 16] = random_element();
-    return beat;
-  endfunction
-
-  task automatic add_config();
-    beat_t beat;
-    beat.data = '0;
-    beat.data[3:0] = PKT_CONFIG;
-    beat.data[63:32] = CAP;
-    beat.data[95:64] = SCALE;
-    beat.data[143:128] = 16'(KV_BLOCKS);
-    beat.data[159:144] = 16'(GROUPS);
-    beat.data[255:224] = CONFIG_SIGNATURE;
-    beat.last = 1'b1;
-    stream.push_back(beat);
-  endtask
-
-  task automatic add_chunk(int block, int chunk);
-    beat_t beat;
-    beat.data = '0;
-    beat.data[3:0] = PKT_KV_CHUNK;
-    beat.data[18:16] = 3'(chunk);
-    beat.data[47:32] = 16'(block);
-    beat.last = 1'b0;
-    stream.push_back(beat);
-    for (int n = 1; n < KV_CHUNK_BEATS; n++) begin
-      beat.data = random_row_beat();
-      beat.last = n == KV_CHUNK_BEATS - 1;
-      stream.push_back(beat);
-    end
-  endtask
-
-  task automatic add_group(int pass, int group);
-    beat_t beat;
-    beat.data = '0;
-    beat.data[3:0] = PKT_Q_GROUP;
-    beat.data[47:32] = 16'(8 * (pass * GROUPS + group));
-    beat.last = 1'b0;
-    stream.push_back(beat);
-    for (int n = 1; n < Q_GROUP_BEATS; n++) begin
-      if (n <= 2) begin
-        for (int r = 0; r < ROWS; r++) beat.data[32*r +: 32] = {1'b0, 8'd127, 23'($urandom)};
-      end else begin
-        beat.data = random_row_beat();
-      end
-      beat.last = n == Q_GROUP_BEATS - 1;
-      stream.push_back(beat);
-    end
-  endtask
-
-  // sustained order at two groups a pass
   initial begin
-    add_config();
-    for (int n = 0; n < 8; n++) add_chunk(0, n);
-    for (int i = 0; i < GROUPS; i++) add_group(0, i);
-    for (int p = 1; p < KV_BLOCKS; p++) begin
-      for (int n = 0; n < 4; n++) add_chunk(p, n);
-      add_group(p, 0);
-      for (int n = 4; n < 8; n++) add_chunk(p, n);
-      for (int i = 1; i < GROUPS; i++) add_group(p, i);
+    string        stream_file;
+    string        beats_file;
+    int           file;
+    logic [256:0] word;
+    logic [63:0]  beat;
+
+    if (!$value$plusargs("stream=%s", stream_file)) $fatal(1, "top_smoke_tb: no +stream file");
+    if (!$value$plusargs("beats=%s", beats_file)) $fatal(1, "top_smoke_tb: no +beats file");
+    file = $fopen(stream_file, "r");
+    if (file == 0) $fatal(1, "top_smoke_tb: cannot read %s", stream_file);
+    while ($fscanf(file, "%h\n", word) == 1) begin
+      beat_t entry;
+      entry.data = word[255:0];
+      entry.last = word[256];
+      stream.push_back(entry);
     end
+    $fclose(file);
+    file = $fopen(beats_file, "r");
+    if (file == 0) $fatal(1, "top_smoke_tb: cannot read %s", beats_file);
+    while ($fscanf(file, "%h\n", beat) == 1) expected.push_back(beat);
+    $fclose(file);
+    if (stream.size() == 0 || expected.size() == 0) $fatal(1, "top_smoke_tb: empty case files");
   end
 
   int sent = 0;
@@ -161,6 +109,8 @@ module top_smoke_tb;
         if ($isunknown(out_data) || $isunknown(out_first)) fail("unknown beat");
         if (out_first !== (taken == 0)) fail($sformatf("out_first %b on beat %0d", out_first, taken));
         if (taken == 0) first_beat_cycle = cycle;
+        if (taken >= expected.size()) fail("beat beyond the job");
+        else if (out_data !== expected[taken]) fail($sformatf("beat %0d is %h, model %h", taken, out_data, expected[taken]));
         taken++;
       end
     end
@@ -172,15 +122,15 @@ module top_smoke_tb;
     core_rst_n <= 1'b1;
     fabric_rst_n <= 1'b1;
     fork
-      wait (taken == EXPECTED_BEATS);
+      wait (taken == expected.size());
       begin
         repeat (40000) @(posedge core_clk);
         fail($sformatf("watchdog: %0d of %0d stream beats sent, %0d of %0d beats taken",
-                       sent, stream.size(), taken, EXPECTED_BEATS));
+                       sent, stream.size(), taken, expected.size()));
       end
     join_any
     repeat (200) @(posedge core_clk);
-    if (taken != EXPECTED_BEATS) fail($sformatf("%0d beats taken, expected %0d", taken, EXPECTED_BEATS));
+    if (taken != expected.size()) fail($sformatf("%0d beats taken, expected %0d", taken, expected.size()));
     $display("top_smoke_tb: %0d stream beats, %0d output beats, first at cycle %0d, last at %0d",
              sent, taken, first_beat_cycle, cycle);
     if (errors == 0) $display("BENCH PASS");
