@@ -16,39 +16,49 @@ Cycle 0 is the cycle in which a key's slice 7 is on the ``bc_`` inputs.
 Each row names the logic between two register banks and the registers at
 its end. The S and dP engines are identical and run side by side.
 
-=======  =====================================================  ============================
-cycle    logic                                                  registers at its end
-=======  =====================================================  ============================
-0        tile edge                                              ``slice_*``, ``load_*``
-1        row store slice select, with the shadow bypass         ``operand_a``, ``operand_b``
-2        zero test, exponent sums, slice maximum, 8x8 products  ``product_*``
-3        alignment into the 32-bit window below the maximum     ``aligned_*``
-4        slice sum, accumulator exponent and shift selects      ``step_*``, ``exponent``
-5        accumulator loop: one shift, conditional-sum add       ``running``, ``result_*``
-6        rounder: negation, leading zeros, byte shift           ``mid_*``
-7        rounder: fine shift, round to nearest even, exponent   ``out_value`` (S, dP)
-8, 9     u = k·S                                                soft-cap unit
-10 - 12  t = tanh(u)                                            soft-cap unit
-13, 14   c·t − L, fused                                         soft-cap unit
-15 - 18  exp, with range reduction                              soft-cap unit
-19 - 22  dS, with dP − D and (1 − t²)·scale formed beside       soft-cap unit
-23       tile edge                                              ``res_*``
-=======  =====================================================  ============================
+=======  =======================================================  ===========================
+cycle    logic                                                    registers at its end
+=======  =======================================================  ===========================
+0        tile edge; the row store selects the next slice          ``slice_*``, ``selected_*``
+1        swap bypass, zero test, exponent sums, partial products  ``operand_*``
+2        carry-save add of the products, slice maximum            ``product_*``
+3        alignment into the 32-bit window below the maximum       ``aligned_*``
+4        slice sum, accumulator exponent and shift selects        ``step_*``, ``exponent``
+5        accumulator loop: one shift, conditional-sum add         ``running``, ``result_*``
+6        rounder: negation, leading zeros, byte shift             ``mid_*``
+7        rounder: fine shift, round to nearest even, exponent     ``out_value`` (S, dP)
+8, 9     u = k·S                                                  soft-cap unit
+10 - 12  t = tanh(u)                                              soft-cap unit
+13, 14   c·t − L, fused                                           soft-cap unit
+15 - 18  exp, with range reduction                                soft-cap unit
+19 - 22  dS, with dP − D and (1 − t²)·scale formed beside         soft-cap unit
+23       tile edge                                                ``res_*``
+=======  =======================================================  ===========================
 
 The pair is on the ``res_`` outputs in cycle 24, so the latency is 24
 cycles against the interface's bound of 25. It is the same for every key,
 since the tile has no stall and no bypass that depends on the data. The
-tile bench measures it as ``latency_cycles`` and the tile's sign-off holds
-it to the bound.
+tile bench measures it as ``latency_cycles``.
 
-Compared with the plan's map, the row store's slice select has a cycle of
-its own. In the first trial synthesis it shared the product cycle and that
-path missed by 346 ps on RVT, because one select drives 256 multiplexers
-before the exponent sums and the slice maximum can start. The rounder's two
-cycles are split at a byte shift: the leading zeros are counted on the
-ones' complement beside the negation, and a negative power of two, for
-which that count is one too many, shows up as a carry into an extra top
-bit that raises the exponent by one.
+The row store selects each slice one cycle ahead. The slices of a key come
+in order in consecutive cycles, so while slice s is in the input register
+the row store loads slice s + 1 (or slice 0 after slice 7 or an idle cycle)
+into ``selected_*``, and the dot engines see a register with no
+multiplexer in front. Slice 0 of a swap and the slice after it come from
+the shadow set, because the current set takes the new row only at the end
+of the swapping cycle. Two assertions in ``kab_row_store`` check the slice
+order that this relies on.
+
+Compared with the plan's map, the 8x8 products take two cycles. The
+partial products are reduced to a sum row and a carry row in cycle 1,
+beside the exponent sums, and added in cycle 2 beside the slice maximum.
+In the first trial synthesis the row store's select, the exponent sums,
+the maximum and the products shared one cycle, and that stage missed by
+346 ps on RVT. The rounder's two cycles are split at a byte shift. The
+leading zeros are counted on the ones' complement beside the negation, and
+for a negative power of two, where that count is one too many, the shift
+carries the leading one into an extra top bit, which raises the exponent
+by one.
 
 Key constants
 ~~~~~~~~~~~~~
@@ -59,8 +69,8 @@ registers when slice 7 is in the input register, in cycle 1. The soft-cap
 unit reads them in cycle 8 together with S and dP, and carries them down
 its own pipeline. The next key's slice 7 reaches the input register eight
 cycles later, so the copy is never overwritten before it is used, and a
-swap to the next group's row set at slice 0 of the next key cannot reach a
-key already in the chain. An assertion in ``kab_tile`` checks that spacing.
+swap to the next group's row set cannot reach a key already in the chain.
+An assertion in ``kab_tile`` checks that spacing.
 
 Trial synthesis
 ---------------
@@ -74,11 +84,11 @@ at synthesis, without placement, clock tree or scan flops.
 ==============  =============================================================
 setting         value
 ==============  =============================================================
-run             2026-12-23, commit fb16b2f, ``tools/synth.tcl`` run by hand
+run             2026-12-23, commit 918e365, ``tools/synth.tcl`` run by hand
                 from ``build/tile_explore`` with its ``SYNTH_`` variables set
                 as below, then a worst-path report to each stage's registers
-top             ``kab_tile``, the tile's files of ``designs/kab_tile.json``
-                with the soft-cap unit's parts and tables
+top             ``kab_tile`` with all of its units and the soft-cap unit's
+                parts and tables
 constraints     ``constraints/kab_tile_func.sdc`` (0.9009 ns, 27 ps setup
                 uncertainty, 5% derate, port budgets of 540 ps)
 libraries       the five SS Liberty files of one Vt (SEQ, INVBUF, SIMPLE,
@@ -90,76 +100,82 @@ effort          medium, two threads
 The RTL instantiates the clock gate as ``ICGx1_ASAP7_75t_R``, and the
 synthesis script ties constants with the RVT tie cells. For the LVT run we
 therefore also read the RVT sequential and simple libraries, with every
-RVT cell but those two on the don't-use list.
+RVT cell but those two on the don't-use list. That run has no RVT buffer
+for the constraints' driving cell, so its input ports are driven ideally.
 
 The slack of a stage is the worst over both dot engines, from the
 synthesis tool's timing of the netlist. That timing takes longer wires and
 no buffering of high fan-out nets, so it is more pessimistic than the
-tool's own layout estimate, by which the worst path of the LVT run misses
-by 18 ps and that of the RVT run by 115 ps.
+tool's own layout estimate, which gives only the worst paths. The last
+column is a third run on RVT with the soft-cap unit as a black box.
 
-========================================  ====================  ==========  ==========
-stage                                     end registers         RVT (ps)    LVT (ps)
-========================================  ====================  ==========  ==========
-input register                            ``slice_*``           +232        +273
-row store slice select                    ``operand_*``         +301        +409
-products and slice maximum                ``product_*``         −237        −59
-alignment                                 ``aligned_*``         −90         +42
-slice sum and exponent compare            ``step_*``            −158        −23
-accumulator loop                          ``running``           −146        −27
-rounder, first cycle                      ``mid_*``             −171        −23
-rounder, second cycle                     ``out_value``         −144        −38
-key constants                             ``key_*``             +751        +790
-soft-cap u = k·S                          ``u_argument``        −197        −45
-soft-cap tanh                             ``u_tanh``            −200        −58
-soft-cap c·t − L                          ``u_exponent``        −210        −62
-soft-cap exp                              ``u_exp``             −205        −82
-soft-cap (1 − t²)·scale                   ``u_slope``           −222        −48
-soft-cap dP − D                           ``u_difference``      −183        +4
-soft-cap dS                               ``u_gradient``        −178        −51
-result register                           ``res_*``             +326        +479
-========================================  ====================  ==========  ==========
+==============================  ================  ====  ====  ==============
+stage                           end registers     RVT   LVT   RVT, own units
+==============================  ================  ====  ====  ==============
+input register                  ``slice_*``       +232  +273  +233
+row store, next slice           ``selected_*``    +167  +220  +169
+operands in carry-save form     ``operand_*``     −122  +121  −68
+products and slice maximum      ``product_*``     −116  +49   −4
+alignment                       ``aligned_*``     −109  +56   −8
+slice sum and exponent compare  ``step_*``        −148  −10   −76
+accumulator loop                ``running``       −129  −46   −43
+rounder, first cycle            ``mid_*``         −163  −33   −74
+rounder, second cycle           ``out_value``     −130  −46   −42
+key constants                   ``key_*``         +751  +790  +752
+soft-cap u = k·S                ``u_argument``    −229  −151
+soft-cap tanh                   ``u_tanh``        −257  −82
+soft-cap c·t − L                ``u_exponent``    −219  −70
+soft-cap exp                    ``u_exp``         −203  −64
+soft-cap (1 − t²)·scale         ``u_slope``       −229  −94
+soft-cap dP − D                 ``u_difference``  −150  −24
+soft-cap dS                     ``u_gradient``    −215  −46
+result register                 ``res_*``         +323  +479  +382
+==============================  ================  ====  ====  ==============
 
-On RVT every stage from the products to the end of the soft-cap chain
-misses by 90 to 240 ps, and the layout estimate misses the clock by 115 ps.
-Once a path misses by that much, the synthesis tool stops sizing the other
-paths against the full clock, so the RVT column is uniformly poor and
-overstates what a single stage needs. On LVT the worst stage is the soft-cap
-exp at −82 ps, and the dot engines are within 60 ps. The layout estimate
-then misses by 18 ps, on the path from the ``res_`` registers to their
-ports, whose 540 ps output budget leaves the register's clock-to-output
-and the output buffer 334 ps.
+By the layout estimate the RVT tile misses the clock by 128 ps, on a path
+inside the soft-cap unit from tanh to (1 − t²)·scale. Once a path misses
+by that much, synthesis stops sizing the other paths against the full
+clock, which is why the RVT column is poor everywhere. With the soft-cap
+unit boxed, the dot engines on RVT come within 10 ps of the clock by the
+estimate (the slice sum) and within 76 ps by the netlist timing.
+
+The LVT tile misses by 21 ps by the estimate, on the path from a ``res_``
+register to its port. The output budget of 540 ps leaves 334 ps for the
+register's clock-to-output and the output buffer, which is short by that
+much at SS. Its worst path between registers is −4 ps, in the soft-cap
+slope. In the dot engines the netlist timing leaves the accumulator loop
+and the rounder at −46 ps and everything else within 33 ps.
 
 So the map holds at 24 cycles on LVT with a small repair, and the
-accumulator loop, the product stage and the soft-cap stages are where SLVT
+accumulator loop, the rounder and the soft-cap multiplies are where SLVT
 is taken first. RVT alone does not close the tile, which matches finding
-R8 of *Kamsack-ABE design review*. A run with the highest synthesis effort brought the RVT estimate to
-−31 ps and left LVT at −18 ps, both on the output port path.
+R8 of *Kamsack-ABE design review*.
 
 Cells by unit
 ~~~~~~~~~~~~~
 
-Counts are from the same runs, with hierarchy kept as groups of the flat
-netlist. The clock gates (142 ``ICGx1`` with their inverters) are counted
-once for the whole tile.
+Counts are from the same two runs, with hierarchy kept as groups of the
+flat netlist. The clock gates (143 ``ICGx1`` with their inverters) are
+counted once for the whole tile.
 
-========================================  ==========  ==========
-unit                                      RVT         LVT
-========================================  ==========  ==========
-row store                                 6,755       6,755
-dot engines, operands to slice sum (2)    10,645      9,603
-accumulators (2)                          3,117       2,821
-FP32 rounders (2)                         1,411       1,376
-soft-cap unit                             23,035      18,668
-tile edge, key constants, result          870         873
-clock gates                               181         181
-total                                     46,014      40,277
-registers                                 9,320       9,317
-========================================  ==========  ==========
+======================================  ======  ======
+unit                                    RVT     LVT
+======================================  ======  ======
+row store                               8,318   8,315
+dot engines, operands to slice sum (2)  9,595   9,082
+accumulators (2)                        3,139   2,837
+FP32 rounders (2)                       1,426   1,374
+soft-cap unit                           23,056  18,741
+tile edge, key constants, result        867     857
+clock gates                             182     182
+total                                   46,583  41,388
+registers                               9,749   9,749
+======================================  ======  ======
 
-The LVT tile lands at the plan's 40,000 cells, and the RVT one is larger
-because synthesis upsizes the paths that miss. The layout's scan swap
-replaces the flops one for one, so the count stays.
+The LVT tile comes out 3% over the plan's 40,000 cells, and the RVT one is
+larger because synthesis upsizes the paths that miss. The row store holds
+the two row sets (4,450 flops) and the 256 flops of the selected slice. The
+layout's scan swap replaces the flops one for one, so the count stays.
 
 What was not run
 ----------------
