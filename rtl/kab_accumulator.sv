@@ -81,6 +81,10 @@ module kab_accumulator
   end
 
   // one-hot shift selects, by 1, 4 and 16
+  // Each select drives a whole 40-bit shifter inside the loop, so we keep
+  // a copy of the select registers for every ten bits to cut that fan-out.
+  localparam int COPIES = 4;
+
   logic [2:0][3:0] select_running;
   logic [2:0][3:0] select_slice;
 
@@ -99,8 +103,8 @@ module kab_accumulator
   logic                       step_last;
   logic                       step_load;
   logic [SUM_BITS-1:0]        step_sum;
-  logic [2:0][3:0]            step_select_running;
-  logic [2:0][3:0]            step_select_slice;
+  logic [COPIES-1:0][2:0][3:0] step_select_running;
+  logic [COPIES-1:0][2:0][3:0] step_select_slice;
   logic                       step_clk;
 
   always_ff @(posedge clk) begin
@@ -122,8 +126,8 @@ module kab_accumulator
 
   always_ff @(posedge step_clk) begin
     step_sum <= in_sum;
-    step_select_running <= select_running;
-    step_select_slice <= select_slice;
+    step_select_running <= {COPIES{select_running}};
+    step_select_slice <= {COPIES{select_slice}};
   end
 
   // accumulator loop
@@ -134,7 +138,8 @@ module kab_accumulator
   logic                running_clk;
 
   kab_dot_shifter #(
-    .WIDTH(ACC_BITS)
+    .WIDTH(ACC_BITS),
+    .COPIES(COPIES)
   ) u_running_shifter (
     .value(running),
     .select(step_select_running),
@@ -142,7 +147,8 @@ module kab_accumulator
   );
 
   kab_dot_shifter #(
-    .WIDTH(ACC_BITS)
+    .WIDTH(ACC_BITS),
+    .COPIES(COPIES)
   ) u_slice_shifter (
     .value(ACC_BITS'($signed(step_sum))),
     .select(step_select_slice),

@@ -1,11 +1,15 @@
 // Arithmetic right shift by one-hot selects of 0-3, 0-12 and 0-48 places
 module kab_dot_shifter #(
-  parameter int WIDTH = 40
+  parameter int WIDTH = 40,
+  parameter int COPIES = 1
 ) (
-  input  logic [WIDTH-1:0] value,
-  input  logic [2:0][3:0]  select,
-  output logic [WIDTH-1:0] shifted
+  input  logic [WIDTH-1:0]             value,
+  input  logic [COPIES-1:0][2:0][3:0]  select,
+  output logic [WIDTH-1:0]             shifted
 );
+
+  // Copy c of the selects drives the output bits of the c-th part of the word.
+  localparam int SPAN = (WIDTH + COPIES - 1) / COPIES;
 
   logic [3:0][WIDTH-1:0] level;
 
@@ -28,7 +32,7 @@ module kab_dot_shifter #(
         end
       end
 
-      assign level[digit+1][bit_index] = |(source & select[digit]);
+      assign level[digit+1][bit_index] = |(source & select[bit_index / SPAN][digit]);
     end
   end
 
