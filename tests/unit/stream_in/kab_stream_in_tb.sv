@@ -27,6 +27,9 @@ module kab_stream_in_tb;
   initial begin
     void'($value$plusargs("seed=%d", seed));
     wrong_expectation = $test$plusargs("wrong_expectation");
+    if ($test$plusargs("power_up_fabric_only")) begin
+      core_rst_n = 1'b1;
+    end
     $timeformat(-9, 3, " ns", 12);
     void'($urandom(seed));
   end
@@ -295,7 +298,7 @@ module kab_stream_in_tb;
     if (s_axis_tvalid && !s_axis_tready && core_reset_n && fabric_rst_n) begin
       ready_low_cycles++;
     end
-    if (!core_reset_n && s_axis_tready) begin
+    if (reset_seen && !core_reset_n && s_axis_tready) begin
       fail("s_axis_tready high while the core side is in reset");
     end
 
@@ -320,13 +323,14 @@ module kab_stream_in_tb;
 
   always @(posedge core_clk) begin
     entry_t entry;
-    if (!core_reset_n) begin
-      reset_seen = 1;
+    if (!reset_seen) begin
+      // nothing is judged before the power-up reset has acted
+    end else if (!core_reset_n) begin
       if (rd_valid) begin
         fail("rd_valid high while core_reset_n is low");
       end
       model_reset();
-    end else if (reset_seen && $isunknown({rd_valid, s_axis_tready})) begin
+    end else if ($isunknown({rd_valid, s_axis_tready})) begin
       fail("control output unknown after reset");
     end else if (rd_valid && rd_ready) begin
       entries_read++;
@@ -761,10 +765,66 @@ module kab_stream_in_tb;
     wait_drained();
   endtask
 
+  // reset timing
+  // Per reset kind (1 core, 2 fabric, 3 both) and length (0 the interface's,
+  // 1 the shortest): the pin to s_axis_tready low, core_reset_n low in core
+  // cycles, and the pin's release to s_axis_tready high.
+  int measured_kind = 0;
+  int measured_length = 0;
+  int episodes[4][2];
+  real stop_max[4][2];
+  int hold_min[4][2];
+  int hold_max[4][2];
+  real resume_min[4][2];
+  real resume_max[4][2];
+  int hold_cycles = 0;
+
+  initial begin
+    foreach (episodes[kind, length]) begin
+      episodes[kind][length] = 0;
+      stop_max[kind][length] = 0.0;
+      hold_min[kind][length] = 1000000;
+      hold_max[kind][length] = 0;
+      resume_min[kind][length] = 1000000.0;
+      resume_max[kind][length] = 0.0;
+    end
+  end
+
+  always @(posedge core_clk) begin
+    if (core_reset_n === 1'b0) begin
+      hold_cycles++;
+    end else if (hold_cycles != 0) begin
+      if (measured_kind != 0) begin
+        if (hold_cycles < hold_min[measured_kind][measured_length]) hold_min[measured_kind][measured_length] = hold_cycles;
+        if (hold_cycles > hold_max[measured_kind][measured_length]) hold_max[measured_kind][measured_length] = hold_cycles;
+      end
+      hold_cycles = 0;
+    end
+  end
+
+  task automatic report_reset_timing();
+    string kinds[4] = '{"", "core", "fabric", "both"};
+    for (int kind = 1; kind < 4; kind++) begin
+      for (int length = 0; length < 2; length++) begin
+        if (episodes[kind][length] != 0) begin
+          $display("reset %s %s: %0d resets, s_axis_tready low within %.3f ns, core_reset_n low %0d to %0d cycles, s_axis_tready high %.3f to %.3f ns after release",
+                   kinds[kind], length ? "shortest" : "30 ns", episodes[kind][length], stop_max[kind][length],
+                   hold_min[kind][length], hold_max[kind][length], resume_min[kind][length], resume_max[kind][length]);
+        end
+      end
+    end
+  endtask
+
   // A reset at beat `at` of a chunk, or with the stream idle when `at` is
   // the chunk's length. The sender either goes on with the packet or drops
   // it, and then sends a new job.
   task automatic run_reset_at(bit fabric, bit core, int at, real length_ns, bit continue_packet);
+    real start;
+    real stopped;
+    int kind;
+    int length;
+    kind = 2 * int'(fabric) + int'(core);
+    length = (length_ns < 10.0) ? 1 : 0;
     send_config(1, 1);
     send_chunk(0, 0);
     if (at < KV_CHUNK_BEATS) begin
@@ -777,6 +837,9 @@ module kab_stream_in_tb;
     if (!continue_packet) begin
       send_queue.delete();
     end
+    measured_kind = kind;
+    measured_length = length;
+    start = $realtime + PIN_OFFSET;
 
     // The next packet waits at the port through the reset.
     fork
@@ -785,6 +848,7 @@ module kab_stream_in_tb;
         while (s_axis_tready) begin
           @(posedge fabric_clk);
         end
+        stopped = $realtime - start;
         if (at >= KV_CHUNK_BEATS && core && !fabric) begin
           expect_config_first = 1;
         end
@@ -792,6 +856,15 @@ module kab_stream_in_tb;
       end
     join
     wait_reset_done();
+    while (!s_axis_tready) begin
+      @(posedge fabric_clk);
+    end
+    episodes[kind][length]++;
+    if (stopped > stop_max[kind][length]) stop_max[kind][length] = stopped;
+    if ($realtime - start - length_ns < resume_min[kind][length]) resume_min[kind][length] = $realtime - start - length_ns;
+    if ($realtime - start - length_ns > resume_max[kind][length]) resume_max[kind][length] = $realtime - start - length_ns;
+    repeat (2) @(posedge core_clk);
+    measured_kind = 0;
     send_job(1, 2, 1);
     wait_drained();
     if (expect_config_first) begin
@@ -882,6 +955,11 @@ module kab_stream_in_tb;
     core_rst_n = 1'b1;
     #(random_phase());
     fabric_rst_n = 1'b1;
+    while (core_reset_n !== 1'b0) begin
+      @(posedge core_clk);
+    end
+    model_reset();
+    reset_seen = 1;
     wait_reset_done();
 
     // legal jobs, with and without backpressure
@@ -909,6 +987,7 @@ module kab_stream_in_tb;
 
     run_resets();
     wait_drained();
+    report_reset_timing();
 
     if (markers_read != markers_expected) begin
       fail($sformatf("%0d aborts read, %0d expected", markers_read, markers_expected));
