@@ -6,9 +6,7 @@
 // shift of the running sum (or of the slice sum) and a conditional-sum add.
 // When a key's last slice has passed, the value, its exponent and whether
 // any slice was nonzero stay on the outputs for one cycle with out_valid.
-module kab_accumulator
-  import kab_pkg::*;
-#(
+module kab_accumulator #(
   parameter int SUM_BITS = 36,
   parameter int ACC_BITS = 40
 ) (
@@ -100,12 +98,12 @@ module kab_accumulator
   end
 
   // step register
-  logic                       step_last;
-  logic                       step_load;
-  logic [SUM_BITS-1:0]        step_sum;
+  logic                        step_last;
+  logic                        step_load;
+  logic [SUM_BITS-1:0]         step_sum;
   logic [COPIES-1:0][2:0][3:0] step_select_running;
   logic [COPIES-1:0][2:0][3:0] step_select_slice;
-  logic                       step_clk;
+  logic                        step_clk;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
