@@ -9,25 +9,25 @@
 module kab_collector
   import kab_pkg::*;
 (
-  input  logic                   clk,
-  input  logic                   rst_n,
-  input  logic                   test_enable,
+  input  logic                    clk,
+  input  logic                    rst_n,
+  input  logic                    test_enable,
 
   input  logic [NTILES-1:0]       res_valid,
   input  logic [NTILES-1:0][15:0] res_p,
   input  logic [NTILES-1:0][15:0] res_ds,
 
-  input  logic                   key_valid,
-  input  logic                   key_first,
-  input  logic                   key_clear_error,
-  output logic                   key_credit,
-  input  logic                   abort_seen,
+  input  logic                    key_valid,
+  input  logic                    key_first,
+  input  logic                    key_clear_error,
+  output logic                    key_credit,
+  input  logic                    abort_seen,
 
-  output logic                   out_valid,
-  output logic [63:0]            out_data,
-  output logic                   out_first,
-  input  logic                   out_ready,
-  output logic                   out_error
+  output logic                    out_valid,
+  output logic [63:0]             out_data,
+  output logic                    out_first,
+  input  logic                    out_ready,
+  output logic                    out_error
 );
 
   localparam int INDEX_BITS = $clog2(COLLECTOR_KEYS);
