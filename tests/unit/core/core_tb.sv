@@ -247,6 +247,25 @@ module core_tb;
     end
   end
 
+  // A CONFIG right after the abort of an open job takes the aborted job's
+  // slot, so it must not wait for an earlier job to finish.
+  localparam int PROMPT_STALLS = 2;
+
+  logic prompt_held = 1'b0;
+  int   prompt_stalls = 0;
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      if (rd_valid && rd_ready) begin
+        prompt_held <= entries[taken + 1][259];
+        prompt_stalls <= 0;
+      end else if (prompt_held && rd_valid) begin
+        prompt_stalls <= prompt_stalls + 1;
+        if (prompt_stalls == PROMPT_STALLS) fail("CONFIG after an abort waits for an earlier job");
+      end
+    end
+  end
+
   // collector stub: a credit comes back some cycles after each key record
   int credit_due [$];
   int cycle = 0;

@@ -77,12 +77,18 @@ class Scenario:
         self.shadows = []
         self.resume = 0
         self.jobs = 0
+        self.prompt_next = False
 
-    def entry(self, tag, last, data):
-        self.entries.append(tag << 257 | int(last) << 256 | data)
+    def entry(self, tag, last, data, prompt=False):
+        self.entries.append(int(prompt) << 259 | tag << 257 | int(last) << 256 | data)
 
     def abort(self):
         self.entry(TAG_ABORT, True, 0)
+
+    def abort_open(self):
+        """A marker that aborts an open job, so the next CONFIG may take its slot at once."""
+        self.abort()
+        self.prompt_next = True
 
     def pause(self, cycles):
         """Not an entry: the bench holds the stream back for ``cycles``."""
@@ -92,7 +98,9 @@ class Scenario:
         """A packet's entries, or as the unpacker writes a broken one, its first ``cut`` without TLAST."""
         beats = packet.beats if cut is None else packet.beats[:cut]
         for index, data in enumerate(beats):
-            self.entry(TAG_HEADER if index == 0 else TAG_DATA, cut is None and index == len(beats) - 1, data)
+            self.entry(TAG_HEADER if index == 0 else TAG_DATA, cut is None and index == len(beats) - 1, data,
+                       self.prompt_next and index == 0)
+        self.prompt_next = False
 
     def expect_group(self, job_id, job, pass_index, group, first, clear, optional):
         """Slices of one group against block ``pass_index`` and its row sets."""
@@ -209,7 +217,7 @@ def abort_scenario(rng):
     aborted = make_job(rng, 1, 2, 20.0, 0.5, True, 8)
     packets = scenario.job(aborted, stop_at=6)
     scenario.packet(packets[6], cut=20)
-    scenario.abort()
+    scenario.abort_open()
     scenario.job(make_job(rng, 1, 2, 15.0, 0.25, True, 16), clear=True)
 
     # late TLAST in block 1: pass 0 keys may be issued, pass 1 never is; the
@@ -217,19 +225,19 @@ def abort_scenario(rng):
     aborted = make_job(rng, 2, 2, 40.0, 0.0625, False, 100)
     packets = scenario.job(aborted, optional_passes=1, stop_at=16)
     scenario.packet(packets[16], cut=len(packets[16].beats) - 1)
-    scenario.abort()
+    scenario.abort_open()
     scenario.job(make_job(rng, 1, 2, 25.0, 0.125, False, 24), clear=True)
 
     # a CONFIG before the open job's last packet
     aborted = make_job(rng, 1, 2, 5.0, 2.0, False, 0)
     scenario.job(aborted, stop_at=9)
-    scenario.abort()
+    scenario.abort_open()
     scenario.job(make_job(rng, 1, 1, 45.0, 0.2, False, 32), clear=True)
 
     # a CONFIG aborted at once, while its k is still being divided
     aborted = make_job(rng, 1, 1, 3.0, 7.0, True, 0)
     scenario.job(aborted, stop_at=1)
-    scenario.abort()
+    scenario.abort_open()
     scenario.job(make_job(rng, 1, 2, 27.0, 0.15, False, 72), clear=True)
 
     # Jobs aborted while their first group loads, early and late, and once
@@ -243,7 +251,7 @@ def abort_scenario(rng):
         packets = scenario.job(aborted, stop_at=cut)
         if beats:
             scenario.packet(packets[cut], cut=beats)
-        scenario.abort()
+        scenario.abort_open()
     scenario.job(make_job(rng, 1, 2, 33.0, 0.11, True, 80), clear=True)
 
     # a Q group with no job open, of which only the marker is written
