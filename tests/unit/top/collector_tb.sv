@@ -97,6 +97,9 @@ module collector_tb;
   logic [63:0] held_data;
   logic held_first;
   int   drop_left = 0;
+  int   keys_lost = 0;
+  int   reset_left = 0;
+  logic in_reset = 1'b0;
   int   errors = 0;
 
   task automatic fail(string message);
@@ -106,6 +109,26 @@ module collector_tb;
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
+
+    // A reset drops every key in flight, as it does in the tiles.
+    if (!rst_n) begin
+      if (in_reset && (out_valid !== 1'b0 || key_credit !== 1'b0 || out_error !== 1'b0)) begin
+        fail("outputs not cleared in reset");
+      end
+      in_reset = 1'b1;
+      expected.delete();
+      foreach (pending[tile]) pending[tile].delete();
+      credits = COLLECTOR_KEYS;
+      keys_lost += keys_sent - keys_done;
+      keys_done = keys_sent;
+      job_keys_left = 0;
+      clear_next_job = 1'b0;
+      expected_error = 1'b0;
+      credit_due = 1'b0;
+      held = 1'b0;
+    end else begin
+      in_reset = 1'b0;
+    end
 
     if (rst_n) begin
       // a waiting beat stays unchanged
@@ -226,12 +249,25 @@ module collector_tb;
     end
   end
 
-  // reset, drain, verdict
+  // resets, the first one and then some in mid-traffic
+  always @(posedge clk) begin
+    if (cycle < 5) begin
+      rst_n <= 1'b0;
+    end else if (reset_left > 0) begin
+      rst_n <= 1'b0;
+      reset_left--;
+    end else if (test_name == "reset" && rst_n && keys_sent < KEYS_TO_SEND && ($urandom % 300) == 0) begin
+      rst_n <= 1'b0;
+      reset_left = $urandom % 6;
+    end else begin
+      rst_n <= 1'b1;
+    end
+  end
+
+  // drain and verdict
   initial begin
-    repeat (5) @(posedge clk);
-    rst_n <= 1'b1;
     fork
-      wait (keys_done == KEYS_TO_SEND);
+      wait (keys_sent == KEYS_TO_SEND && keys_done == KEYS_TO_SEND);
       begin
         repeat (200000) @(posedge clk);
         fail("watchdog: keys still in flight");
@@ -240,7 +276,9 @@ module collector_tb;
     repeat (10) @(posedge clk);
     if (expected.size() != 0) fail($sformatf("%0d beats never sent", expected.size()));
     if (credits != COLLECTOR_KEYS) fail($sformatf("%0d credits at the end", credits));
-    $display("collector_tb: %s, %0d keys, %0d beats, %0d cycles", test_name, keys_done, beats_taken, cycle);
+    if (test_name == "reset" && keys_lost == 0) fail("no key was in flight at a reset");
+    $display("collector_tb: %s, %0d keys, %0d lost in resets, %0d beats, %0d cycles",
+             test_name, keys_done, keys_lost, beats_taken, cycle);
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL");
     $finish;
