@@ -37,14 +37,49 @@ module kab_softcap_exp (
   assign rows[10] = x_wide;
   assign rows[11] = 61'd4;
 
-  kab_carry_save #(
-    .ROWS(12),
-    .BITS(61)
-  ) u_log2e (
-    .in_rows(rows),
-    .out_sum(row_sum),
-    .out_carry(row_carry)
-  );
+  // Full adders turn every group of three rows into two, level by level,
+  // until a sum row and a carry row are left.
+  function automatic int rows_after(int levels);
+    int remaining = 12;
+    for (int i = 0; i < levels; i++) begin
+      remaining = 2 * (remaining / 3) + remaining % 3;
+    end
+    return remaining;
+  endfunction
+
+  localparam int LEVELS = 5;
+
+  logic [11:0][60:0] level_rows [LEVELS+1];
+
+  assign level_rows[0] = rows;
+
+  for (genvar level = 0; level < LEVELS; level++) begin : g_level
+    localparam int IN_ROWS = rows_after(level);
+    localparam int GROUPS = IN_ROWS / 3;
+
+    for (genvar group = 0; group < GROUPS; group++) begin : g_group
+      logic [60:0] a;
+      logic [60:0] b;
+      logic [60:0] c;
+
+      assign a = level_rows[level][3*group];
+      assign b = level_rows[level][3*group+1];
+      assign c = level_rows[level][3*group+2];
+      assign level_rows[level+1][2*group] = a ^ b ^ c;
+      assign level_rows[level+1][2*group+1] = {(a[59:0] & b[59:0]) | (a[59:0] & c[59:0]) | (b[59:0] & c[59:0]), 1'b0};
+    end
+
+    for (genvar row = 3 * GROUPS; row < IN_ROWS; row++) begin : g_pass
+      assign level_rows[level+1][row-GROUPS] = level_rows[level][row];
+    end
+
+    for (genvar row = IN_ROWS - GROUPS; row < 12; row++) begin : g_unused
+      assign level_rows[level+1][row] = '0;
+    end
+  end
+
+  assign row_sum = level_rows[LEVELS][0];
+  assign row_carry = level_rows[LEVELS][1];
 
   assign product = row_sum + row_carry;
 
