@@ -22,6 +22,11 @@ module kab_fp32_round #(
   localparam int LEAD_BITS = $clog2(ACC_BITS + 1);
   localparam int NORMAL_BITS = ACC_BITS + 1;
 
+  // The fine shift amount drives every bit of the second stage's shifter,
+  // so we register a copy of it for each quarter of the word.
+  localparam int COPIES = 4;
+  localparam int SPAN = (NORMAL_BITS + COPIES - 1) / COPIES;
+
   // The value stands for in_value x 2^(in_exponent - 284). With its leading
   // one at bit p = ACC_BITS - 1 - lead, the FP32 exponent field is
   // in_exponent + p - 157.
@@ -61,6 +66,7 @@ module kab_fp32_round #(
   logic                   mid_zero;
   logic [NORMAL_BITS-1:0] mid_coarse;
   logic [LEAD_BITS-1:0]   mid_lead;
+  logic [COPIES-1:0][2:0] mid_fine;
   logic [8:0]             mid_exponent;
   logic                   mid_clk;
 
@@ -84,6 +90,7 @@ module kab_fp32_round #(
     mid_zero <= is_zero;
     mid_coarse <= coarse;
     mid_lead <= lead;
+    mid_fine <= {COPIES{lead[2:0]}};
     mid_exponent <= in_exponent;
   end
 
@@ -97,16 +104,39 @@ module kab_fp32_round #(
   logic                round_up;
   logic                round_carry;
   logic [22:0]         rounded;
+  logic                carry_up;
+  logic [22:0]         fraction_up;
   logic                bump;
+
+  logic [NORMAL_BITS-1:0] normalized;
+
+  for (genvar part = 0; part < COPIES; part++) begin : g_fine
+    localparam int LOW = part * SPAN;
+    localparam int HIGH = (LOW + SPAN > NORMAL_BITS) ? NORMAL_BITS - 1 : LOW + SPAN - 1;
+
+    assign normalized[HIGH:LOW] = (HIGH - LOW + 1)'((mid_coarse << mid_fine[part]) >> LOW);
+  end
 
   // Below the leading one all bits are zero after an overflow, so the
   // fraction, guard and sticky bits need no select.
-  assign {overflow, leading, below_lead} = mid_coarse << mid_lead[2:0];
+  assign {overflow, leading, below_lead} = normalized;
   assign fraction = below_lead[ACC_BITS-2 -: 23];
   assign guard = below_lead[ACC_BITS-25];
   assign sticky = |below_lead[ACC_BITS-26:0];
   assign round_up = guard && (sticky || fraction[0]);
-  assign {round_carry, rounded} = {1'b0, fraction} + 24'(round_up);
+
+  // We form fraction + 1 beside the guard and sticky logic and pick it
+  // afterwards, because a plain increment came out of synthesis as a chain.
+  kab_cond_sum_adder #(
+    .WIDTH(24)
+  ) u_increment (
+    .a({1'b0, fraction}),
+    .b(24'd1),
+    .sum({carry_up, fraction_up})
+  );
+
+  assign rounded = round_up ? fraction_up : fraction;
+  assign round_carry = round_up && carry_up;
   assign bump = overflow || round_carry;
 
   // exponent and range, for both values of the bump
