@@ -63,7 +63,8 @@ set_input_delay {*}$core -max 360 [get_ports out_ready]
 set_input_delay {*}$core -min 0 [get_ports out_ready]
 
 # Scan ends. The last chain shifts on fabric_clk and the others on core_clk.
-# The pins are quiet in this mode, and their budgets follow the output link.
+# The pins are quiet in this mode, and all of them keep the output link's
+# 360 ps.
 set fabric_chain [expr {[llength [get_ports {scan_in[*]}]] - 1}]
 set core_scan_inputs {}
 set core_scan_outputs {}
@@ -75,9 +76,9 @@ set_input_delay {*}$core -max 360 $core_scan_inputs
 set_input_delay {*}$core -min 0 $core_scan_inputs
 set_output_delay {*}$core -max 360 $core_scan_outputs
 set_output_delay {*}$core -min 0 $core_scan_outputs
-set_input_delay {*}$fabric -max 500 [get_ports "scan_in\[$fabric_chain\]"]
+set_input_delay {*}$fabric -max 360 [get_ports "scan_in\[$fabric_chain\]"]
 set_input_delay {*}$fabric -min 0 [get_ports "scan_in\[$fabric_chain\]"]
-set_output_delay {*}$fabric -max 500 [get_ports "scan_out\[$fabric_chain\]"]
+set_output_delay {*}$fabric -max 360 [get_ports "scan_out\[$fabric_chain\]"]
 set_output_delay {*}$fabric -min 0 [get_ports "scan_out\[$fabric_chain\]"]
 
 # Resets. Both pins are asynchronous requests taken by two-flop

@@ -34,7 +34,7 @@ TOP_LAYOUT_COMMON := flow/common/open.tcl $(TOP)/settings.tcl $(TOP)/outline/out
 	$(TOP_TILE_LEF) $(TOP_TILE_LIB_SLOW)
 
 .PHONY: top-synth top-outline top-floorplan top-power-grid top-scan top-global-place top-place \
-	top-global-route top-picture top-check top-equivalence top-early top-flow
+	top-global-route top-picture top-check top-equivalence top-bumps top-early top-flow
 
 # synthesis
 # The tile is a black box here. Its own flow hardens it, and the top's
@@ -109,6 +109,12 @@ top-equivalence: top-place
 		--folder $(TOP)/equivalence --libs $(TOP_LIBS_SLOW) $(TOP_MACRO_LIBS) $(TOP_TILE_LIB_SLOW) \
 		--rtl $(filter-out %/kab_tile.sv,$(TOP_RTL)) --clock core_clk fabric_clk \
 		--constant scan_en=0 --remove-port scan_out --threads $(THREADS) --budget 1800
+
+# Feed points at the bump sites for the static drop check, committed with
+# the sign-off configuration
+top-bumps: top-outline
+	python3 flow/top/bumps.py --settings $(TOP_SETTINGS) --outline $(TOP)/outline/outline.json \
+		--out signoff/kamsack_abe.power.toml
 
 top-early: top-place
 	$(SIGNOFF) signoff/kamsack_abe.toml --early $(TOP)/place/placed.def --out build/signoff_top_early

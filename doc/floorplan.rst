@@ -1,0 +1,214 @@
+Kamsack-ABE floorplan
+=====================
+
+The top level is an L. Its vertical leg is a stack of four tiles on the
+left, its horizontal leg two columns of two tiles along the bottom, and the
+corner region where the legs meet holds the 14 SRAM macros with the stager,
+feeder, collector and unpacker. The upper-right notch belongs to the core's
+network router, which drives the input stream into the notch's inner edges.
+The matrix engine abuts the bottom edge and takes the output link there.
+
+Every size below is derived by ``flow/top/outline.py`` from the tile's
+abstract, the kit's macro LEFs and ``flow/top/settings.toml``, so a new tile
+outline moves the whole L. The figures are those of the present tile,
+131.328 x 79.488 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Size (um)
+   * - bounding box
+     - 482.112 x 556.416
+   * - notch
+     - 342.144 x 361.152, 46.1% of the bounding box
+   * - horizontal leg height
+     - 195.264
+   * - vertical leg width
+     - 139.968
+   * - channel between tiles
+     - 9.792
+   * - trunk below the lower row
+     - 22.464
+   * - K/V row
+     - 192.400 wide, 8.64 between pairs
+
+Grid and channels
+-----------------
+
+Tiles and macros sit on a 0.576 um grid, which is the least common multiple
+of the M2 to M7 track pitches (0.036, 0.048 and 0.064 um). A block placed on
+it keeps its pins on the top's tracks. A mirrored tile also moves by 0.024
+um, so that its M5 pins, which sit 0.012 um off its own tracks' origin, land
+on the top's M5 tracks after the flip. The die edges snap to 1.728 um, a
+whole number of sites.
+
+The requirements allow at most 10 um between tiles, which is 9.792 um on the
+grid. Every channel between stacked tiles is that wide, and each holds the
+spine stage of the tile above it.
+
+Trunk
+-----
+
+The trunk runs under the lower row of the horizontal leg and carries the
+buses along the leg. We count its wires from the tile's pins and from the
+spine's topology. The leg's first spine stage carries the broadcast once,
+the shared load lane, and the load valid and results of all four tiles of
+the leg, because the upper row's stages hang below their lower neighbours'
+and reach them over the lower tiles on M7.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bus
+     - Wires
+   * - broadcast (bc_valid, bc_slice, bc_k, bc_v, bc_key, bc_swap)
+     - 277
+   * - load lane (ld_addr, ld_data)
+     - 70
+   * - load valid and result link, four tiles of 1 + 33
+     - 136
+   * - reset pipeline and scan enable
+     - 4
+   * - total
+     - 487
+
+M4 and M6 give 1/0.048 + 1/0.064 = 36.5 horizontal tracks a micron. We plan
+on 60% of them, since the M6 straps take 14% of M6 and the spine flops'
+pin access and the detailed router's detours need the rest, which leaves
+21.9 usable tracks a micron. The 487 wires then need 22.3 um, so the trunk
+is 22.464 um, within the 20 to 24 um that the plan allowed for. The channel
+between the rows carries only the upper row's 32 scan pins along the leg
+and has 214 usable tracks.
+
+Corner region
+-------------
+
+The eight K/V macros (fakeram_256x128, 16.72 x 84 um) stand in one row as
+four mirrored pairs. The two macros of a pair are the even and odd slices
+that one stream beat writes together. The left one is placed MY and the
+right one R0, so both pin edges face the 8.064 um gap between them, which
+holds the pair's read registers. The pairs follow the instance names, which
+puts the K and V pairs of a half side by side.
+
+The row is spread so that its 32 mW stay under 2.0 W/mm2, which needs
+32 / 2.0 = 16,000 um2, or 190.5 um of the macros' 84 um height. The four
+pairs take 166 um and the rest goes between them. The kit's grid dropped
+1.3% at 1.6 W/mm2 with bumps every 50 um. Drop scales with the power density
+and with the square of the bump pitch, so at 2.0 W/mm2 and 40 um we expect
+about 1.0%, inside the top's 1.7% share. This is an estimate, since the
+macros have a typical view only and the static drop has not yet been run on
+a routed top.
+
+The two Q/dO macros (fakeram7_64x256) form a mirrored pair at the top of the
+corner region, centred under the vertical leg, since the load lane leaves
+them for the tiles. The four FIFO macros (fakeregfile_64x64) are two
+mirrored pairs at the notch's inner corner, beside the stream pins. The K/V
+row starts 3.456 um above the trunk, and 34 um of logic lies between it and
+the Q/dO pair. Every macro has a 1.728 um keep-out, cut out of the rows.
+
+Tiles
+-----
+
+Every tile is placed R0 or MY with its pin edge down, facing the channel or
+trunk below it. A tile is mirrored when that brings the centroid of its load
+and result pins nearer the feeder and collector in the corner region. With
+the present pin order this gives R0 in the vertical leg and MY in the
+horizontal leg. The rows beside the tiles, which no channel crosses, are cut
+out, so no cell is stranded between a tile and the die edge.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Layers
+     - Pins
+   * - notch, horizontal inner edge, from the inner corner
+     - M5, M7
+     - fabric_clk, fabric_rst_n, s_axis_tvalid, s_axis_tlast,
+       s_axis_tdata[255:128], scan_in[68], scan_out[68]
+   * - notch, vertical inner edge, from the inner corner
+     - M4, M6
+     - s_axis_tready, s_axis_tdata[127:0]
+   * - bottom, centred on the K/V row
+     - M5, M7
+     - out_valid, out_ready, out_first, out_error, out_data, core_clk,
+       core_rst_n, scan_en, scan_in and scan_out 64 to 67
+   * - left, in the channel below each tile of the vertical leg
+     - M4, M6
+     - that tile's scan_in and scan_out
+   * - bottom, below each tile of the lower row
+     - M5
+     - that tile's scan_in and scan_out, under the tile's own pins
+   * - right, in the channel between the rows
+     - M4, M6
+     - scan_in and scan_out of the upper row
+
+Neighbouring pins stand 0.096 um apart and alternate layers. Every pin lies
+wholly inside the die, since global routing gives no room to a pin shape
+that would reach into the notch.
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Use
+   * - M1, M2
+     - rails of the top's rows
+   * - M5, M6
+     - straps at 5.4 um over the top's rows, and the SRAM grids over the
+       macros' M4 pins
+   * - M7
+     - VDD and VSS every 10.8 um over the whole die, into the tiles' M6 pins
+   * - M8, M9
+     - three straps of each rail under every bump, 4 um apart
+
+The core grid's bumps stand every 40 um for each rail, VDD at (20 + 40i,
+20 + 40j) and VSS at (40 + 40i, 40 + 40j) from the die's lower left corner.
+The integrator places the block on that grid. Each M7 strap takes 10 of the
+169 tracks of its 10.8 um pitch, so 88% of M7 over the tiles stays free for
+the spine. The vias from M6 to M7 use a cut pitch of 0.078 um and those from
+M8 to M9 0.114 um, which keep them inside the deck's spacing.
+``flow/top/bumps.py`` writes the feed points for the static drop check, one
+on each M9 strap under each bump that lies wholly on the L.
+
+Scan
+----
+
+The top's own flops form chains 64 to 67 on core_clk and chain 68 on
+fabric_clk, stitched by location after global placement, so no chain mixes
+clocks. The core side holds about 8,200 scan flops, so four chains come to
+about 2,040 flops each, over the 1,500 the plan allows. Six core chains
+would be needed, which changes the chain count that the interface fixes.
+
+Results
+-------
+
+These come from ``make top-global-route`` with the tile's placed abstract
+and timing model at SS, and ideal clocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - top cells after synthesis (tile excluded)
+     - 19,187, 9,014 of them flops
+   * - setup WNS, placement estimate
+     - +83 ps
+   * - setup WNS, global-route estimate
+     - +34 ps
+   * - hold WNS, global-route estimate
+     - -0.5 ps
+   * - global-route overflow, every channel
+     - 0
+
+The early sign-off run on the placed DEF passes its lock, placement,
+constraint and exception checks. Clock tree, detailed routing and the static
+drop have not been run on the top yet.

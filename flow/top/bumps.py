@@ -1,0 +1,65 @@
+#!/usr/bin/env python3
+"""Write the top's supply feed points at the core grid's bump sites.
+
+Each bump that lies wholly on the L feeds its rail at the points where the
+rail's M9 straps run under the bump, so the bump's width is counted.
+"""
+import argparse
+import json
+import sys
+import tomllib
+
+
+def inside(polygon, x, y):
+    """Even-odd test of a point against a rectilinear polygon."""
+    points = list(zip(polygon[0::2], polygon[1::2]))
+    crossings = 0
+    for (x1, y1), (x2, y2) in zip(points, points[1:] + points[:1]):
+        if x1 == x2 and min(y1, y2) <= y < max(y1, y2) and x < x1:
+            crossings += 1
+    return crossings % 2 == 1
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--settings", required=True)
+    parser.add_argument("--outline", required=True)
+    parser.add_argument("--out", required=True)
+    args = parser.parse_args()
+
+    with open(args.settings, "rb") as handle:
+        power = tomllib.load(handle)["power"]
+    with open(args.outline) as handle:
+        die = json.load(handle)["die"]
+
+    pitch = power["bump_pitch_um"]
+    straps = power["straps_per_bump"]
+    step = power["strap_step_um"]
+    reach = (straps - 1) / 2 * step + power["m9_width_um"]
+    lines = [f"# generated from {args.outline} and {args.settings} by flow/top/bumps.py", "[power]"]
+    for net, key in (("VDD", "vdd_bump_um"), ("VSS", "vss_bump_um")):
+        start_x, start_y = power[key]
+        points = []
+        y = start_y
+        while y < die["height"]:
+            x = start_x
+            while x < die["width"]:
+                corners = [(x - reach, y - reach), (x + reach, y - reach), (x - reach, y + reach), (x + reach, y + reach)]
+                if all(inside(die["polygon"], cx, cy) for cx, cy in corners):
+                    for strap in range(straps):
+                        offset = (strap - (straps - 1) / 2) * step
+                        points.append(f'["M9", {x + offset:.3f}, {y:.3f}]')
+                x += pitch
+            y += pitch
+        if not points:
+            sys.exit(f"bumps: no {net} bump lies on the die")
+        lines.append(f"sources.{net} = [")
+        lines.extend(f"    {point}," for point in points)
+        lines.append("]")
+        print(f"bumps: {len(points) // straps} {net} bumps, {len(points)} feed points")
+    with open(args.out, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,78 @@
+include = ["signoff/kamsack_abe.limits.toml", "signoff/kamsack_abe.power.toml"]
+design = "designs/kamsack_abe.json"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/kamsack_abe_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/kamsack_abe_shift.sdc"]
+
+# Scan ends in functional mode, as the constraints give them
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.36]
+output_ns = [0.0, 0.36]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 3.0
+
+# The hardened tile, from its own flow
+[[macro]]
+name = "kab_tile"
+lef = "build/tile/views/lef/kab_tile.lef"
+lib = { slow = "build/tile/views/slow/kab_tile_SS.lib", typical = "build/tile/views/typical/kab_tile_TT.lib", fast = "build/tile/views/fast/kab_tile_FF.lib" }
+netlist = "build/tile/place/placed.v"
+
+# The kit's SRAM models are missing or have other ports, so the project's
+# own stand in.
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tb/models/fakeram7_64x256.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["tb/models/fakeregfile_64x64.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the top's flops are swapped for scan flops after the floorplan and stitched after global placement, and the RTL ties the top's own scan_out low"
+
+# Clock domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_stream_in.u_fifo.write_gray[*", "u_stream_in.u_fifo.read_gray[*"]
+reason = "the stream FIFO's write and read pointers, Gray counts into two-flop synchronizers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_stream_in.u_reset_ctrl.core_request$*", "u_stream_in.u_reset_ctrl.core_hold$*", "u_stream_in.u_reset_ctrl.fabric_stopped$*"]
+reason = "the reset request handshake between the two domains, levels into two-flop synchronizers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_stream_in.u_fifo.g_entry*"]
+reason = "an entry's tag and last flags are held from its write until the core side has seen the write pointer pass them"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "fabric_rst_n"]
+modes = ["func"]
+reason = "the reset pins are asynchronous requests, each synchronized in its own domain"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "fabric_rst_n"]
+modes = ["shift"]
+reason = "in shift the reset synchronizers are links of their chains, and the tester holds both reset pins high"
+
+[files]
+synth = "build/top/synth/synth.v"
+def = "build/top/place/placed.def"
