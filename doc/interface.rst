@@ -136,8 +136,9 @@ of the buffers. A job's packets are legal when
 2. the groups arrive in order of passes;
 3. a chunk of block ``b`` (b ≥ 2) comes after the last group of pass
    ``b − 2``;
-4. group ``i`` of pass ``p`` with ``i ≥ 2`` comes after the last chunk of
-   block ``p``.
+4. counting the job's groups from 0 in stream order, group ``n`` with
+   ``n ≥ 2`` comes after the last chunk of the block that group ``n − 2``
+   uses, which is block ``⌊(n − 2) / groups⌋``.
 
 Rules 3 and 4 are what the two K/V halves and the two Q/dO buffers can
 hold, so every legal stream runs to its end without deadlock. A legal
@@ -208,7 +209,13 @@ touched: their pairs all leave the link in order before the next job's.
 whose CONFIG followed the abort is taken on the link.
 
 While it discards, the stream port stays ready except for at most one cycle
-in which the abort is passed on to the core side.
+in which the abort is passed on to the core side. The abort marker follows
+the aborted job's beats through the stream FIFO. If the FIFO is full when
+the error is found, because legal beats ahead of the marker wait for their
+buffer, the marker waits for a free entry. Discarded beats are still taken
+meanwhile, and only a CONFIG that ends the discard waits behind the marker,
+with ``s_axis_tready`` low, until the core side has read the entries ahead of
+it.
 
 Resets
 ------

@@ -138,7 +138,9 @@ Memories
      - 2
      - one group each, one filling while the other loads the tiles
 
-Block ``b`` of a job uses K/V half ``b mod 2``. Slice ``s`` of key ``j`` lies
+Blocks fill the two K/V halves in turn, counted across jobs, so a job that
+follows one with an odd number of blocks starts in the half that is free
+and does not wait for the other. Slice ``s`` of key ``j`` lies
 in macro ``s mod 2`` of its half at address ``4j + s/2``, so a stream beat,
 which carries two slices, writes both macros of a half in one cycle, and the
 feeder reads one word a cycle from each. A half is either filling or being
