@@ -21,6 +21,7 @@ module kab_dot_engine
 );
 
   localparam int SUM_BITS = 33 + $clog2(W);
+  localparam int COUNT_BITS = $clog2(W + 1);
   localparam int ACC_BITS = 40;
 
   // operands in carry-save form
@@ -145,7 +146,7 @@ module kab_dot_engine
   logic [W-1:0][31:0] term;
 
   // A negative product enters the sum as its ones' complement, and the sum
-  // tree adds the missing 1 for each, as in "32-Bit Unified Adder/Subtractor
+  // adds the missing 1 for each, as in "32-Bit Unified Adder/Subtractor
   // Module", section "Architectural Mechanics & Exterior Two's Complement
   // Execution".
   for (genvar j = 0; j < W; j++) begin : g_align
@@ -154,15 +155,27 @@ module kab_dot_engine
     assign term[j] = aligned[j] ^ {32{product_negative[j]}};
   end
 
+  // The missing ones go in as one count, so the sum's low columns are no
+  // taller than the others.
+  logic [COUNT_BITS-1:0] negative_count;
+
+  always_comb begin
+    negative_count = '0;
+    for (int j = 0; j < W; j++) begin
+      negative_count = negative_count + COUNT_BITS'(product_negative[j]);
+    end
+  end
+
   // alignment register
-  logic               aligned_valid;
-  logic               aligned_first;
-  logic               aligned_last;
-  logic               aligned_empty;
-  logic [W-1:0]       aligned_negative;
-  logic [W-1:0][31:0] aligned_term;
-  logic [8:0]         aligned_max;
-  logic               aligned_clk;
+  logic                  aligned_valid;
+  logic                  aligned_first;
+  logic                  aligned_last;
+  logic                  aligned_empty;
+  logic [W-1:0]          aligned_negative;
+  logic [W-1:0][31:0]    aligned_term;
+  logic [COUNT_BITS-1:0] aligned_count;
+  logic [8:0]            aligned_max;
+  logic                  aligned_clk;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -187,6 +200,7 @@ module kab_dot_engine
     aligned_empty <= !(|product_nonzero);
     aligned_negative <= product_negative;
     aligned_term <= term;
+    aligned_count <= negative_count;
     aligned_max <= product_max;
   end
 
@@ -197,8 +211,8 @@ module kab_dot_engine
     slice_sum = '0;
     for (int j = 0; j < W; j++) begin
       slice_sum = slice_sum + SUM_BITS'($signed({aligned_negative[j], aligned_term[j]}));
-      slice_sum = slice_sum + SUM_BITS'(aligned_negative[j]);
     end
+    slice_sum = slice_sum + SUM_BITS'(aligned_count);
   end
 
   // accumulator and rounding
