@@ -116,6 +116,31 @@ module top_smoke_tb;
     end
   end
 
+  // Spine depths, out and back, for tiles 0 to 7. Each tile's broadcast,
+  // load enable and reset must be the feeder's delayed by its depth, and
+  // the collector must see the tile's result delayed by the same number.
+  localparam int DEPTH [NTILES] = '{1, 2, 3, 4, 1, 2, 2, 3};
+
+  logic [4:0]              bc_history = '0;
+  logic [4:0]              reset_history = '0;
+  logic [4:0][NTILES-1:0]  load_history = '0;
+  logic [4:0][NTILES-1:0]  result_history = '0;
+
+  always @(posedge core_clk) begin
+    if (cycle > 40) begin
+      for (int t = 0; t < NTILES; t++) begin
+        if (dut.stage_bc_valid[t] !== bc_history[DEPTH[t] - 1]) fail($sformatf("tile %0d broadcast depth", t));
+        if (dut.stage_reset_n[t] !== reset_history[DEPTH[t] - 1]) fail($sformatf("tile %0d reset depth", t));
+        if (dut.stage_ld_valid[t][t] !== load_history[DEPTH[t] - 1][t]) fail($sformatf("tile %0d load depth", t));
+        if (dut.u_collector.res_valid[t] !== result_history[DEPTH[t] - 1][t]) fail($sformatf("tile %0d result depth", t));
+      end
+    end
+    bc_history <= {bc_history[3:0], dut.bc_valid};
+    reset_history <= {reset_history[3:0], dut.core_reset_n};
+    load_history <= {load_history[3:0], dut.ld_valid};
+    result_history <= {result_history[3:0], dut.tile_res_valid};
+  end
+
   // reset, run, verdict
   initial begin
     repeat (40) @(posedge core_clk);
