@@ -352,11 +352,13 @@ synthesis estimate of the layout, before placement.
 ==========================  ===================  ===================
 figure                      at 0.9009 ns         at 0.856 ns (−5%)
 ==========================  ===================  ===================
-cells                       20,133               20,856
+cells                       19,997               20,530
 registers                   2,143                2,143
-area                        2,650 um2            2,727 um2
+area                        2,642 um2            2,697 um2
 estimated setup slack       met                  met
 ==========================  ===================  ===================
 
-With RVT cells alone each part meets 0.9009 ns except the c·t product of
-stage 6, which misses by 14 ps (1.5%) on its own.
+The largest parts are the tanh stages (4,000 cells with their table), the
+exp stages (3,100) and the c·t − L stages (2,700). With RVT cells alone the
+unit misses 0.9009 ns by 99 ps in the estimate, on the tanh linear term of
+stage 4, so its multiplier stages rely on LVT cells.
