@@ -67,12 +67,6 @@ from = ["core_rst_n", "fabric_rst_n"]
 modes = ["func"]
 reason = "the reset pins are asynchronous requests, each synchronized in its own domain"
 
-[[crossing]]
-scheme = "other"
-from = ["core_rst_n", "fabric_rst_n"]
-modes = ["shift"]
-reason = "in shift the reset synchronizers are links of their chains, and the tester holds both reset pins high"
-
 [files]
 synth = "build/top/synth/synth.v"
 def = "build/top/place/placed.def"
