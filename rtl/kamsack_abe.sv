@@ -206,8 +206,8 @@ module kamsack_abe
     return stage;
   endfunction
 
-  // Arrays indexed by stage and then by tile; a stage drives only the
-  // tiles it carries.
+  // Arrays are indexed by stage and then by tile, and a stage drives only
+  // the tiles it carries.
   logic [STAGES-1:0]                        stage_reset_n;
   logic [STAGES-1:0]                        stage_bc_valid;
   logic [STAGES-1:0][2:0]                   stage_bc_slice;
@@ -320,7 +320,7 @@ module kamsack_abe
       .res_ds_out(res_ds_out)
     );
 
-    // tile-indexed views; the bits of tiles outside this stage stay low
+    // tile-indexed views, low outside the stage's own tiles
     always_comb begin
       stage_ld_valid[s] = '0;
       stage_res_valid[s] = '0;
