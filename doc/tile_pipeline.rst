@@ -84,7 +84,7 @@ at synthesis, without placement, clock tree or scan flops.
 ==============  =============================================================
 setting         value
 ==============  =============================================================
-run             2026-12-23, commit 918e365, ``tools/synth.tcl`` run by hand
+run             2026-12-23, commit 85ae58a, ``tools/synth.tcl`` run by hand
                 from ``build/tile_explore`` with its ``SYNTH_`` variables set
                 as below, then a worst-path report to each stage's registers
 top             ``kab_tile`` with all of its units and the soft-cap unit's
@@ -112,67 +112,69 @@ column is a third run on RVT with the soft-cap unit as a black box.
 ==============================  ================  ====  ====  ==============
 stage                           end registers     RVT   LVT   RVT, own units
 ==============================  ================  ====  ====  ==============
-input register                  ``slice_*``       +232  +273  +233
-row store, next slice           ``selected_*``    +167  +220  +169
-operands in carry-save form     ``operand_*``     −122  +121  −68
-products and slice maximum      ``product_*``     −116  +49   −4
-alignment                       ``aligned_*``     −109  +56   −8
-slice sum and exponent compare  ``step_*``        −148  −10   −76
-accumulator loop                ``running``       −129  −46   −43
-rounder, first cycle            ``mid_*``         −163  −33   −74
-rounder, second cycle           ``out_value``     −130  −46   −42
+input register                  ``slice_*``       +239  +273  +233
+row store, next slice           ``selected_*``    +91   +350  +125
+operands in carry-save form     ``operand_*``     −91   +147  −63
+products and slice maximum      ``product_*``     −81   +65   −8
+alignment                       ``aligned_*``     −95   +38   −13
+slice sum and exponent compare  ``step_*``        −160  −5    −67
+accumulator loop                ``running``       −75   −22   −39
+rounder, first cycle            ``mid_*``         −148  −30   −20
+rounder, second cycle           ``out_value``     −69   −8    −41
 key constants                   ``key_*``         +751  +790  +752
-soft-cap u = k·S                ``u_argument``    −229  −151
-soft-cap tanh                   ``u_tanh``        −257  −82
-soft-cap c·t − L                ``u_exponent``    −219  −70
-soft-cap exp                    ``u_exp``         −203  −64
-soft-cap (1 − t²)·scale         ``u_slope``       −229  −94
-soft-cap dP − D                 ``u_difference``  −150  −24
-soft-cap dS                     ``u_gradient``    −215  −46
-result register                 ``res_*``         +323  +479  +382
+soft-cap u = k·S                ``u_argument``    −128  −44
+soft-cap tanh                   ``u_tanh``        −161  −58
+soft-cap c·t − L                ``u_exponent``    −158  −61
+soft-cap exp                    ``u_exp``         −191  −185
+soft-cap (1 − t²)·scale         ``u_slope``       −195  −69
+soft-cap dP − D                 ``u_difference``  −93   −9
+soft-cap dS                     ``u_gradient``    −144  −42
+result register                 ``res_*``         +329  +479  +385
 ==============================  ================  ====  ====  ==============
 
-By the layout estimate the RVT tile misses the clock by 128 ps, on a path
-inside the soft-cap unit from tanh to (1 − t²)·scale. Once a path misses
-by that much, synthesis stops sizing the other paths against the full
-clock, which is why the RVT column is poor everywhere. With the soft-cap
-unit boxed, the dot engines on RVT come within 10 ps of the clock by the
-estimate (the slice sum) and within 76 ps by the netlist timing.
+By the layout estimate the RVT tile misses the clock by 72 ps, on a path
+inside the soft-cap unit from c·t − L into exp. Once a path misses by that
+much, synthesis stops sizing the other paths against the full clock, which
+is why the RVT column is poor everywhere. With the soft-cap unit boxed, the
+dot engines on RVT meet the clock by the estimate (the worst path between
+registers, in the accumulator loop, has +7 ps) and come within 67 ps by
+the netlist timing.
 
-The LVT tile misses by 21 ps by the estimate, on the path from a ``res_``
+The LVT tile misses by 18 ps by the estimate, on the path from a ``res_``
 register to its port. The output budget of 540 ps leaves 334 ps for the
 register's clock-to-output and the output buffer, which is short by that
-much at SS. Its worst path between registers is −4 ps, in the soft-cap
-slope. In the dot engines the netlist timing leaves the accumulator loop
-and the rounder at −46 ps and everything else within 33 ps.
+much at SS. Its worst path between registers is −15 ps, into the soft-cap
+unit's c·t − L. In the dot engines the netlist timing leaves the rounder's
+first cycle at −30 ps, the accumulator loop at −22 ps and every other
+stage within 8 ps.
 
 So the map holds at 24 cycles on LVT with a small repair, and the
-accumulator loop, the rounder and the soft-cap multiplies are where SLVT
-is taken first. RVT alone does not close the tile, which matches finding
-R8 of *Kamsack-ABE design review*.
+accumulator loop, the rounder's first cycle and the soft-cap stages are
+where SLVT is taken first. RVT alone does not close the tile, which
+matches finding R8 of *Kamsack-ABE design review*.
 
 Cells by unit
 ~~~~~~~~~~~~~
 
 Counts are from the same two runs, with hierarchy kept as groups of the
-flat netlist. The clock gates (143 ``ICGx1`` with their inverters) are
+flat netlist. The clock gates (132 ``ICGx1`` with their inverters) are
 counted once for the whole tile.
 
 ======================================  ======  ======
 unit                                    RVT     LVT
 ======================================  ======  ======
-row store                               8,318   8,315
-dot engines, operands to slice sum (2)  9,595   9,082
-accumulators (2)                        3,139   2,837
-FP32 rounders (2)                       1,426   1,374
-soft-cap unit                           23,056  18,741
-tile edge, key constants, result        867     857
-clock gates                             182     182
-total                                   46,583  41,388
-registers                               9,749   9,749
+row store                               8,315   8,312
+dot engines, operands to slice sum (2)  9,485   9,128
+accumulators (2)                        3,426   3,082
+FP32 rounders (2)                       1,497   1,446
+soft-cap unit                           24,053  18,583
+tile edge, key constants, result        871     855
+clock gates                             171     171
+total                                   47,818  41,577
+registers                               9,729   9,729
 ======================================  ======  ======
 
-The LVT tile comes out 3% over the plan's 40,000 cells, and the RVT one is
+The LVT tile comes out 4% over the plan's 40,000 cells, and the RVT one is
 larger because synthesis upsizes the paths that miss. The row store holds
 the two row sets (4,450 flops) and the 256 flops of the selected slice. The
 layout's scan swap replaces the flops one for one, so the count stays.
