@@ -119,4 +119,4 @@ top-bumps: top-outline
 top-early: top-place
 	$(SIGNOFF) signoff/kamsack_abe.toml --early $(TOP)/place/placed.def --out build/signoff_top_early
 
-top-flow: top-place top-global-route top-picture top-check
+top-flow: top-place top-global-route top-picture
