@@ -28,6 +28,7 @@ module kab_top_tb;
   localparam logic [3:0] OP_RESET = 4'd7;
   localparam logic [3:0] OP_READY = 4'd8;
   localparam logic [3:0] OP_DRAIN = 4'd9;
+  localparam logic [3:0] OP_CHECK_CLEAR = 4'd10;
   localparam logic [3:0] OP_END = 4'd15;
 
   localparam int TLAST_NORMAL = 0;
@@ -470,6 +471,13 @@ module kab_top_tb;
         end
         OP_READY: ready_mode = int'(op[3:0]);
         OP_DRAIN: drain();
+        OP_CHECK_CLEAR: begin
+          idle_stream();
+          repeat (int'(op[15:0])) @(negedge core_clk);
+          if (out_error !== 1'b0)
+            fail($sformatf("core cycle %0d: out_error is set after the CONFIG that followed a reset",
+                           core_cycle));
+        end
         default: fail($sformatf("unknown op %h in the case file", op));
       endcase
     end

@@ -256,6 +256,7 @@ OP_JOB = 6
 OP_RESET = 7
 OP_READY = 8
 OP_DRAIN = 9
+OP_CHECK_CLEAR = 10
 OP_END = 15
 
 TLAST_NORMAL = 0
@@ -447,6 +448,18 @@ def reset_op(kind, beat=RESET_IDLE):
     return op(OP_RESET, beat << 8 | kind)
 
 
+def quick_reset_ops(cases, victim, instance, kind, beat):
+    """A CONFIG and chunk after the last reset, checked for no abort, then a reset in the next chunk.
+
+    Had the reset lost the CONFIG, the chunk would abort a job that is not
+    open and raise out_error, so this checks the restart without the cost
+    of a whole job.
+    """
+    return [job_marker(victim, instance), cases.packet_ops(victim, ("config",)),
+            cases.packet_ops(victim, ("kv", 0, 0)), op(OP_CHECK_CLEAR, 64),
+            reset_op(kind, beat), cases.packet_ops(victim, ("kv", 0, 1))]
+
+
 def top_cases():
     cases = TopCases(seed=23)
     runs = {}
@@ -494,15 +507,23 @@ def top_cases():
     ops = [op(OP_GAP, 20), reset_op(RESET_CORE)]
     ops += cases.job_ops(small, next_instance()) + [op(OP_DRAIN)]
     for beat in range(block.CHUNK_BEATS):
-        ops += [job_marker(victim, next_instance()),
-                cases.packet_ops(victim, ("config",)), reset_op(RESET_CORE, beat),
-                cases.packet_ops(victim, ("kv", 0, 0))]
-        ops += cases.job_ops(small, next_instance()) + [op(OP_DRAIN)]
+        if beat % 8 == 0 or beat == block.CHUNK_BEATS - 1:
+            ops += [job_marker(victim, next_instance()),
+                    cases.packet_ops(victim, ("config",)), reset_op(RESET_CORE, beat),
+                    cases.packet_ops(victim, ("kv", 0, 0))]
+            ops += cases.job_ops(small, next_instance()) + [op(OP_DRAIN)]
+        else:
+            ops += quick_reset_ops(cases, victim, next_instance(), RESET_CORE, beat)
+    ops += cases.job_ops(small, next_instance()) + [op(OP_DRAIN)]
     runs["core_reset"] = ops
 
     # fabric reset alone and both resets, in mid-traffic on both sides
     for name, kind in (("fabric_reset", RESET_FABRIC), ("both_reset", RESET_BOTH)):
         ops = [op(OP_GAP, 20), reset_op(kind)]
+        ops += cases.job_ops(small, next_instance()) + [op(OP_DRAIN)]
+        # eight fabric cycles in a row cover every step of an entry's crossing
+        for beat in range(8):
+            ops += quick_reset_ops(cases, victim, next_instance(), kind, beat)
         ops += cases.job_ops(small, next_instance()) + [op(OP_DRAIN)]
         for token, beat in ((("config",), 0), (("kv", 0, 3), 17), (("kv", 0, 7), 64),
                             (("q", 0, 0), 0), (("q", 0, 0), 40), (("q", 0, 0), 66)):
