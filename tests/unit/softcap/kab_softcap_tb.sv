@@ -71,6 +71,10 @@ module kab_softcap_tb;
   end
 
   always @(posedge clk) begin
+    if (rst_n && $isunknown(out_valid)) begin
+      $error("out_valid unknown at cycle %0d", cycle);
+      errors++;
+    end
     if (rst_n && out_valid) begin
       if (expected_index.size() == 0) begin
         $error("pair with no score in flight at cycle %0d", cycle);
