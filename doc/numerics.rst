@@ -272,7 +272,7 @@ c ≥ 2^12, or c infinite         c is taken as 2^12 − 2^−20
 L ≥ 2^13, or L = +infinity      P = +0, dS = ±0
 L ≤ −2^13, or L = −infinity     P = 0x7F7F, dS = ±0x7F7F (+0 if dP = D or
                                 scale is zero)
-dP or D infinite or NaN         read as ``m · 2^105``, so dS is usually ±0x7F7F
+dP or D infinite or NaN         read as ``m · 2^105``, a finite value of at least 2^128
 P below 2^−126 after rounding   P = +0, dS as computed (usually ±0)
 P above the largest BF16        P = 0x7F7F, dS as computed
 ==============================  ==============================================
