@@ -65,7 +65,7 @@ dict for {master slots} [dict get $outline macros] {
 # Rows are cut out of the strips beside the tiles that no channel crosses,
 # before the taps go in, so that no tap or endcap is left there.
 set strips {}
-foreach box [dict get $outline blockages] {
+foreach box [dict get $outline strips] {
     lappend strips [lmap value $box { expr {round($value * $dbu)} }]
 }
 foreach row [$block getRows] {

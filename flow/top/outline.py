@@ -196,21 +196,21 @@ def main():
     # Strips between a tile and the die edge hold no channel, and cells put
     # there could reach their neighbours only around the tile, so they get
     # no cells.
-    blockages = []
+    strips = []
     for slot in tiles:
         x0, y0 = slot["x"], slot["y"]
         x1, y1 = x0 + tile_width, y0 + tile_height
         if slot["leg"] == "vertical":
-            blockages.append([0, y0, x0, y1])
-            blockages.append([x1, y0, leg_width, y1])
+            strips.append([0, y0, x0, y1])
+            strips.append([x1, y0, leg_width, y1])
             if slot["index"] == VERTICAL_TILES - 1:
-                blockages.append([0, y1, leg_width, die_height])
+                strips.append([0, y1, leg_width, die_height])
         else:
             if y0 == upper_y:
-                blockages.append([x0, y1, x1, leg_height])
+                strips.append([x0, y1, x1, leg_height])
             if x0 >= column_x[1]:
-                blockages.append([x1, y0, die_width, y1])
-    blockages = [[round(value, 3) for value in box] for box in blockages if box[2] > box[0] and box[3] > box[1]]
+                strips.append([x1, y0, die_width, y1])
+    strips = [[round(value, 3) for value in box] for box in strips if box[2] > box[0] and box[3] > box[1]]
 
     notch = (die_width - leg_width) * (die_height - leg_height)
     share = notch / (die_width * die_height)
@@ -245,7 +245,7 @@ def main():
         "macro_sizes": {name: [macro["width"], macro["height"]] for name, macro in
                         ((KV_MACRO, kv), (QDO_MACRO, qdo), (FIFO_MACRO, fifo))},
         "channels": channels,
-        "blockages": blockages,
+        "strips": strips,
     }
     with open(args.json, "w") as handle:
         json.dump(outline, handle, indent=1)
@@ -265,8 +265,8 @@ def main():
     for master, slots in outline["macros"].items():
         words = " ".join(f"{{{slot['x']} {slot['y']} {slot['orient']}}}" for slot in slots)
         lines.append(f"dict set outline macros {master} {{{words}}}")
-    words = " ".join("{" + " ".join(str(value) for value in box) + "}" for box in blockages)
-    lines.append(f"dict set outline blockages {{{words}}}")
+    words = " ".join("{" + " ".join(str(value) for value in box) + "}" for box in strips)
+    lines.append(f"dict set outline strips {{{words}}}")
     for name, channel in channels.items():
         lines.append(f"dict set outline channels {name} {{{' '.join(str(value) for value in channel['box'])}}}")
     with open(args.tcl, "w") as handle:
