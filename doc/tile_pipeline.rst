@@ -185,5 +185,6 @@ What was not run
 No layout was run for these figures, so there is no clock tree, wire
 extraction or hold timing in them, and SLVT was not offered to synthesis.
 The fast and typical corners were not synthesized. The stage slacks move
-by up to about 40 ps between runs of small RTL changes elsewhere in the
-tile, so a difference below that is not a result.
+between runs when only other parts of the tile change. Over six such runs
+the operand stage on RVT ranged from −68 to −6 ps, so a difference of less
+than about 60 ps between two runs is not a result.
