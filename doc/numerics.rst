@@ -268,11 +268,12 @@ input                           outcome
 ==============================  ==============================================
 S or k zero or subnormal        u = 0, t = 0, P = BF16(exp(−L))
 \|k·S\| ≥ 16, S or k infinite   t = ±(1 − 2^−24), as for a large finite value
-c ≥ 2^12, or c infinite         c is taken as 2^12 − 2^−20
+c ≥ 2^12, c infinite or NaN     c is taken as 2^12 − 2^−20
 L ≥ 2^13, or L = +infinity      P = +0, dS = ±0
 L ≤ −2^13, or L = −infinity     P = 0x7F7F, dS = ±0x7F7F (+0 if dP = D or
                                 scale is zero)
 dP or D infinite or NaN         read as ``m · 2^105``, a finite value of at least 2^128
+scale infinite or NaN           read as ``m · 2^105`` in dS, and k is used as given
 P below 2^−126 after rounding   P = +0, dS as computed (usually ±0)
 P above the largest BF16        P = 0x7F7F, dS as computed
 ==============================  ==============================================
