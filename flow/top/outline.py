@@ -214,6 +214,9 @@ def main():
 
     notch = (die_width - leg_width) * (die_height - leg_height)
     share = notch / (die_width * die_height)
+    low, high = plan["notch_share"]
+    if not low <= share <= high:
+        sys.exit(f"outline: the notch is {100 * share:.1f}% of the bounding box, outside {100 * low:.0f}% to {100 * high:.0f}%")
     polygon = [0, 0, die_width, 0, die_width, leg_height, leg_width, leg_height,
                leg_width, die_height, 0, die_height]
     inset = plan["core_margin_um"]
