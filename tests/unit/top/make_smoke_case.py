@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Write the top smoke job's stream and its expected output beats from the model."""
+"""Write the top smoke jobs' stream and their expected output beats from the model."""
 
 import argparse
 import os
@@ -15,20 +15,28 @@ def main():
     args = parser.parse_args()
     os.makedirs(args.out, exist_ok=True)
 
-    # Two passes of two groups, with the causal diagonal inside block 0.
-    job = block.random_job(seed=7, kv_blocks=2, groups=2, causal=True, q0=40)
+    # Two passes of two groups with the causal diagonal in block 0, and right
+    # behind it a one-pass job with other constants.
+    jobs = [
+        block.random_job(seed=7, kv_blocks=2, groups=2, causal=True, q0=40),
+        block.random_job(seed=8, kv_blocks=1, groups=2, c=12.0, scale=0.25, causal=False),
+    ]
 
     # One line a beat: TLAST, then the 256-bit beat.
     with open(os.path.join(args.out, "stream.hex"), "w") as stream:
-        for packet in block.job_packets(job):
-            for beat, last in zip(packet.beats, packet.tlast()):
-                stream.write(f"{int(last):x}{beat:064x}\n")
+        for job in jobs:
+            for packet in block.job_packets(job):
+                for beat, last in zip(packet.beats, packet.tlast()):
+                    stream.write(f"{int(last):x}{beat:064x}\n")
 
-    beats = block.expected_beats(job)
+    # One line a beat: out_first, then the 64-bit beat.
+    beats = 0
     with open(os.path.join(args.out, "beats.hex"), "w") as expected:
-        for beat in beats:
-            expected.write(f"{beat:016x}\n")
-    print(f"make_smoke_case: {len(beats)} beats")
+        for job in jobs:
+            for index, beat in enumerate(block.expected_beats(job)):
+                expected.write(f"{int(index == 0):x}{beat:016x}\n")
+                beats += 1
+    print(f"make_smoke_case: {beats} beats")
 
 
 if __name__ == "__main__":

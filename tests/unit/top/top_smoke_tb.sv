@@ -1,4 +1,4 @@
-// Top-level smoke run: one legal job through the stream to the output link
+// Top smoke run: two back-to-back jobs checked beat by beat against the model
 `timescale 1ns/1ps
 
 module top_smoke_tb;
@@ -49,13 +49,14 @@ module top_smoke_tb;
 
   beat_t       stream [$];
   logic [63:0] expected [$];
+  logic        expected_first [$];
 
   initial begin
     string        stream_file;
     string        beats_file;
     int           file;
     logic [256:0] word;
-    logic [63:0]  beat;
+    logic [64:0]  beat;
 
     if (!$value$plusargs("stream=%s", stream_file)) $fatal(1, "top_smoke_tb: no +stream file");
     if (!$value$plusargs("beats=%s", beats_file)) $fatal(1, "top_smoke_tb: no +beats file");
@@ -70,7 +71,10 @@ module top_smoke_tb;
     $fclose(file);
     file = $fopen(beats_file, "r");
     if (file == 0) $fatal(1, "top_smoke_tb: cannot read %s", beats_file);
-    while ($fscanf(file, "%h\n", beat) == 1) expected.push_back(beat);
+    while ($fscanf(file, "%h\n", beat) == 1) begin
+      expected.push_back(beat[63:0]);
+      expected_first.push_back(beat[64]);
+    end
     $fclose(file);
     if (stream.size() == 0 || expected.size() == 0) $fatal(1, "top_smoke_tb: empty case files");
   end
@@ -107,10 +111,10 @@ module top_smoke_tb;
       if (out_error) fail("out_error set in a legal job");
       if (out_valid && out_ready) begin
         if ($isunknown(out_data) || $isunknown(out_first)) fail("unknown beat");
-        if (out_first !== (taken == 0)) fail($sformatf("out_first %b on beat %0d", out_first, taken));
         if (taken == 0) first_beat_cycle = cycle;
         if (taken >= expected.size()) fail("beat beyond the job");
         else if (out_data !== expected[taken]) fail($sformatf("beat %0d is %h, model %h", taken, out_data, expected[taken]));
+        else if (out_first !== expected_first[taken]) fail($sformatf("out_first %b on beat %0d", out_first, taken));
         taken++;
       end
     end
