@@ -1,6 +1,6 @@
 // Stream unpacker: AXI4-Stream slave, packet and job checks, FIFO write
 //
-// Beats go straight from the port into a two-entry skid, and s_axis_tready is
+// Beats go from the port into a two-entry skid, and s_axis_tready is
 // registered from the skid's fill, so a beat can still arrive in the cycle
 // after the head stalls. The head beat is checked against its packet's
 // length and against the open job's counts (legal order rules 1 to 4), and
@@ -53,62 +53,66 @@ module kab_unpacker
     end
   end
 
-  // skid entries
-  logic [1:0][255:0] skid_data;
-  logic [1:0]        skid_last;
-  logic [1:0]        skid_count;
-  logic [1:0]        skid_count_next;
-  logic              skid_write_select;
-  logic              skid_read_select;
-  logic              pop;
+  // skid
+  // The head entry is read by the checks straight from its flops. A beat
+  // goes to the head when the head is free, else to the spare, and the spare
+  // moves up when the head is taken.
+  logic [255:0] head_data;
+  logic         head_last;
+  logic [255:0] spare_data;
+  logic         spare_last;
+  logic         head_valid;
+  logic         spare_valid;
+  logic [1:0]   skid_count;
+  logic [1:0]   skid_count_next;
+  logic         pop;
+  logic         head_load;
+  logic         spare_load;
+  logic         head_clk;
+  logic         spare_clk;
 
-  for (genvar entry = 0; entry < 2; entry++) begin : g_skid
-    logic         entry_clk;
-    logic [255:0] entry_data;
-    logic         entry_last;
+  assign skid_count = {1'b0, head_valid} + {1'b0, spare_valid};
+  assign skid_count_next = skid_count + 2'(take) - 2'(pop);
+  assign head_load = (!head_valid || pop) && (spare_valid || take);
+  assign spare_load = take && (spare_valid || (head_valid && !pop));
 
-    kab_clock_gate u_entry_gate (
-      .clk(clk),
-      .enable(take && (skid_write_select == 1'(entry))),
-      .test_enable(test_enable),
-      .gated_clk(entry_clk)
-    );
+  kab_clock_gate u_head_gate (
+    .clk(clk),
+    .enable(head_load),
+    .test_enable(test_enable),
+    .gated_clk(head_clk)
+  );
 
-    always_ff @(posedge entry_clk) begin
-      entry_data <= s_axis_tdata;
-      entry_last <= s_axis_tlast;
-    end
-
-    assign skid_data[entry] = entry_data;
-    assign skid_last[entry] = entry_last;
+  always_ff @(posedge head_clk) begin
+    head_data <= spare_valid ? spare_data : s_axis_tdata;
+    head_last <= spare_valid ? spare_last : s_axis_tlast;
   end
 
-  assign skid_count_next = skid_count + 2'(take) - 2'(pop);
+  kab_clock_gate u_spare_gate (
+    .clk(clk),
+    .enable(spare_load),
+    .test_enable(test_enable),
+    .gated_clk(spare_clk)
+  );
+
+  always_ff @(posedge spare_clk) begin
+    spare_data <= s_axis_tdata;
+    spare_last <= s_axis_tlast;
+  end
 
   always_ff @(posedge clk) begin
     if (hold) begin
-      skid_count <= 2'd0;
-      skid_write_select <= 1'b0;
-      skid_read_select <= 1'b0;
+      head_valid <= 1'b0;
+      spare_valid <= 1'b0;
     end else begin
-      skid_count <= skid_count_next;
-      skid_write_select <= skid_write_select ^ take;
-      skid_read_select <= skid_read_select ^ pop;
+      head_valid <= skid_count_next != 2'd0;
+      spare_valid <= skid_count_next == 2'd2;
     end
   end
 
   always_ff @(posedge clk) begin
     s_axis_tready <= stream_enable && (skid_count_next <= 2'd1);
   end
-
-  // head beat
-  logic         head_valid;
-  logic [255:0] head_data;
-  logic         head_last;
-
-  assign head_valid = skid_count != 2'd0;
-  assign head_data = skid_data[skid_read_select];
-  assign head_last = skid_last[skid_read_select];
 
   // parser state
   logic        discard;
