@@ -951,6 +951,7 @@ module kab_stream_in_tb;
 
   // sequence
   initial begin
+    longint low_before;
     #(SPEC_RESET_NS + random_phase() + PIN_OFFSET);
     core_rst_n = 1'b1;
     #(random_phase());
@@ -962,10 +963,17 @@ module kab_stream_in_tb;
     reset_seen = 1;
     wait_reset_done();
 
-    // legal jobs, with and without backpressure
+    // legal jobs at the full rate, then with backpressure
+    while (!s_axis_tready) begin
+      @(posedge fabric_clk);
+    end
+    low_before = ready_low_cycles;
     send_job(2, 2, 0);
     send_job(3, 3, 0);
     wait_drained();
+    if (ready_low_cycles != low_before) begin
+      fail($sformatf("s_axis_tready low for %0d cycles at the full rate", ready_low_cycles - low_before));
+    end
     valid_percent = 70;
     ready_percent = 30;
     send_job(3, 2, 1);
