@@ -19,7 +19,7 @@ its end. The S and dP engines are identical and run side by side.
 =======  =======================================================  ===========================
 cycle    logic                                                    registers at its end
 =======  =======================================================  ===========================
-0        tile edge; the row store selects the next slice          ``slice_*``, ``selected_*``
+0        tile edge, and the row store selects the next slice      ``slice_*``, ``selected_*``
 1        swap bypass, zero test, exponent sums, partial products  ``operand_*``
 2        carry-save add of the products, slice maximum            ``product_*``
 3        alignment into the 32-bit window below the maximum       ``aligned_*``
@@ -31,7 +31,9 @@ cycle    logic                                                    registers at i
 10 - 12  t = tanh(u)                                              soft-cap unit
 13, 14   c·t − L, fused                                           soft-cap unit
 15 - 18  exp, with range reduction                                soft-cap unit
-19 - 22  dS, with dP − D and (1 − t²)·scale formed beside         soft-cap unit
+19       P rounded to BF16                                        soft-cap unit
+20, 21   dS from (dP − D)·scale and 1 − t², formed beside         soft-cap unit
+22       causal mask                                              soft-cap unit
 23       tile edge                                                ``res_*``
 =======  =======================================================  ===========================
 
@@ -78,7 +80,7 @@ Trial synthesis
 We synthesized the whole tile at the slow corner (SS, 0.63 V, 100 C) with
 ``tools/synth.tcl``, once with RVT cells only and once with LVT only, and
 read the worst setup slack to the registers of every stage. The soft-cap
-unit is the numerics team's RTL as committed. These figures are estimates
+unit is its RTL as committed. These figures are estimates
 at synthesis, without placement, clock tree or scan flops.
 
 ==============  =============================================================
