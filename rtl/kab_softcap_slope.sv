@@ -1,6 +1,6 @@
 // Slope 1 − t² as a normalized 16-bit significand, over four stages
 //
-// We square |t| in two halves and subtract from one, which is exact, then
+// We square |t| by its halves and subtract from one, which is exact, then
 // count the leading zeros and normalize, keeping the top 16 bits.
 module kab_softcap_slope (
   input  logic        clk,
@@ -11,9 +11,12 @@ module kab_softcap_slope (
   output logic [4:0]  out_lead
 );
 
-  // square halves
-  logic [35:0] high_square;
-  logic [35:0] low_square;
+  // square by halves
+  // With |t| split into 12-bit halves, the square needs only the two squares
+  // and one cross product.
+  logic [23:0] high_square;
+  logic [23:0] cross_product;
+  logic [23:0] low_square;
   logic        square_clk;
 
   kab_clock_gate u_square_gate (
@@ -24,8 +27,9 @@ module kab_softcap_slope (
   );
 
   always_ff @(posedge square_clk) begin
-    high_square <= in_t[23:12] * in_t;
-    low_square <= in_t[11:0] * in_t;
+    high_square <= in_t[23:12] * in_t[23:12];
+    cross_product <= in_t[23:12] * in_t[11:0];
+    low_square <= in_t[11:0] * in_t[11:0];
   end
 
   // one less t squared, in units of 2^-48
@@ -40,7 +44,8 @@ module kab_softcap_slope (
   );
 
   always_ff @(posedge complement_clk) begin
-    complement <= 49'h1_0000_0000_0000 - ({1'b0, high_square, 12'd0} + {13'd0, low_square});
+    complement <= 49'h1_0000_0000_0000 - ({1'b0, high_square, 24'd0} + {12'd0, cross_product, 13'd0}
+                                          + {25'd0, low_square});
   end
 
   // leading zeros
