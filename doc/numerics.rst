@@ -353,13 +353,14 @@ synthesis estimate of the layout, before placement.
 ==========================  ===================  ===================
 figure                      at 0.9009 ns         at 0.856 ns (−5%)
 ==========================  ===================  ===================
-cells                       19,997               20,530
+cells                       19,531               20,092
 registers                   2,143                2,143
-area                        2,642 um2            2,697 um2
+area                        2,589 um2            2,639 um2
 estimated setup slack       met                  met
 ==========================  ===================  ===================
 
 The largest parts are the tanh stages (4,000 cells with their table), the
-exp stages (3,100) and the c·t − L stages (2,700). With RVT cells alone the
-unit misses 0.9009 ns by 99 ps in the estimate, on the tanh linear term of
-stage 4, so its multiplier stages rely on LVT cells.
+exp stages (3,150) and the c·t − L stages (2,660), and 60% of the cells are
+RVT. With RVT cells alone the unit misses 0.9009 ns by 97 ps in the
+estimate, on the tanh terms of stage 4, so its multiplier stages rely on
+LVT cells.
