@@ -304,8 +304,8 @@ band                       P worst  P mean  dS worst  dS mean
 
 The same run finds the largest error of T at 1.366 units of 2^−24 (near
 u = 4.03, in the first segments of width 1/8) and the largest relative
-error of 2^f at 2^−18.89. So P is within 0.53 units of its exact value for
-every c below 2^12. dS is within 0.93 units for \|u\| < 6. Beyond that,
+error of 2^f at 2^−18.89. So P is within 0.53 units of its exact value in
+every band, and dS within 0.93 units for \|u\| < 6. Beyond that,
 1 − t² falls below 2^−15, and the absolute error of T, about 2^−23, becomes
 a large part of it, so dS loses relative precision. Such a dS is less than
 2^−15 of P·(dP − D)·scale.
