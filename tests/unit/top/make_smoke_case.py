@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Write the top smoke jobs' stream and their expected output beats from the model."""
+"""Write the top smoke stream and its expected output beats from the model."""
 
 import argparse
 import os
@@ -15,26 +15,38 @@ def main():
     args = parser.parse_args()
     os.makedirs(args.out, exist_ok=True)
 
-    # Two passes of two groups with the causal diagonal in block 0, and right
-    # behind it a one-pass job with other constants.
-    jobs = [
-        block.random_job(seed=7, kv_blocks=2, groups=2, causal=True, q0=40),
-        block.random_job(seed=8, kv_blocks=1, groups=2, c=12.0, scale=0.25, causal=False),
-    ]
+    # Two passes of two groups with the causal diagonal in block 0, then a
+    # job aborted by a chunk whose TLAST comes early, then a one-pass job
+    # with other constants.
+    first = block.random_job(seed=7, kv_blocks=2, groups=2, causal=True, q0=40)
+    aborted = block.random_job(seed=9, kv_blocks=1, groups=2)
+    last = block.random_job(seed=8, kv_blocks=1, groups=2, c=12.0, scale=0.25, causal=False)
+
+    packets = block.job_packets(first)
+    short_chunk = block.job_packets(aborted)[:2]
+    short_chunk[1] = block.Packet(short_chunk[1].token, short_chunk[1].beats[:10])
+    packets += short_chunk
+    packets += block.job_packets(last)
 
     # One line a beat: TLAST, then the 256-bit beat.
     with open(os.path.join(args.out, "stream.hex"), "w") as stream:
-        for job in jobs:
-            for packet in block.job_packets(job):
-                for beat, last in zip(packet.beats, packet.tlast()):
-                    stream.write(f"{int(last):x}{beat:064x}\n")
+        for packet in packets:
+            for beat, tlast in zip(packet.beats, packet.tlast()):
+                stream.write(f"{int(tlast):x}{beat:064x}\n")
 
-    # One line a beat: out_first, then the 64-bit beat.
+    # One line a beat: flags, then the 64-bit beat. The flags are out_first
+    # (1), out_error high at this beat (2) and out_error low at this beat (4).
+    # Where the stager reads the abort against the first job's beats is not
+    # fixed, so out_error is left free until the last job's first beat.
     beats = 0
     with open(os.path.join(args.out, "beats.hex"), "w") as expected:
-        for job in jobs:
+        for job in (first, last):
             for index, beat in enumerate(block.expected_beats(job)):
-                expected.write(f"{int(index == 0):x}{beat:016x}\n")
+                if job is first:
+                    flags = int(index == 0)
+                else:
+                    flags = 1 | 2 if index == 0 else 4
+                expected.write(f"{flags:x}{beat:016x}\n")
                 beats += 1
     print(f"make_smoke_case: {beats} beats")
 

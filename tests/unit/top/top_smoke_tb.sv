@@ -1,4 +1,4 @@
-// Top smoke run: two back-to-back jobs checked beat by beat against the model
+// Top smoke run: jobs around an aborted one, checked beat by beat against the model
 `timescale 1ns/1ps
 
 module top_smoke_tb;
@@ -49,14 +49,14 @@ module top_smoke_tb;
 
   beat_t       stream [$];
   logic [63:0] expected [$];
-  logic        expected_first [$];
+  logic [2:0]  expected_flags [$];
 
   initial begin
     string        stream_file;
     string        beats_file;
     int           file;
     logic [256:0] word;
-    logic [64:0]  beat;
+    logic [67:0]  beat;
 
     if (!$value$plusargs("stream=%s", stream_file)) $fatal(1, "top_smoke_tb: no +stream file");
     if (!$value$plusargs("beats=%s", beats_file)) $fatal(1, "top_smoke_tb: no +beats file");
@@ -73,7 +73,7 @@ module top_smoke_tb;
     if (file == 0) $fatal(1, "top_smoke_tb: cannot read %s", beats_file);
     while ($fscanf(file, "%h\n", beat) == 1) begin
       expected.push_back(beat[63:0]);
-      expected_first.push_back(beat[64]);
+      expected_flags.push_back(beat[66:64]);
     end
     $fclose(file);
     if (stream.size() == 0 || expected.size() == 0) $fatal(1, "top_smoke_tb: empty case files");
@@ -108,13 +108,14 @@ module top_smoke_tb;
     out_ready <= ($urandom % 10) != 0;
     if (core_rst_n) begin
       if ($isunknown(out_valid) || $isunknown(out_error)) fail("unknown output control");
-      if (out_error) fail("out_error set in a legal job");
       if (out_valid && out_ready) begin
         if ($isunknown(out_data) || $isunknown(out_first)) fail("unknown beat");
         if (taken == 0) first_beat_cycle = cycle;
         if (taken >= expected.size()) fail("beat beyond the job");
         else if (out_data !== expected[taken]) fail($sformatf("beat %0d is %h, model %h", taken, out_data, expected[taken]));
-        else if (out_first !== expected_first[taken]) fail($sformatf("out_first %b on beat %0d", out_first, taken));
+        else if (out_first !== expected_flags[taken][0]) fail($sformatf("out_first %b on beat %0d", out_first, taken));
+        else if (expected_flags[taken][1] && out_error !== 1'b1) fail($sformatf("out_error low on beat %0d", taken));
+        else if (expected_flags[taken][2] && out_error !== 1'b0) fail($sformatf("out_error high on beat %0d", taken));
         taken++;
       end
     end
@@ -160,6 +161,7 @@ module top_smoke_tb;
     join_any
     repeat (200) @(posedge core_clk);
     if (taken != expected.size()) fail($sformatf("%0d beats taken, expected %0d", taken, expected.size()));
+    if (out_error !== 1'b0) fail("out_error still high at the end");
     $display("top_smoke_tb: %0d stream beats, %0d output beats, first at cycle %0d, last at %0d",
              sent, taken, first_beat_cycle, cycle);
     if (errors == 0) $display("BENCH PASS");
