@@ -201,14 +201,16 @@ and timing model at SS, and ideal clocks.
    * - top cells after synthesis (tile excluded)
      - 19,187, 9,014 of them flops
    * - setup WNS, placement estimate
-     - +83 ps
+     - +78 ps
    * - setup WNS, global-route estimate
-     - +34 ps
+     - +15 ps
    * - hold WNS, global-route estimate
-     - -0.5 ps
+     - -0.05 ps
    * - global-route overflow, every channel
      - 0
 
-The early sign-off run on the placed DEF passes its lock, placement,
-constraint and exception checks. Clock tree, detailed routing and the static
-drop have not been run on the top yet.
+On the placed DEF, the early sign-off run passes its lock, placement,
+constraint and exception checks, and sign-off's placement, size, structure,
+grid, macro and crossing checks pass as well. The placed netlist is proved
+equal to the RTL. Clock tree, detailed routing and the static drop have not
+been run on the top yet.
