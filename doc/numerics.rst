@@ -302,7 +302,10 @@ band                       P worst  P mean  dS worst  dS mean
 1/16 ≤ c < 1, \|u\| < 4    0.500    0.249   0.507     0.249
 =========================  =======  ======  ========  =======
 
-The same run finds the largest error of T at 1.366 units of 2^−24 (near
+The same run checks the 1,385 edge and segment cases of the unit bench
+whose inputs lie in the normal range (\|u\| < 6, c below 2^12): the largest
+errors there are 0.499 units for P and 0.572 for dS. It also finds the
+largest error of T at 1.366 units of 2^−24 (near
 u = 4.03, in the first segments of width 1/8) and the largest relative
 error of 2^f at 2^−18.89. So P is within 0.53 units of its exact value in
 every band, and dS within 0.93 units for \|u\| < 6. Beyond that,

@@ -11,6 +11,8 @@ sys.path.insert(0, os.path.join(os.path.dirname(__file__), "..", "..", "..", "mo
 
 from kab_model import numerics  # noqa: E402
 
+import make_cases  # noqa: E402
+
 BF16_MIN = 2.0 ** -126
 BF16_MAX = numerics.bf16_to_float(numerics.BF16_MAX_FINITE)
 
@@ -66,6 +68,45 @@ def measure(rng, count, c_range, u_range):
     return p_worst, p_sum / p_count, ds_worst, ds_sum / ds_count
 
 
+def exact_pair(vector):
+    """Exact P and dS of a case vector, or None where an input lies outside the normal range."""
+    s, dp, l, d, c, k, scale, query, key, causal = vector[:10]
+    values = [numerics.fp32_to_float(bits) for bits in (s, dp, l, d, c, k, scale)]
+    if not all(math.isfinite(value) for value in values) or values[4] >= 4096.0:
+        return None
+    if causal and key > query:
+        return None
+    s_value, dp_value, l_value, d_value, c_value, k_value, scale_value = values
+    u = k_value * s_value
+    if abs(u) >= 6.0:
+        return None
+    x = c_value * math.tanh(u) - l_value
+    if abs(x) > 700.0:
+        return None
+    p = math.exp(x)
+    return p, p * (dp_value - d_value) * scale_value / math.cosh(u) ** 2
+
+
+def case_errors():
+    """Largest P and dS errors over the unit bench's edge and segment cases."""
+    p_worst = ds_worst = 0.0
+    counted = 0
+    for vector in make_cases.edge_cases() + make_cases.segment_cases():
+        exact = exact_pair(vector)
+        if exact is None:
+            continue
+        p_error = ulp_error(vector[10], exact[0])
+        ds_error = ulp_error(vector[11], exact[1])
+        if p_error is not None:
+            p_worst = max(p_worst, p_error)
+            counted += 1
+        if ds_error is not None:
+            ds_worst = max(ds_worst, ds_error)
+    if counted == 0:
+        raise SystemExit("accuracy: no case fell in the normal range")
+    return counted, p_worst, ds_worst
+
+
 def table_errors(rng, count):
     """Largest error of t in units of 2^-24, and of 2^f relative, over random table inputs."""
     t_worst = t_at = e_worst = 0.0
@@ -96,6 +137,8 @@ def main():
     t_worst, t_at, e_worst = table_errors(rng, 10 * args.count)
     print(f"t: largest error {t_worst:.3f} units of 2^-24, at u = {t_at:.4f}")
     print(f"2^f: largest relative error 2^{math.log2(e_worst):.2f}")
+    counted, p_case, ds_case = case_errors()
+    print(f"edge and segment cases: {counted} in range, P worst {p_case:.3f}, dS worst {ds_case:.3f}")
     print(f"{'band':28s} {'P worst':>8s} {'P mean':>8s} {'dS worst':>9s} {'dS mean':>8s}")
     for name, c_range, u_range in bands:
         p_worst, p_mean, ds_worst, ds_mean = measure(rng, args.count, c_range, u_range)
