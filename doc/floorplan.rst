@@ -43,7 +43,7 @@ um, so that its M5 pins, which sit 0.012 um off its own tracks' origin, land
 on the top's M5 tracks after the flip. The die edges snap to 1.728 um, a
 whole number of sites.
 
-The requirements allow at most 10 um between tiles, which is 9.792 um on the
+A channel between tiles may be at most 10 um wide, which is 9.792 um on the
 grid. Every channel between stacked tiles is that wide, and each holds the
 spine stage of the tile above it.
 
@@ -77,7 +77,7 @@ M4 and M6 give 1/0.048 + 1/0.064 = 36.5 horizontal tracks a micron. We plan
 on 60% of them, since the M6 straps take 14% of M6 and the spine flops'
 pin access and the detailed router's detours need the rest, which leaves
 21.9 usable tracks a micron. The 487 wires then need 22.3 um, so the trunk
-is 22.464 um, within the 20 to 24 um that the plan allowed for. The channel
+is 22.464 um. The channel
 between the rows carries only the upper row's 32 scan pins along the leg
 and has 214 usable tracks.
 
@@ -94,9 +94,10 @@ puts the K and V pairs of a half side by side.
 The row is spread so that its 32 mW stay under 2.0 W/mm2, which needs
 32 / 2.0 = 16,000 um2, or 190.5 um of the macros' 84 um height. The four
 pairs take 166 um and the rest goes between them. The kit's grid dropped
-1.3% at 1.6 W/mm2 with bumps every 50 um. Drop scales with the power density
-and with the square of the bump pitch, so at 2.0 W/mm2 and 40 um we expect
-about 1.0%, inside the top's 1.7% share. This is an estimate, since the
+1.3% at 1.6 W/mm2 with bumps every 50 um (*Kamsack-ABE design review*, R7).
+Drop scales with the power density and with the square of the bump pitch,
+so at 2.0 W/mm2 and 40 um we expect about 1.0%, inside the top's 1.7%
+share. This is an estimate, since the
 macros have a typical view only and the static drop has not yet been run on
 a routed top.
 
@@ -171,9 +172,9 @@ Power grid
 
 The core grid's bumps stand every 40 um for each rail, VDD at (20 + 40i,
 20 + 40j) and VSS at (40 + 40i, 40 + 40j) from the die's lower left corner.
-The integrator places the block on that grid. Each M7 strap takes 10 of the
-169 tracks of its 10.8 um pitch, so 88% of M7 over the tiles stays free for
-the spine. The vias from M6 to M7 use a cut pitch of 0.078 um and those from
+The integrator places the block on that grid. A VDD and a VSS strap every
+10.8 um take 20 of the 169 M7 tracks in that pitch, so 88% of M7 over the
+tiles stays free for the spine. The vias from M6 to M7 use a cut pitch of 0.078 um and those from
 M8 to M9 0.114 um, which keep them inside the deck's spacing.
 ``flow/top/bumps.py`` writes the feed points for the static drop check, one
 on each M9 strap under each bump that lies wholly on the L.
@@ -184,8 +185,9 @@ Scan
 The top's own flops form chains 64 to 67 on core_clk and chain 68 on
 fabric_clk, stitched by location after global placement, so no chain mixes
 clocks. The core side holds about 8,200 scan flops, so four chains come to
-about 2,040 flops each, over the 1,500 the plan allows. Six core chains
-would be needed, which changes the chain count that the interface fixes.
+about 2,040 flops each, over the limit of about 1,500 a chain. Six core
+chains would be needed, which changes the chain count that the interface
+fixes.
 
 Results
 -------
@@ -213,4 +215,6 @@ On the placed DEF, the early sign-off run passes its lock, placement,
 constraint and exception checks, and sign-off's placement, size, structure,
 grid, macro and crossing checks pass as well. The placed netlist is proved
 equal to the RTL. Clock tree, detailed routing and the static drop have not
-been run on the top yet.
+been run on the top yet. The top's clock tree waits for the tile's own,
+because the placed tile's timing model still shows its whole clock net at
+the clk pin (315 fF).
