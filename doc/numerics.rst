@@ -290,7 +290,8 @@ dP and D from 2^−8 to 2^8 in magnitude (a quarter of them close to each
 other), and compares the model with ``math.tanh`` and ``math.exp`` on the
 same FP32 inputs and the same ``k``. The error is in units in the last
 place of the exact result, counted only where the exact result is a normal
-BF16 number.
+BF16 number. The script fails when an error exceeds 2 units in any band
+but the third, which shows the limit of the format, or in the cases below.
 
 =========================  =======  ======  ========  =======
 band                       P worst  P mean  dS worst  dS mean

@@ -15,6 +15,7 @@ import make_cases  # noqa: E402
 
 BF16_MIN = 2.0 ** -126
 BF16_MAX = numerics.bf16_to_float(numerics.BF16_MAX_FINITE)
+LIMIT = 2.0
 
 
 def ulp_error(bits, exact):
@@ -127,23 +128,33 @@ def main():
     parser.add_argument("--seed", type=int, default=1)
     args = parser.parse_args()
     rng = random.Random(args.seed)
+    # The last field is the largest error allowed, None where the band only informs.
     bands = (
-        ("1 <= c < 64, |u| < 4", (1.0, 64.0), 4.0),
-        ("1 <= c < 64, |u| < 6", (1.0, 64.0), 6.0),
-        ("1 <= c < 64, |u| < 8", (1.0, 64.0), 8.0),
-        ("64 <= c < 4096, |u| < 4", (64.0, 4095.0), 4.0),
-        ("1/16 <= c < 1, |u| < 4", (1.0 / 16, 1.0), 4.0),
+        ("1 <= c < 64, |u| < 4", (1.0, 64.0), 4.0, LIMIT),
+        ("1 <= c < 64, |u| < 6", (1.0, 64.0), 6.0, LIMIT),
+        ("1 <= c < 64, |u| < 8", (1.0, 64.0), 8.0, None),
+        ("64 <= c < 4096, |u| < 4", (64.0, 4095.0), 4.0, LIMIT),
+        ("1/16 <= c < 1, |u| < 4", (1.0 / 16, 1.0), 4.0, LIMIT),
     )
     t_worst, t_at, e_worst = table_errors(rng, 10 * args.count)
     print(f"t: largest error {t_worst:.3f} units of 2^-24, at u = {t_at:.4f}")
     print(f"2^f: largest relative error 2^{math.log2(e_worst):.2f}")
+    failures = []
     counted, p_case, ds_case = case_errors()
     print(f"edge and segment cases: {counted} in range, P worst {p_case:.3f}, dS worst {ds_case:.3f}")
     print(f"{'band':28s} {'P worst':>8s} {'P mean':>8s} {'dS worst':>9s} {'dS mean':>8s}")
-    for name, c_range, u_range in bands:
+    if max(p_case, ds_case) > LIMIT:
+        failures.append("edge and segment cases")
+    for name, c_range, u_range, limit in bands:
         p_worst, p_mean, ds_worst, ds_mean = measure(rng, args.count, c_range, u_range)
         print(f"{name:28s} {p_worst:8.3f} {p_mean:8.3f} {ds_worst:9.3f} {ds_mean:8.3f}")
+        if limit is not None and max(p_worst, ds_worst) > limit:
+            failures.append(name)
+    if failures:
+        print(f"accuracy: over {LIMIT} units in the last place in: {', '.join(failures)}")
+        return 1
+    return 0
 
 
 if __name__ == "__main__":
-    main()
+    sys.exit(main())
