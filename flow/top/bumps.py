@@ -1,9 +1,5 @@
 #!/usr/bin/env python3
-"""Write the top's supply feed points at the core grid's bump sites.
-
-Each bump that lies wholly on the L feeds its rail at the points where the
-rail's M9 straps run under the bump, so the bump's width is counted.
-"""
+"""The top's supply feed points, on the M9 straps under each bump of the core grid."""
 import argparse
 import json
 import sys

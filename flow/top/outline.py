@@ -1,10 +1,5 @@
 #!/usr/bin/env python3
-"""Derive the top's L outline, its tile slots and its macro slots.
-
-The tile outline and pins come from the tile's abstract, the macro sizes and
-track pitches from the kit's LEFs. The result is written as a Tcl dict for
-the floorplan stage and as JSON for the floorplan check.
-"""
+"""The top's L outline with its tile and macro slots, from the tile's abstract."""
 import argparse
 import json
 import math
