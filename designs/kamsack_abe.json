@@ -99,7 +99,8 @@
   "macros": [
     "fakeram_256x128",
     "fakeram7_64x256",
-    "fakeregfile_64x64"
+    "fakeregfile_64x64",
+    "kab_tile"
   ],
   "platform": "asap7",
   "flow": {

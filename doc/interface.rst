@@ -42,8 +42,8 @@ port               dir    width  clock       function
 ``out_first``      out    1      core        first beat of a job
 ``out_error``      out    1      core        a job was aborted, see `Errors`_
 ``scan_en``        in     1                  scan shift enable
-``scan_in``        in     69                 chain inputs
-``scan_out``       out    69                 chain outputs
+``scan_in``        in     71                 chain inputs
+``scan_out``       out    71                 chain outputs
 =================  =====  =====  ==========  ===========================================
 
 A transfer on either interface happens on a rising clock edge where valid
@@ -51,8 +51,8 @@ and ready are both high. ``s_axis_tdata`` bit 0 is the least significant
 bit, and a BF16 or FP32 field is packed with its sign at the highest bit.
 
 Scan chains are numbered as follows: chain ``8t + c`` (0 to 63) is chain
-``c`` of tile ``t``, chains 64 to 67 are the core domain's chains of the top
-level, and chain 68 is the fabric domain's chain.
+``c`` of tile ``t``, chains 64 to 69 are the core domain's chains of the top
+level, and chain 70 is the fabric domain's chain.
 
 Stream packets
 --------------
@@ -77,7 +77,7 @@ bits       field
 =========  =============================================================
 3:0        1
 31:4       ignored
-63:32      cap ``c``, FP32, positive and normal
+63:32      cap ``c``, FP32, positive, normal and below 4096
 95:64      softmax ``scale``, FP32
 96         causal flag
 127:97     ignored
@@ -189,7 +189,7 @@ Each of the following aborts the job that the stream is in:
 
 * an unknown packet type, or a CONFIG without its signature;
 * ``kv_blocks`` or ``groups`` equal to zero, a cap ``c`` that is not a
-  positive normal FP32 number, or a ``scale`` with exponent field 255;
+  positive normal FP32 number below 4096 (2^12), or a ``scale`` with exponent field 255;
 * TLAST before the packet's last beat (early), or not on its last beat
   (late or missing);
 * a KV_CHUNK or Q_GROUP with no job open (before any CONFIG, after an abort,

@@ -215,7 +215,7 @@ Modes
 
 Every register is a scan flop except those in the macros, and scan chains
 never mix the clocks. A tile has eight chains of under 1,500 flops, and the
-top has four core chains and one fabric chain. Every register bank sits
+top has six core chains and one fabric chain. Every register bank sits
 behind an ASAP7 clock gate (ICGx1) whose test enable is scan_en.
 
 Power

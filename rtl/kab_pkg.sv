@@ -19,7 +19,7 @@ package kab_pkg;
 
   // scan chains
   localparam int TILE_CHAINS = 8;
-  localparam int TOP_CORE_CHAINS = 4;
+  localparam int TOP_CORE_CHAINS = 6;
   localparam int SCAN_CHAINS = NTILES * TILE_CHAINS + TOP_CORE_CHAINS + 1;
 
   // stream packets
