@@ -111,6 +111,93 @@ the plan's estimates next to those counts.
      - u = k·S, tanh and exp tables, fused c·t − L, dS chain, BF16 rounding, mask
      - 14,000 to 24,000
 
+Sizing and slice width
+----------------------
+
+The first synthesis of each level at the slow corner, with hierarchy kept
+for counting and every register kept, gave these counts. The tile was
+synthesized with RVT, LVT and SLVT offered and the flops on RVT, and the top
+with the tile as a black box.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Unit
+     - Cells
+     - Flops
+   * - tile
+     - soft-cap unit
+     - 19,245
+     - 2,339
+   * - tile
+     - dP engine
+     - 7,026
+     - 978
+   * - tile
+     - S engine
+     - 7,008
+     - 979
+   * - tile
+     - row store
+     - 6,858
+     - 4,448
+   * - tile
+     - edge registers, key constants, clock gates
+     - 875
+     - 573
+   * - tile
+     - total
+     - 41,012
+     - 9,317
+   * - top
+     - collector
+     - 3,833
+     - 2,175
+   * - top
+     - stager
+     - 3,397
+     - 1,929
+   * - top
+     - feeder
+     - 2,574
+     - 623
+   * - top
+     - stream input (unpacker, FIFO, resets)
+     - 2,081
+     - 891
+   * - top
+     - spine, eight chains of stages
+     - 3,811
+     - 3,396
+   * - top
+     - inverters on flop outputs between units (the flops give QN only)
+     - 3,425
+     - 0
+   * - top
+     - total
+     - 19,121
+     - 9,014
+
+Eight tiles and the top come to 8 × 41,012 + 19,121 = 347,217 cells. W
+must divide 64, and a width below 8 gives less than one pair a cycle, so W
+is 8 or 16, whichever comes nearer the mission's 345,000 cells (finding
+R3). At W = 16 each dot engine takes twice the products, alignment and
+sum, and the row store selects twice the bits, which adds about 13,000
+cells a tile and brings the block to about 450,000. This is an estimate
+from the W = 8 counts, not a synthesis. So W stays 8, at 347,217 cells, and
+the planned sizes are corrected to 41,000 cells a tile and 19,000 for the
+top. The soft-cap unit came in at the low end of its 14,000 to 24,000
+range, so its operators are not shared.
+
+The tile outline is the scan-inserted synthesis area over the 68% start
+utilization (finding R5). The 41,012 cells take 6,086 um2, or 6,765 um2 with
+every flop at the size of its scan twin, so the rows need 9,948 um2. At the
+planned width of 131 um this gives a tile of 131.328 x 79.488 um on the
+1.728 um grid that keeps it on track wherever it is placed. The L that
+follows from it is derived in *Kamsack-ABE floorplan*: 482.112 x 556.416 um
+with a notch of 46.1% of the bounding box.
+
 Memories
 --------
 
