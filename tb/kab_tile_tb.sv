@@ -4,9 +4,9 @@
 module kab_tile_tb;
   import kab_pkg::*;
 
-  localparam int KEY_ENTRIES = 1 + 96 * SLICES;
+  localparam int KEY_ENTRIES = 1 + 256 * SLICES;
   localparam int ROW_ENTRIES = 1 + 64 * ROW_WORDS;
-  localparam int SCHEDULE_ENTRIES = 1024;
+  localparam int SCHEDULE_ENTRIES = 2048;
   localparam int LATENCY_LIMIT = 25;
   localparam int MAGIC = 32'h4B41_4243;
   localparam int MESSAGE_LIMIT = 10;
@@ -192,14 +192,20 @@ module kab_tile_tb;
     end
   endtask
 
+  // Slices and row words keep coming during the reset, and the tile must take none of them.
   task automatic hold_reset(int cycles);
     load_hold = 1'b1;
-    next_cycle();
-    rst_n = 1'b0;
-    // A pair already on the outputs, or one cycle behind them if the tile
-    // registers its reset, may still be taken; nothing later may come out.
-    flush_cycle = cycle + 2;
-    for (int i = 1; i < cycles; i++) next_cycle();
+    for (int i = 0; i < cycles; i++) begin
+      next_cycle();
+      rst_n = 1'b0;
+      bc_valid = 1'b1;
+      bc_slice = 3'(i);
+      bc_swap = i % SLICES == 0;
+      ld_valid = 1'b1;
+      // A pair already on the outputs, or one cycle behind them if the tile
+      // registers its reset, may still be taken; nothing later may come out.
+      if (i == 0) flush_cycle = cycle + 2;
+    end
   endtask
 
   // leave reset with a row word in the first cycle after it

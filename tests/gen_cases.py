@@ -149,6 +149,66 @@ def random_tile_row(rng, query_pos, c=30.0, scale=0.125, causal=False, spread=1.
     return TileRow(q, do, l, d, fp32(c), fp32(scale), query_pos, causal)
 
 
+def power_bf16(rng, exponent):
+    """A signed power of two in BF16, or zero below the normal range."""
+    if exponent < -126:
+        return 0
+    return signed_bf16(rng, 2.0 ** exponent)
+
+
+def cancelling_row(rng, high, low):
+    """Elements whose products with a row of ones cancel in every slice but
+    leave 2^-high - 2^-low in the last one."""
+    row = []
+    for s in range(SLICES - 1):
+        signs = [1.0] * 4 + [-1.0] * 4
+        rng.shuffle(signs)
+        row += [bf16(sign) for sign in signs]
+    last = [1.0, 1.0, 1.0, -1.0, -1.0, -1.0, 2.0 ** -high, -(2.0 ** -low)]
+    rng.shuffle(last)
+    return row + [bf16(value) for value in last]
+
+
+def ramp_row(rng, step, offset):
+    """Powers of two that grow by 2^step from one slice to the next."""
+    return [power_bf16(rng, offset + step * (i // block.W)) for i in range(HEAD_DIM)]
+
+
+def tanh_keys(cases, rng):
+    """Keys whose S against a row of ones is (2j + 1)/128, the middle of a
+    tanh segment for every k that is a power of two, and whose dP - D
+    against D = 1 puts its leading one at every depth."""
+    keys = []
+    for j in range(KEYS):
+        k_row = [bf16((2 * j + 1) / 8192.0)] * HEAD_DIM
+        v_row = [bf16(1.0)] + [power_bf16(rng, -(1 + (j + 7 * b) % 23)) for b in range(3)]
+        v_row += [0] * (HEAD_DIM - len(v_row))
+        keys.append(cases.add_key(k_row, v_row))
+    return keys
+
+
+def shift_keys(cases, rng):
+    """Keys that, against a row of ones, cancel to every depth or move the
+    accumulator's exponent by up to 31 a slice in both directions."""
+    keys = []
+    for j in range(KEYS):
+        depth = 1 + j // 2
+        if j % 4 == 0:
+            k_row = cancelling_row(rng, depth % 30 + 1, depth % 30 + 2 + rng.randrange(8))
+            v_row = ramp_row(rng, 1 + depth % 16, -40)
+        elif j % 4 == 1:
+            k_row = ramp_row(rng, 1 + depth % 16 * 2, -100)
+            v_row = cancelling_row(rng, depth % 28 + 2, depth % 28 + 3 + rng.randrange(6))
+        elif j % 4 == 2:
+            k_row = ramp_row(rng, -(1 + depth % 16 * 2), 60)
+            v_row = ramp_row(rng, -(2 + depth % 8), 20)
+        else:
+            k_row = ramp_row(rng, 1 + depth % 8, -30)
+            v_row = ramp_row(rng, -(1 + depth % 32), 40)
+        keys.append(cases.add_key(k_row, v_row))
+    return keys
+
+
 def tile_cases():
     cases = TileCases(seed=11)
     rng = cases.rng
@@ -212,6 +272,29 @@ def tile_cases():
         order = special_keys + random_keys[:KEYS - len(special_keys)]
         rng.shuffle(order)
         entries += cases.group(row, order, 39990 if n == len(specials) - 1 else 0)
+
+    # tanh segments, shifts and leading ones, mostly against rows of ones
+    ones = [bf16(1.0)] * HEAD_DIM
+    sweep = tanh_keys(cases, rng)
+    for scale, l, d in ((1.0, 0.0, 1.0), (2.0, -2.0, 1.0), (4.0, 10.0, -1.0), (8.0, 3.0, 1.0),
+                        (16.0, -20.0, 0.5)):
+        row = cases.add_row(TileRow(ones, ones, fp32(l), fp32(d), fp32(1.0), fp32(scale), 0, False))
+        order = sweep[:]
+        rng.shuffle(order)
+        entries += cases.group(row, order, 0)
+    sweep = shift_keys(cases, rng)
+    for c, scale, l, d in ((30.0, 0.125, 10.0, -1.0), (2.5, 3.3, 30.0, 1.0),
+                           (50.0, 0.05, -20.0, 1.0 - 2.0 ** -9)):
+        row = cases.add_row(TileRow(ones, ones, fp32(l), fp32(d), fp32(c), fp32(scale), 0, False))
+        order = sweep[:]
+        rng.shuffle(order)
+        entries += cases.group(row, order, 0)
+    for g in range(2):
+        row = cases.add_row(random_tile_row(rng, 0, c=rng.uniform(1.0, 60.0),
+                                            scale=rng.uniform(-2.0, 2.0), l_value=rng.uniform(-8.0, 8.0)))
+        order = sweep[:]
+        rng.shuffle(order)
+        entries += cases.group(row, order, 0)
     runs["special"] = entries
 
     # gaps between keys, shuffled row loads
