@@ -33,7 +33,7 @@ LAYOUT_ENV = FLOW_LEFS="$(TILE_LEFS)" FLOW_LIBS="$(TILE_LIBS_SLOW)" FLOW_PLATFOR
 LAYOUT_COMMON := flow/common/open.tcl $(TILE)/settings.tcl $(TILE_SDC_FUNC)
 
 .PHONY: tile-equivalence tile-synth tile-floorplan tile-power-grid tile-scan tile-global-place tile-place \
-	tile-picture tile-views tile-check tile-flow
+	tile-clock-tree tile-route tile-picture tile-views tile-check tile-flow
 
 # synthesis
 tile-synth: $(TILE)/settings.mk
@@ -68,6 +68,18 @@ tile-place: tile-global-place
 	$(STAGE) $(TILE)/place --inputs $(TILE)/global_place/global_place.odb flow/tile/place.tcl $(LAYOUT_COMMON) \
 		--outputs placed.odb placed.def placed.v -- env $(LAYOUT_ENV) FLOW_IN=$(TILE)/global_place/global_place.odb \
 		FLOW_OUT=$(TILE)/place $(ROUTER) flow/tile/place.tcl
+
+tile-clock-tree: tile-place
+	$(STAGE) $(TILE)/clock_tree --inputs $(TILE)/place/placed.odb flow/tile/clock_tree.tcl $(LAYOUT_COMMON) \
+		--outputs clock_tree.odb clock_tree.def -- env $(LAYOUT_ENV) FLOW_IN=$(TILE)/place/placed.odb \
+		FLOW_OUT=$(TILE)/clock_tree $(ROUTER) flow/tile/clock_tree.tcl
+	@cat $(TILE)/clock_tree/summary.txt
+
+tile-route: tile-clock-tree
+	$(STAGE) $(TILE)/route --inputs $(TILE)/clock_tree/clock_tree.odb flow/tile/route.tcl $(LAYOUT_COMMON) \
+		--outputs routed.odb routed.def routed.v -- env $(LAYOUT_ENV) FLOW_IN=$(TILE)/clock_tree/clock_tree.odb \
+		FLOW_OUT=$(TILE)/route $(ROUTER) flow/tile/route.tcl
+	@cat $(TILE)/route/summary.txt
 
 tile-picture: tile-place
 	$(STAGE) $(TILE)/picture --inputs $(TILE)/place/placed.def flow/common/picture.tcl \

@@ -1,0 +1,43 @@
+# kab_tile global and detailed routing, M2 to M6
+
+source flow/common/open.tcl
+read_db $::env(FLOW_IN)
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+source $::env(FLOW_PLATFORM)/setRC.tcl
+
+set_routing_layers \
+    -signal [dict get $settings route signal_layers] \
+    -clock [dict get $settings route clock_layers]
+set_global_routing_layer_adjustment [dict get $settings route signal_layers] \
+    [dict get $settings route layer_adjustment]
+
+global_route -congestion_report_file $::env(FLOW_OUT)/congestion.rpt
+estimate_parasitics -global_routing
+repair_timing -setup
+repair_timing -hold -hold_margin [dict get $settings clock hold_margin_ps]
+detailed_placement
+global_route -start_incremental
+global_route -end_incremental
+
+set bottom [lindex [split [dict get $settings route signal_layers] -] 0]
+detailed_route \
+    -bottom_routing_layer $bottom \
+    -top_routing_layer [dict get $settings route top_layer] \
+    -output_drc $::env(FLOW_OUT)/drc.rpt
+
+filler_placement [dict get $settings route fillers]
+check_placement
+
+# reports
+set reports $::env(FLOW_OUT)
+report_tns > $reports/summary.txt
+report_wns >> $reports/summary.txt
+report_worst_slack -max >> $reports/summary.txt
+report_worst_slack -min >> $reports/summary.txt
+report_design_area >> $reports/summary.txt
+
+write_db $::env(FLOW_OUT)/routed.odb
+write_def $::env(FLOW_OUT)/routed.def
+write_verilog $::env(FLOW_OUT)/routed.v
