@@ -28,12 +28,14 @@ asap7_vt_tag = $(patsubst RVT,R,$(patsubst LVT,L,$(patsubst SLVT,SL,$(1))))
 TILE_LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
 	$(foreach vt,$(TILE_SYNTH_VT),$(wildcard $(PLATFORM)/lef/asap7sc7p5t_28_$(call asap7_vt_tag,$(vt))_1x_*.lef))
 
+TILE_GDS := $(foreach vt,$(TILE_SYNTH_VT),$(wildcard $(PLATFORM)/gds/asap7sc7p5t_28_$(call asap7_vt_tag,$(vt))_*.gds))
+
 LAYOUT_ENV = FLOW_LEFS="$(TILE_LEFS)" FLOW_LIBS="$(TILE_LIBS_SLOW)" FLOW_PLATFORM=$(PLATFORM) \
 	FLOW_SETTINGS=$(TILE)/settings.tcl FLOW_THREADS=$(THREADS) FLOW_SDC=$(TILE_SDC_FUNC)
 LAYOUT_COMMON := flow/common/open.tcl $(TILE)/settings.tcl $(TILE_SDC_FUNC)
 
 .PHONY: tile-equivalence tile-synth tile-floorplan tile-power-grid tile-scan tile-global-place tile-place \
-	tile-clock-tree tile-route tile-picture tile-views tile-check tile-flow
+	tile-clock-tree tile-route tile-gds tile-picture tile-views tile-check tile-flow
 
 # synthesis
 tile-synth: $(TILE)/settings.mk
@@ -80,6 +82,11 @@ tile-route: tile-clock-tree
 		--outputs routed.odb routed.def routed.v -- env $(LAYOUT_ENV) FLOW_IN=$(TILE)/clock_tree/clock_tree.odb \
 		FLOW_OUT=$(TILE)/route $(ROUTER) flow/tile/route.tcl
 	@cat $(TILE)/route/summary.txt
+
+tile-gds: tile-route
+	$(STAGE) $(TILE)/gds --inputs $(TILE)/route/routed.def flow/common/gds_merge.py --outputs kab_tile.gds -- \
+		klayout -zz -r flow/common/gds_merge.py -rd tech=$(PLATFORM)/KLayout/asap7.lyt -rd lefs="$(TILE_LEFS)" \
+		-rd cells="$(TILE_GDS)" -rd def=$(TILE)/route/routed.def -rd out=$(TILE)/gds/kab_tile.gds
 
 tile-picture: tile-place
 	$(STAGE) $(TILE)/picture --inputs $(TILE)/place/placed.def flow/common/picture.tcl \

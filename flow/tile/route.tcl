@@ -30,14 +30,19 @@ detailed_route \
 filler_placement [dict get $settings route fillers]
 check_placement
 
+# The database and DEF are written before extraction, which drops the
+# router's patches.
+write_db $::env(FLOW_OUT)/routed.odb
+write_def $::env(FLOW_OUT)/routed.def
+write_verilog $::env(FLOW_OUT)/routed.v
+
 # reports
+extract_parasitics -ext_model_file $::env(FLOW_PLATFORM)/rcx_patterns.rules
 set reports $::env(FLOW_OUT)
+report_checks -path_delay max -group_path_count 20 > $reports/setup_paths.txt
+report_checks -path_delay min -group_path_count 5 > $reports/hold_paths.txt
 report_tns > $reports/summary.txt
 report_wns >> $reports/summary.txt
 report_worst_slack -max >> $reports/summary.txt
 report_worst_slack -min >> $reports/summary.txt
 report_design_area >> $reports/summary.txt
-
-write_db $::env(FLOW_OUT)/routed.odb
-write_def $::env(FLOW_OUT)/routed.def
-write_verilog $::env(FLOW_OUT)/routed.v
