@@ -121,7 +121,7 @@ uppercase = $(shell echo $(1) | tr a-z A-Z)
 tile-check: tile-place
 	python3 flow/check_floorplan.py --level tile --settings $(TILE_SETTINGS) --def $(TILE)/place/placed.def --lef $(TILE_LEFS)
 
-tile-flow: tile-place tile-picture tile-views tile-check
+tile-flow: tile-place tile-picture tile-views tile-check tile-route tile-gds
 
 # The placed netlist against the RTL, in functional mode: scan_en is held at
 # 0 and the rewired scan outputs are left out of the comparison.
