@@ -149,8 +149,9 @@ module top_smoke_tb;
   // reset, run, verdict
   initial begin
     repeat (40) @(posedge core_clk);
-    core_rst_n <= 1'b1;
-    fabric_rst_n <= 1'b1;
+    @(negedge core_clk);
+    core_rst_n = 1'b1;
+    fabric_rst_n = 1'b1;
     fork
       wait (taken == expected.size());
       begin
