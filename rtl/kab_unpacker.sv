@@ -129,48 +129,64 @@ module kab_unpacker
   logic [15:0] group_pass;
   logic [15:0] group_index;
 
-  // header fields
-  logic [3:0]  head_type;
-  logic        head_config;
-  logic        complete_config;
-  logic [7:0]  cap_exponent;
-  logic [7:0]  scale_exponent;
-  logic        config_fields_ok;
-
-  assign head_type = head_data[3:0];
-  assign head_config = (head_type == PKT_CONFIG) && (head_data[255:224] == CONFIG_SIGNATURE);
-  assign complete_config = head_config && head_last;
-  assign cap_exponent = head_data[62:55];
-  assign scale_exponent = head_data[94:87];
-  assign config_fields_ok = !head_data[63]
-                         && (cap_exponent != 8'd0)
-                         && (cap_exponent != 8'hFF)
-                         && (scale_exponent != 8'hFF)
-                         && (head_data[143:128] != 16'd0)
-                         && (head_data[159:144] != 16'd0);
-
   // job counts
-  logic job_open;
-  logic chunk_ok;
-  logic group_ok;
-
-  assign job_open = job_active && !((block_next == kv_blocks) && (group_pass == kv_blocks));
-
   // Rule 3 is block_next <= group_pass + 1 and rule 4 is group_index < 2 or
   // block_next > group_pass, both taken before this packet is counted.
-  assign chunk_ok = job_open
-                 && (block_next != kv_blocks)
-                 && (head_data[47:32] == block_next)
-                 && (head_data[18:16] == chunk_next)
-                 && ({1'b0, block_next} <= {1'b0, group_pass} + 17'd1);
-  assign group_ok = job_open
-                 && (group_pass != kv_blocks)
-                 && ((group_index < 16'd2) || (block_next > group_pass));
+  logic job_open;
+  logic chunk_allowed;
+  logic group_allowed;
+
+  assign job_open = job_active && !((block_next == kv_blocks) && (group_pass == kv_blocks));
+  assign chunk_allowed = job_open
+                      && (block_next != kv_blocks)
+                      && ({1'b0, block_next} <= {1'b0, group_pass} + 17'd1);
+  assign group_allowed = job_open
+                      && (group_pass != kv_blocks)
+                      && ((group_index < 16'd2) || (block_next > group_pass));
+
+  // header checks
+  function automatic logic config_ok(logic [3:0] packet_type, logic [31:0] signature, logic cap_sign,
+                                     logic [7:0] cap_exponent, logic [7:0] scale_exponent, logic [15:0] blocks,
+                                     logic [15:0] group_count, logic last);
+    return (packet_type == PKT_CONFIG)
+        && (signature == CONFIG_SIGNATURE)
+        && last
+        && !cap_sign
+        && (cap_exponent != 8'd0)
+        && (cap_exponent != 8'hFF)
+        && (scale_exponent != 8'hFF)
+        && (blocks != 16'd0)
+        && (group_count != 16'd0);
+  endfunction
+
+  function automatic logic header_bad(logic [3:0] packet_type, logic last, logic good_config,
+                                      logic chunks_allowed, logic groups_allowed,
+                                      logic [15:0] block_field, logic [2:0] chunk_field,
+                                      logic [15:0] block, logic [2:0] chunk);
+    case (packet_type)
+      PKT_CONFIG:   return !good_config;
+      PKT_KV_CHUNK: return last || !chunks_allowed || (block_field != block) || (chunk_field != chunk);
+      PKT_Q_GROUP:  return last || !groups_allowed;
+      default:      return 1'b1;
+    endcase
+  endfunction
+
+  logic [3:0] head_type;
+  logic       complete_config;
+  logic       head_config_ok;
+  logic       header_error;
+
+  assign head_type = head_data[3:0];
+  assign complete_config = (head_type == PKT_CONFIG) && (head_data[255:224] == CONFIG_SIGNATURE) && head_last;
+  assign head_config_ok = config_ok(head_type, head_data[255:224], head_data[63], head_data[62:55],
+                                    head_data[94:87], head_data[143:128], head_data[159:144], head_last);
+  assign header_error = header_bad(head_type, head_last, head_config_ok, chunk_allowed, group_allowed,
+                                   head_data[47:32], head_data[18:16], block_next, chunk_next);
 
   // beat classification
+  logic [6:0] last_index;
   logic expected_last;
   logic length_error;
-  logic header_error;
   logic head_drop;
   logic error;
   logic restart;
@@ -179,20 +195,31 @@ module kab_unpacker
   logic marker_request;
   logic marker_write;
 
-  assign expected_last = beat_count == (packet_is_group ? 7'(Q_GROUP_BEATS - 2) : 7'(KV_CHUNK_BEATS - 2));
+  assign last_index = packet_is_group ? 7'(Q_GROUP_BEATS - 2) : 7'(KV_CHUNK_BEATS - 2);
+  assign expected_last = beat_count == last_index;
   assign length_error = head_last != expected_last;
 
-  always_comb begin
-    case (head_type)
-      PKT_CONFIG:   header_error = !complete_config || !config_fields_ok;
-      PKT_KV_CHUNK: header_error = head_last || !chunk_ok;
-      PKT_Q_GROUP:  header_error = head_last || !group_ok;
-      default:      header_error = 1'b1;
-    endcase
-  end
+  // spare beat
+  // With the FIFO full and a data beat of the open job waiting at the head,
+  // an error in the beat behind it aborts the job at once. The waiting beat
+  // is dropped and the port keeps moving while the marker waits for space.
+  // The last beat of a complete job is never dropped.
+  logic spare_config_ok;
+  logic spare_header_error;
+  logic spare_length_error;
+  logic spare_error;
+  logic cut_short;
+
+  assign spare_config_ok = config_ok(spare_data[3:0], spare_data[255:224], spare_data[63], spare_data[62:55],
+                                     spare_data[94:87], spare_data[143:128], spare_data[159:144], spare_last);
+  assign spare_header_error = header_bad(spare_data[3:0], spare_last, spare_config_ok, chunk_allowed, group_allowed,
+                                         spare_data[47:32], spare_data[18:16], block_next, chunk_next);
+  assign spare_length_error = spare_last != ((beat_count + 7'd1) == last_index);
+  assign spare_error = head_last ? (spare_header_error || spare_config_ok) : spare_length_error;
+  assign cut_short = spare_valid && in_packet && fifo_full && !(head_last && !job_open) && spare_error;
 
   assign head_drop = head_valid && discard && !complete_config;
-  assign error = head_valid && !head_drop && (in_packet ? length_error : header_error);
+  assign error = head_valid && !head_drop && (in_packet ? (length_error || cut_short) : header_error);
 
   // A good CONFIG inside an open job aborts that job and then starts the
   // next one, so it stays at the head for one cycle behind the marker.
