@@ -94,6 +94,7 @@ module kab_stream_in_tb;
 
   entry_t expected[$];
   int markers_expected = 0;
+  int cut_beats = 0;
   int markers_read = 0;
   int entries_read = 0;
 
@@ -349,6 +350,13 @@ module kab_stream_in_tb;
       if (expected.size() == 0) begin
         fail($sformatf("unexpected entry, tag %0d", rd_tag));
       end else begin
+        // With the FIFO full, the unpacker may drop the one data beat that
+        // waits ahead of the offending beat, so the marker comes a beat early.
+        if (rd_tag == TAG_ABORT && expected.size() >= 2 && expected[0].tag == TAG_DATA
+            && expected[1].tag == TAG_ABORT) begin
+          void'(expected.pop_front());
+          cut_beats++;
+        end
         entry = expected.pop_front();
         if (rd_tag != entry.tag || rd_last != entry.last) begin
           fail($sformatf("entry %0d: tag %0d last %0d, expected tag %0d last %0d",
@@ -759,10 +767,33 @@ module kab_stream_in_tb;
       fail($sformatf("s_axis_tready low for %0d cycles while discarding", count));
     end
     $display("discard with the FIFO full: %0d cycles of s_axis_tready low over 200 beats", count);
+    send_job(1, 2, 1);
+    repeat (50) @(posedge fabric_clk);
+    ready_percent = 70;
+    wait_drained();
+
+    // The error comes behind a legal beat that waits for the full FIFO,
+    // which holds 65 entries with its output register.
+    ready_percent = 0;
+    repeat (20) @(posedge core_clk);
+    send_config(1, 2);
+    send_packet(group_header(0), Q_GROUP_BEATS - 1, Q_GROUP_BEATS - 2);
+    wait_accepted(Q_GROUP_BEATS);
+    low_before = ready_low_cycles;
+    send_garbage(200);
+    wait_sent();
+    count = ready_low_cycles - low_before;
+    if (count > 1) begin
+      fail($sformatf("s_axis_tready low for %0d cycles after an error behind a waiting beat", count));
+    end
+    $display("abort behind a waiting beat: %0d cycles of s_axis_tready low over 200 beats", count);
     send_config(1, 2);
     repeat (50) @(posedge fabric_clk);
     ready_percent = 70;
     wait_drained();
+    if (cut_beats == 0) begin
+      fail("the waiting beat was not dropped");
+    end
   endtask
 
   // reset timing
@@ -795,8 +826,12 @@ module kab_stream_in_tb;
       hold_cycles++;
     end else if (hold_cycles != 0) begin
       if (measured_kind != 0) begin
-        if (hold_cycles < hold_min[measured_kind][measured_length]) hold_min[measured_kind][measured_length] = hold_cycles;
-        if (hold_cycles > hold_max[measured_kind][measured_length]) hold_max[measured_kind][measured_length] = hold_cycles;
+        if (hold_cycles < hold_min[measured_kind][measured_length]) begin
+          hold_min[measured_kind][measured_length] = hold_cycles;
+        end
+        if (hold_cycles > hold_max[measured_kind][measured_length]) begin
+          hold_max[measured_kind][measured_length] = hold_cycles;
+        end
       end
       hold_cycles = 0;
     end
@@ -807,7 +842,8 @@ module kab_stream_in_tb;
     for (int kind = 1; kind < 4; kind++) begin
       for (int length = 0; length < 2; length++) begin
         if (episodes[kind][length] != 0) begin
-          $display("reset %s %s: %0d resets, s_axis_tready low within %.3f ns, core_reset_n low %0d to %0d cycles, s_axis_tready high %.3f to %.3f ns after release",
+          $display({"reset %s %s: %0d resets, s_axis_tready low within %.3f ns, ",
+                    "core_reset_n low %0d to %0d cycles, s_axis_tready high %.3f to %.3f ns after release"},
                    kinds[kind], length ? "shortest" : "30 ns", episodes[kind][length], stop_max[kind][length],
                    hold_min[kind][length], hold_max[kind][length], resume_min[kind][length], resume_max[kind][length]);
         end
@@ -821,6 +857,7 @@ module kab_stream_in_tb;
   task automatic run_reset_at(bit fabric, bit core, int at, real length_ns, bit continue_packet);
     real start;
     real stopped;
+    real resumed;
     int kind;
     int length;
     kind = 2 * int'(fabric) + int'(core);
@@ -861,8 +898,9 @@ module kab_stream_in_tb;
     end
     episodes[kind][length]++;
     if (stopped > stop_max[kind][length]) stop_max[kind][length] = stopped;
-    if ($realtime - start - length_ns < resume_min[kind][length]) resume_min[kind][length] = $realtime - start - length_ns;
-    if ($realtime - start - length_ns > resume_max[kind][length]) resume_max[kind][length] = $realtime - start - length_ns;
+    resumed = $realtime - start - length_ns;
+    if (resumed < resume_min[kind][length]) resume_min[kind][length] = resumed;
+    if (resumed > resume_max[kind][length]) resume_max[kind][length] = resumed;
     repeat (2) @(posedge core_clk);
     measured_kind = 0;
     send_job(1, 2, 1);
