@@ -186,39 +186,39 @@ little below the bounds above, which allow for a third. Seed 1 gives:
    * - core
      - 30 ns
      - 83
-     - 7.50 ns
+     - 7.66 ns
      - 26 to 29 cycles
-     - 5.8 to 7.6 ns
+     - 5.7 to 7.5 ns
    * - core
      - 1.80 ns
      - 12
-     - 7.57 ns
+     - 7.10 ns
      - 6 to 7 cycles
-     - 15.3 to 18.3 ns
+     - 15.2 to 17.6 ns
    * - fabric
      - 30 ns
      - 17
-     - 5.00 ns
+     - 4.98 ns
      - 44 to 45 cycles
-     - 19.0 to 21.1 ns
+     - 18.8 to 21.2 ns
    * - fabric
      - 2.50 ns
      - 12
-     - 4.97 ns
-     - 13 to 14 cycles
+     - 4.99 ns
+     - 14 cycles
      - 18.8 to 21.2 ns
    * - both
      - 30 ns
      - 17
-     - 4.96 ns
+     - 4.87 ns
      - 44 to 45 cycles
-     - 19.0 to 21.2 ns
+     - 18.8 to 21.1 ns
    * - both
      - 2.50 ns
      - 12
-     - 4.95 ns
+     - 4.87 ns
      - 13 to 14 cycles
-     - 18.9 to 21.2 ns
+     - 18.8 to 19.9 ns
 
 The bench also runs a second reset of each kind in every 250 ps step of the
 first one's handshake, which is the case that found the stale

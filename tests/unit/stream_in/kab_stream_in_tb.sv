@@ -842,10 +842,11 @@ module kab_stream_in_tb;
     for (int kind = 1; kind < 4; kind++) begin
       for (int length = 0; length < 2; length++) begin
         if (episodes[kind][length] != 0) begin
-          $display({"reset %s %s: %0d resets, s_axis_tready low within %.3f ns, ",
-                    "core_reset_n low %0d to %0d cycles, s_axis_tready high %.3f to %.3f ns after release"},
+          $display("reset %s %s: %0d resets, s_axis_tready low within %.3f ns, %s",
                    kinds[kind], length ? "shortest" : "30 ns", episodes[kind][length], stop_max[kind][length],
-                   hold_min[kind][length], hold_max[kind][length], resume_min[kind][length], resume_max[kind][length]);
+                   $sformatf("core_reset_n low %0d to %0d cycles, s_axis_tready high %.3f to %.3f ns after release",
+                             hold_min[kind][length], hold_max[kind][length],
+                             resume_min[kind][length], resume_max[kind][length]));
         end
       end
     end
