@@ -168,9 +168,10 @@ cycles, 30 ns) covers both with room to spare, and we keep it.
 Measured
 --------
 
-The stream input's unit bench (``tests/unit/stream_in``) applies each reset
-at every beat of a KV_CHUNK and with the stream idle, at the interface's
-30 ns and at the two-cycle minimum, with both clocks at a random phase. The
+The stream input's unit bench (``tests/unit/stream_in``) applies a core
+reset at every beat of a KV_CHUNK and with the stream idle, and the fabric
+reset and both at every fourth beat, at the interface's 30 ns and at the
+two-cycle minimum, with both clocks at a random phase. The
 simulator resolves every synchronizer in two edges, so the figures are a
 little below the bounds above, which allow for a third. Seed 1 gives:
 
