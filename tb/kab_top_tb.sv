@@ -31,7 +31,6 @@ module kab_top_tb;
   localparam logic [3:0] OP_CHECK_CLEAR = 4'd10;
   localparam logic [3:0] OP_END = 4'd15;
 
-  localparam int TLAST_NORMAL = 0;
   localparam int TLAST_EARLY = 1;
   localparam int TLAST_LATE = 2;
   localparam int TLAST_MISSING = 3;
@@ -126,7 +125,6 @@ module kab_top_tb;
 
   // reset state, edges counted while a pin is low
   bit reset_held = 1'b0;
-  int reset_kind = 0;
   int core_reset_edges = 0;
   int fabric_reset_edges = 0;
   bit outputs_known = 1'b0;
@@ -327,7 +325,6 @@ module kab_top_tb;
       end
     join_none
     #(fabric_period / 2.0 + fabric_period * real'($urandom_range(999)) / 1000.0);
-    reset_kind = kind;
     core_reset_edges = 0;
     fabric_reset_edges = 0;
     reset_held = 1'b1;

@@ -176,36 +176,40 @@ def ramp_row(rng, step, offset):
 
 def tanh_keys(cases, rng):
     """Keys whose S against a row of ones is (2j + 1)/128, the middle of a
-    tanh segment for every k that is a power of two, and whose dP - D
-    against D = 1 puts its leading one at every depth."""
+    tanh segment for every k that is a power of two, and whose dP against a
+    row of ones is 1 plus or minus 2^-x for x from 1 to 23, or exactly 1."""
     keys = []
     for j in range(KEYS):
         k_row = [bf16((2 * j + 1) / 8192.0)] * HEAD_DIM
-        v_row = [bf16(1.0)] + [power_bf16(rng, -(1 + (j + 7 * b) % 23)) for b in range(3)]
+        v_row = [bf16(1.0)] + [power_bf16(rng, -(1 + j % 24)) if j % 24 < 23 else 0]
         v_row += [0] * (HEAD_DIM - len(v_row))
         keys.append(cases.add_key(k_row, v_row))
     return keys
 
 
 def shift_keys(cases, rng):
-    """Keys that, against a row of ones, cancel to every depth or move the
-    accumulator's exponent by up to 31 a slice in both directions."""
+    """Keys that, against a row of ones, cancel to every depth on one side
+    and move the accumulator's exponent by up to 31 a slice on the other."""
     keys = []
     for j in range(KEYS):
-        depth = 1 + j // 2
-        if j % 4 == 0:
-            k_row = cancelling_row(rng, depth % 30 + 1, depth % 30 + 2 + rng.randrange(8))
-            v_row = ramp_row(rng, 1 + depth % 16, -40)
-        elif j % 4 == 1:
-            k_row = ramp_row(rng, 1 + depth % 16 * 2, -100)
-            v_row = cancelling_row(rng, depth % 28 + 2, depth % 28 + 3 + rng.randrange(6))
-        elif j % 4 == 2:
-            k_row = ramp_row(rng, -(1 + depth % 16 * 2), 60)
-            v_row = ramp_row(rng, -(2 + depth % 8), 20)
+        depth = 1 + (j // 2) % 31
+        step = 1 + (j // 4) % 16 * 2
+        ramp = ramp_row(rng, step, -100) if j % 4 < 2 else ramp_row(rng, -step, 60)
+        cancel = cancelling_row(rng, depth, depth + 1 + rng.randrange(8))
+        if j % 2 == 0:
+            keys.append(cases.add_key(cancel, ramp))
         else:
-            k_row = ramp_row(rng, 1 + depth % 8, -30)
-            v_row = ramp_row(rng, -(1 + depth % 32), 40)
-        keys.append(cases.add_key(k_row, v_row))
+            keys.append(cases.add_key(ramp, cancel))
+    return keys
+
+
+def wide_keys(cases):
+    """Keys of equal, large elements on n of the 64 dimensions, so the
+    accumulator's leading one reaches its top bits."""
+    keys = []
+    for n in (8, 16, 24, 32, 40, 48, 56, 64):
+        row = [0x3FFF] * n + [0] * (HEAD_DIM - n)
+        keys.append(cases.add_key(row, [value ^ 0x8000 if value else 0 for value in row]))
     return keys
 
 
@@ -276,8 +280,8 @@ def tile_cases():
     # tanh segments, shifts and leading ones, mostly against rows of ones
     ones = [bf16(1.0)] * HEAD_DIM
     sweep = tanh_keys(cases, rng)
-    for scale, l, d in ((1.0, 0.0, 1.0), (2.0, -2.0, 1.0), (4.0, 10.0, -1.0), (8.0, 3.0, 1.0),
-                        (16.0, -20.0, 0.5)):
+    for scale, l, d in ((1.0, 0.0, 1.0), (2.0, -2.0, 1.0 - 2.0 ** -24), (4.0, 10.0, -1.0),
+                        (8.0, 3.0, 1.0), (16.0, -20.0, 0.5)):
         row = cases.add_row(TileRow(ones, ones, fp32(l), fp32(d), fp32(1.0), fp32(scale), 0, False))
         order = sweep[:]
         rng.shuffle(order)
@@ -289,12 +293,16 @@ def tile_cases():
         order = sweep[:]
         rng.shuffle(order)
         entries += cases.group(row, order, 0)
-    for g in range(2):
-        row = cases.add_row(random_tile_row(rng, 0, c=rng.uniform(1.0, 60.0),
-                                            scale=rng.uniform(-2.0, 2.0), l_value=rng.uniform(-8.0, 8.0)))
-        order = sweep[:]
-        rng.shuffle(order)
-        entries += cases.group(row, order, 0)
+    row = cases.add_row(random_tile_row(rng, 0, c=rng.uniform(1.0, 60.0),
+                                        scale=rng.uniform(-2.0, 2.0), l_value=rng.uniform(-8.0, 8.0)))
+    order = sweep[:]
+    rng.shuffle(order)
+    entries += cases.group(row, order, 0)
+    wide = [0x3FFF] * HEAD_DIM
+    row = cases.add_row(TileRow(wide, wide, fp32(40.0), fp32(-3.0), fp32(60.0), fp32(0.01), 0, False))
+    order = sweep[:KEYS - 8] + wide_keys(cases)
+    rng.shuffle(order)
+    entries += cases.group(row, order, 0)
     runs["special"] = entries
 
     # gaps between keys, shuffled row loads
