@@ -611,6 +611,9 @@ def top_cases():
     # fabric reset alone and both resets, in mid-traffic on both sides
     for name, kind in (("fabric_reset", RESET_FABRIC), ("both_reset", RESET_BOTH)):
         ops = [op(OP_GAP, 20), reset_op(kind)]
+        if kind == RESET_BOTH:
+            # the output link is held back at random across these resets
+            ops += [op(OP_READY, READY_RANDOM)]
         ops += cases.job_ops(small, next_instance()) + [op(OP_DRAIN)]
         # eight fabric cycles in a row cover every step of an entry's crossing
         for beat in range(8):
