@@ -24,11 +24,13 @@ $(CHECK_CELLS) &: tests/scan/cell_models.py
 
 .PHONY: scan-tile scan-top xcheck-tile xcheck-top checks
 
-# scan shift
+# Scan shift. A flop left off its chain shortens the chain without breaking
+# it, so the lengths must also add up to every scan flop of the netlist.
 scan-tile: $(CHECK_CELLS)
 	$(GATE_SIMULATOR) --top kab_tile_scan_tb --out build/scan/tile $(CHECK_CELL_OPTIONS) \
 		rtl/kab_pkg.sv $(CHECK_CLOCK_GATE) $(CHECK_TILE_NETLIST) \
 		tests/scan/scan_check_pkg.sv tests/scan/kab_tile_scan_tb.sv
+	python3 tests/scan/chain_total.py --log build/scan/tile/simulate.log --top kab_tile $(CHECK_TILE_NETLIST)
 
 # The top's netlist holds the tiles as instances, so the tile's netlist goes
 # under it and chains 0 to 63 run through real tiles.
@@ -36,6 +38,8 @@ scan-top: $(CHECK_CELLS)
 	$(GATE_SIMULATOR) --top kamsack_abe_scan_tb --out build/scan/top $(CHECK_CELL_OPTIONS) \
 		rtl/kab_pkg.sv $(CHECK_CLOCK_GATE) $(CHECK_MACROS) $(CHECK_TILE_NETLIST) $(CHECK_TOP_NETLIST) \
 		tests/scan/scan_check_pkg.sv tests/scan/kamsack_abe_scan_tb.sv
+	python3 tests/scan/chain_total.py --log build/scan/top/simulate.log --top kamsack_abe \
+		$(CHECK_TILE_NETLIST) $(CHECK_TOP_NETLIST)
 
 # four-state reset, on the sources and on the placed netlist
 xcheck-tile: $(CHECK_CELLS)
