@@ -22,7 +22,7 @@ CHECK_CELL_OPTIONS = $(addprefix --cells ,$(CHECK_CELLS))
 $(CHECK_CELLS) &: tests/scan/cell_models.py
 	python3 tests/scan/cell_models.py --drop ICGx1_ASAP7_75t_R --out build/scan/cells
 
-.PHONY: scan-tile scan-top xcheck-tile xcheck-top checks
+.PHONY: scan-tile scan-top xcheck-tile xcheck-top
 
 # Scan shift. A flop left off its chain shortens the chain without breaking
 # it, so the lengths must also add up to every scan flop of the netlist.
@@ -61,5 +61,3 @@ xcheck-top: $(CHECK_CELLS)
 	$(GATE_SIMULATOR) --top kamsack_abe_xcheck_tb --out build/xcheck/top_netlist_fabric --seed 4 --plusarg +reset=fabric \
 		$(CHECK_CELL_OPTIONS) rtl/kab_pkg.sv $(CHECK_CLOCK_GATE) $(CHECK_MACROS) \
 		$(CHECK_TILE_NETLIST) $(CHECK_TOP_NETLIST) tests/xcheck/kamsack_abe_xcheck_tb.sv
-
-checks: scan-tile scan-top xcheck-tile xcheck-top
