@@ -16,9 +16,15 @@ set report $::env(FLOW_OUT)/congestion.rpt
 file delete -force $report
 global_route -congestion_report_file $report -allow_congestion -verbose
 
+# reports
+set reports $::env(FLOW_OUT)
 estimate_parasitics -global_routing
-report_worst_slack -max > $::env(FLOW_OUT)/summary.txt
-report_worst_slack -min >> $::env(FLOW_OUT)/summary.txt
+report_checks -path_delay max -group_path_count 20 > $reports/setup_paths.txt
+report_checks -path_delay min -group_path_count 20 > $reports/hold_paths.txt
+report_tns > $reports/summary.txt
+report_wns >> $reports/summary.txt
+report_worst_slack -max >> $reports/summary.txt
+report_worst_slack -min >> $reports/summary.txt
 
 write_db $::env(FLOW_OUT)/global_route.odb
 write_def $::env(FLOW_OUT)/global_route.def

@@ -11,6 +11,10 @@ unset_case_analysis [get_ports scan_en]
 
 global_placement -timing_driven -skip_initial_place -density [dict get $settings place density]
 
+# The spine regions act as fences, which would keep repair buffers and
+# legalised cells out of the channels, so they go once the stages stand there.
+foreach region [[ord::get_db_block] getRegions] { odb::dbRegion_destroy $region }
+
 # electrical repair
 estimate_parasitics -placement
 repair_design
@@ -19,7 +23,7 @@ detailed_placement
 # timing repair
 estimate_parasitics -placement
 repair_timing -setup
-repair_timing -hold
+repair_timing -hold -hold_margin [dict get $settings place hold_margin_ps]
 detailed_placement
 check_placement
 
