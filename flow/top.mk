@@ -92,10 +92,11 @@ top-global-route: top-place
 		--log $(TOP)/global_route/log.txt \
 		| tee $(TOP)/global_route/channels.txt
 
+# Pictures of the whole L and of the corner region
 top-picture: top-place
-	$(STAGE) $(TOP)/picture --inputs $(TOP)/place/placed.def flow/common/picture.tcl \
-		--outputs placed.png -- env FLOW_LEFS="$(TOP_LEFS)" FLOW_DEF=$(TOP)/place/placed.def \
-		FLOW_IMAGE=$(TOP)/picture/placed.png $(VIEWER) flow/common/picture.tcl
+	$(STAGE) $(TOP)/picture --inputs $(TOP)/place/placed.def $(TOP)/outline/outline.tcl flow/top/picture.tcl \
+		--outputs placed.png corner.png -- env FLOW_LEFS="$(TOP_LEFS)" FLOW_DEF=$(TOP)/place/placed.def \
+		FLOW_OUTLINE=$(TOP)/outline/outline.tcl FLOW_OUT=$(TOP)/picture $(VIEWER) flow/top/picture.tcl
 
 top-check: top-place
 	python3 flow/check_floorplan.py --level top --settings $(TOP_SETTINGS) --def $(TOP)/place/placed.def \
