@@ -40,7 +40,7 @@ package scan_check_pkg;
     flip = length[0];
     for (int cycle = length; cycle < seen.size(); cycle++) begin
       if (seen[cycle] !== (pattern_bit(cycle - length) ^ flip)) begin
-        problem = $sformatf("cycle %0d gives %b where %b was shifted in", cycle, seen[cycle],
+        problem = $sformatf("cycle %0d gives %b where %b is due", cycle, seen[cycle],
                             pattern_bit(cycle - length) ^ flip);
         return length;
       end
