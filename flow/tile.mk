@@ -73,13 +73,15 @@ tile-place: tile-global-place
 
 tile-clock-tree: tile-place
 	$(STAGE) $(TILE)/clock_tree --inputs $(TILE)/place/placed.odb flow/tile/clock_tree.tcl $(LAYOUT_COMMON) \
-		--outputs clock_tree.odb clock_tree.def -- env $(LAYOUT_ENV) FLOW_IN=$(TILE)/place/placed.odb \
+		--outputs clock_tree.odb clock_tree.def -- env $(LAYOUT_ENV) FLOW_LIBS_FAST="$(TILE_LIBS_FAST)" \
+		FLOW_IN=$(TILE)/place/placed.odb \
 		FLOW_OUT=$(TILE)/clock_tree $(ROUTER) flow/tile/clock_tree.tcl
 	@cat $(TILE)/clock_tree/summary.txt
 
 tile-route: tile-clock-tree
 	$(STAGE) $(TILE)/route --inputs $(TILE)/clock_tree/clock_tree.odb flow/tile/route.tcl $(LAYOUT_COMMON) \
-		--outputs routed.odb routed.def routed.v -- env $(LAYOUT_ENV) FLOW_IN=$(TILE)/clock_tree/clock_tree.odb \
+		--outputs routed.odb routed.def routed.v -- env $(LAYOUT_ENV) FLOW_LIBS_FAST="$(TILE_LIBS_FAST)" \
+		FLOW_IN=$(TILE)/clock_tree/clock_tree.odb \
 		FLOW_OUT=$(TILE)/route $(ROUTER) flow/tile/route.tcl
 	@cat $(TILE)/route/summary.txt
 

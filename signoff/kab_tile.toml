@@ -39,4 +39,5 @@ reason = "the flops are swapped for scan flops after the floorplan and stitched 
 
 [files]
 synth = "build/tile/synth/synth.v"
-def = "build/tile/place/placed.def"
+def = "build/tile/route/routed.def"
+gds = "build/tile/gds/kab_tile.gds"
