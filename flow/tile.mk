@@ -125,10 +125,10 @@ tile-check: tile-place
 
 tile-flow: tile-place tile-picture tile-views tile-check tile-route tile-gds
 
-# The placed netlist against the RTL, in functional mode: scan_en is held at
+# The routed netlist against the RTL, in functional mode: scan_en is held at
 # 0 and the rewired scan outputs are left out of the comparison.
-tile-equivalence: tile-place
-	$(EQUIVALENCE) --top kab_tile --netlist $(TILE)/place/placed.v --stages $(TILE)/synth/stages \
+tile-equivalence: tile-route
+	$(EQUIVALENCE) --top kab_tile --netlist $(TILE)/route/routed.v --stages $(TILE)/synth/stages \
 		--folder $(TILE)/equivalence --libs $(TILE_LIBS_SLOW) --rtl $(TILE_RTL) --clock clk \
 		--constant scan_en=0 --remove-port scan_out --threads $(THREADS) --budget 1800
 
