@@ -11,7 +11,7 @@ The matrix engine abuts the bottom edge and takes the output link there.
 Every size below is derived by ``flow/top/outline.py`` from the tile's
 abstract, the kit's macro LEFs and ``flow/top/settings.toml``, so a new tile
 outline moves the whole L. The figures are those of the present tile,
-131.328 x 79.488 um.
+131.328 x 82.944 um.
 
 .. list-table::
    :header-rows: 1
@@ -19,11 +19,11 @@ outline moves the whole L. The figures are those of the present tile,
    * - Item
      - Size (um)
    * - bounding box
-     - 482.112 x 556.416
+     - 482.112 x 577.152
    * - notch
-     - 342.144 x 361.152, 46.1% of the bounding box
+     - 342.144 x 374.976, 46.1% of the bounding box
    * - horizontal leg height
-     - 195.264
+     - 202.176
    * - vertical leg width
      - 139.968
    * - channel between tiles
@@ -105,8 +105,8 @@ The two Q/dO macros (fakeram7_64x256) form a mirrored pair at the top of the
 corner region, centred under the vertical leg, since the load lane leaves
 them for the tiles. The four FIFO macros (fakeregfile_64x64) are two
 mirrored pairs at the notch's inner corner, beside the stream pins. The K/V
-row starts 3.456 um above the trunk, and 34 um of logic lies between it and
-the Q/dO pair. Every macro has a 1.728 um keep-out, cut out of the rows.
+row starts 3.456 um above the trunk, and about 42 um of logic lies between it
+and the Q/dO pair. Every macro has a 1.728 um keep-out, cut out of the rows.
 
 Tiles
 -----
@@ -114,8 +114,8 @@ Tiles
 Every tile is placed R0 or MY with its pin edge down, facing the channel or
 trunk below it. A tile is mirrored when that brings the centroid of its load
 and result pins nearer the feeder and collector in the corner region. With
-the present pin order this gives R0 in the vertical leg and MY in the
-horizontal leg. The rows beside the tiles, which no channel crosses, are cut
+the tile's result pins near its left edge and its broadcast pins on its
+right half, this gives MY in the vertical leg and R0 in the horizontal leg. The rows beside the tiles, which no channel crosses, are cut
 out, so no cell is stranded between a tile and the die edge.
 
 Pins
@@ -130,14 +130,14 @@ Pins
    * - notch, horizontal inner edge, from the inner corner
      - M5, M7
      - fabric_clk, fabric_rst_n, s_axis_tvalid, s_axis_tlast,
-       s_axis_tdata[255:128], scan_in[68], scan_out[68]
+       s_axis_tdata[255:128], scan_in[70], scan_out[70]
    * - notch, vertical inner edge, from the inner corner
      - M4, M6
      - s_axis_tready, s_axis_tdata[127:0]
    * - bottom, centred on the K/V row
      - M5, M7
      - out_valid, out_ready, out_first, out_error, out_data, core_clk,
-       core_rst_n, scan_en, scan_in and scan_out 64 to 67
+       core_rst_n, scan_en, scan_in and scan_out 64 to 69
    * - left, in the channel below each tile of the vertical leg
      - M4, M6
      - that tile's scan_in and scan_out
@@ -179,21 +179,37 @@ M8 to M9 0.114 um, which keep them inside the deck's spacing.
 ``flow/top/bumps.py`` writes the feed points for the static drop check, one
 on each M9 strap under each bump that lies wholly on the L.
 
+Spine stages
+------------
+
+Each spine stage taps one tile. The placer is left to put the vertical
+leg's stages in the channels, where it puts each one in the channel below
+its own tile or the one below that. The horizontal leg's four stages are
+fenced to the trunk during global placement, stages 4 and 5 below the left
+column and stages 6 and 7 below the right one. Without the fence the placer
+draws stage 4 into the corner region beside the feeder, and the broadcast
+hop from stage 4 to stage 6 then spans about 300 um through ten buffers.
+The upper row's stages stand beside their parents in the trunk, and their
+buses climb over the lower tiles on M7 to the pins in the channel between
+the rows, which is what the trunk's wire count above assumes. With stage 7
+left in that channel, the buses between stages 6 and 7 met at tile 6's
+lower left corner and overflowed there. The fences are removed before
+timing repair, so that repair buffers may use the trunk as well.
+
 Scan
 ----
 
-The top's own flops form chains 64 to 67 on core_clk and chain 68 on
+The top's own flops form chains 64 to 69 on core_clk and chain 70 on
 fabric_clk, stitched by location after global placement, so no chain mixes
-clocks. The core side holds about 8,200 scan flops, so four chains come to
-about 2,040 flops each, over the limit of about 1,500 a chain. Six core
-chains would be needed, which changes the chain count that the interface
-fixes.
+clocks. The 8,161 core flops give five chains of 1,360 and one of 1,361,
+and the 851 fabric flops one chain, all under the limit of 1,500.
 
 Results
 -------
 
-These come from ``make top-global-route`` with the tile's placed abstract
-and timing model at SS, and ideal clocks.
+These come from ``make top-global-route`` at commit 9235744, with the
+tile's placed abstract and its timing model at SS, and ideal clocks. Timing
+is at SS with 5% OCV.
 
 .. list-table::
    :header-rows: 1
@@ -201,20 +217,32 @@ and timing model at SS, and ideal clocks.
    * - Figure
      - Value
    * - top cells after synthesis (tile excluded)
-     - 19,187, 9,014 of them flops
-   * - setup WNS, placement estimate
-     - +78 ps
-   * - setup WNS, global-route estimate
-     - +15 ps
-   * - hold WNS, global-route estimate
-     - -0.05 ps
+     - 19,680, 9,012 of them flops
+   * - largest units (cells)
+     - collector 3,852, stager 3,406, stream input 2,601, feeder 2,582,
+       spine 3,811 over its eight stages, top-level logic 3,420
+   * - setup WNS and TNS, placement estimate
+     - +64.0 ps, 0
+   * - setup WNS and TNS, global-route estimate
+     - +57.0 ps, 0
+   * - hold WNS, placement and global-route estimates
+     - +5.1 ps, +2.9 ps
    * - global-route overflow, every channel
      - 0
+   * - utilization of the top's own rows
+     - 56.9%
+   * - scan chain lengths
+     - 1,360 (five chains), 1,361 and 851
+
+The worst setup paths at global route are inside the feeder's divider. The
+worst hold paths are the stream inputs into the unpacker, which is why
+placement repairs hold with 5 ps in hand. The tightest spot of the global
+route lies in the trunk at the right end of the left column's stages, at
+119% of what detailed routing can fill, and 0.8% of the die is above 100%.
 
 On the placed DEF, the early sign-off run passes its lock, placement,
 constraint and exception checks, and sign-off's placement, size, structure,
-grid, macro and crossing checks pass as well. The placed netlist is proved
-equal to the RTL. Clock tree, detailed routing and the static drop have not
-been run on the top yet. The top's clock tree waits for the tile's own,
-because the placed tile's timing model still shows its whole clock net at
-the clk pin (315 fF).
+grid, macro and crossing checks pass as well. The floorplan check passes
+every item but the routing layers, because it holds the M9 supply pins to
+the M7 limit of the signal routing. Clock tree, detailed routing and the
+static drop have not been run on the top yet.
