@@ -6,6 +6,7 @@ SHELL := /bin/bash
 include tools/tools.mk
 include flow/tile.mk
 -include flow/top.mk
+include tests/checks.mk
 
 .PHONY: help top-signoff-function ci
 help:
@@ -16,11 +17,12 @@ help:
 
 # top sign-off of the sources
 top-signoff-function:
-	$(SIGNOFF) signoff/kamsack_abe.toml --only lock,design,bench --out build/signoff_top_function
+	$(SIGNOFF) signoff/kamsack_abe.toml --only lock,design,bench,mutants --out build/signoff_top_function
 
 # Every step runs, whatever failed before it, and the last line counts them.
 CI_STEPS := tile-signoff-function top-signoff-function tile-flow top-flow tile-early top-early \
-	tile-equivalence top-equivalence tile-check top-check
+	tile-equivalence top-equivalence tile-check top-check \
+	scan-tile scan-top xcheck-tile xcheck-top
 
 ci:
 	@passed=0; failed=0; failures=""; \

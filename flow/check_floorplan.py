@@ -241,9 +241,18 @@ def check_layers(report, design, layers, settings):
     if top not in layers:
         raise Unreadable(f"top layer {top} is not a routing layer of the LEF")
     ceiling = layers.index(top)
-    used = {pin["layer"] for pin in design["pins"].values() if pin["layer"]} | design["wire_layers"]
+    supply_top = settings["route"].get("top_supply_layer", top)
+    if supply_top not in layers:
+        raise Unreadable(f"top supply layer {supply_top} is not a routing layer of the LEF")
+    supply_ceiling = layers.index(supply_top)
+    supply = ("POWER", "GROUND")
+    used = {pin["layer"] for pin in design["pins"].values() if pin["layer"] and pin["use"] not in supply}
+    used |= design["wire_layers"]
+    supply_used = {pin["layer"] for pin in design["pins"].values() if pin["layer"] and pin["use"] in supply}
     above = sorted(layer for layer in used if layer in layers and layers.index(layer) > ceiling)
-    report.item("routing layers", not above, f"pins and wires up to {top}; above it: {above}")
+    above += sorted(layer for layer in supply_used if layer in layers and layers.index(layer) > supply_ceiling)
+    report.item("routing layers", not above,
+                f"signal pins and wires up to {top}, supply pins up to {supply_top}; above: {above}")
 
 
 def check_chains(report, design, masters, chain_numbers, longest):
