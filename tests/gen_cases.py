@@ -651,6 +651,17 @@ def top_cases():
         # the rest of the job, which the block discards
         ops += [cases.packet_ops(victim, victim_token) for victim_token in order[position + 1:]]
         ops += cases.job_ops(small, next_instance(), after_abort=True)
+    # an abort while the job's first group is issuing keys, with the link
+    # free and then held back at random
+    for ready in (READY_HIGH, READY_RANDOM):
+        ops += [op(OP_READY, ready), job_marker(first, next_instance())]
+        for token in first.packet_order():
+            if token == ("q", 0, 1):
+                ops += [cases.packet_ops(first, token, TLAST_EARLY, 30)]
+                break
+            ops += [cases.packet_ops(first, token)]
+        ops += cases.job_ops(small, next_instance(), after_abort=True)
+    ops += [op(OP_READY, READY_HIGH)]
     runs["tlast_errors"] = ops + [op(OP_DRAIN)]
 
     # other aborts: bad type, bad signature, chunk index, rules 3 and 4, early CONFIG
