@@ -196,6 +196,6 @@ module kab_fp32_round #(
   end
 
   // checks
-  leading_one_placed: assert property (@(posedge clk) disable iff (!rst_n) mid_valid && !mid_zero |-> overflow != leading);
+  leading_one_placed: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) mid_valid && !mid_zero |-> overflow != leading);
 
 endmodule

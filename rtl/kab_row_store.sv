@@ -153,7 +153,7 @@ module kab_row_store
   assign row_causal = current[34][48];
 
   // checks
-  slices_in_order: assert property (@(posedge clk) disable iff (!rst_n) slice_valid && $past(slice_valid) && $past(slice) != SLICE_BITS'(SLICES - 1) |-> slice == $past(slice) + SLICE_BITS'(1));
-  key_starts_at_slice_zero: assert property (@(posedge clk) disable iff (!rst_n) slice_valid && (!$past(slice_valid) || $past(slice) == SLICE_BITS'(SLICES - 1)) |-> slice == '0);
+  slices_in_order: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) slice_valid && $past(slice_valid) && $past(slice) != SLICE_BITS'(SLICES - 1) |-> slice == $past(slice) + SLICE_BITS'(1));
+  key_starts_at_slice_zero: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) slice_valid && (!$past(slice_valid) || $past(slice) == SLICE_BITS'(SLICES - 1)) |-> slice == '0);
 
 endmodule
