@@ -128,10 +128,14 @@ module kab_unpacker
   logic [2:0]  chunk_next;
   logic [15:0] group_pass;
   logic [15:0] group_index;
+  logic [1:0]  groups_taken;
+  logic [15:0] pass_back1;
+  logic [15:0] pass_back2;
 
   // job counts
-  // Rule 3 is block_next <= group_pass + 1 and rule 4 is group_index < 2 or
-  // block_next > group_pass, both taken before this packet is counted.
+  // Rule 3 is block_next <= group_pass + 1, and rule 4 is that the job's
+  // group before last has its block complete (block_next > pass_back2).
+  // Both use the counts before this packet is taken.
   logic job_open;
   logic chunk_allowed;
   logic group_allowed;
@@ -142,9 +146,12 @@ module kab_unpacker
                       && ({1'b0, block_next} <= {1'b0, group_pass} + 17'd1);
   assign group_allowed = job_open
                       && (group_pass != kv_blocks)
-                      && ((group_index < 16'd2) || (block_next > group_pass));
+                      && (!groups_taken[1] || (block_next > pass_back2));
 
   // header checks
+  // A cap of 4096 (2^12) has exponent field 139, the first one refused.
+  localparam logic [7:0] CAP_EXPONENT_LIMIT = 8'd139;
+
   function automatic logic config_ok(logic [3:0] packet_type, logic [31:0] signature, logic cap_sign,
                                      logic [7:0] cap_exponent, logic [7:0] scale_exponent, logic [15:0] blocks,
                                      logic [15:0] group_count, logic last);
@@ -153,7 +160,7 @@ module kab_unpacker
         && last
         && !cap_sign
         && (cap_exponent != 8'd0)
-        && (cap_exponent != 8'hFF)
+        && (cap_exponent < CAP_EXPONENT_LIMIT)
         && (scale_exponent != 8'hFF)
         && (blocks != 16'd0)
         && (group_count != 16'd0);
@@ -339,6 +346,19 @@ module kab_unpacker
       group_index <= 16'd0;
     end else begin
       group_index <= group_index + 16'd1;
+    end
+  end
+
+  // passes of the last two groups
+  always_ff @(posedge group_count_clk) begin
+    if (config_write) begin
+      groups_taken <= 2'd0;
+    end else begin
+      if (!groups_taken[1]) begin
+        groups_taken <= groups_taken + 2'd1;
+      end
+      pass_back2 <= pass_back1;
+      pass_back1 <= group_pass;
     end
   end
 
