@@ -115,6 +115,10 @@ module kab_stream_in_tb;
   int m_chunk_next = 0;
   int m_group_pass = 0;
   int m_group_index = 0;
+  int m_groups_taken = 0;
+  int m_abort_groups = 0;
+  int m_pass_back1 = 0;
+  int m_pass_back2 = 0;
 
   function automatic void push_entry(logic [1:0] tag, logic last, logic [255:0] data);
     entry_t entry;
@@ -133,6 +137,7 @@ module kab_stream_in_tb;
   endfunction
 
   function automatic void model_error();
+    m_abort_groups = m_groups_taken;
     push_marker();
     m_discard = 1;
     m_in_packet = 0;
@@ -144,7 +149,7 @@ module kab_stream_in_tb;
     logic [7:0] scale_exponent;
     cap_exponent = data[62:55];
     scale_exponent = data[94:87];
-    return !data[63] && cap_exponent != 8'd0 && cap_exponent != 8'hFF && scale_exponent != 8'hFF
+    return !data[63] && cap_exponent != 8'd0 && cap_exponent < 8'd139 && scale_exponent != 8'hFF
         && data[143:128] != 16'd0 && data[159:144] != 16'd0;
   endfunction
 
@@ -192,6 +197,7 @@ module kab_stream_in_tb;
           m_chunk_next = 0;
           m_group_pass = 0;
           m_group_index = 0;
+          m_groups_taken = 0;
         end
       end
       PKT_KV_CHUNK: begin
@@ -212,13 +218,16 @@ module kab_stream_in_tb;
       end
       PKT_Q_GROUP: begin
         if (last || !job_open || m_group_pass == m_kv_blocks
-            || (m_group_index >= 2 && m_block_next <= m_group_pass)) begin
+            || (m_groups_taken >= 2 && m_block_next <= m_pass_back2)) begin
           model_error();
         end else begin
           push_entry(TAG_HEADER, 1'b0, data);
           m_in_packet = 1;
           m_is_group = 1;
           m_beat_count = 0;
+          m_pass_back2 = m_pass_back1;
+          m_pass_back1 = m_group_pass;
+          m_groups_taken++;
           m_group_index++;
           if (m_group_index == m_groups) begin
             m_group_index = 0;
@@ -416,8 +425,8 @@ module kab_stream_in_tb;
     end
   endtask
 
-  task automatic send_config(int kv_blocks, int groups);
-    send_packet(config_header(kv_blocks, groups), 1, 0);
+  task automatic send_config(int kv_blocks, int groups, logic [31:0] cap = 32'h4000_0000);
+    send_packet(config_header(kv_blocks, groups, cap), 1, 0);
   endtask
 
   task automatic send_chunk(int block, int chunk);
@@ -469,6 +478,7 @@ module kab_stream_in_tb;
     int chunk_next = 0;
     int group_pass = 0;
     int group_index = 0;
+    int pass_of_group[$];
     bit chunk_allowed;
     bit group_allowed;
     order.delete();
@@ -487,7 +497,8 @@ module kab_stream_in_tb;
 
     while (block_next < kv_blocks || group_pass < kv_blocks) begin
       chunk_allowed = block_next < kv_blocks && block_next <= group_pass + 1;
-      group_allowed = group_pass < kv_blocks && (group_index < 2 || block_next > group_pass);
+      group_allowed = group_pass < kv_blocks
+                   && (pass_of_group.size() < 2 || block_next > pass_of_group[pass_of_group.size() - 2]);
       if (chunk_allowed && (!group_allowed || $urandom_range(1) == 0)) begin
         order.push_back(chunk_packet(block_next, chunk_next));
         chunk_next++;
@@ -497,6 +508,7 @@ module kab_stream_in_tb;
         end
       end else begin
         order.push_back(group_packet());
+        pass_of_group.push_back(group_pass);
         group_index++;
         if (group_index == groups) begin
           group_index = 0;
@@ -516,10 +528,10 @@ module kab_stream_in_tb;
     end
   endtask
 
-  task automatic send_job(int kv_blocks, int groups, bit random_order);
+  task automatic send_job(int kv_blocks, int groups, bit random_order, logic [31:0] cap = 32'h4000_0000);
     packet_t order[$];
     job_order(kv_blocks, groups, random_order, order);
-    send_config(kv_blocks, groups);
+    send_config(kv_blocks, groups, cap);
     send_order(order, 0, order.size() - 1);
   endtask
 
@@ -606,6 +618,13 @@ module kab_stream_in_tb;
     end
   endtask
 
+  task automatic end_legal_case(string name);
+    wait_drained();
+    if (markers_expected != marker_mark) begin
+      fail($sformatf("legal case %s raised an abort", name));
+    end
+  endtask
+
   task automatic run_error_cases();
     packet_t order[$];
     int cut;
@@ -639,6 +658,15 @@ module kab_stream_in_tb;
     begin_case();
     send_packet(config_header(1, 2, 32'h7F80_0000), 1, 0);
     end_case("infinite cap");
+
+    begin_case();
+    send_packet(config_header(1, 2, 32'h4580_0000), 1, 0);
+    end_case("cap 4096");
+
+    // 4095.99 is the largest cap tried that must be kept
+    begin_case();
+    send_job(1, 2, 1, 32'h457F_FFD7);
+    end_legal_case("cap 4095.99");
 
     begin_case();
     send_packet(config_header(1, 2, 32'h4000_0000, 32'h7FC0_0000), 1, 0);
@@ -724,6 +752,59 @@ module kab_stream_in_tb;
     send_group();
     send_group();
     end_case("rule 4");
+
+    // All four groups ahead of both blocks would hold both Q/dO buffers
+    // while pass 0 still waits for block 0, so the third group aborts.
+    begin_case();
+    send_config(2, 2);
+    send_group();
+    send_group();
+    send_group();
+    for (int block = 0; block < 2; block++) begin
+      for (int chunk = 0; chunk < 8; chunk++) begin
+        send_chunk(block, chunk);
+      end
+    end
+    end_case("rule 4 with the groups first");
+    if (m_abort_groups != 2) begin
+      fail($sformatf("rule 4 with the groups first aborted after %0d groups", m_abort_groups));
+    end
+
+    // One group a pass gets no slack from the pass boundary.
+    begin_case();
+    send_config(3, 1);
+    for (int chunk = 0; chunk < 7; chunk++) begin
+      send_chunk(0, chunk);
+    end
+    send_group();
+    send_group();
+    send_group();
+    end_case("rule 4 with one group a pass");
+
+    // Groups 2 and 3 wait only for block 0, which pass 0 uses.
+    begin_case();
+    send_config(2, 2);
+    for (int chunk = 0; chunk < 8; chunk++) begin
+      send_chunk(0, chunk);
+    end
+    repeat (4) send_group();
+    for (int chunk = 0; chunk < 8; chunk++) begin
+      send_chunk(1, chunk);
+    end
+    end_legal_case("rule 4 met");
+
+    begin_case();
+    send_config(3, 1);
+    for (int chunk = 0; chunk < 8; chunk++) begin
+      send_chunk(0, chunk);
+    end
+    repeat (3) send_group();
+    for (int block = 1; block < 3; block++) begin
+      for (int chunk = 0; chunk < 8; chunk++) begin
+        send_chunk(block, chunk);
+      end
+    end
+    end_legal_case("rule 4 met with one group a pass");
 
     // CONFIG inside an open job
     begin_case();
