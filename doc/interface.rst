@@ -206,7 +206,9 @@ any of its keys not yet issued to the tiles. Keys already in the tiles
 finish and their pairs are sent. Jobs before the aborted one are not
 touched: their pairs all leave the link in order before the next job's.
 ``out_error`` stays high until a reset, or until the first beat of a job
-whose CONFIG followed the abort is taken on the link.
+whose CONFIG followed the latest abort is taken on the link. A CONFIG that
+aborts the open job follows that abort, so the job it starts clears
+``out_error`` with its first beat.
 
 While it discards, the stream port stays ready except for at most one cycle
 in which the abort is passed on to the core side. The abort marker follows
@@ -237,11 +239,15 @@ cleared, and no pair of a job that was in progress is sent after it.
   is accepted while the logic behind the port is in reset. Beats taken
   between the assertion of a core reset and the fall of
   ``s_axis_tready`` are discarded with the rest of the job.
-* ``out_valid`` is low while the core side is in reset.
+  ``s_axis_tready`` falls within 7 ``fabric_clk`` cycles of the fall of
+  ``core_rst_n`` and within 4 of the fall of ``fabric_rst_n``.
+* ``out_valid`` is low from the first ``core_clk`` edge of the core side's
+  reset until the core side leaves reset.
 
 Each reset pin must be held low for at least 32 ``core_clk`` cycles and 24
-``fabric_clk`` cycles with both clocks running. The derivation is in the
-specification. The first transfer after a reset may come in the first cycle
+``fabric_clk`` cycles with both clocks running, and at power-up
+``fabric_rst_n`` must be asserted, alone or with ``core_rst_n``. The
+derivation is in *Kamsack-ABE resets*. The first transfer after a reset may come in the first cycle
 in which ``s_axis_tready`` is high.
 
 Tile ports
@@ -277,6 +283,11 @@ of a key come in order 0 to 7, and the feeder sends them in consecutive
 cycles. With ``bc_swap`` high the tile moves the shadow row set into its
 current set before it uses that slice, and the shadow set may be loaded
 again from the next cycle. ``bc_key`` is constant over a key's slices.
+
+``rst_n`` may be low for a single cycle. After a reset the row sets are
+undefined, so a group must be loaded and swapped in before the next key,
+and only a pair that was already on the outputs or one cycle behind them
+can still appear.
 
 The shadow row set is 35 words of 64 bits:
 
