@@ -105,10 +105,10 @@ def check_order(kv_blocks, groups, order):
     for b in range(2, kv_blocks):
         if position[("kv", b, 0)] < position[("q", b - 2, groups - 1)]:
             raise ValueError(f"rule 3: block {b} before pass {b - 2} ends")
-    for p in range(kv_blocks):
-        for i in range(2, groups):
-            if position[("q", p, i)] < position[("kv", p, CHUNKS - 1)]:
-                raise ValueError(f"rule 4: group {i} of pass {p} before block {p}")
+    for n in range(2, len(queries)):
+        block = (n - 2) // groups
+        if position[queries[n]] < position[("kv", block, CHUNKS - 1)]:
+            raise ValueError(f"rule 4: group {n} of the job before block {block}")
 
 
 # packets
