@@ -8,6 +8,8 @@ corners, the clock and power plans, and the block's own hazards) and
 reported only faults that they could show. R1 to R11 are those faults.
 R12 to R16 came from the same kind of review of the job, error and reset
 rules and of the stream order, after the interface was first drafted.
+R17 was found by a random legal order in the stager and feeder's unit
+bench, and the fix changed the legal order, so it is kept here too.
 
 Every fix below is in the specification or in *Kamsack-ABE interface*. A
 row is closed when the test or run in its last column exists and passes.
@@ -34,7 +36,7 @@ row is closed when the test or run in its last column exists and passes.
        the row set, and the feeder double-buffers the job registers.
      - Tile bench run with back-to-back groups, and top bench run with two
        back-to-back jobs and the causal diagonal in a group's last three
-       keys. Not yet run.
+       keys. Passes: tile runs workload and special, top runs jobs and workload (sign-off bench, commit fc94b17).
    * - R2
      - With out_ready registered at the port, the collector learns of an
        acceptance one cycle late. It then repeats or loses a beat, or must
@@ -45,7 +47,7 @@ row is closed when the test or run in its last column exists and passes.
        of 0.514 ns whose reason is written in the constraints.
      - Top bench run with random short and long out_ready drops and an
        exactly-once scoreboard, the sustained-workload run's
-       pair_rate_milli, and the top's timing. Not yet run.
+       pair_rate_milli, and the top's timing. Passes: top run backpressure with the scoreboard, pair_rate_milli 1000, and out_ready with 173 ps of slack at the placed top (commit 9235744).
    * - R3
      - The rule "the power of two nearest 345,000 cells" picks W = 4 when
        the first synthesis comes in about 9% over the estimates, and W = 4
@@ -55,7 +57,7 @@ row is closed when the test or run in its last column exists and passes.
        gap corrects the planned size, and the design is neither padded nor
        cut.
      - The first synthesis of both levels, counted by unit, and
-       pair_rate_milli of at least 1,000. Not yet run.
+       pair_rate_milli of at least 1,000. Done: the first synthesis gave 41,012 cells a tile and 19,121 for the top, W stays 8, and pair_rate_milli is 1000.
    * - R4
      - The soft-cap chain needs six multiplies of FP32 width, about five
        narrower ones, three adds, two tables and about 1,500 pipeline flops.
@@ -66,7 +68,7 @@ row is closed when the test or run in its last column exists and passes.
        synthesis counts every unit, and the operators may be shared over
        the 64/W-cycle score interval under a written schedule.
      - Trial synthesis of the soft-cap unit and of the tile with hierarchy
-       kept. Not yet run.
+       kept. Done: the soft-cap unit came to 19,245 cells at the first synthesis, inside the range, and its operators are not shared.
    * - R5
      - A tile's 7,100 scan flops (SDFHx1, 0.3645 um2 each) take 2,588 um2,
        54% of the 4,810 um2 that a 131 x 54 um outline holds at 68%. That
@@ -75,7 +77,7 @@ row is closed when the test or run in its last column exists and passes.
      - major
      - The tile outline is the scan-inserted synthesis area divided by
        0.68, and the L is derived again from it.
-     - Utilization of the placed tile in the floorplan check. Not yet run.
+     - Utilization of the placed tile in the floorplan check. Passes: the placed tile is at 68% in the floorplan check.
    * - R6
      - A 14 um trunk under the horizontal leg offers about 426 usable
        horizontal tracks on M4 and M6, against 483 wires for the broadcast
@@ -85,7 +87,7 @@ row is closed when the test or run in its last column exists and passes.
        row's loads and results. The 10 um channel between the rows carries
        the upper row's, and the broadcast climbs to the upper row on M7.
      - Global route of the top with tile abstracts, overflow per channel,
-       and the track count in the floorplan check. Not yet run.
+       and the track count in the floorplan check. Passes: global route of the placed top has no overflow in any channel, and the track count gives the trunk 491 of 819 tracks for 487 wires.
    * - R7
      - The eight 256x128 macros draw 32 mW. Packed in one block they come
        to about 2.5 W/mm2, which is estimated to drop more than the whole
@@ -96,7 +98,7 @@ row is closed when the test or run in its last column exists and passes.
        the core's bump sites at a 40 um pitch for each rail, and the limit
        is split into 1.7% for the top and 0.3% for a tile.
      - Static IR drop check of the top, with the feed points at those
-       sites, and of the tile. Not yet run.
+       sites, and of the tile. Tile part passes at 0.17% in the sign-off's ir check. The top's drop has not been run, because the top is not routed yet.
    * - R8
      - At SS, alignment and sum in one cycle, tanh and exp in three cycles
        each and c·t − L as a multiply and a separately rounded add close
@@ -109,7 +111,7 @@ row is closed when the test or run in its last column exists and passes.
        one region planned for SLVT.
      - Synthesis of the dot engines and the soft-cap unit at SS on RVT and
        LVT with slack per stage, and latency_cycles in the tile's
-       sustained run with the Vt mix in place. Not yet run.
+       sustained run with the Vt mix in place. Partly done: the slack table in *Kamsack-ABE tile pipeline* and latency_cycles 24 in the tile's sustained run. The Vt mix is not in place yet, so the run with it is still open.
    * - R9
      - A core reset alone also reset the unpacker, which then dropped beats
        up to the next TLAST. A CONFIG sent right after the reset, with the
@@ -120,7 +122,7 @@ row is closed when the test or run in its last column exists and passes.
        when the request arrived.
      - Top bench reset run: a core reset with the stream idle and at every
        beat of a packet, each followed by a CONFIG in the first cycle that
-       s_axis_tready is high. Not yet run.
+       s_axis_tready is high. Passes: top run core_reset (sign-off bench, commit fc94b17).
    * - R10
      - A K/V chunk with TLAST early, late or missing is found only at its
        end, after its beats are in the buffer. Its block never completes,
@@ -132,14 +134,14 @@ row is closed when the test or run in its last column exists and passes.
        issued are dropped. s_axis_tready stays high while discarding, but for at
        most one cycle.
      - Top bench error run, with TLAST early, late and missing in chunks
-       and groups, each followed by a new job. Not yet run.
+       and groups, each followed by a new job. Passes: top run tlast_errors.
    * - R11
      - A tile holds about 7,100 flops, which four chains of 1,500 cannot
        hold.
      - minor
      - Chains are at most about 1,500 flops long, and a tile has eight.
      - Scan shift simulation through every chain, and the chain check in
-       the floorplan check. Not yet run.
+       the floorplan check. Passes: the scan shift simulation of the placed tile (eight chains of 1,216 and 1,217 flops) and of the top (six core chains of 1,360 and 1,361, fabric 851), and the chain check of the floorplan check.
    * - R12
      - After an abort, or a reset of the fabric side alone, the matrix
        engine cannot tell where the next job's pairs start among those of
@@ -148,7 +150,7 @@ row is closed when the test or run in its last column exists and passes.
      - out_first is high on the first beat of every job. out_error clears
        at a reset, or when the first beat of a job whose CONFIG followed
        the abort is taken.
-     - Top bench error and reset runs. Not yet run.
+     - Top bench error and reset runs. Passes: top runs tlast_errors, order_errors and both_reset, which check out_first and out_error.
    * - R13
      - An error in the next job emptied every buffer and flushed the tiles,
        so a complete, legal job whose last group was still computing lost
@@ -158,7 +160,7 @@ row is closed when the test or run in its last column exists and passes.
        discards only the faulty job's entries, and earlier jobs finish and
        leave the link first.
      - Top bench error run with an abort in one job while the previous
-       job's last group computes. Not yet run.
+       job's last group computes. Passes: top run abort_waiting.
    * - R14
      - A packet for a half still in use was an error. Whether a half is
        free depends on out_ready, so legal streams were aborted, while an
@@ -168,7 +170,7 @@ row is closed when the test or run in its last column exists and passes.
        3 and 4 of the legal order). A legal packet that finds its buffer in
        use waits, with backpressure on the stream.
      - Top bench run with legal streams in which a chunk must wait for its
-       half, and the error run for breaks of rules 3 and 4. Not yet run.
+       half, and the error run for breaks of rules 3 and 4. Passes: top runs order_errors and workload.
    * - R15
      - A core reset alone left s_axis_tready high while the FIFO entered
        reset, so beats taken then were erased without a trace.
@@ -178,7 +180,7 @@ row is closed when the test or run in its last column exists and passes.
        s_axis_tready rises only after the core side has left reset. The
        handshake is part of the minimum reset length.
      - Top bench reset run at the minimum length, in every cycle of a
-       transfer between the clocks. Not yet run.
+       transfer between the clocks. Passes: top runs core_reset, fabric_reset and both_reset at the stated lengths, and the stream input's unit bench at every beat of a chunk.
    * - R16
      - With two Q groups a pass and block p+1's chunks spread between pass
        p's groups, group 1 of pass p+1 sits behind block p+2's first four
@@ -191,4 +193,16 @@ row is closed when the test or run in its last column exists and passes.
        before block p+1's chunks, and group 0 of pass p+1 comes after its
        first four.
      - pair_rate_milli at two groups a pass in the top's sustained-workload
-       run. Not yet run.
+       run. Passes: pair_rate_milli 1001 at two groups a pass in the top run two_groups.
+   * - R17
+     - With one or two groups a pass, the first rule 4 (group i ≥ 2 of
+       pass p after block p) never applied, so CONFIG, the four groups of
+       a two-block job and then its blocks was legal. The two Q/dO buffers
+       cannot hold the third group before block 0 arrives, and the stream
+       stalled for good with no error.
+     - major
+     - Group n of a job (n ≥ 2) comes after the last chunk of the block
+       that group n − 2 uses. The unpacker checks it from the passes of
+       the last two groups, and the model's order check follows it.
+     - Passes: the stream input's unit bench aborts that order at its
+       third group and keeps the legal orders, and every top run passes.

@@ -1,0 +1,68 @@
+Kamsack-ABE runs
+================
+
+Each row is a run that decided something. Slack is at SS with 5% OCV and
+the clock uncertainty, in ps. Placement and global-route figures use ideal
+clocks and estimated wires, routed figures come from the sign-off's
+extraction. Macro timing rests on typical-only views with a 10% derate, so
+every top-level figure is an estimate. A dash means the stage did not give
+the figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - `Tile first synthesis`_
+     - first full soft-cap unit
+     - kab_tile
+     - synthesis
+     - −150 (estimate)
+     - −891
+     - −
+     - −
+     - −
+     - 6,086 cells, 7,047 with scan
+   * - `Tile placed and routed`_
+     - 9235744
+     - kab_tile
+     - routed, GDS, sign-off
+     - +30.1 (extracted)
+     - 0
+     - +7.8
+     - 0
+     - 0
+     - 10,893 die, 68% placed
+   * - `Top, four core chains`_
+     - 9f79cfd
+     - kamsack_abe
+     - global route
+     - +15
+     - 0
+     - −0.05
+     - 0
+     - −
+     - 482.112 x 556.416 L
+   * - `Top placed on the tile outline`_
+     - 9235744
+     - kamsack_abe
+     - global route
+     - +57.0
+     - 0
+     - +2.85
+     - 0
+     - −
+     - 482.112 x 577.152 L, 46.1% notch
+
+.. _Tile first synthesis: tile-first-synthesis.rst
+.. _Tile placed and routed: tile-routed.rst
+.. _Top, four core chains: top-four-chains.rst
+.. _Top placed on the tile outline: top-placed.rst
