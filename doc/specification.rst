@@ -325,3 +325,29 @@ map needs it (the accumulator loop is the one region planned for it). Once
 timing closes, cells move to RVT for leakage until each tile and the top
 hold at most 25% SLVT and at least 30% RVT, with setup and hold met in
 every mode and corner.
+
+Resets
+------
+
+Both resets are asynchronous requests, each synchronized in its own domain,
+and either returns the whole block to idle through a four-phase handshake
+in which the fabric side closes the stream before the core side enters
+reset. The design itself needs each pin low for two cycles of its own
+clock, and the fabric pin for 11 fabric cycles at power-up. The interface
+asks for 32 core and 24 fabric cycles, which covers the synchronizers, the
+handshake and the four-stage reset pipeline to the farthest tile with room
+to spare. The derivation is in *Kamsack-ABE resets*.
+
+Verification
+------------
+
+The reference model (``model/kab_model``) gives every pair bit by bit. The
+tile and top testbenches were written from this specification, the
+interface and the model, and check every pair against the model's case
+files (``tests/cases``, written by ``tests/gen_cases.py``). Each unit also
+has its author's own bench under ``tests/unit``. The sign-off runs the
+benches in Verilator and draws its mutants from the RTL, and the project's
+own checks add a scan shift simulation through every chain of the placed
+netlists and a four-state simulation in which no control output is unknown
+after reset. Which of these pass, and on which commit, is in the README and
+in ``runs/``.
