@@ -62,7 +62,19 @@ the figure.
      - −
      - 482.112 x 577.152 L, 46.1% notch
 
+   * - `CI from a clean clone`_
+     - 377dd09
+     - both
+     - tile routed and merged, top at global route
+     - tile +14.2 routed, top +57.0
+     - 0
+     - tile +10.0, top +2.85
+     - 0
+     - 0
+     - tile 42,074 cells at 71%, top 19,680 cells
+
 .. _Tile first synthesis: tile-first-synthesis.rst
 .. _Tile placed and routed: tile-routed.rst
 .. _Top, four core chains: top-four-chains.rst
 .. _Top placed on the tile outline: top-placed.rst
+.. _CI from a clean clone: ci-clean-clone.rst
