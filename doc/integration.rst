@@ -12,8 +12,11 @@ Placement in the core
 The block is an L. Its upper-right notch, about 45% of the bounding box, is
 left for the core's network router. The stream pins (``s_axis_*``) lie on
 the notch's two inner edges, and the output link (``out_*``) leaves on the
-bottom edge, where the matrix engine abuts. The clock, reset and scan pins
-are on the bottom edge too. The block routes signals on M1 to M7 and uses
+bottom edge, where the matrix engine abuts. core_clk, core_rst_n, scan_en and
+the top's core chains are on the bottom edge, and fabric_clk, fabric_rst_n
+and the fabric chain on the notch's horizontal inner edge. The tiles' chain
+pins sit beside their tiles on the left, bottom and right edges, as
+*Kamsack-ABE floorplan* lists them. The block routes signals on M1 to M7 and uses
 M8 and M9 for power only, so the core can route over it on layers above M9
 alone.
 
