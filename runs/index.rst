@@ -73,8 +73,20 @@ the figure.
      - 0
      - tile 42,074 cells at 71%, top 19,680 cells
 
+   * - `Tile sign-off`_
+     - 9235744, sources 4217ada
+     - kab_tile
+     - sign-off, SIGNOFF PASS
+     - +30.1
+     - 0
+     - +7.8
+     - 0
+     - 0
+     - 7,428 cells, 10,893 die
+
 .. _Tile first synthesis: tile-first-synthesis.rst
 .. _Tile placed and routed: tile-routed.rst
 .. _Top, four core chains: top-four-chains.rst
 .. _Top placed on the tile outline: top-placed.rst
 .. _CI from a clean clone: ci-clean-clone.rst
+.. _Tile sign-off: tile-signoff.rst
