@@ -434,11 +434,29 @@ class TopCases:
                         [self.kv_block(unit) for unit in units], groups)
         block.fill_statistics(job)
         job.units = units
-        job.first_rows = [first_rows[index % len(first_rows)] for index in range(len(groups))]
+        job.starts = [self.row_base + 8 * first_rows[index % len(first_rows)]
+                      for index in range(len(groups))]
+        self.add_template(job, expected)
+        return job
+
+    def add_template(self, job, expected=True):
         job.template = len(self.templates)
         beats = block.expected_beats(job) if expected else []
         self.templates.append((len(self.expect), len(beats)))
         self.expect += beats
+
+    def made_job(self, c, scale, unit, groups):
+        """A job of one block and one pass of ``groups``, whose rows, L and D are kept as given."""
+        job = block.Job(c, scale, False, len(groups), [self.kv_block(unit)], groups)
+        job.units = [unit]
+        job.starts = []
+        for group in groups:
+            job.starts.append(len(self.pool))
+            for r in range(ROWS):
+                for source in (group.q[r], group.do[r]):
+                    for b in range(4):
+                        self.pool.append(block.pack_elements(source[16 * b:16 * b + 16]))
+        self.add_template(job)
         return job
 
     def packet_ops(self, job, token, mode=TLAST_NORMAL, param=0, header=None):
@@ -462,7 +480,7 @@ class TopCases:
             # L and D must sit side by side, so add both again together.
             l_index = len(self.pool)
             self.pool += [l_beat, d_beat]
-        start = self.row_base + 8 * job.first_rows[p * job.groups_per_pass + i]
+        start = job.starts[p * job.groups_per_pass + i]
         return op(OP_GROUP, control | group.q0 << 32 | start << 16 | l_index)
 
     def job_ops(self, job, instance, optional=False, after_abort=False, measured=False,
@@ -551,6 +569,69 @@ def quick_reset_ops(cases, victim, instance, kind, beat):
             reset_op(kind, beat), cases.packet_ops(victim, ("kv", 0, 1))]
 
 
+def k_edge_group(rng, c, scale, kv_block, q0):
+    """Rows with at least one score whose P or dS moves with the last bit of k.
+
+    c has an odd last significand bit, and the rows are drawn until some
+    score of each differs between k and the quotient by c's even neighbour,
+    so only a k rounded from the exact c gives every pair.
+    """
+    k = numerics.fp32_div_rne(scale, c)
+    neighbour_k = numerics.fp32_div_rne(scale, c ^ 1)
+    assert c & 1 and k != neighbour_k
+    group = block.QGroup(q0, [], [], [], [])
+    while len(group.q) < ROWS:
+        r = len(group.q)
+        q_row = block.random_row(rng)
+        do_row = block.random_row(rng)
+        l, d = block.row_statistics(c, scale, False, q_row, do_row, q0 + r, [kv_block])
+        for key in range(KEYS):
+            s = numerics.dot(q_row, kv_block.k[key])
+            dp = numerics.dot(do_row, kv_block.v[key])
+            exact = numerics.softcap(s, dp, l, d, c, k, scale, q0 + r, key, False)
+            if exact != numerics.softcap(s, dp, l, d, c, neighbour_k, scale, q0 + r, key, False):
+                group.q.append(q_row)
+                group.do.append(do_row)
+                group.l.append(l)
+                group.d.append(d)
+                break
+    return group
+
+
+def saturated_group(rng, c, scale, q0, edge):
+    """Rows whose scores mostly saturate tanh (u of 16 or more), with dP = 0.
+
+    Then 1 - t^2 is 2^-24 and every saturated key of a row gives one of two
+    dS values, one for each sign of S. L and D are drawn until the dS of
+    positive S lies within 2^19 of a BF16 rounding edge of Q (below it for
+    ``edge`` "below", above it for "above"), or for "scale" until dS
+    differs from that with bit 4 of scale's fraction flipped.
+    """
+    k = numerics.fp32_div_rne(scale, c)
+    group = block.QGroup(q0, [], [], [], [])
+    step = 1 << 19
+    while len(group.q) < ROWS:
+        l = fp32(rng.uniform(-40.0, 40.0))
+        d = fp32(rng.choice((-1.0, 1.0)) * rng.uniform(0.25, 4.0))
+        trace = numerics.softcap_trace(fp32(1e6), 0, l, d, c, k, scale, q0, 0, False)
+        ds = trace["ds"]
+        if ds & 0x7FFF in (0, numerics.BF16_MAX_FINITE) or trace["p"] == 0:
+            continue
+        if edge == "scale":
+            moved = numerics.softcap(fp32(1e6), 0, l, d, c, k, scale ^ 0x10, q0, 0, False)[1]
+        else:
+            sign = (trace["sigma"] < 0) ^ (scale >> 31)
+            q = trace["q"] + (step if edge == "below" else -step)
+            moved = numerics._round_bf16(sign, q, trace["ds_exp"] - 34)
+        if moved == ds:
+            continue
+        group.q.append([bf16(2048.0)] * HEAD_DIM)
+        group.do.append([0] * HEAD_DIM)
+        group.l.append(l)
+        group.d.append(d)
+    return group
+
+
 def top_cases():
     cases = TopCases(seed=23)
     runs = {}
@@ -575,8 +656,17 @@ def top_cases():
     first = cases.job(30.0, 0.125, True, [1], [4, 10], [48, 56])
     second = cases.job(50.0, 0.2, False, [3, 6], [0, 16], [0, 8])
     third = cases.job(15.0, 0.25, True, [8], [6, 2, 14], [40, 48, 56])
+    # then k's last bit, and saturated tanh with dS at rounding edges
+    edge_rng = random.Random(29)
+    k_edge_c = fp32(77.0) | 1
+    k_edge_scale = fp32(7.5)
+    k_edge = cases.made_job(k_edge_c, k_edge_scale, 12,
+                            [k_edge_group(edge_rng, k_edge_c, k_edge_scale, cases.kv_block(12), 0)])
+    saturated = cases.made_job(fp32(30.0), fp32(0.125), 2,
+                               [saturated_group(edge_rng, fp32(30.0), fp32(0.125), 8 * i, edge)
+                                for i, edge in enumerate(("below", "above", "scale"))])
     ops = []
-    for job in (first, second, third):
+    for job in (first, second, third, k_edge, saturated):
         job_ops = cases.job_ops(job, next_instance())
         cases.check_job(job, job_ops[:])
         ops += job_ops
