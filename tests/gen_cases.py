@@ -601,7 +601,7 @@ def k_edge_group(rng, c, scale, kv_block, q0):
 def saturated_group(rng, c, scale, q0, edge):
     """Rows whose scores mostly saturate tanh (u of 16 or more), with dP = 0.
 
-    Then 1 - t^2 is 2^-24 and every saturated key of a row gives one of two
+    Then 1 - t^2 is about 2^-23 and every saturated key of a row gives one of two
     dS values, one for each sign of S. L and D are drawn until the dS of
     positive S lies within 2^19 of a BF16 rounding edge of Q (below it for
     ``edge`` "below", above it for "above"), or for "scale" until dS
