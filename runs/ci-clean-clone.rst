@@ -30,6 +30,8 @@ specification's limits are compared from the project's own checkout.
 
 The one failure is the top's mutant bar, 25 of 30 against 26. The
 survivors lie in the soft-cap gradient and slope, a scale delay bit, the
-divider's divisor bit 0 and a Q/dO macro clock pin. They stand in
-signoff/pending until the top's cases catch them. The top's mutants take
+divider's divisor bit 0 and a Q/dO macro clock pin. Two new jobs in the
+top's jobs run (commit 1b3f1ee) then caught four of them, and the top's
+mutants reached 29 of 30 and 17 of 20 in a sign-off run with ``--only
+bench,mutants``. The Q/dO clock pin survivor is still uncaught. The top's mutants take
 940 s of the 25 minutes, which keeps CI near its 30-minute aim.
