@@ -21,24 +21,21 @@ help:
 top-signoff-function: top-sram-views
 	$(SIGNOFF) signoff/kamsack_abe.toml --only lock,design,bench,coverage,mutants --out build/signoff_top_function
 
-# Every step runs, whatever failed before it, and the last line counts them.
-CI_STEPS := tile-signoff-function top-signoff-function tile-flow top-flow tile-early top-early \
-	tile-route-gate top-route-gate tile-equivalence top-equivalence tile-check top-check \
-	scan-tile scan-top xcheck-tile xcheck-top checks-selftest gate-selftest
+# CI in two lanes side by side, each at four threads. The function lane
+# signs off the sources and needs no layout. The layout lane hardens the
+# tile before the top, whose outline reads the tile's abstract, and then
+# checks both levels. Every step runs whatever failed before it, a step that
+# needs a failed step's output fails in turn, and the last line counts them.
+# Each step's log is build/ci/STEP.log.
+CI_THREADS := 4
+CI_FUNCTION_STEPS := tile-signoff-function top-signoff-function
+CI_LAYOUT_STEPS := tile-flow top-flow tile-early top-early tile-route-gate top-route-gate \
+	tile-equivalence top-equivalence tile-check top-check scan-tile scan-top xcheck-tile xcheck-top \
+	checks-selftest gate-selftest
 
 ci:
-	@passed=0; failed=0; failures=""; \
-	for step in $(CI_STEPS); do \
-		echo "ci: $$step"; \
-		if $(MAKE) --no-print-directory $$step; then \
-			passed=$$((passed + 1)); \
-		else \
-			failed=$$((failed + 1)); failures="$$failures $$step"; \
-		fi; \
-	done; \
-	if [ $$failed -gt 0 ]; then echo "ci: failed:$$failures"; fi; \
-	echo "$$passed passed, $$failed failed"; \
-	[ $$failed -eq 0 ]
+	@MAKE="$(MAKE)" .ci/lanes --threads $(CI_THREADS) --out build/ci --prepare top-sram-views \
+		function="$(CI_FUNCTION_STEPS)" layout="$(CI_LAYOUT_STEPS)"
 
 # Every level from its sources to GDS, then the whole sign-off of each level
 # and the project's own checks. The tile's run stays in its default folder,
