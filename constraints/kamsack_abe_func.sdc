@@ -81,9 +81,17 @@ set_input_delay {*}$fabric -min 0 [get_ports "scan_in\[$fabric_chain\]"]
 set_output_delay {*}$fabric -max 360 [get_ports "scan_out\[$fabric_chain\]"]
 set_output_delay {*}$fabric -min 0 [get_ports "scan_out\[$fabric_chain\]"]
 
-# Resets. Both pins are asynchronous requests taken by two-flop
-# synchronizers in their own domain, so only the wire to the first stage is
-# bounded, and hold does not apply.
+# Resets
+# Each pin has a zero input delay on its synchronizer's clock, since
+# check_setup otherwise counts the first stage as unconstrained although the
+# bound below times it. The delay counts against that bound, so it has no
+# reference pin, whose clock latency would count too.
+set_input_delay -clock core_clk 0 [get_ports core_rst_n]
+set_input_delay -clock fabric_clk 0 [get_ports fabric_rst_n]
+
+# Both pins are asynchronous requests taken by two-flop synchronizers in
+# their own domain, so only the wire to the first stage is bounded, and hold
+# does not apply.
 set reset_pins [get_ports {core_rst_n fabric_rst_n}]
 set_max_delay -ignore_clock_latency 900 -from $reset_pins
 set_false_path -hold -from $reset_pins
