@@ -1,6 +1,8 @@
 # Kamsack-ABE tile: the specification's limits
 kind = "block"
 kit = "asap7"
+# cells is a ceiling of twice the planned size, since synthesis settings
+# alone move the count by half; the planned size is the specification's
 cells = 80000
 
 [limits]
@@ -26,3 +28,9 @@ uncertainty_ns = [0.008, 0.027]
 [[goal]]
 figure = "bench_latency_cycles"
 max = 25
+
+# the tile outline fixed at RTL freeze: 131.328 x 82.944 um, from the
+# scan-inserted synthesis area at 68% start utilization
+[[goal]]
+figure = "die_area_um2"
+max = 10893

@@ -1,6 +1,8 @@
 # Kamsack-ABE top level: the specification's limits
 kind = "block"
 kit = "asap7"
+# cells is a ceiling of twice the planned size, since synthesis settings
+# alone move the count by half; the planned size is the specification's
 cells = 50000
 
 [limits]
@@ -76,3 +78,10 @@ load_ff = 3.0
 [[goal]]
 figure = "bench_pair_rate_milli"
 min = 1000
+
+# the L outline fixed at RTL freeze: 482.112 x 577.152 um bounding box,
+# from tiles at 68% start utilization, channels of at most 10 um and a
+# notch of about 45%
+[[goal]]
+figure = "die_area_um2"
+max = 278253
