@@ -110,6 +110,19 @@ top-route: top-clock-tree
 		$(TOP_FAST_ENV) FLOW_IN=$(TOP)/clock_tree/clock_tree.odb FLOW_OUT=$(TOP)/route $(ROUTER) flow/top/route.tcl
 	@cat $(TOP)/route/summary.txt
 
+# Leakage recovery on the routed top. Only the top's own cells change
+# flavor, within their footprint, so the wiring stands.
+TOP_LIBS_TYPICAL := $(call asap7_libs,TT,$(TOP_SYNTH_VT))
+TOP_TILE_LIB_TYPICAL := $(TILE)/views/typical/kab_tile_TT.lib
+
+.PHONY: top-recover
+top-recover: top-route
+	$(STAGE) $(TOP)/recover --inputs $(TOP)/route/routed.odb flow/top/recover.tcl $(TOP)/settings.tcl \
+		$(TOP_SDC_FUNC) --outputs recovered.odb recovered.def recovered.v summary.txt -- env $(TOP_LAYOUT_ENV) \
+		$(TOP_FAST_ENV) FLOW_LIBS_TYPICAL="$(TOP_LIBS_TYPICAL) $(TOP_MACRO_LIBS) $(TOP_TILE_LIB_TYPICAL)" \
+		FLOW_IN=$(TOP)/route/routed.odb FLOW_OUT=$(TOP)/recover $(ROUTER) flow/top/recover.tcl
+	@cat $(TOP)/recover/summary.txt
+
 # GDS: the top's own cells and the tile's GDS under the routed DEF. The
 # SRAMs have no layout in the kit and stay empty cells.
 TOP_GDS := $(TILE_GDS) $(TILE)/gds/kab_tile.gds
