@@ -9,6 +9,7 @@ SYNTHESIS_VERSION := $(shell gatesyn --version 2>/dev/null | head -n 1)
 # router
 ROUTER := laypnr -no_init -no_splash -threads $(THREADS) -exit
 ROUTER_VERSION := $(shell laypnr -version 2>/dev/null | head -n 1)
+ROUTER_OPTIONS := tools/router_options.tcl
 
 # simulator
 SIMULATOR := tools/simulate
