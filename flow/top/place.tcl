@@ -9,7 +9,10 @@ source $::env(FLOW_PLATFORM)/setRC.tcl
 # paths between neighbouring flops get their hold repair.
 unset_case_analysis [get_ports scan_en]
 
-global_placement -timing_driven -skip_initial_place -density [dict get $settings place density]
+# The placer's own buffering is left out. It kept about 19,700 buffers on
+# the first top, 40% of its cells, where the repairs below need about 2,500.
+global_placement -timing_driven -skip_initial_place -keep_resize_below_overflow 0 \
+    -density [dict get $settings place density]
 
 # The spine regions act as fences, which would keep repair buffers and
 # legalised cells out of the channels, so they go once the stages stand there.
