@@ -60,7 +60,8 @@ CLOCK_PORTS_LEVEL_LIBS = $(call asap7_libs,$(TILE_CORNER_NAME_$(1)),$(TOP_SYNTH_
 CLOCK_PORTS_LEVEL_SDC = $(TOP_SDC_FUNC)
 CLOCK_PORTS_LEVEL_CLOCK := core_clk
 endif
-clock_ports_parasitics = $(if $(filter %routed.odb,$(1)),extract,placement)
+# A routed or recovered database is extracted, a placed one estimated.
+clock_ports_parasitics = $(if $(filter %routed.odb %recovered.odb,$(1)),extract,placement)
 
 # role, corner, database, LEFs, libraries, constraints, clock, folder and,
 # in place of the tile's own, a view
