@@ -123,7 +123,7 @@ tile-views: tile-recover $(TILE)/views/kab_tile_views.sdc
 		$(ROUTER) flow/tile/abstract.tcl
 	$(foreach corner,$(TILE_CORNERS),$(STAGE) $(TILE)/views/$(corner) \
 		--inputs $(TILE)/recover/recovered.odb flow/tile/timing_model.tcl $(TILE)/views/kab_tile_views.sdc \
-		--outputs kab_tile_$(TILE_CORNER_NAME_$(corner)).lib -- env $(LAYOUT_ENV) \
+		--outputs kab_tile_$(TILE_CORNER_NAME_$(corner)).lib port_insertion.txt -- env $(LAYOUT_ENV) \
 		FLOW_LIBS="$(TILE_LIBS_$(call uppercase,$(corner)))" FLOW_SDC=$(TILE)/views/kab_tile_views.sdc \
 		FLOW_CORNER=$(TILE_CORNER_NAME_$(corner)) FLOW_IN=$(TILE)/recover/recovered.odb FLOW_OUT=$(TILE)/views/$(corner) \
 		$(ROUTER) flow/tile/timing_model.tcl &&) true
