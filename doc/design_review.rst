@@ -9,9 +9,15 @@ reported only faults that they could show. R1 to R11 are those faults.
 R12 to R16 came from the same kind of review of the job, error and reset
 rules and of the stream order, after the interface was first drafted.
 R17 was found by a random legal order in the stager and feeder's unit
-bench, and the fix changed the legal order, so it is kept here too.
+bench, and the fix changed the legal order, so it is kept here too. R18 to
+R26 came from a review of the top's clock distribution (*Kamsack-ABE
+floorplan*, clock distribution), given with the requirements and the plan
+to a reviewer who had no part in it, before the trunk was built into the
+flow. The reviewer worked the cases in a small timing model of the kit's
+cells and wires, so the figures in those rows are the model's.
 
-Every fix below is in the specification or in *Kamsack-ABE interface*. A
+Every fix below is in the specification, in *Kamsack-ABE interface* or in
+*Kamsack-ABE floorplan*. A
 row is closed when the test or run in its last column exists and passes.
 
 .. list-table::
@@ -206,3 +212,86 @@ row is closed when the test or run in its last column exists and passes.
        the last two groups, and the model's order check follows it.
      - Passes: the stream input's unit bench aborts that order at its
        third group and keeps the legal orders, and every top run passes.
+   * - R18
+     - Each SRAM clock pin hung on a BUFx4 of its own. On the macro's 25 fF
+       clock pin that gives 61.3 ps of slew at TT, against the sign-off's
+       limit of 60 ps, on all 18 macro clock pins once the buffers are RVT.
+     - major
+     - The SRAMs' core clock pins are a group of their own under a tap, and
+       the tree builder drives them like other sinks. The four fabric
+       write clocks keep a buffer of their own, now a BUFx8 (37.8 ps).
+     - The sign-off's clock slew check on the routed top (make signoff
+       record).
+   * - R19
+     - The macro's own buffer clocked it 84.5 ps after its registers at SS
+       and 43.2 ps at FF. With the macros' 50 ps hold, each of about 2,200
+       input pins then needs 66.5 ps of hold delay at FF instead of 21.
+     - minor
+     - The SRAM group is padded to the same arrival as the registers.
+     - The clock trunk run record: the SRAM group's arrival at both corners
+       and the hold buffers on macro pins.
+   * - R20
+     - Pads stand ahead of each tap, so two groups share the clock only up
+       to their node, and the 5% derate falls on about 424 ps of each side
+       between a stage and the next one or its tile, 42 ps of setup at SS
+       and 21 ps of hold at FF.
+     - minor
+     - None in this layout. A tile and its stage share a node or sit one
+       apart, and the spine's hops keep hundreds of ps of setup. Shared pad
+       chains at each node would cut the uncommon part to about 252 ps.
+     - Setup and hold of the routed top in the sign-off (make signoff
+       record). Open as a margin item.
+   * - R21
+     - Trunk hops scale by 0.61 from SS to FF, pads by 0.51 and leaf trees
+       by 0.48, so groups matched at SS spread by 33 ps at FF. Direct
+       register paths from the corner to stage 0 then miss hold by 21.5 ps
+       before repair.
+     - major
+     - The last two pads of each tap are sized for the smaller error at the
+       worse corner. Each tile's tap and pads are then set against its own
+       partners at SS and FF together, at the clock stage and again on the
+       routed wires.
+     - The project's clock-port check at SS and FF on the routed top, and
+       the hold figures of the routed top.
+   * - R22
+     - A BUFx4 pad is 32.4 ps at SS, and sizing only the last pad leaves a
+       window of 9.4 ps, so groups stay up to ±11.5 ps off target.
+     - minor
+     - The last two pads are sized together, and a tile's tap size is
+       searched as well.
+     - The per-group arrivals in the clock trunk run record.
+   * - R23
+     - Leakage recovery moving the corner's pads from LVT to RVT would make
+       them 109 ps slower at SS, and the collector's inputs from stages 0
+       and 4 would miss hold by about 100 ps.
+     - major
+     - The trunk, taps and pads are RVT from the start and held
+       (dont_touch). The top's recovery stage leaves clock cells and held
+       cells as they are. The tile's insertion is read from the recovered
+       tile.
+     - The top's recovery run, which changes no clock cell.
+   * - R24
+     - A vertical stage can spread over two channels, so the centre of its
+       registers lies over a tile and its leaf crosses 92.7 um of tile.
+     - minor
+     - The group's tap is fed from the node nearest its registers, and the
+       legalizer puts the tap in the nearest row.
+     - The per-group arrivals in the clock trunk run record, and the
+       clock-port check.
+   * - R25
+     - The tile was counted at the mean of its view's min and max clock
+       tree paths, not at its port registers, up to 18.5 ps off at SS.
+     - minor
+     - The tile's views stage writes the mean clock insertion to its port
+       registers at each corner, and the balance counts from it.
+     - The clock-port check, which measures the routed tile's port
+       registers on its own.
+   * - R26
+     - The plan gave about 650 ps of insertion where its own figures give
+       about 707 ps, did not say that the port budgets count from the mean
+       register arrival, and left shift-mode hold out.
+     - minor
+     - The floorplan gives the measured insertion. The constraints read
+       the port budgets from the mean register arrival once the tree is
+       built. Shift paths are timed with the functional ones in the flow.
+     - The clock trunk run record.

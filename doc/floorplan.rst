@@ -148,9 +148,17 @@ Pins
      - M4, M6
      - scan_in and scan_out of the upper row
 
-Neighbouring pins stand 0.096 um apart and alternate layers. Every pin lies
-wholly inside the die, since global routing gives no room to a pin shape
-that would reach into the notch.
+Neighbouring pins alternate layers and stand 0.096 um apart, and 0.192 um
+on the notch's edges. Every pin lies wholly inside the die, since global
+routing gives no room to a pin shape that would reach into the notch.
+
+The detailed router takes the notch for wide metal of another net, so it
+would mark an end-of-line spacing and a short at every pin that ends on it
+(DRT-9950), although the notch holds no metal and the sign-off's DRC passes
+the pins. While it routes, the die is therefore its bounding box, with the
+notch as an obstruction that leaves a window 0.072 um deep and 0.072 um
+wide on each side in front of every pin's end. The routed DEF keeps the L,
+and the route stage fails if it does not.
 
 Power grid
 ----------
@@ -199,6 +207,81 @@ the rows, which is what the trunk's wire count above assumes. With stage 7
 left in that channel, the buses between stages 6 and 7 met at tile 6's
 lower left corner and overflowed there. The fences are removed before
 timing repair, so that repair buffers may use the trunk as well.
+
+Clock distribution
+------------------
+
+Every register of core_clk must see the clock at nearly the same time,
+because the spine is a pipeline along both legs and each tile trades data
+with the spine stage beside it. A tile's registers sit about 217 ps behind
+its clk pin at SS, the mean of the insertion delays (199 and 236 ps) that
+its slow view gives. The top's clock is built so that this delay is matched
+by construction, not trimmed afterwards, by ``flow/top/clock_tree.tcl``,
+which finds the port, the tiles, the stages and the registers by query.
+
+core_clk enters on the bottom edge at x = 102.2 um, below the K/V row. A
+root buffer there drives a buffered trunk to a hub at (79.6, 22.5), where
+the vertical leg's line of clock pins meets the trunk channel of the
+horizontal leg. From the hub one branch runs up the vertical leg, with a
+node at each of the four tiles' clock pins (x = 79.6 um, in the channel
+below each tile), and one runs right along the trunk channel, with a node at
+the clock pins of tiles 4 and 6 and a hop up to tiles 5 and 7 in the
+channel between the rows. No hop is longer than 110 um, so the long ones
+get a repeater.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Branch
+     - Hops (um)
+     - Trunk buffers from the port
+   * - hub
+     - 45
+     - 2
+   * - vertical leg, tiles 0 to 3
+     - 2 x 94.7, then 3 x 92.7
+     - 4, 5, 6, 7
+   * - horizontal leg, tiles 4 and 6
+     - 2 x 90.4, then 2 x 70.6
+     - 4, 6
+   * - horizontal leg, tiles 5 and 7
+     - 92.7 from the node below
+     - 5, 7
+
+That gives 13 trunk buffers (BUFx12), and both far ends, tiles 3 and 7,
+are seven buffers from the port. Over the tiles the trunk can only use M7.
+
+Each node feeds taps, one tap buffer (BUFx8) for each group of sinks. A
+tile is a group of its own, with its tap at its clock pin on its own node.
+Each spine stage's registers and clock gates form a group, and so do the
+corner units (stager, feeder, collector, the core side of the stream input
+and the reset pipeline). Such a group's tap sits at the centre of its
+registers and is fed by the nearest node, since the placer often puts a
+stage in the channel below the one of its own tile. The tree builder then
+makes the leaf trees under the taps and nowhere else, so the trunk and the
+taps stay as placed. It runs twice. The first run builds the trees behind
+the 198 clock gates, and the second builds each tap's tree and balances
+it against the delay behind its gates, which one run over all nets does
+not do.
+
+The taps are then padded. The flow measures the mean clock arrival at SS
+of a sample of each group's registers (up to 48), counting a tile at its
+clock pin plus 217 ps, and puts pad buffers (BUFx4) ahead of every tap
+until its group reaches the latest group's arrival. The last pad of each
+tap takes the size, BUFx2 to BUFx6f, that comes nearest. A tile and the
+stage beside it hang on the same or the next node, and pads make up the
+difference, so both see the clock at the same time by construction. The
+trunk, taps and pads are then held through the repairs.
+
+We expect the far tiles, seven trunk buffers of about 65 ps at SS plus
+217 ps, to set the target near 650 ps, and the corner units, fed from the
+hub, to need the most pads. The figures that the flow gave stand in the
+run record of the clock trunk.
+
+Each SRAM clock pin gets a BUFx4 of its own next to it, fed from the leaf
+of the nearest register of its clock, so a macro is clocked a buffer after
+the registers around it. fabric_clk clocks only the stream input's write
+side in the corner, and the tree builder gives it a stock tree.
 
 Scan
 ----

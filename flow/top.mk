@@ -31,8 +31,8 @@ TOP_LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
 
 TOP_LAYOUT_ENV = FLOW_LEFS="$(TOP_LEFS)" FLOW_LIBS="$(TOP_LIBS_SLOW) $(TOP_MACRO_LIBS) $(TOP_TILE_LIB_SLOW)" \
 	FLOW_PLATFORM=$(PLATFORM) FLOW_SETTINGS=$(TOP)/settings.tcl FLOW_THREADS=$(THREADS) \
-	FLOW_SDC=$(TOP_SDC_FUNC) FLOW_OUTLINE=$(TOP)/outline/outline.tcl
-TOP_LAYOUT_COMMON := flow/common/open.tcl $(TOP)/settings.tcl $(TOP)/outline/outline.tcl $(TOP_SDC_FUNC) \
+	FLOW_SDC=$(TOP_SDC_FUNC) FLOW_OUTLINE=$(TOP)/outline/outline.tcl FLOW_TOOL_OPTIONS=$(ROUTER_OPTIONS)
+TOP_LAYOUT_COMMON := flow/common/open.tcl $(TOP)/settings.tcl $(TOP)/outline/outline.tcl $(TOP_SDC_FUNC) $(ROUTER_OPTIONS) \
 	$(TOP_TILE_LEF) $(TOP_TILE_LIB_SLOW)
 
 .PHONY: top-synth top-outline top-floorplan top-power-grid top-scan top-global-place top-place \
@@ -97,16 +97,19 @@ top-global-route: top-place
 
 # Clock trees, then repair with propagated clocks at both corners
 TOP_FAST_ENV = FLOW_LIBS_FAST="$(TOP_LIBS_FAST) $(TOP_MACRO_LIBS) $(TOP_TILE_LIB_FAST)"
+# The tile's mean clock insertion to its port registers at each corner,
+# written beside its views, which the clock balance counts from
+TOP_TILE_INSERTION := $(TILE)/views/slow/port_insertion.txt $(TILE)/views/fast/port_insertion.txt
 
 top-clock-tree: top-place
 	$(STAGE) $(TOP)/clock_tree --inputs $(TOP)/place/placed.odb flow/top/clock_tree.tcl $(TOP_LAYOUT_COMMON) \
-		$(TOP_TILE_LIB_FAST) --outputs clock_tree.odb clock_tree.def -- env $(TOP_LAYOUT_ENV) $(TOP_FAST_ENV) \
+		$(TOP_TILE_LIB_FAST) $(TOP_TILE_INSERTION) flow/top/clock_balance.tcl --outputs clock_tree.odb clock_tree.def -- env $(TOP_LAYOUT_ENV) $(TOP_FAST_ENV) \
 		FLOW_IN=$(TOP)/place/placed.odb FLOW_OUT=$(TOP)/clock_tree $(ROUTER) flow/top/clock_tree.tcl
 	@cat $(TOP)/clock_tree/summary.txt
 
 top-route: top-clock-tree
 	$(STAGE) $(TOP)/route --inputs $(TOP)/clock_tree/clock_tree.odb flow/top/route.tcl $(TOP_LAYOUT_COMMON) \
-		$(TOP_TILE_LIB_FAST) --outputs routed.odb routed.def routed.v summary.txt -- env $(TOP_LAYOUT_ENV) \
+		$(TOP_TILE_LIB_FAST) $(TOP_TILE_INSERTION) flow/top/clock_balance.tcl --outputs routed.odb routed.def routed.v summary.txt -- env $(TOP_LAYOUT_ENV) \
 		$(TOP_FAST_ENV) FLOW_IN=$(TOP)/clock_tree/clock_tree.odb FLOW_OUT=$(TOP)/route $(ROUTER) flow/top/route.tcl
 	@cat $(TOP)/route/summary.txt
 

@@ -13,4 +13,8 @@ if {[info exists ::env(FLOW_LIBS_FAST)] && $::env(FLOW_LIBS_FAST) ne ""} {
 }
 
 source $::env(FLOW_SETTINGS)
+
+# The router's own options for some steps, kept with the tools
+set setup_repair_options {}
+if {[info exists ::env(FLOW_TOOL_OPTIONS)] && $::env(FLOW_TOOL_OPTIONS) ne ""} { source $::env(FLOW_TOOL_OPTIONS) }
 set_thread_count $::env(FLOW_THREADS)

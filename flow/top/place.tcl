@@ -10,7 +10,8 @@ source $::env(FLOW_PLATFORM)/setRC.tcl
 unset_case_analysis [get_ports scan_en]
 
 # The placer's own buffering is left out. It kept about 19,700 buffers on
-# the first top, 40% of its cells, where the repairs below need about 2,500.
+# the first top, 40% of its cells, where the design repair below needs
+# about 10,200 for slew, load and long wires.
 global_placement -timing_driven -skip_initial_place -keep_resize_below_overflow 0 \
     -density [dict get $settings place density]
 
