@@ -191,12 +191,15 @@ top. The soft-cap unit came in at the low end of its 14,000 to 24,000
 range, so its operators are not shared.
 
 The tile outline is the scan-inserted synthesis area over the 68% start
-utilization (finding R5). The 41,012 cells take 6,086 um2, or 6,765 um2 with
-every flop at the size of its scan twin, so the rows need 9,948 um2. At the
-planned width of 131 um this gives a tile of 131.328 x 79.488 um on the
-1.728 um grid that keeps it on track wherever it is placed. The L that
-follows from it is derived in *Kamsack-ABE floorplan*: 482.112 x 556.416 um
-with a notch of 46.1% of the bounding box.
+utilization (finding R5). At RTL freeze the tile holds 42,074 cells, which
+take 7,047 um2 with every flop at the size of its scan twin, so the rows
+need 10,363 um2. At the planned width of 131 um, with the rows kept clear of
+the pin edge and the die's margins, this gives a tile of 131.328 x 82.944 um
+(10,893 um2) on the 1.728 um grid that keeps it on track wherever it is
+placed. The L that follows from it is derived in *Kamsack-ABE floorplan*:
+482.112 x 577.152 um (278,253 um2 of bounding box) with a notch of 46.1%.
+Both outlines are fixed with the RTL and stand in the specification's
+limits as die-area goals.
 
 Memories
 --------
@@ -283,6 +286,17 @@ output link leaves 360 ps for the matrix engine. out_ready drives the
 output register's load enable directly, because a link that registers
 ready either loses or repeats a beat or runs at half rate (finding R2), and
 that path has 0.9009 − 0.360 − 0.027 = 0.514 ns.
+
+Hold is read at FF with 8 ps of uncertainty at both levels, and both
+layouts repair it with a margin on top. The tile keeps 10 ps. The top's
+route stage keeps 20 ps, for two reasons. First, the top's whole sign-off
+read its worst hold 8.2 ps below the route stage's own figure for the same
+layout (+0.06 ps in the second make signoff run, +8.28 ps in the route
+stage of commit 66586f9), as it extracts and times one corner a session. Second, flat timing with the
+tiles' netlists reads paths inside and into a tile up to 6 ps differently
+from the top's reading through the tile's views. With 20 ps in the flow, a
+top path should keep about 10 ps at sign-off, and no path rests within a
+few ps of zero once both gaps are taken.
 
 Modes
 -----
