@@ -209,10 +209,10 @@ by up to 54 ps, because they were timed without the routed wires.
      - 116.6 ps
      - 76.2 to 102.8 ps (max fails)
 
-On the top's latest routed database the tiles' port registers stand from
-their spine stages as below, and all tiles' registers spread over 197.5 ps
-at SS and 121.1 ps at FF from the root. Tiles 1, 2, 5 and 7 fail at SS and
-tile 1 at FF.
+On the routed top of commit 5a120c7 (*Top clock trunk* in ``runs/``) the
+tiles' port registers stand from their partners as below, and all tiles'
+registers spread over 173.2 ps at SS and 107.3 ps at FF from the root. Every
+tile passes at both corners.
 
 .. list-table::
    :header-rows: 1
@@ -227,23 +227,23 @@ tile 1 at FF.
      - 6
      - 7
    * - SS (ps)
-     - +22.5
-     - -49.6
-     - +29.9
-     - +0.6
-     - +9.3
-     - -45.1
-     - +2.4
-     - -38.6
+     - +15.1
+     - +7.3
+     - +12.9
+     - +18.6
+     - +7.0
+     - +8.4
+     - +7.3
+     - +3.3
    * - FF (ps)
-     - +8.9
-     - -28.7
-     - +13.1
-     - -1.8
-     - +5.4
-     - -21.8
-     - -0.6
-     - -24.3
+     - −24.5
+     - −7.6
+     - −14.3
+     - −0.4
+     - −6.9
+     - −7.5
+     - −7.9
+     - −6.4
 
 The flat timing of the routed tile alone, with the netlist and parasitics
 of its whole sign-off run as the top, agrees with the sign-off's figures

@@ -201,6 +201,52 @@ placed. The L that follows from it is derived in *Kamsack-ABE floorplan*:
 Both outlines are fixed with the RTL and stand in the specification's
 limits as die-area goals.
 
+Cells as placed
+~~~~~~~~~~~~~~~
+
+Layout adds cells to both levels, and the requirements' 345,000 cells
+count the block as placed. The counts below leave out taps and fill, and
+come from ``flow/common/cell_growth.py`` on the routed and recovered tile
+and the routed top of commit 5a120c7 (*Top clock trunk* in ``runs/``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cause
+     - Tile
+     - Top
+   * - synthesis with scan
+     - 42,074
+     - 19,767
+   * - hold buffers
+     - 3,895
+     - 10,234
+   * - design repair (slew, load, long wires)
+     - 0
+     - 10,403
+   * - setup repair, rebuilt logic and removed cells
+     - 1,443
+     - 39
+   * - clock tree, with the top's trunk, taps and pads
+     - 674
+     - 1,236
+   * - port buffers and ties
+     - 500
+     - 727
+   * - as placed
+     - 48,586
+     - 42,406
+
+Two causes carry most of the growth. Hold at FF needs a delay on most scan
+links, where a flop's output drives the next flop's scan input directly
+(2,600 of the tile's hold buffers and about half of the top's), and on the
+spine's hops between stages. The top's buses cross the tiles on M7 between
+the spine stages and run along both legs, and those wires need repeaters
+for slew and load. Neither adds function, and neither can go without
+failing hold or the electrical limits. The block as placed is therefore
+8 x 48,586 + 42,406 = 431,094 cells, 25% over the requirements' estimate,
+and the placed estimate of this specification is about 430,000.
+
 Memories
 --------
 

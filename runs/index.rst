@@ -129,6 +129,17 @@ the figure.
      - top drc 4 markers, then 0
      - tile 7,428, top 6,204 cell um2
 
+   * - `Top clock trunk`_
+     - 5a120c7
+     - kamsack_abe
+     - routed (flow's reading)
+     - +3.10
+     - 0
+     - +11.81
+     - 0
+     - 0
+     - 42,406 cells, 8 tiles within 27 ps of their partners
+
 .. _Tile first synthesis: tile-first-synthesis.rst
 .. _Tile placed and routed: tile-routed.rst
 .. _Top, four core chains: top-four-chains.rst
@@ -138,3 +149,4 @@ the figure.
 .. _Tile leakage recovery: tile-recovered.rst
 .. _Top clock tree and routing: top-routed.rst
 .. _Make signoff from a clean clone: make-signoff.rst
+.. _Top clock trunk: top-clock-trunk.rst
