@@ -153,12 +153,17 @@ on the notch's edges. Every pin lies wholly inside the die, since global
 routing gives no room to a pin shape that would reach into the notch.
 
 The detailed router takes the notch for wide metal of another net, so it
-would mark an end-of-line spacing and a short at every pin that ends on it
-(DRT-9950), although the notch holds no metal and the sign-off's DRC passes
-the pins. While it routes, the die is therefore its bounding box, with the
-notch as an obstruction that leaves a window 0.072 um deep and 0.072 um
-wide on each side in front of every pin's end. The routed DEF keeps the L,
-and the route stage fails if it does not.
+marks an end-of-line spacing and a short at every pin that ends on it,
+526 markers for the 263 stream pins ("violations lie between ports or fixed
+metal and a notch of the die, which counts as an obstruction ... No wire
+mends them", DRT-9950). The notch holds no metal, and the sign-off's DRC
+and routing checks pass these pins. Routing with the notch as an
+obstruction and a window 0.072 um deep and wide in front of each pin's end
+left no marker, but the router then drew M5 wire of one stream net inside
+two windows, 0.036 um from the notch, which the sign-off's routing check
+failed (*Make signoff from a clean clone*, third run). The route stage
+therefore keeps the L as the die and the router's markers stand, listed in
+``signoff/pending``.
 
 Power grid
 ----------

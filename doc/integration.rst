@@ -20,11 +20,6 @@ pins sit beside their tiles on the left, bottom and right edges, as
 M8 and M9 for power only, so the core can route over it on layers above M9
 alone.
 
-Each stream pin ends exactly on the notch's edge. The router block must
-keep its metal of other nets at least 0.072 um from the end of every pin,
-which is the kit's spacing to wide metal on M4 to M7. The block's own wires
-stay inside the L.
-
 Timing at the edge
 ------------------
 

@@ -525,7 +525,8 @@ foreach net $trunk_nets { set_dont_touch [get_nets [$net getName]] }
 # leave a gate's enable on a long wire from a weak driver, so the design
 # is repaired again before timing.
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin [dict get $settings place slew_margin_percent] \
+    -cap_margin [dict get $settings place cap_margin_percent]
 repair_timing -setup {*}$setup_repair_options
 repair_timing -hold -hold_margin [dict get $settings clock hold_margin_ps]
 detailed_placement

@@ -34,7 +34,8 @@ puts "place: [llength $port_buffers] port buffers held"
 
 # electrical repair
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin [dict get $settings place slew_margin_percent] \
+    -cap_margin [dict get $settings place cap_margin_percent]
 detailed_placement
 
 # timing repair

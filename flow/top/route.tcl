@@ -19,6 +19,45 @@ global_route -congestion_report_file $reports/congestion.rpt
 estimate_parasitics -global_routing
 repair_timing -setup {*}$setup_repair_options
 repair_timing -hold -hold_margin [dict get $settings route hold_margin_ps]
+
+# Hold cells on long wires
+# Hold repair can leave a small delay cell driving a long wire, which
+# broke the slew limit at SS by up to 106 ps in sign-off (an HB1xp67 driving
+# 80 um). A hold cell whose net spans more than wire_um becomes a buffer that
+# drives it, and hold is repaired again.
+proc net_span_um {net} {
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        lassign [$iterm getAvgXY] found x y
+        if {!$found} {
+            set box [[$iterm getInst] getBBox]
+            set x [$box xCenter]
+            set y [$box yCenter]
+        }
+        lappend xs $x
+        lappend ys $y
+    }
+    if {[llength $xs] < 2} { return 0 }
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    return [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
+        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+}
+set hold_driver [[ord::get_db] findMaster [dict get $settings route hold_wire_driver]]
+for {set round 1} {$round <= 3} {incr round} {
+    set swapped 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match hold* [$inst getName]] || ![string match HB* [[$inst getMaster] getName]]} continue
+        set net [[$inst findITerm Y] getNet]
+        if {$net eq "NULL" || [net_span_um $net] <= [dict get $settings route hold_wire_um]} continue
+        $inst swapMaster $hold_driver
+        incr swapped
+    }
+    puts "route: round $round, $swapped hold cells on long wires made buffers"
+    if {$swapped == 0} break
+    estimate_parasitics -global_routing
+    repair_timing -hold -hold_margin [dict get $settings route hold_margin_ps]
+}
 detailed_placement
 check_placement
 global_route -start_incremental
@@ -27,92 +66,20 @@ check_antennas -report_file $reports/antenna_global.rpt
 
 # detailed route
 # The router takes the notch for wide metal of another net, flush with the
-# die's edge, and marks an end-of-line spacing and a short at every pin
-# that ends there, although the notch holds no metal. While it routes, the
-# die is its bounding box and the notch an obstruction on every routing
-# layer, with a window in front of each pin's end that is as deep and as
-# wide on each side as the spacing that the router block must keep from
-# the pin. Only the pin's own net can use the window. The L is restored
-# before anything is written.
+# die's edge, and marks an end-of-line spacing and a short at every stream
+# pin that ends there (DRT-9950), although the notch holds no metal. The
+# sign-off's DRC and routing checks pass those pins. A run that routed with
+# the notch as an obstruction and a window at each pin left no marker, but
+# the router then drew two M5 wires in the windows, which the sign-off's
+# routing check failed, so the router's markers at the notch are left.
 set bottom [lindex [split [dict get $settings route signal_layers] -] 0]
 
-# Stretches of low to high that no window covers
-proc uncovered {low high windows} {
-    set stretches {}
-    foreach window [lsort -integer -index 0 $windows] {
-        lassign $window from to
-        if {$from > $low && $low < $high} { lappend stretches [list $low [expr {min($from, $high)}]] }
-        set low [expr {max($low, $to)}]
-    }
-    if {$high > $low} { lappend stretches [list $low $high] }
-    return $stretches
-}
-
 proc route_in_detail {} {
-    global settings outline bottom reports
-    set block [ord::get_db_block]
-    set tech [ord::get_db_tech]
-    set dbu [$tech getDbUnitsPerMicron]
-    set die [$block getDieAreaPolygon]
-    set box [$block getDieArea]
-    set die_x1 [$box xMax]
-    set die_y1 [$box yMax]
-    lassign [dict get $outline notch] notch_x notch_y
-    set notch_x [expr {round($notch_x * $dbu)}]
-    set notch_y [expr {round($notch_y * $dbu)}]
-    set setback [expr {round([dict get $settings route notch_setback_um] * $dbu)}]
-
-    # windows in front of the pins, by layer and edge
-    set windows [dict create]
-    foreach bterm [$block getBTerms] {
-        foreach bpin [$bterm getBPins] {
-            foreach shape [$bpin getBoxes] {
-                set layer [[$shape getTechLayer] getName]
-                if {[$shape yMax] == $notch_y && [$shape xMin] >= $notch_x} {
-                    dict lappend windows $layer,row [list [expr {[$shape xMin] - $setback}] [expr {[$shape xMax] + $setback}]]
-                }
-                if {[$shape xMax] == $notch_x && [$shape yMin] >= $notch_y} {
-                    dict lappend windows $layer,column [list [expr {[$shape yMin] - $setback}] [expr {[$shape yMax] + $setback}]]
-                }
-            }
-        }
-    }
-    if {[dict size $windows] == 0} {
-        error "route: no pins on the notch's inner edges"
-    }
-
-    # notch as an obstruction
-    $block setDieArea [odb::new_Rect [$box xMin] [$box yMin] $die_x1 $die_y1]
-    set obstructions {}
-    foreach layer [$tech getLayers] {
-        if {[$layer getType] ne "ROUTING"} continue
-        set name [$layer getName]
-        set row_windows [expr {[dict exists $windows $name,row] ? [dict get $windows $name,row] : {}}]
-        set column_windows [expr {[dict exists $windows $name,column] ? [dict get $windows $name,column] : {}}]
-        set pieces [list [list [expr {$notch_x + $setback}] [expr {$notch_y + $setback}] $die_x1 $die_y1]]
-        foreach stretch [uncovered $notch_x $die_x1 $row_windows] {
-            lassign $stretch low high
-            lappend pieces [list $low $notch_y $high [expr {$notch_y + $setback}]]
-        }
-        foreach stretch [uncovered [expr {$notch_y + $setback}] $die_y1 $column_windows] {
-            lassign $stretch low high
-            lappend pieces [list $notch_x $low [expr {$notch_x + $setback}] $high]
-        }
-        foreach piece $pieces {
-            lassign $piece x0 y0 x1 y1
-            lappend obstructions [odb::dbObstruction_create $block $layer $x0 $y0 $x1 $y1]
-        }
-    }
-
+    global settings bottom reports
     detailed_route \
         -bottom_routing_layer $bottom \
         -top_routing_layer [dict get $settings route top_layer] \
         -output_drc $reports/drc.rpt
-
-    foreach obstruction $obstructions {
-        odb::dbObstruction_destroy $obstruction
-    }
-    $block setDieArea $die
 }
 route_in_detail
 
