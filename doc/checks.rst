@@ -209,9 +209,9 @@ by up to 54 ps, because they were timed without the routed wires.
      - 116.6 ps
      - 76.2 to 102.8 ps (max fails)
 
-On the routed top of commit 5a120c7 (*Top clock trunk* in ``runs/``) the
+On the routed top of commit a0030dd (*Top clock trunk* in ``runs/``) the
 tiles' port registers stand from their partners as below, and all tiles'
-registers spread over 173.2 ps at SS and 107.3 ps at FF from the root. Every
+registers spread over 178.3 ps at SS and 105.7 ps at FF from the root. Every
 tile passes at both corners.
 
 .. list-table::
@@ -227,23 +227,23 @@ tile passes at both corners.
      - 6
      - 7
    * - SS (ps)
-     - +15.1
-     - +7.3
-     - +12.9
-     - +18.6
-     - +7.0
-     - +8.4
-     - +7.3
-     - +3.3
+     - +25.2
+     - +10.2
+     - +15.0
+     - +10.9
+     - +6.8
+     - +2.0
+     - +8.3
+     - +5.4
    * - FF (ps)
-     - −24.5
-     - −7.6
-     - −14.3
-     - −0.4
-     - −6.9
-     - −7.5
+     - −18.5
      - −7.9
-     - −6.4
+     - −12.7
+     - −8.9
+     - −7.5
+     - −7.4
+     - −8.1
+     - −7.2
 
 The flat timing of the routed tile alone, with the netlist and parasitics
 of its whole sign-off run as the top, agrees with the sign-off's figures

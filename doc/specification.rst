@@ -207,7 +207,7 @@ Cells as placed
 Layout adds cells to both levels, and the requirements' 345,000 cells
 count the block as placed. The counts below leave out taps and fill, and
 come from ``flow/common/cell_growth.py`` on the routed and recovered tile
-and the routed top of commit 5a120c7 (*Top clock trunk* in ``runs/``).
+and the routed top of commit a0030dd (*Top clock trunk* in ``runs/``).
 
 .. list-table::
    :header-rows: 1
@@ -220,32 +220,35 @@ and the routed top of commit 5a120c7 (*Top clock trunk* in ``runs/``).
      - 19,767
    * - hold buffers
      - 3,895
-     - 10,234
+     - 10,558
    * - design repair (slew, load, long wires)
      - 0
-     - 10,403
+     - 7,606
    * - setup repair, rebuilt logic and removed cells
      - 1,443
-     - 39
+     - 6,408
    * - clock tree, with the top's trunk, taps and pads
      - 674
-     - 1,236
+     - 1,264
    * - port buffers and ties
      - 500
      - 727
    * - as placed
      - 48,586
-     - 42,406
+     - 46,330
 
-Two causes carry most of the growth. Hold at FF needs a delay on most scan
-links, where a flop's output drives the next flop's scan input directly
-(2,600 of the tile's hold buffers and about half of the top's), and on the
-spine's hops between stages. The top's buses cross the tiles on M7 between
-the spine stages and run along both legs, and those wires need repeaters
-for slew and load. Neither adds function, and neither can go without
-failing hold or the electrical limits. The block as placed is therefore
-8 x 48,586 + 42,406 = 431,094 cells, 25% over the requirements' estimate,
-and the placed estimate of this specification is about 430,000.
+Three causes carry most of the growth. Hold at FF needs a delay on most
+scan links, where a flop's output drives the next flop's scan input
+directly (2,600 of the tile's hold buffers and about half of the top's),
+and on the spine's hops between stages. The top's buses cross the tiles on
+M7 between the spine stages and run along both legs, and those wires need
+repeaters for slew and load, with 20% of the slew limit kept in hand
+because routed wires come out slower than placement estimates them. Setup
+repair at placement then sizes and buffers the top's paths through those
+repeaters. None adds function, and none can go without failing hold, the
+electrical limits or setup. The block as placed is therefore
+8 x 48,586 + 46,330 = 435,018 cells, 26% over the requirements' estimate,
+and the placed estimate of this specification is about 435,000.
 
 Memories
 --------

@@ -140,6 +140,17 @@ the figure.
      - 0
      - 42,406 cells, 8 tiles within 27 ps of their partners
 
+   * - `Top clock trunk`_, final layout
+     - a0030dd
+     - kamsack_abe
+     - routed, partial sign-off
+     - +34.9 (sign-off)
+     - 0
+     - +12.5 (sign-off)
+     - 0
+     - 526 router markers at the notch, sign-off routing clean
+     - 46,330 cells, tiles +2.0 to +25.2 ps at SS
+
 .. _Tile first synthesis: tile-first-synthesis.rst
 .. _Tile placed and routed: tile-routed.rst
 .. _Top, four core chains: top-four-chains.rst

@@ -200,9 +200,51 @@ comes more than about 3 ps late at FF. Setup repair before detailed routing
 added 19,317 buffers in one run of this series before the router's own
 option (``tools/router_options.tcl``) kept it to the failing paths.
 
-Not run here
+Final layout
 ------------
 
+The third make signoff run failed two checks on the layout of commit
+8b66c15. Seven pins broke the 320 ps slew limit at SS, the worst an
+HB1xp67 hold cell driving 80 um into stage 4 (0.426 ns), the rest repair
+buffers on long nets at up to 0.354 ns. And the router had drawn M5 wire of
+s_axis_tdata[186] inside two of the notch windows, 0.036 um from the notch,
+which the routing check failed.
+
+Commit a0030dd keeps 20% of the slew limit and 10% of the capacitance
+limit in hand in design repair, turns a hold cell whose net spans over
+30 um into a BUFx2 after hold repair at route (8 cells, then 672 more hold
+buffers), and routes with the L as the die again, which brings the router's
+526 notch markers back (row ``route_drc_top``). A partial sign-off of that
+layout (every check that gives a figure) passed electrical (13 of 13),
+routing (6 of 6) and slack (36 of 36), with setup +34.9 ps and hold
++12.5 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - a0030dd
+   * - core_clk register arrival at SS, ps
+     - 557.7 to 744.3, mean 658.2
+   * - core_clk register arrival at FF, ps
+     - 307.4 to 421.5, mean 369.1
+   * - core_clk and fabric_clk clock buffers
+     - 1,110 and 154
+   * - setup WNS and worst hold, route stage
+     - +12.79 and +12.38 ps
+   * - setup WNS and worst hold, sign-off
+     - +34.9 ps at SS and +12.5 ps at FF
+   * - tile clock ports at SS
+     - +2.0 to +25.2 ps (tile 0 the largest)
+   * - tile clock ports at FF
+     - −18.5 to −7.2 ps
+   * - cells without fill and taps
+     - 46,330
+
+The slew margin moved cells from design repair (7,606) to setup repair at
+placement (6,415 buffers), which now sizes and buffers every path at once
+there, and the hold buffers rose to 10,558. The top thus holds 46,330
+cells, 3,924 more than at 5a120c7, the price of meeting the slew limit on
+routed wires.
+
 The whole sign-off of this layout is in *Make signoff from a clean clone*.
-Flat timing needs that run's extracted tiles and was not run on these
-stages.
