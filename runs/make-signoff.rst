@@ -124,3 +124,37 @@ repeat the first run's figures.
 
 The levels check was still N/A, since this clone's configuration predates
 commit 753884a.
+
+Third run
+---------
+
+A clean clone at commit 8b66c15, the first with the clock trunk, ran
+``make signoff`` at 4 threads from an empty build folder, beside a CI run
+and other work. The tile's flow and sign-off repeat the earlier figures.
+The top's sign-off took about 95 minutes, drc 4,859 s of it.
+
+.. code-block:: text
+
+    signoff: kab_tile: SIGNOFF PASS kab_tile: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
+    signoff: kamsack_abe: SIGNOFF FAIL kamsack_abe (not signed off): 26 passed; failed: routing, electrical, record; not applicable: lock, frozen, antenna, rebuilt, faults
+
+Every project check passed: scan and four-state runs at both levels, Vt
+mix, utilization, the clock-port check (all eight tiles at both corners)
+and flat timing (func: setup +12.35 ps at SS, hold +7.76 ps at FF; shift:
+setup +470.49 ps, hold +7.76 ps), which no longer counts the reset
+synchronizers as unconstrained. The levels check was judged and passed.
+The top failed three checks::
+
+    fail slew/func/SS: 14 pins over; worst g_spine[4].u_stage.bc_v_out[14]$_DFF_P_/D 0.4257 ns (at most 0.32), hold103752/Y 0.4189 ns (at most 0.32)
+    fail rules/Metal_Spacing/M5: 2 in .../routing/violations.txt: obstruction: and ... s_axis_tdata[186] at 154.236 202.140 um
+    fail setup_slack_ns: 0.014142, recorded as 0.043755 (within 0.018)
+
+The slew misses came from an HB1xp67 hold cell driving 80 um and from
+repair buffers that design repair had left at the limit on placement
+estimates. The routing markers came from the notch windows of the route
+stage, where the router drew M5 wire 0.036 um from the notch. The record
+held the stock tree's figures. Commit a0030dd answers all three (*Top clock
+trunk*, final layout), and bbfa96c records the new layout's figures. Other
+figures of this run: setup +14.1 ps, hold +9.6 ps at FF, power 172.8 mW,
+IR drop 1.67%, register clock latency 664 ps at SS, skew at the registers
+92 ps.
