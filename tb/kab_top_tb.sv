@@ -4,8 +4,8 @@
 module kab_top_tb;
   import kab_pkg::*;
 
-  localparam int POOL_ENTRIES = 2048;
-  localparam int EXPECT_ENTRIES = 8192;
+  localparam int POOL_ENTRIES = 4096;
+  localparam int EXPECT_ENTRIES = 16384;
   localparam int TEMPLATE_ENTRIES = 64;
   localparam int OP_ENTRIES = 2048;
   localparam int MAGIC = 32'h4B41_4243;
@@ -29,6 +29,7 @@ module kab_top_tb;
   localparam logic [3:0] OP_READY = 4'd8;
   localparam logic [3:0] OP_DRAIN = 4'd9;
   localparam logic [3:0] OP_CHECK_CLEAR = 4'd10;
+  localparam logic [3:0] OP_CASES = 4'd11;
   localparam logic [3:0] OP_END = 4'd15;
 
   localparam int TLAST_EARLY = 1;
@@ -475,10 +476,26 @@ module kab_top_tb;
             fail($sformatf("core cycle %0d: out_error is set after the CONFIG that followed a reset",
                            core_cycle));
         end
+        OP_CASES: check_main_cases(op);
         default: fail($sformatf("unknown op %h in the case file", op));
       endcase
     end
     idle_stream();
+  endtask
+
+  // The further case files are placed after the main files' entries, so
+  // they hold only while the main files are the ones they were made from.
+  task automatic check_main_cases(logic [63:0] op);
+    int          pool_count = int'(op[15:0]);
+    int          template_count = int'(op[23:16]);
+    logic [31:0] checksum = '0;
+    for (int i = 1; i <= pool_count; i++) checksum ^= pool[i][31:0];
+    if (checksum !== op[55:24] || templates[1 + template_count][31:0] !==
+        templates[template_count][31:0] + templates[template_count][63:32]) begin
+      $error("further case files for test %s are stale: run tests/cases/top/more_cases.py", test);
+      $display("BENCH FAIL");
+      $finish;
+    end
   endtask
 
   // wait for every required beat, then watch the idle link a while
@@ -495,7 +512,9 @@ module kab_top_tb;
   endtask
 
   initial begin
-    int rate;
+    int    rate;
+    string more_ops;
+    int    more_file;
 
     if (!$value$plusargs("test=%s", test)) test = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
@@ -511,6 +530,9 @@ module kab_top_tb;
       $display("BENCH FAIL");
       $finish;
     end
+    $readmemh("tests/cases/top/more_pool.hex", pool);
+    $readmemh("tests/cases/top/more_expect.hex", expect_beats);
+    $readmemh("tests/cases/top/more_templates.hex", templates);
 
     // both resets from power-up
     core_rst_n = 1'b0;
@@ -525,6 +547,20 @@ module kab_top_tb;
     apply_reset(RESET_CORE | RESET_FABRIC);
 
     run_ops();
+
+    // further ops of some runs, from their own case file
+    more_ops = {"tests/cases/top/more_", test, ".hex"};
+    more_file = $fopen(more_ops, "r");
+    if (more_file != 0) begin
+      $fclose(more_file);
+      $readmemh(more_ops, ops);
+      if (ops[0] !== 64'(MAGIC) || ops[1][63:60] != OP_CASES) begin
+        $error("%s does not begin with the check of the main case files", more_ops);
+        $display("BENCH FAIL");
+        $finish;
+      end
+      run_ops();
+    end
     drain();
 
     close_current();
