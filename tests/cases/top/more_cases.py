@@ -124,6 +124,23 @@ def main():
     cases.check_job(job, ops[1:])
     more = {"jobs": [base] + ops + [op(gen_cases.OP_DRAIN)]}
 
+    # An abort while group 0 of two is issuing keys, with a job on another
+    # block right after it. The abort should fall inside a key, which then
+    # finishes before the group stops, and these gaps put it at slices 2, 5
+    # and 1 of a key at the bench's default clock phase.
+    aborted = cases.job(22.0, 0.1, False, [6], [1, 13], [64, 72])
+    following = cases.job(35.0, 0.2, False, [9], [16], [8])
+    ops = [op(gen_cases.OP_READY, gen_cases.READY_HIGH)]
+    for gap in (302, 304, 307):
+        ops += [job_marker(aborted, next_instance())]
+        for token in aborted.packet_order()[:-1]:
+            ops += [cases.packet_ops(aborted, token)]
+        ops += [op(gen_cases.OP_GAP, gap)]
+        ops += [cases.packet_ops(aborted, ("q", 0, 1), gen_cases.TLAST_EARLY, 1)]
+        ops += cases.job_ops(following, next_instance(), after_abort=True)
+        ops += [op(gen_cases.OP_DRAIN)]
+    more["tlast_errors"] = [base] + ops
+
     assert len(cases.pool) < 4096 and len(cases.expect) < 16384 and len(cases.templates) < 64
     write_tail("more_pool.hex", 256, cases.pool, len(pool))
     write_tail("more_expect.hex", 64, cases.expect, len(expect))
