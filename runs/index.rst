@@ -151,6 +151,17 @@ the figure.
      - 526 router markers at the notch, sign-off routing clean
      - 46,330 cells, tiles +2.0 to +25.2 ps at SS
 
+   * - `Make signoff from a clean clone`_, fourth run
+     - a0030dd
+     - both
+     - GDS, whole sign-off, SIGNOFF PASS at both levels
+     - tile +25.2, top +34.9
+     - 0
+     - tile +7.75, top +12.5
+     - 0
+     - 0 in the sign-off
+     - tile 7,428, top 7,231 cell um2
+
 .. _Tile first synthesis: tile-first-synthesis.rst
 .. _Tile placed and routed: tile-routed.rst
 .. _Top, four core chains: top-four-chains.rst

@@ -158,3 +158,84 @@ trunk*, final layout), and bbfa96c records the new layout's figures. Other
 figures of this run: setup +14.1 ps, hold +9.6 ps at FF, power 172.8 mW,
 IR drop 1.67%, register clock latency 664 ps at SS, skew at the registers
 92 ps.
+
+Fourth run
+----------
+
+A clean clone at commit a0030dd ran ``make signoff`` at 4 threads from an
+empty build folder. Before the top's sign-off reached its record check, the
+clone took bbfa96c, which records this layout's figures in
+``runs/signoff.csv`` from a partial run on the same layout built in the
+main checkout. The tile's sign-off took about 20 minutes and the top's
+about 80, drc 4,369 s of it. Both levels pass, and so does every project
+check.
+
+.. code-block:: text
+
+    signoff: kab_tile: SIGNOFF PASS kab_tile: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
+    signoff: kamsack_abe: SIGNOFF PASS kamsack_abe: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+    signoff: scan-tile: pass
+    signoff: scan-top: pass
+    signoff: xcheck-tile: pass
+    signoff: xcheck-top: pass
+    signoff: vt-mix-tile: pass
+    signoff: vt-mix-top: pass
+    signoff: utilization-tile: pass
+    signoff: utilization-top: pass
+    signoff: tile-clock-ports: pass
+    signoff: flat-timing: pass
+    signoff: every level and check passed
+
+The levels check was judged and passed (1 of 1), and the record check
+compared 17 figures. The lock check is N/A here, since a clone has no
+``../shared`` beside it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - kab_tile
+     - kamsack_abe
+   * - setup WNS, func at SS
+     - +25.2 ps
+     - +34.9 ps
+   * - worst hold at FF, func and shift
+     - +7.75 ps
+     - +12.5 ps
+   * - setup WNS, shift at SS
+     - +5,703 ps
+     - +486.4 ps
+   * - flat timing, func (setup at SS, hold at FF)
+     - −
+     - +12.35 ps, +7.81 ps
+   * - flat timing, shift (setup at SS, hold at FF)
+     - −
+     - +478.20 ps, +7.81 ps
+   * - clock latency and skew at the registers, SS
+     - 239.5 ps, 24.3 ps
+     - 665.7 ps, 107.1 ps
+   * - port skew
+     - 9.5 ps
+     - 31.2 ps
+   * - cells, sign-off's count (synthesis, placed)
+     - 42,074, 48,586
+     - 19,745, 46,308
+   * - power at the workload (TT)
+     - 13.46 mW
+     - 173.4 mW
+   * - static IR drop
+     - 0.17%
+     - 1.55%
+   * - router and drc markers
+     - 0 and 0
+     - 0 and 0 in the sign-off; the router's own report keeps 526 at the notch
+
+The tiles' clock ports stand at +2.0 to +25.2 ps from their partners at SS
+and −18.5 to −7.2 ps at FF. The top's hold kept 12.5 ps against 8.28 ps at
+the route stage of the stock tree, and 0.06 ps in the second run. Flat
+timing keeps 0 constraint gaps in every session.
+
+The testbench took two commits after this run (08b1786, 7625364), which add
+stimulus for three surviving control mutants. On this layout the new bench
+passed gatesim (20 of 20) and bench (14 of 14) in a partial run, and the
+mutant check with it gave 29 of 30 and 20 of 20.
