@@ -82,7 +82,7 @@ proc cell_slack_ps {name} {
 
 # A swap also changes the load on the cells that drive the swapped one, so
 # their outputs are judged with it.
-proc swap_slack_ps {name} {
+proc swap_pins {name} {
     set pins [get_pins -of_objects [get_cells $name]]
     foreach input [get_pins -of_objects [get_cells $name] -filter "direction==input"] {
         set net [get_nets -quiet -of_objects $input]
@@ -90,7 +90,19 @@ proc swap_slack_ps {name} {
             lappend pins {*}[get_pins -quiet -of_objects $net -filter "direction==output"]
         }
     }
-    return [worst_slack_ps $pins]
+    return $pins
+}
+
+# Start, end and slack of the worst path at one corner, optionally through
+# some pins
+proc worst_path {delay scene args} {
+    set ends [find_timing_paths -path_delay $delay -scenes $scene -group_path_count 1 -sort_by_slack {*}$args]
+    if {[llength $ends] == 0} {
+        return {}
+    }
+    set end [lindex $ends 0]
+    return [list [get_full_name [get_property $end startpoint]] [get_full_name [get_property $end endpoint]] \
+        [expr {[$end slack] * 1e12}]]
 }
 
 # starting point
@@ -131,19 +143,30 @@ set candidates [lsort -real -decreasing -index 3 $candidates]
 set setup_margin [dict get $settings recover setup_margin_ps]
 set hold_floor [expr {min([dict get $before hold], [dict get $settings recover hold_margin_ps])}]
 
+# Every path that a swap took below the margin at SS is kept for the report.
+set reopened {}
+set taken_back [dict create]
+
 proc try_batch {batch target setup_margin hold_floor} {
+    global reopened taken_back
     set kept {}
     foreach candidate $batch {
         lassign $candidate name stem flavor
         replace_cell $name $stem$target
-        if {[swap_slack_ps $name] < $setup_margin} {
+        set pins [swap_pins $name]
+        if {[worst_slack_ps $pins] < $setup_margin} {
+            lappend reopened [list {*}[worst_path max slow -through $pins] "$name kept at $flavor"]
             replace_cell $name $stem$flavor
+            dict set taken_back $name $flavor
         } else {
             lappend kept $candidate
         }
     }
     if {[setup_ps] < $setup_margin || [hold_ps] < $hold_floor} {
         puts [format "batch of %d undone at setup %.2f ps, hold %.2f ps" [llength $batch] [setup_ps] [hold_ps]]
+        if {[setup_ps] < $setup_margin} {
+            lappend reopened [list {*}[worst_path max slow] "batch of [llength $batch] undone"]
+        }
         foreach candidate $kept {
             lassign $candidate name stem flavor
             replace_cell $name $stem$flavor
@@ -191,9 +214,41 @@ set after [figures $block $reports after]
 report_checks -path_delay max -group_path_count 20 -scenes slow > $reports/setup_paths.txt
 report_checks -path_delay min -group_path_count 20 -scenes fast > $reports/hold_paths.txt
 
+# Reopened paths by endpoint, worst first, each with its worst reading
+# while swapped and how it was held
+set worst_by_end [dict create]
+foreach entry $reopened {
+    if {[llength $entry] != 4} continue
+    lassign $entry start end slack action
+    if {![dict exists $worst_by_end $end] || $slack < [lindex [dict get $worst_by_end $end] 1]} {
+        dict set worst_by_end $end [list $start $slack $action]
+    }
+}
+set rows {}
+dict for {end entry} $worst_by_end {
+    lassign $entry start slack action
+    lappend rows [list $end $start $slack $action]
+}
+set rows [lsort -real -increasing -index 2 $rows]
+set channel [open $reports/reopened_paths.txt w]
+puts $channel [format "%-9s  %-60s  %-60s  %s" "slack ps" endpoint startpoint "held by"]
+foreach row $rows {
+    lassign $row end start slack action
+    puts $channel [format "%9.2f  %-60s  %-60s  %s" $slack $end $start $action]
+}
+close $channel
+
+# A cell taken back once may have gone through on a later try.
+set still_back 0
+foreach name [dict keys $taken_back] {
+    if {![string match *_$target [[[$block findInst $name] getMaster] getName]]} {
+        incr still_back
+    }
+}
+
 set summary [open $reports/summary.txt w]
 puts $summary "candidates [llength $candidates], clock cells kept $clock_cells"
-puts $summary "swapped $swapped, batches undone $undone, refused alone [llength $refused]"
+puts $summary "swapped $swapped, taken back alone $still_back, batches undone $undone, refused alone [llength $refused]"
 puts $summary [format "%-22s %12s %12s" figure before after]
 foreach flavor {R L SL} {
     puts $summary [format "%-22s %12d %12d" "cells $flavor" \
@@ -203,5 +258,14 @@ foreach {key label} {setup "setup WNS SS (ps)" tns "setup TNS SS (ps)" hold_fast
         hold "hold, every corner (ps)" \
         leakage_ss "leakage SS (uW)" leakage_tt "leakage TT (uW)"} {
     puts $summary [format "%-22s %12.2f %12.2f" $label [dict get $before $key] [dict get $after $key]]
+}
+set cells [tcl::mathop::+ {*}[dict values [dict get $after counts]]]
+puts $summary [format "Vt mix after: R %.1f%%, L %.1f%%, SL %.1f%% of %d cells" \
+    [expr {100.0 * [dict get $after counts R] / $cells}] [expr {100.0 * [dict get $after counts L] / $cells}] \
+    [expr {100.0 * [dict get $after counts SL] / $cells}] $cells]
+puts $summary "paths taken below the setup margin of $setup_margin ps at SS: [llength $rows] endpoints"
+foreach row [lrange $rows 0 14] {
+    lassign $row end start slack action
+    puts $summary [format "  %8.2f  %s -> %s, %s" $slack $start $end $action]
 }
 close $summary
