@@ -43,12 +43,15 @@ ci:
 SIGNOFF_CHECKS := scan-tile scan-top xcheck-tile xcheck-top vt-mix-tile vt-mix-top \
 	utilization-tile utilization-top tile-clock-ports flat-timing
 SIGNOFF_LOG := build/signoff_all.log
+# SIGNOFF_FLAGS=--release runs each level's whole sign-off against the
+# release bars
+SIGNOFF_FLAGS ?=
 
 signoff:
 	@mkdir -p build; : > $(SIGNOFF_LOG); failed=""; \
 	$(MAKE) --no-print-directory tile-gds tile-views top-gds top-sram-views || failed="$$failed flow"; \
 	for level in kab_tile kamsack_abe; do \
-		$(SIGNOFF) signoff/$$level.toml 2>&1 | tee build/signoff_$$level.log; \
+		$(SIGNOFF) signoff/$$level.toml $(SIGNOFF_FLAGS) 2>&1 | tee build/signoff_$$level.log; \
 		verdict=$$(tail -n 1 build/signoff_$$level.log); \
 		echo "signoff: $$level: $$verdict" >> $(SIGNOFF_LOG); \
 		case "$$verdict" in "SIGNOFF PASS"*) ;; *) failed="$$failed $$level";; esac; \

@@ -4,12 +4,12 @@
 CHECKS := build/checks
 CHECK_CASES := tests/cases/checks
 
-# The top's routed views once they exist, its placed ones until then
-latest = $(firstword $(wildcard $(1)) $(2))
+# The top's latest views: recovered, routed or placed, whichever exists first
+latest = $(firstword $(wildcard $(1) $(2)) $(3))
 
 # Vt mix
 VT_MIX_TILE_NETLIST ?= $(TILE)/recover/recovered.v
-VT_MIX_TOP_NETLIST ?= $(call latest,$(TOP)/route/routed.v,$(TOP)/place/placed.v)
+VT_MIX_TOP_NETLIST ?= $(call latest,$(TOP)/recover/recovered.v,$(TOP)/route/routed.v,$(TOP)/place/placed.v)
 VT_MIX_TOP_MACROS := kab_tile $(TOP_MACROS)
 
 .PHONY: vt-mix-tile vt-mix-top
@@ -21,7 +21,7 @@ vt-mix-top:
 
 # utilization
 UTILIZATION_TILE_DEF ?= $(TILE)/recover/recovered.def
-UTILIZATION_TOP_DEF ?= $(call latest,$(TOP)/route/routed.def,$(TOP)/place/placed.def)
+UTILIZATION_TOP_DEF ?= $(call latest,$(TOP)/recover/recovered.def,$(TOP)/route/routed.def,$(TOP)/place/placed.def)
 
 .PHONY: utilization-tile utilization-top
 utilization-tile:
@@ -53,7 +53,7 @@ CLOCK_PORTS_LEVEL_LIBS = $(TILE_LIBS_$(call uppercase,$(1)))
 CLOCK_PORTS_LEVEL_SDC = $(TILE)/views/kab_tile_views.sdc
 CLOCK_PORTS_LEVEL_CLOCK := clk
 else
-CLOCK_PORTS_DB ?= $(call latest,$(TOP)/route/routed.odb,$(TOP)/clock_tree/clock_tree.odb)
+CLOCK_PORTS_DB ?= $(call latest,$(TOP)/recover/recovered.odb,$(TOP)/route/routed.odb,$(TOP)/clock_tree/clock_tree.odb)
 CLOCK_PORTS_LEVEL_LEFS = $(TOP_LEFS)
 CLOCK_PORTS_LEVEL_LIBS = $(call asap7_libs,$(TILE_CORNER_NAME_$(1)),$(TOP_SYNTH_VT)) $(TOP_MACRO_LIBS) \
 	$(TILE)/views/$(1)/kab_tile_$(TILE_CORNER_NAME_$(1)).lib

@@ -11,8 +11,8 @@ ROUTE_REPORT := flow/common/route_report.tcl
 # fails on it.
 TILE_GATE_IN ?= $(TILE)/recover/recovered.odb
 TILE_GATE_DRC ?= $(TILE)/route/drc.rpt
-TOP_GATE_IN ?= $(TOP)/route/routed.odb
-TOP_GATE_DRC ?= $(dir $(TOP_GATE_IN))drc.rpt
+TOP_GATE_IN ?= $(TOP)/recover/recovered.odb
+TOP_GATE_DRC ?= $(TOP)/route/drc.rpt
 
 .PHONY: tile-route-gate top-route-gate gate-selftest
 tile-route-gate:

@@ -120,20 +120,20 @@ TOP_TILE_LIB_TYPICAL := $(TILE)/views/typical/kab_tile_TT.lib
 
 .PHONY: top-recover
 top-recover: top-route
-	$(STAGE) $(TOP)/recover --inputs $(TOP)/route/routed.odb flow/top/recover.tcl $(TOP)/settings.tcl \
-		$(TOP_SDC_FUNC) --outputs recovered.odb recovered.def recovered.v summary.txt -- env $(TOP_LAYOUT_ENV) \
+	$(STAGE) $(TOP)/recover --inputs $(TOP)/route/routed.odb flow/top/recover.tcl $(TOP_LAYOUT_COMMON) \
+		$(TOP_TILE_LIB_FAST) $(TOP_TILE_LIB_TYPICAL) --outputs recovered.odb recovered.def recovered.v summary.txt -- env $(TOP_LAYOUT_ENV) \
 		$(TOP_FAST_ENV) FLOW_LIBS_TYPICAL="$(TOP_LIBS_TYPICAL) $(TOP_MACRO_LIBS) $(TOP_TILE_LIB_TYPICAL)" \
 		FLOW_IN=$(TOP)/route/routed.odb FLOW_OUT=$(TOP)/recover $(ROUTER) flow/top/recover.tcl
 	@cat $(TOP)/recover/summary.txt
 
-# GDS: the top's own cells and the tile's GDS under the routed DEF. The
+# GDS: the top's own cells and the tile's GDS under the recovered DEF. The
 # SRAMs have no layout in the kit and stay empty cells.
 TOP_GDS := $(TILE_GDS) $(TILE)/gds/kab_tile.gds
 
-top-gds: top-route tile-gds
-	$(STAGE) $(TOP)/gds --inputs $(TOP)/route/routed.def flow/common/gds_merge.py $(TILE)/gds/kab_tile.gds \
+top-gds: top-recover tile-gds
+	$(STAGE) $(TOP)/gds --inputs $(TOP)/recover/recovered.def flow/common/gds_merge.py $(TILE)/gds/kab_tile.gds \
 		--outputs kamsack_abe.gds -- klayout -zz -r flow/common/gds_merge.py -rd tech=$(PLATFORM)/KLayout/asap7.lyt \
-		-rd lefs="$(TOP_LEFS)" -rd cells="$(TOP_GDS)" -rd def=$(TOP)/route/routed.def \
+		-rd lefs="$(TOP_LEFS)" -rd cells="$(TOP_GDS)" -rd def=$(TOP)/recover/recovered.def \
 		-rd out=$(TOP)/gds/kamsack_abe.gds -rd allow_empty="fakeram.* fakeregfile.*"
 
 # Pictures of the whole L and of the corner region
@@ -142,20 +142,20 @@ top-picture: top-place
 		--outputs placed.png corner.png -- env FLOW_LEFS="$(TOP_LEFS)" FLOW_DEF=$(TOP)/place/placed.def \
 		FLOW_OUTLINE=$(TOP)/outline/outline.tcl FLOW_OUT=$(TOP)/picture $(VIEWER) flow/top/picture.tcl
 
-top-picture-routed: top-route
-	$(STAGE) $(TOP)/picture_routed --inputs $(TOP)/route/routed.def flow/common/picture.tcl \
-		--outputs routed.png -- env FLOW_LEFS="$(TOP_LEFS)" FLOW_DEF=$(TOP)/route/routed.def \
+top-picture-routed: top-recover
+	$(STAGE) $(TOP)/picture_routed --inputs $(TOP)/recover/recovered.def flow/common/picture.tcl \
+		--outputs routed.png -- env FLOW_LEFS="$(TOP_LEFS)" FLOW_DEF=$(TOP)/recover/recovered.def \
 		FLOW_IMAGE=$(TOP)/picture_routed/routed.png $(VIEWER) flow/common/picture.tcl
 
 top-check: top-place
 	python3 flow/check_floorplan.py --level top --settings $(TOP_SETTINGS) --def $(TOP)/place/placed.def \
 		--lef $(TOP_LEFS) --outline $(TOP)/outline/outline.json
 
-# The routed netlist against the RTL, in functional mode. The tile and the
+# The recovered netlist against the RTL, in functional mode. The tile and the
 # macros are compared at their pins, so the tile's RTL stays out and its
 # timing model stands for it on both sides.
-top-equivalence: top-route
-	$(EQUIVALENCE) --top kamsack_abe --netlist $(TOP)/route/routed.v --stages $(TOP)/synth/stages \
+top-equivalence: top-recover
+	$(EQUIVALENCE) --top kamsack_abe --netlist $(TOP)/recover/recovered.v --stages $(TOP)/synth/stages \
 		--folder $(TOP)/equivalence --libs $(TOP_LIBS_SLOW) $(TOP_MACRO_LIBS) $(TOP_TILE_LIB_SLOW) \
 		--rtl $(filter-out %/kab_tile.sv,$(TOP_RTL)) --clock core_clk fabric_clk \
 		--constant scan_en=0 --remove-port scan_out --threads $(THREADS) --budget 1800
@@ -180,4 +180,4 @@ top-sram-views: $(TOP_SRAM_POWER_VIEWS)
 top-early: top-place top-sram-views
 	$(SIGNOFF) signoff/kamsack_abe.toml --early $(TOP)/place/placed.def --out build/signoff_top_early
 
-top-flow: top-place top-global-route top-picture top-route top-gds
+top-flow: top-place top-global-route top-picture top-route top-recover top-gds

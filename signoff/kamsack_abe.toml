@@ -79,5 +79,5 @@ reason = "the reset pins are asynchronous requests, each synchronized in its own
 
 [files]
 synth = "build/top/synth/synth.v"
-def = "build/top/route/routed.def"
+def = "build/top/recover/recovered.def"
 gds = "build/top/gds/kamsack_abe.gds"

@@ -8,7 +8,7 @@ check_design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.l
 # Netlists and sources under test. Each can be pointed at a copy to show
 # that the check fails on it.
 CHECK_TILE_NETLIST ?= build/tile/recover/recovered.v
-CHECK_TOP_NETLIST ?= build/top/route/routed.v
+CHECK_TOP_NETLIST ?= build/top/recover/recovered.v
 XCHECK_TILE_RTL ?= $(call check_design_files,designs/kab_tile.json)
 XCHECK_TOP_RTL ?= $(call check_design_files,designs/kamsack_abe.json)
 
