@@ -9,6 +9,7 @@ include flow/tile.mk
 include tests/checks.mk
 -include flow/checks.mk
 -include flow/gate.mk
+-include flow/pins.mk
 
 .PHONY: help top-signoff-function ci signoff
 help:
