@@ -10,12 +10,14 @@ include tests/checks.mk
 -include flow/checks.mk
 -include flow/gate.mk
 -include flow/pins.mk
+-include flow/handoff.mk
 
 .PHONY: help top-signoff-function ci signoff
 help:
 	@echo "tile:  tile-synth tile-floorplan tile-power-grid tile-scan tile-global-place tile-place"
 	@echo "       tile-picture tile-views tile-check tile-early tile-equivalence tile-signoff-function tile-flow"
 	@echo "top:   top-flow top-check top-early top-equivalence top-signoff-function"
+	@echo "views: handoff"
 	@echo "all:   ci signoff"
 
 # top sign-off of the sources
