@@ -501,32 +501,57 @@ def rst_cell(text):
     return text
 
 
-def print_rst(views, point_text):
-    names = [view["library"] for view in views]
-    keys = merge(views)
-    for direction, kinds, labels in (("input", ("setup", "hold"), ("setup", "hold")),
-                                     ("output", ("min", "max"), ("min clock-to-output", "max clock-to-output"))):
-        indexes = [index for index, key in enumerate(keys) if (key[1] == "input") == (direction == "input")]
-        if not indexes:
-            continue
-        sources = ", ".join(view["path"] for view in views)
-        print(f".. {direction}s at {point_text}, from {sources}")
-        print()
-        print(".. list-table::")
-        print("   :header-rows: 1")
-        print()
-        header = ["Pins", "Clock"] + [f"{label} at {name} (ps)" for name in names for label in labels]
-        for position, text in enumerate(header):
+def corner(view):
+    """The corner that a view's library name ends in, such as SS, or the whole name."""
+    last = view["library"].rsplit("_", 1)[-1]
+    return last if last in ("SS", "TT", "FF") else view["library"]
+
+
+def rst_table(comment, header, lines):
+    print(f".. {comment}")
+    print()
+    print(".. list-table::")
+    print("   :header-rows: 1")
+    print()
+    for cells in [header] + lines:
+        for position, text in enumerate(cells):
             print(f"   {'*' if position == 0 else ' '} - {text}")
-        for index in indexes:
-            row = views[0]["rows"][index]
-            cells = [f"``{row['pins']}``", row["clock"]]
-            for view in views:
-                other = view["rows"][index]
-                cells += [rst_cell(figure(other[kind], view["scale"])) for kind in kinds]
-            for position, text in enumerate(cells):
-                print(f"   {'*' if position == 0 else ' '} - {text}")
-        print()
+    print()
+
+
+def print_rst(views, point_text):
+    names = [corner(view) for view in views]
+    keys = merge(views)
+    sources = ", ".join(view["path"] for view in views)
+    clocks = []
+    for key in keys:
+        if key[2] != "-" and key[2] not in clocks:
+            clocks.append(key[2])
+    for inputs, kinds, labels in ((True, ("setup", "hold"), ("Setup", "Hold")),
+                                  (False, ("min", "max"), ("Min clock-to-output", "Max clock-to-output"))):
+        lines = []
+        for clock in clocks:
+            for index, key in enumerate(keys):
+                if key[2] != clock or (key[1] == "input") != inputs:
+                    continue
+                cells = [f"``{views[0]['rows'][index]['pins']}``", clock]
+                for view in views:
+                    other = view["rows"][index]
+                    cells += [rst_cell(figure(other[kind], view["scale"])) for kind in kinds]
+                lines.append(cells)
+        if lines:
+            header = ["Pins", "Clock"] + [f"{label} at {name} (ps)" for name in names for label in labels]
+            rst_table(f"{'inputs' if inputs else 'outputs'} at {point_text}, from {sources}", header, lines)
+    lines = []
+    for index, clock in enumerate(views[0]["clocks"]):
+        cells = [f"``{clock['pins']}``"]
+        for view in views:
+            other = view["clocks"][index]
+            cells += [rst_cell(figure(other[key], view["scale"])) for key in ("insertion_min", "insertion_max")]
+        lines.append(cells)
+    if lines:
+        header = ["Clock pin"] + [f"{label} at {name} (ps)" for name in names for label in ("Min insertion", "Max insertion")]
+        rst_table(f"clock pins at {point_text}, from {sources}", header, lines)
 
 
 def main():
