@@ -144,8 +144,9 @@ top-picture: top-place
 
 top-picture-routed: top-recover
 	$(STAGE) $(TOP)/picture_routed --inputs $(TOP)/recover/recovered.def flow/common/picture.tcl \
-		--outputs routed.png -- env FLOW_LEFS="$(TOP_LEFS)" FLOW_DEF=$(TOP)/recover/recovered.def \
-		FLOW_IMAGE=$(TOP)/picture_routed/routed.png $(VIEWER) flow/common/picture.tcl
+		--outputs routed.png routed_small.png -- env FLOW_LEFS="$(TOP_LEFS)" FLOW_DEF=$(TOP)/recover/recovered.def \
+		FLOW_IMAGE=$(TOP)/picture_routed/routed.png FLOW_IMAGE_SMALL=$(TOP)/picture_routed/routed_small.png \
+		$(VIEWER) flow/common/picture.tcl
 
 top-check: top-place
 	python3 flow/check_floorplan.py --level top --settings $(TOP_SETTINGS) --def $(TOP)/place/placed.def \

@@ -11,3 +11,8 @@ foreach net [[ord::get_db_block] getNets] {
     }
 }
 save_image -width 1200 $::env(FLOW_IMAGE)
+
+# small copy for the README
+if {[info exists ::env(FLOW_IMAGE_SMALL)]} {
+    save_image -width 480 $::env(FLOW_IMAGE_SMALL)
+}
