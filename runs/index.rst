@@ -162,6 +162,17 @@ the figure.
      - 0 in the sign-off
      - tile 7,428, top 7,231 cell um2
 
+   * - `Leakage recovery at both levels`_
+     - a3dfd60
+     - both
+     - recovered: tile 87.6% RVT, top 96.9% RVT; partial sign-off of the top
+     - tile +20.0 (stage), top +21.3 (sign-off)
+     - 0
+     - tile +8.2 (stage), top +12.5 (sign-off)
+     - 0
+     - −
+     - leakage at SS, own cells: tile 371.7 to 265.3 uW, top 755.5 to 660.6 uW
+
 .. _Tile first synthesis: tile-first-synthesis.rst
 .. _Tile placed and routed: tile-routed.rst
 .. _Top, four core chains: top-four-chains.rst
@@ -172,3 +183,4 @@ the figure.
 .. _Top clock tree and routing: top-routed.rst
 .. _Make signoff from a clean clone: make-signoff.rst
 .. _Top clock trunk: top-clock-trunk.rst
+.. _Leakage recovery at both levels: leakage-recovery.rst
