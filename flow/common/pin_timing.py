@@ -248,6 +248,16 @@ def read_pin(group, templates, point, direction, bus, bit):
     if pin.direction not in ("input", "output", "inout"):
         raise Unreadable(f"pin {name}: direction '{pin.direction}' is not known")
     pin.clock = group.attributes.get("clock") == "true"
+
+    # The timer loads an output with its own pin capacitance on top of the
+    # external load, so the tables are read at that sum.
+    if pin.direction != "input":
+        try:
+            own = float(group.attributes.get("capacitance", "0"))
+        except ValueError:
+            raise Unreadable(f"pin {name}: capacitance '{group.attributes['capacitance']}' is not a number")
+        point = dict(point, total_output_net_capacitance=point["total_output_net_capacitance"] + own)
+
     for child in group.groups:
         if child.kind in PIN_GROUPS_SKIPPED:
             continue
