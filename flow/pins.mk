@@ -1,7 +1,9 @@
 # Timing and places of the pins of both levels, as the integration notes give them
 
 PINS := build/pins
-PIN_TIMING := python3 flow/common/pin_timing.py
+# The views give clock-to-output and insertion at nominal delay, so they are
+# read with the constraints' 5% on-chip variation, as the sign-off times them.
+PIN_TIMING := python3 flow/common/pin_timing.py --ocv 0.05
 PIN_EDGES := python3 flow/common/pin_edges.py
 PIN_CASES := tests/cases/pin_timing
 

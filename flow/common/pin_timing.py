@@ -426,7 +426,15 @@ def figure(value, scale):
     return f"{text} ({bit})" if bit else text
 
 
-def read_view(path, cell_name, clock_slew_ps, data_slew_ps, load_ff):
+def derate(value, factor):
+    if value is None:
+        return None
+    if isinstance(value, tuple):
+        return (value[0] * factor, value[1])
+    return value * factor
+
+
+def read_view(path, cell_name, clock_slew_ps, data_slew_ps, load_ff, ocv):
     library = parse(path)
     time_scale = time_scale_ps(library)
     load_scale = capacitance_scale_ff(library)
@@ -438,8 +446,20 @@ def read_view(path, cell_name, clock_slew_ps, data_slew_ps, load_ff):
         "total_output_net_capacitance": load_ff / load_scale,
     }
     cell, pins = read_cell(library, cell_name, point)
-    return {"path": path, "library": library.name(), "cell": cell, "scale": time_scale,
-            "rows": summarize(pins), "clocks": clock_summary(pins)}
+    rows = summarize(pins)
+    clocks = clock_summary(pins)
+
+    # The views fold the on-chip variation into setup and hold, but give
+    # clock-to-output and insertion at nominal delay and leave their derate
+    # to the timer that reads them.
+    for row in rows:
+        if row["direction"] != "input":
+            row["min"] = derate(row["min"], 1 - ocv)
+            row["max"] = derate(row["max"], 1 + ocv)
+    for clock in clocks:
+        clock["insertion_min"] = derate(clock["insertion_min"], 1 - ocv)
+        clock["insertion_max"] = derate(clock["insertion_max"], 1 + ocv)
+    return {"path": path, "library": library.name(), "cell": cell, "scale": time_scale, "rows": rows, "clocks": clocks}
 
 
 def merge(views):
@@ -571,12 +591,16 @@ def main():
     parser.add_argument("--clock-slew", type=float, default=20.0, help="transition at the clock pins, ps")
     parser.add_argument("--data-slew", type=float, default=20.0, help="transition at the data inputs, ps")
     parser.add_argument("--load", type=float, default=3.0, help="load on each output, fF")
+    parser.add_argument("--ocv", type=float, default=0.0,
+                        help="derate on clock-to-output and insertion, late up and early down, such as 0.05")
     parser.add_argument("--rst", action="store_true", help="print list-tables for the documents")
     args = parser.parse_args()
 
     point_text = f"{args.clock_slew:g} ps clock and {args.data_slew:g} ps data transitions, {args.load:g} fF load"
+    if args.ocv:
+        point_text += f", delays derated by {args.ocv * 100:g}%"
     try:
-        views = [read_view(path, args.cell, args.clock_slew, args.data_slew, args.load) for path in args.views]
+        views = [read_view(path, args.cell, args.clock_slew, args.data_slew, args.load, args.ocv) for path in args.views]
         if len({view["cell"] for view in views}) != 1:
             raise Unreadable("the views hold different cells")
         if args.rst:
