@@ -1,27 +1,267 @@
 Kamsack-ABE integration notes
 =============================
 
-These notes are for the team that places Kamsack-ABE in the compute core.
-They cover what the router and the matrix engine see at the block's edge,
-the views that come with the block and how they are built. The port list,
-the packet formats and the reset sequence are in *Kamsack-ABE interface*.
+Kamsack-ABE sits in each compute core between the core's router and its
+matrix engine. It is an L of 482.112 x 577.152 um whose upper-right notch,
+342.144 x 374.976 um, is left for the router. The router sends the 256-bit
+stream into the notch's two inner edges on ``fabric_clk``, and the matrix
+engine abuts the bottom edge, where the 64-bit output link leaves on
+``core_clk``. The top level (``kamsack_abe``) holds eight copies of one
+hardened tile (``kab_tile``) and 14 SRAM macros. The ports, packet formats
+and reset sequence are in *Kamsack-ABE interface*, and the floorplan behind
+the pin places in *Kamsack-ABE floorplan*.
 
-Placement in the core
----------------------
+These notes are for the core integrator and for the owners of the router
+and the matrix engine. The figures are those of the recovered design, that
+is both levels after their leakage recovery, and each names the run or
+stage and the commit that gave it. The sign-off figures (power, IR drop and
+the mean clock arrival) still come from the last whole run, in which the
+tile was recovered and the top was not. The top's recovery changes only the
+flavor of its own cells outside the clock tree, and in that run all of the
+top's own cells leaked 0.11 mW of its 173.4 mW.
 
-The block is an L. Its upper-right notch, about 45% of the bounding box, is
-left for the core's network router. The stream pins (``s_axis_*``) lie on
-the notch's two inner edges, and the output link (``out_*``) leaves on the
-bottom edge, where the matrix engine abuts. core_clk, core_rst_n, scan_en and
-the top's core chains are on the bottom edge, and fabric_clk, fabric_rst_n
-and the fabric chain on the notch's horizontal inner edge. The tiles' chain
-pins sit beside their tiles on the left, bottom and right edges, as
-*Kamsack-ABE floorplan* lists them. The block routes signals on M1 to M7 and uses
-M8 and M9 for power only, so the core can route over it on layers above M9
-alone.
-
-Timing at the edge
+Placement and pins
 ------------------
+
+The block routes signals on M1 to M7 and uses M8 and M9 for power only, so
+the core can cross it on layers above M9 alone. The LEF abstract's
+obstructions follow the L, so the notch is free for the router. The block
+must be placed so that its bump sites (see `Supplies and bumps`_) land on
+the core grid's bumps.
+
+The pins by edge are below, as ``make pins-top`` lists them from the
+recovered DEF of the top (stage ``top-recover``, commit a3dfd60).
+Positions are along the edge from the die's lower left corner, and the
+exact shapes are in the LEF. Where an edge has two layers, neighbouring pins
+alternate between them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Layers
+     - Pins, in order along the edge
+     - Span (um)
+   * - bottom
+     - M5, M7
+     - ``out_valid``, ``out_ready``, ``out_first``, ``out_error``,
+       ``out_data[63:0]``, ``core_clk``, ``core_rst_n``, ``scan_en``,
+       ``scan_in`` and ``scan_out`` 64 to 69
+     - x 95.676 to 103.548
+   * - bottom, below tiles 4 and 6
+     - M5
+     - ``scan_in`` and ``scan_out`` 32 to 39, then 48 to 55
+     - x 206.124 to 476.172
+   * - notch, horizontal inner edge (y = 202.176)
+     - M5, M7
+     - ``fabric_clk``, ``fabric_rst_n``, ``s_axis_tvalid``, ``s_axis_tlast``,
+       ``s_axis_tdata[255:128]``, ``scan_in[70]``, ``scan_out[70]``
+     - x 141.132 to 166.672
+   * - notch, vertical inner edge (x = 139.968)
+     - M4, M6
+     - ``s_axis_tready``, ``s_axis_tdata[127:0]``
+     - y 203.340 to 227.916
+   * - left, in the channel below each tile of the vertical leg
+     - M4, M6
+     - ``scan_in`` and ``scan_out`` 0 to 31, eight chains a tile
+     - y 203.340 to 482.960
+   * - right, in the channel between the rows
+     - M4, M6
+     - ``scan_in`` and ``scan_out`` 40 to 47, then 56 to 63
+     - y 106.572 to 109.520
+
+Chain ``8t + c`` is chain ``c`` of tile ``t``, as in the interface, so every
+tile's chains stand beside that tile.
+
+Clocks
+------
+
+Both clocks enter at a pin and reach the registers through the block's own
+trees, so the registers see an edge well after the pin does. The timing
+views carry that insertion, and the figures at the pins below count it. The
+integrator should balance the router's registers with the block's
+``fabric_clk`` registers and the matrix engine's with the ``core_clk``
+registers, not with the pins. The budgets in `Timing at the pins`_ assume
+exactly that.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock pin
+     - Period
+     - Insertion at SS (ps)
+     - Insertion at FF (ps)
+     - Mean at the registers, SS and FF (ps)
+   * - ``core_clk``
+     - 900.9 ps
+     - 556.5 to 757.5
+     - 309.5 to 423.0
+     - 665.7, 377.6
+   * - ``fabric_clk``
+     - 1,250 ps
+     - 143.0 to 192.2
+     - 82.9 to 117.6
+     - 198.3, 110.5
+
+The insertion is the range that the views give for the block's clock
+trees, read as described under `Timing at the pins`_. The mean is the sign-off's figure (*Make signoff from a clean clone*, fourth run, at commit a0030dd), taken with the BUFx2
+that the constraints put on every input driving the clock pin, and the
+port budgets below are timed against it. core_clk reaches the
+tiles over a buffered trunk of up to seven buffers, which is why it arrives
+so much later than fabric_clk, which clocks only the stream input at the
+notch.
+
+Timing at the pins
+------------------
+
+The figures come from the top's Liberty views, which ``make handoff``
+(commit d22c9a8) wrote one corner a session from the extracted recovered
+top of commit a3dfd60, with propagated clocks and 5% OCV. ``make pins-top``
+reads them with ``flow/common/pin_timing.py`` at 20 ps transitions on the
+clock and data inputs and 3 fF on each output, which is the load of the
+constraints. Every time is counted from the rising edge at the block's own
+clock pin, and a bus gives its worst bit.
+
+The setup and hold figures are what each input needs at its pin, and the
+clock-to-output figures are when each output may change (min) and when it
+is valid (max). Setup and hold are read at SS and at FF, and a pin must
+meet both corners. An input with setup S and hold H must be stable from S
+before to H after the clock edge at the block's pin, and a negative setup
+means that the input may still change after that edge. The reset pins are
+asynchronous requests and ``scan_en`` is held low in functional mode, so
+their figures bound nothing that the integrator must meet. The scan pins are
+timed as in functional mode, which is stricter than shift.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Clock
+     - Setup at SS (ps)
+     - Hold at SS (ps)
+     - Setup at FF (ps)
+     - Hold at FF (ps)
+   * - ``core_rst_n``
+     - core_clk
+     - −476.0
+     - -
+     - −258.5
+     - -
+   * - ``out_ready``
+     - core_clk
+     - −224.4
+     - 571.9
+     - −118.2
+     - 307.9
+   * - ``scan_in[69:0]``
+     - core_clk
+     - −223.1 (scan_in[42])
+     - 584.3 (scan_in[68])
+     - −155.8 (scan_in[45])
+     - 325.9 (scan_in[68])
+   * - ``fabric_rst_n``
+     - fabric_clk
+     - −77.7
+     - -
+     - −42.4
+     - -
+   * - ``s_axis_tlast``
+     - fabric_clk
+     - 126.9
+     - 80.9
+     - 39.6
+     - 47.1
+   * - ``s_axis_tvalid``
+     - fabric_clk
+     - 243.5
+     - 75.9
+     - 112.9
+     - 44.1
+   * - ``s_axis_tdata[255:0]``
+     - fabric_clk
+     - 121.9 (s_axis_tdata[163])
+     - 52.2 (s_axis_tdata[146])
+     - 33.7 (s_axis_tdata[163])
+     - 51.7 (s_axis_tdata[106])
+   * - ``scan_in[70]``
+     - fabric_clk
+     - 1.1
+     - 87.9
+     - −14.5
+     - 59.7
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Clock
+     - Min clock-to-output at SS (ps)
+     - Max clock-to-output at SS (ps)
+     - Min clock-to-output at FF (ps)
+     - Max clock-to-output at FF (ps)
+   * - ``out_error``
+     - core_clk
+     - 894.4
+     - 1048.8
+     - 476.2
+     - 550.1
+   * - ``out_first``
+     - core_clk
+     - 867.1
+     - 1022.6
+     - 468.5
+     - 543.7
+   * - ``out_valid``
+     - core_clk
+     - 886.7
+     - 1042.9
+     - 476.1
+     - 549.6
+   * - ``out_data[63:0]``
+     - core_clk
+     - 777.5 (out_data[0])
+     - 1137.8 (out_data[33])
+     - 432.1 (out_data[0])
+     - 610.1 (out_data[52])
+   * - ``scan_out[69:0]``
+     - core_clk
+     - 876.4 (scan_out[67])
+     - 1138.5 (scan_out[31])
+     - 466.5 (scan_out[50])
+     - 612.9 (scan_out[47])
+   * - ``s_axis_tready``
+     - fabric_clk
+     - 351.6
+     - 423.4
+     - 177.7
+     - 207.2
+   * - ``scan_out[70]``
+     - fabric_clk
+     - 304.7
+     - 351.1
+     - 168.1
+     - 193.2
+
+Note how late the link's outputs are against the pin. At SS ``out_data`` is
+valid at most 1,137.8 ps after a core_clk edge reaches the block's pin, that
+is 236.9 ps into the next cycle as seen at the pin. A matrix engine whose
+registers were clocked at the pin's time would therefore miss every beat,
+and one clocked with the block's registers, about 666 ps later, takes it
+with room to spare. For the same reason ``out_ready`` must be stable from
+224.4 ps to 571.9 ps after the edge at the pin at SS.
+
+The views fold the 5% on-chip variation into setup and hold, but give
+clock-to-output and insertion at nominal delay for the reader's timer to
+derate. The tables above carry that derate, late delays 5% up and early
+ones 5% down, as the block's sign-off applies it. On the extracted
+recovered top, with the same constraints and transitions, the timer gives
+these figures to within 1.5 ps. A timer that reads the views with ideal clocks takes the block's
+insertion out of every arc, as if the registers were clocked at the pin, so
+the views should be read with propagated clocks.
+
+The interface budgets of *Kamsack-ABE specification* (clocks and interface
+budgets) split each cycle between the block and its neighbours, with the
+neighbours' registers taken at the mean arrival above.
 
 .. list-table::
    :header-rows: 1
@@ -31,29 +271,27 @@ Timing at the edge
      - Budget outside the block
      - Inside the block
    * - ``s_axis_tdata``, ``s_axis_tvalid``, ``s_axis_tlast``
-     - fabric_clk, 1.25 ns
+     - fabric_clk
      - 560 ps input delay
-     - into a port register, 652 ps
+     - 652 ps into a port register
    * - ``s_axis_tready``
      - fabric_clk
      - 560 ps output delay
      - from a register
    * - ``out_data``, ``out_valid``, ``out_first``, ``out_error``
-     - core_clk, 0.9009 ns
+     - core_clk
      - 360 ps output delay
      - from registers
    * - ``out_ready``
      - core_clk
      - 360 ps input delay
-     - to the output register's load enable, 514 ps
+     - 514 ps to the output register's load enable
 
-out_ready is the one input that is not registered at the port. The matrix
-engine must launch it from a register, and the path inside the block is
-timed with the 360 ps budget above.
-
-The two clocks are asynchronous to each other. The resets are asynchronous
-requests, synchronized inside. scan_en is static in functional mode and
-must be held low.
+``out_ready`` is the one input that is not registered at the port, and its
+path into the collector's clock gate is the block's worst setup path:
++34.9 ps at SS in the fourth make signoff run. The matrix engine must launch it from a
+register. Every other port path keeps more, and hold is met at every port
+at SS and FF.
 
 Stream order
 ------------
@@ -61,8 +299,11 @@ Stream order
 Every legal stream runs to its end, but only the order given in the
 interface's sustained workload keeps the tiles busy at two Q groups a pass.
 A sender that cannot follow it should send more groups a pass. The block
-holds s_axis_tready low only while a legal packet waits for its buffer, and
-never for more than one cycle while it discards after an error.
+holds ``s_axis_tready`` low while a legal packet waits for its buffer and
+for at most one cycle while it discards after an error. The one exception
+is a CONFIG that ends a discard while the stream FIFO is full, which waits
+with ``s_axis_tready`` low until the core side has read the entries ahead
+of it.
 
 Resets
 ------
@@ -70,23 +311,199 @@ Resets
 Either reset returns the whole block to idle. The reset pins must be held
 low for the minimum lengths that the interface states, with both clocks
 running. The first beat may be sent in the first cycle in which
-s_axis_tready is high again.
+``s_axis_tready`` is high again.
 
-Power
------
+Threshold voltages and leakage
+------------------------------
 
-The block's grid is fed at the core grid's bump sites on M9, which lie on a
-40 um pitch for each rail. The static drop inside the block, with the macros
-at 4 mW for each 256x128, 3 mW for each 64x256 and 1 mW for each 64x64, is
-held to 1.7% at the top and 0.3% inside a tile, 2% in all.
+Both levels were closed at the slow corner and then moved to RVT by slack
+on the routed database, with setup and hold kept at every corner and in
+both modes (*Leakage recovery at both levels*). The mix below is each
+level's own cells, without taps and fill, from the summaries of the two
+recovery stages, which ran at commit a3dfd60. Leakage is the router's
+reading at each corner on the extracted level.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Cells
+     - RVT
+     - LVT
+     - SLVT
+     - Leakage at SS (uW)
+     - Leakage at TT (uW)
+     - Source
+   * - tile
+     - 48,586
+     - 42,540 (87.6%)
+     - 3,226 (6.6%)
+     - 2,820 (5.8%)
+     - 265.3, was 371.7
+     - 35.3, was 50.8
+     - stage ``tile-recover``, commit a3dfd60
+   * - top, own cells
+     - 46,308
+     - 44,851 (96.9%)
+     - 93 (0.2%)
+     - 1,364 (2.9%)
+     - 660.6, was 755.5
+     - 92.0, was 105.9
+     - stage ``top-recover``, commit a3dfd60
+
+Both levels hold the specification's limits (at most 25% SLVT and at least
+30% RVT). The tile's recovered layout is the same as at commit c133800,
+where its 20 ps setup margin was set (*Tile leakage recovery*). In the top,
+545 of the 661 uW at SS are in the clock tree, whose cells keep the flavor
+that the tree was built and balanced with.
+
+The block's standard cells leak 8 x 265.3 + 660.6 = 2,783 uW at SS and
+8 x 35.3 + 92.0 = 375 uW at TT. The SRAMs' typical views add 1,804.6 uW at
+every corner, an estimate, which brings the block to 4,587 uW at SS.
+
+Power, supplies and IR drop
+---------------------------
+
+Power is read at TT with the activity of each level's sustained workload.
+At the top that is a causal job of three K/V blocks at three Q groups a
+pass, sent in the interface's order, which delivers 1,000 pairs in 1,000
+core cycles. The tile's figure comes from the workload of its own
+testbench.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Power at the workload, TT
+     - Of which
+     - Run
+   * - tile
+     - 13.46 mW
+     - clock 2.59 mW, leakage 0.04 mW
+     - fourth make signoff run, a0030dd
+   * - top
+     - 173.4 mW
+     - own cells 23.8 mW, the eight tiles and 14 SRAMs 149.8 mW
+     - fourth make signoff run, a0030dd
+
+The top's figure counts its own cells from the activity, each tile at its
+own sign-off figure and each SRAM at the specification's 4 mW for a
+256x128, 3 mW for a 64x256 and 1 mW for a 64x64 macro, 42 mW for all 14.
+
+The static drop is shared out between the levels, since the drops add: 1.7%
+for the top and 0.3% inside a tile, 2% in all. Each level was checked with
+ideal supplies at its feed points, the tile at its M6 pins and the top at the
+M9 straps under the bumps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Rail
+     - Static drop
+     - Share of the limit
+     - Worst at
+   * - tile
+     - VDD
+     - 0.166% (1.16 mV)
+     - 0.3%
+     - a leaf clock buffer at (91.2, 21.3) um
+   * - tile
+     - VSS
+     - 0.172% (1.20 mV)
+     - 0.3%
+     - a leaf clock buffer at (80.1, 48.6) um
+   * - top
+     - VDD
+     - 1.348% (9.44 mV)
+     - 1.7%
+     - tile 3, at the top of the vertical leg
+   * - top
+     - VSS
+     - 1.548% (10.8 mV)
+     - 1.7%
+     - a repair buffer at (480.2, 19.4) um, in the lower right corner
+
+The worst drops of both levels add to 0.172 + 1.548 = 1.72% on VSS, inside
+the 2% of each rail. The figures come from the fourth make signoff run, at commit a0030dd.
+
+Supplies and bumps
+~~~~~~~~~~~~~~~~~~
+
+The block has one supply, VDD, and its ground VSS. The SRAMs and every
+tile share them, and there is no power switch or level shifter. The kit's
+corners are SS at 0.63 V and 100 C, TT at 0.70 V and 25 C and FF at 0.77 V
+and 0 C, and the drops above are given against 0.70 V.
+
+The block is fed from the core grid's bumps on M9, which stand on a 40 um
+pitch for each rail. From the die's lower left corner the VDD bumps lie at
+(20 + 40i, 20 + 40j) um and the VSS bumps at (40 + 40i, 40 + 40j) um, so
+the integrator places the block with its lower left corner 20 um below and
+to the left of a VDD bump. The L holds 87 bumps of each rail. Under each
+bump the block has three M9 straps of its rail, 4 um apart, and the feed
+points of the drop check are those straps: 261 for VDD and 256 for VSS,
+since the five VSS bumps at x = 480 um, 2.1 um inside the right edge, have
+only two of their straps on the die. ``flow/top/bumps.py`` writes these
+points from the outline.
+
+The abstract's supply pins, VDD and VSS, are the ends of the grid's straps
+at the die's edges, on M7 at the bottom and top, M8 at the left and right
+and M9 at the bottom and top. The drop check feeds the grid at the bumps
+only.
+
+Estimates
+---------
+
+The kit gives the SRAMs a typical timing view only, with placeholder power,
+and no layout. The top's constraints derate the SRAMs' arcs by 10% and use
+the typical view at every corner. The figures below rest on that and are
+estimates:
+
+* the top's power at the workload, which counts the SRAMs at the
+  specification's figures rather than from a model;
+* the top's static IR drop, which spreads that power over the grid;
+* the top's setup and hold slack on paths into and out of the SRAMs, the
+  K/V read data among them, and the minimum periods of core_clk and
+  fabric_clk that the top's views state, which include those paths;
+* the SRAMs' leakage and the block's leakage with it.
+
+The timing at the pins rests on no SRAM arc. No input reaches an SRAM
+without a register first, no output comes from one, and the clock insertion
+in the views is measured at registers (checked on the recovered top at
+commit a3dfd60). The tile holds no SRAM, so none of its figures is an
+estimate.
 
 Views
 -----
 
-The tile's views are built by make: ``make tile-views`` writes its LEF
-abstract and Liberty timing models for the slow, typical and fast corners,
-each written in a session of its own from an SDC without driving cells,
-and ``make tile-gds`` its GDS, with the routed netlist beside it under
-``build/tile/``. The top's GDS, LEF, Liberty, SPEF and netlist come with its
-routing, which has not been run yet, so the top hands off no views yet.
-None of the views is kept in the repository.
+``make handoff`` collects the views of both levels in ``build/handoff``,
+one folder a level, with a manifest of the commit and each file's sha256.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Tile and top
+   * - GDS
+     - the top's merged with the tile's; the SRAMs stay empty cells, since
+       the kit has no layout for them
+   * - LEF abstract
+     - the top's obstructions cover the L only, so the notch stays free
+   * - Liberty, SS, TT and FF
+     - written one corner a session on the extracted recovered layout with
+       propagated clocks; the top's holds the tile's view of the same corner
+       and the SRAMs' typical views at every corner
+   * - netlist
+     - the recovered netlist
+   * - SPEF
+     - one extraction, which serves all three corners, since the kit has one
+       set of extraction rules
+   * - constraints
+     - func and shift, and the views constraints (func without driving
+       cells) that the Liberty views were written from
+
+The mode constraints take the port budgets from the mean clock arrival
+through the sign-off's SDC helper, which they source. The figures of these
+notes come from the views that ``make handoff`` (commit d22c9a8) wrote from
+the recovered layout of commit a3dfd60. None of the views is kept in the
+repository.

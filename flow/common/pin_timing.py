@@ -291,7 +291,7 @@ def read_pin(group, templates, point, direction, bus, bit):
             if kind == "minimum_period":
                 pin.clock_arcs[kind] = max(tables[key].at(point) for key in tables)
             elif kind == "min_pulse_width":
-                pin.clock_arcs[kind] = {key: tables[key].at(point) for key in tables}
+                continue
             else:
                 if "cell_rise" not in tables:
                     raise Unreadable(f"{where}: no cell_rise table")
