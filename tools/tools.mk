@@ -19,3 +19,9 @@ EQUIVALENCE := tools/eqcheck/run
 
 # Pictures come from OpenROAD itself, which the router cannot stand in for.
 VIEWER := env QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads $(THREADS) -exit
+
+# The hand-off's read-back times with OpenSTA. The router's timer read the
+# recovered tile's worst setup at SS 12.8 ps below the sign-off's, on the
+# sign-off's own netlist, SPEF and constraints, where OpenSTA gave the
+# sign-off's figure exactly.
+TIMER := sta -no_init -no_splash -threads $(THREADS) -exit
