@@ -17,7 +17,7 @@ help:
 	@echo "tile:  tile-synth tile-floorplan tile-power-grid tile-scan tile-global-place tile-place"
 	@echo "       tile-picture tile-views tile-check tile-early tile-equivalence tile-signoff-function tile-flow"
 	@echo "top:   top-flow top-check top-early top-equivalence top-signoff-function"
-	@echo "views: handoff"
+	@echo "views: handoff handoff-check handoff-selftest"
 	@echo "all:   ci signoff"
 
 # top sign-off of the sources

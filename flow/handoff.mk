@@ -77,3 +77,81 @@ handoff: tile-gds tile-views tile-spef top-gds top-views
 		-- python3 flow/common/handoff.py --out $(HANDOFF) --commit $(HANDOFF_COMMIT) \
 		--changes $(HANDOFF_CHANGES) --entries $(HANDOFF_ENTRIES) $(HANDOFF_NOTES)
 	@cat $(HANDOFF)/manifest.txt
+
+# Read-back of the views with the tools that consume them. The router reads
+# each LEF, which must match the GDS and the netlist's ports. A timer reads
+# each netlist with its SPEF, Liberty and mode constraints, and the worst
+# setup at SS and hold at FF must come within HANDOFF_TOLERANCE_PS of the
+# level's last whole sign-off run on the same layout (setup within 1% of the
+# mode's shortest period, if that is more). Each level's timing models must
+# give every port's slack within HANDOFF_MODEL_TOLERANCE_PS of its netlist,
+# both timed with zero port delays.
+#
+# The functional mode and the models are timed by OpenSTA, since the router's
+# timer read setup well below the sign-off's on the sign-off's own inputs.
+# Shift is timed by the router: with scan_en held at 1, OpenSTA passes no
+# clock through the clock gates and leaves most registers untimed.
+HANDOFF_CHECK := build/checks/handoff
+HANDOFF_SIGNOFF ?= build/signoff
+HANDOFF_TOLERANCE_PS := 10
+HANDOFF_MODEL_TOLERANCE_PS := 10
+
+# The reset pins are bounded by set_max_delay -ignore_clock_latency, which a
+# Liberty arc cannot hold, so the top's models give them an ordinary setup
+# check against the clock instead, 300 to 575 ps looser. The integrator takes
+# that bound from the constraints.
+HANDOFF_MODEL_EXEMPT := core_rst_n:setup fabric_rst_n:setup
+
+HANDOFF_LEVELS ?= kab_tile kamsack_abe
+HANDOFF_MODEL_LEVELS ?= kab_tile kamsack_abe
+HANDOFF_VT := RVT LVT SLVT
+HANDOFF_CHECK_ARGS = --router "$(ROUTER)" \
+	--timer func "$(TIMER)" --timer views "$(TIMER)" --timer shift "$(ROUTER)" \
+	--tech-lef $(PLATFORM)/lef/asap7_tech_1x_201209.lef --lyt $(PLATFORM)/KLayout/asap7.lyt \
+	$(foreach corner,SS TT FF,--cell-libs $(corner) "$(call asap7_libs,$(corner),$(HANDOFF_VT))") \
+	--macro-libs "$(TOP_MACRO_LIBS)" --blocks kamsack_abe kab_tile \
+	--defs kab_tile $(TILE)/recover/recovered.def --defs kamsack_abe $(TOP)/recover/recovered.def \
+	--signoff $(HANDOFF_SIGNOFF) --tolerance-ps $(HANDOFF_TOLERANCE_PS) --tolerance-period 0.01 \
+	--model-tolerance-ps $(HANDOFF_MODEL_TOLERANCE_PS) --model-exempt $(HANDOFF_MODEL_EXEMPT) --threads $(THREADS)
+
+.PHONY: handoff-check
+handoff-check:
+	@rm -rf $(HANDOFF_CHECK)
+	python3 flow/checks/handoff_check.py --handoff $(HANDOFF) --out $(HANDOFF_CHECK) $(HANDOFF_CHECK_ARGS) \
+		--levels $(HANDOFF_LEVELS) --model-levels $(HANDOFF_MODEL_LEVELS)
+
+# Each bad case is the good hand-off with one view edited by a sed script of
+# tests/cases/handoff, read back for the tile alone in the part that must
+# catch it. The other views are links to the good ones.
+HANDOFF_SELFTEST := build/checks/handoff_selftest
+HANDOFF_CASES := tests/cases/handoff
+
+# case, edited view, parts checked
+handoff_case = rm -rf $(HANDOFF_SELFTEST)/$(1) && mkdir -p $(HANDOFF_SELFTEST)/$(1) && \
+	cp -rs $(abspath $(HANDOFF))/. $(HANDOFF_SELFTEST)/$(1)/ && rm $(HANDOFF_SELFTEST)/$(1)/$(2) && \
+	$(if $(wildcard $(HANDOFF_CASES)/$(1).sed),sed -f $(HANDOFF_CASES)/$(1).sed $(HANDOFF)/$(2) > $(HANDOFF_SELFTEST)/$(1)/$(2) &&) \
+	python3 flow/checks/handoff_check.py --handoff $(HANDOFF_SELFTEST)/$(1) --out $(HANDOFF_SELFTEST)/$(1)_out \
+	$(HANDOFF_CHECK_ARGS) --levels kab_tile --model-levels kab_tile --parts $(3)
+
+# the verdict that each case must give
+HANDOFF_EXPECT_lef_missing_pin := ^FAIL  kab_tile LEF signal pins against netlist ports: 400 ports, 1 without a pin: res_valid
+HANDOFF_EXPECT_lef_pin_layer := ^FAIL  kab_tile GDS labels on a LEF shape of their pin and layer: 1 astray: res_valid@M5
+HANDOFF_EXPECT_manifest_checksum := ^FAIL  manifest: kab_tile/kab_tile.lef sha256 [0-9a-f]{64}, listed 0{64}
+HANDOFF_EXPECT_manifest_missing := ^FAIL  manifest: kab_tile/kab_tile.v is missing
+HANDOFF_EXPECT_sdc_period := ^FAIL  kab_tile func SS worst setup -[0-9.]+ ps is negative
+HANDOFF_EXPECT_sdc_broken := ^FAIL  kab_tile func SS: the timer gave no figures
+HANDOFF_EXPECT_liberty_edge := ^FAIL  kab_tile model SS: .* [1-9][0-9]* apart: res_valid
+
+# case, edited view, parts
+handoff_expect = $(call expect_failure,handoff_$(1),$(call handoff_case,$(1),$(2),$(3)),$(HANDOFF_EXPECT_$(1)))
+
+.PHONY: handoff-selftest
+handoff-selftest:
+	@mkdir -p $(SELFTEST)
+	@$(call handoff_expect,lef_missing_pin,kab_tile/kab_tile.lef,lef)
+	@$(call handoff_expect,lef_pin_layer,kab_tile/kab_tile.lef,lef)
+	@$(call handoff_expect,manifest_checksum,manifest.json,manifest)
+	@$(call handoff_expect,manifest_missing,kab_tile/kab_tile.v,manifest)
+	@$(call handoff_expect,sdc_period,kab_tile/kab_tile_func.sdc,timing)
+	@$(call handoff_expect,sdc_broken,kab_tile/kab_tile_func.sdc,timing)
+	@$(call handoff_expect,liberty_edge,kab_tile/kab_tile_SS.lib,model)
