@@ -64,7 +64,7 @@ HANDOFF_ENTRIES = $(call handoff_entries,kab_tile,$(TILE)) $(call handoff_entrie
 HANDOFF_SOURCES = $(foreach index,$(shell seq 4 5 $(words $(HANDOFF_ENTRIES))),$(word $(index),$(HANDOFF_ENTRIES)))
 HANDOFF_NOTES = \
 	--note "*:spef" "The kit has one set of extraction rules, so this one extraction serves SS, TT and FF." \
-	--note "*:liberty" "Written one corner a session from the views constraints, on the extracted layout with propagated clocks." \
+	--note "*:liberty" "Written one corner a session from the views constraints, on the extracted layout with propagated clocks. Its setup and hold checks include the 5% OCV, and its delays stand at nominal for the reader's timer to derate." \
 	--note "kamsack_abe:liberty" "Each corner holds the tile model of that corner. The SRAMs have typical views only, which stand at every corner." \
 	--note "*:netlist" "The recovered netlist." \
 	--note "kamsack_abe:gds" "Merged with the tile GDS. The SRAMs have no layout in the kit and stay empty cells." \
