@@ -173,6 +173,17 @@ the figure.
      - −
      - leakage at SS, own cells: tile 371.7 to 265.3 uW, top 755.5 to 660.6 uW
 
+   * - `Hand-off views and their read-back`_
+     - d054cd7
+     - both
+     - hand-off views of the recovered layout, read back
+     - tile +20.21, top +19.98 (read-back)
+     - −
+     - tile +8.18, top +11.02 (read-back)
+     - −
+     - −
+     - 20 views, 455 MB
+
 .. _Tile first synthesis: tile-first-synthesis.rst
 .. _Tile placed and routed: tile-routed.rst
 .. _Top, four core chains: top-four-chains.rst
@@ -184,3 +195,4 @@ the figure.
 .. _Make signoff from a clean clone: make-signoff.rst
 .. _Top clock trunk: top-clock-trunk.rst
 .. _Leakage recovery at both levels: leakage-recovery.rst
+.. _Hand-off views and their read-back: handoff-views.rst
