@@ -27,7 +27,7 @@ class Check:
         return passed
 
     def note(self, text):
-        print(f"NOTE  {text}", flush=True)
+        print(f"FAIL  {text}", flush=True)
         self.unchecked.append(text)
 
 
@@ -519,10 +519,11 @@ def main():
 
     with open(os.path.join(args.out, "figures.json"), "w") as handle:
         json.dump({"table": table, "failed": check.failed, "unchecked": check.unchecked}, handle, indent=1)
-    if check.failed:
-        print(f"handoff check: {len(check.failed)} failed")
+    # A level that could not be compared with its sign-off is not a pass.
+    if check.failed or check.unchecked:
+        print(f"handoff check: {len(check.failed)} failed, {len(check.unchecked)} not compared")
         return 1
-    print(f"handoff check: 0 failed, {len(check.unchecked)} not compared")
+    print("handoff check: 0 failed, 0 not compared")
     return 0
 
 
