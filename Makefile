@@ -40,11 +40,12 @@ ci:
 	@MAKE="$(MAKE)" .ci/lanes --threads $(CI_THREADS) --out build/ci --prepare top-sram-views \
 		function="$(CI_FUNCTION_STEPS)" layout="$(CI_LAYOUT_STEPS)"
 
-# Every level from its sources to GDS, then the whole sign-off of each level
-# and the project's own checks. The tile's run stays in its default folder,
+# Every level from its sources to GDS and its hand-off views, then the whole
+# sign-off of each level and the project's own checks, the views' read-back
+# against the sign-off last. The tile's run stays in its default folder,
 # where the top's run looks for its verdict.
 SIGNOFF_CHECKS := scan-tile scan-top xcheck-tile xcheck-top vt-mix-tile vt-mix-top \
-	utilization-tile utilization-top tile-clock-ports flat-timing
+	utilization-tile utilization-top tile-clock-ports flat-timing handoff-check
 SIGNOFF_LOG := build/signoff_all.log
 # SIGNOFF_FLAGS=--release runs each level's whole sign-off against the
 # release bars
@@ -52,7 +53,7 @@ SIGNOFF_FLAGS ?=
 
 signoff:
 	@mkdir -p build; : > $(SIGNOFF_LOG); failed=""; \
-	$(MAKE) --no-print-directory tile-gds tile-views top-gds top-sram-views || failed="$$failed flow"; \
+	$(MAKE) --no-print-directory tile-gds tile-views top-gds top-sram-views handoff || failed="$$failed flow"; \
 	for level in kab_tile kamsack_abe; do \
 		$(SIGNOFF) signoff/$$level.toml $(SIGNOFF_FLAGS) 2>&1 | tee build/signoff_$$level.log; \
 		verdict=$$(tail -n 1 build/signoff_$$level.log); \
