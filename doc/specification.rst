@@ -389,6 +389,16 @@ timing closes, cells move to RVT for leakage until each tile and the top
 hold at most 25% SLVT and at least 30% RVT, with setup and hold met in
 every mode and corner.
 
+Each level has a recovery stage on its routed database, which swaps a cell
+to the RVT cell of the same footprint only while every path through the
+cell and its drivers keeps 20 ps of setup at SS, and undoes any batch of
+swaps that takes the worst hold at any corner below a floor (5 ps in the
+tile, the routed top's own worst hold at the top). Cells that drive a clock
+net keep their flavor, because the trees were balanced with them, and so do
+the top's dont_touch cells. The wiring stays as it is. The tile ends at
+about 88% RVT and 6% SLVT, the top's own cells at about 97% RVT and 3%
+SLVT.
+
 Resets
 ------
 
