@@ -14,26 +14,26 @@ the pin places in *Kamsack-ABE floorplan*.
 These notes are for the core integrator and for the owners of the router
 and the matrix engine. The figures are those of the recovered design, that
 is both levels after their leakage recovery, and each names the run or
-stage and the commit that gave it. The sign-off figures (power, IR drop and
-the mean clock arrival) still come from the last whole run, in which the
-tile was recovered and the top was not. The top's recovery changes only the
-flavor of its own cells outside the clock tree, and in that run all of the
-top's own cells leaked 0.11 mW of its 173.4 mW.
+stage and the commit that gave it. The sign-off figures come from the fifth
+run of *Make signoff from a clean clone*, the first on both recovered
+levels, which passed the sign-off of both levels with the release bars.
 
 Placement and pins
 ------------------
 
 The block routes signals on M1 to M7 and uses M8 and M9 for power only, so
 the core can cross it on layers above M9 alone. The LEF abstract's
-obstructions follow the L, so the notch is free for the router. The block
-must be placed so that its bump sites (see `Supplies and bumps`_) land on
-the core grid's bumps.
+obstructions follow the L, so the notch is free for the router. Its SIZE is
+still the bounding box, since LEF gives a macro no other outline, so a
+placer that checks bounding boxes will see the router overlap the block.
+Neither abstract carries antenna data. The block must be placed so that its
+bump sites (see `Supplies and bumps`_) land on the core grid's bumps.
 
 The pins by edge are below, as ``make pins-top`` lists them from the
-recovered DEF of the top (stage ``top-recover``, commit a3dfd60).
-Positions are along the edge from the die's lower left corner, and the
-exact shapes are in the LEF. Where an edge has two layers, neighbouring pins
-alternate between them.
+recovered DEF of the top (stage ``top-recover``, commit a3dfd60). Positions
+are along the edge from the die's lower left corner, and the exact shapes
+are in the LEF. Where an edge has two layers, neighbouring pins alternate
+between them.
 
 .. list-table::
    :header-rows: 1
@@ -70,8 +70,8 @@ alternate between them.
      - ``scan_in`` and ``scan_out`` 40 to 47, then 56 to 63
      - y 106.572 to 109.520
 
-Chain ``8t + c`` is chain ``c`` of tile ``t``, as in the interface, so every
-tile's chains stand beside that tile.
+Chain ``8t + c`` is chain ``c`` of tile ``t``, as in the interface, so
+every tile's chains stand beside that tile.
 
 Clocks
 ------
@@ -103,34 +103,39 @@ exactly that.
      - 82.9 to 117.6
      - 198.3, 110.5
 
-The insertion is the range that the views give for the block's clock
-trees, read as described under `Timing at the pins`_. The mean is the sign-off's figure (*Make signoff from a clean clone*, fourth run, at commit a0030dd), taken with the BUFx2
-that the constraints put on every input driving the clock pin, and the
-port budgets below are timed against it. core_clk reaches the
-tiles over a buffered trunk of up to seven buffers, which is why it arrives
-so much later than fabric_clk, which clocks only the stream input at the
-notch.
+The insertion is the range that the views give for the block's clock trees,
+read as described under `Timing at the pins`_. The mean is the sign-off's
+figure (fifth run), taken with the BUFx2 that the constraints put on every
+input driving the clock pin, and the port budgets below are timed against
+it. ``core_clk`` reaches the tiles over a buffered trunk of up to seven
+buffers, which is why it arrives so much later than fabric_clk, which
+clocks only the stream input at the notch.
 
 Timing at the pins
 ------------------
 
-The figures come from the top's Liberty views, which ``make handoff``
-(commit d22c9a8) wrote one corner a session from the extracted recovered
-top of commit a3dfd60, with propagated clocks and 5% OCV. ``make pins-top``
-reads them with ``flow/common/pin_timing.py`` at 20 ps transitions on the
-clock and data inputs and 3 fF on each output, which is the load of the
-constraints. Every time is counted from the rising edge at the block's own
-clock pin, and a bus gives its worst bit.
+The figures come from the top's Liberty views, which ``make handoff`` wrote
+at commit d054cd7 one corner a session from the extracted recovered top
+(the layout of commit a0030dd, recovered at a3dfd60), with propagated
+clocks and 5% OCV. ``make pins-top`` reads them with
+``flow/common/pin_timing.py`` at 20 ps transitions on the clock and data
+inputs and 3 fF on each output, which is the load of the constraints. Every
+time is counted from the rising edge at the block's own clock pin, and a
+bus gives its worst bit.
 
 The setup and hold figures are what each input needs at its pin, and the
 clock-to-output figures are when each output may change (min) and when it
 is valid (max). Setup and hold are read at SS and at FF, and a pin must
 meet both corners. An input with setup S and hold H must be stable from S
 before to H after the clock edge at the block's pin, and a negative setup
-means that the input may still change after that edge. The reset pins are
-asynchronous requests and ``scan_en`` is held low in functional mode, so
-their figures bound nothing that the integrator must meet. The scan pins are
-timed as in functional mode, which is stricter than shift.
+means that the input may still change after that edge. The scan pins are
+timed as in functional mode, which is stricter than shift, and ``scan_en``
+is held low in that mode, so the views give it no arc. The reset pins are
+asynchronous requests. Their real bound is the constraints' 900 ps from the
+pin to the first synchronizer stage, which a Liberty arc cannot hold, so
+the views give them an ordinary setup check that is several hundred ps
+looser (*Hand-off views and their read-back*), and the integrator must take
+the bound from the constraints.
 
 .. list-table::
    :header-rows: 1
@@ -243,21 +248,22 @@ timed as in functional mode, which is stricter than shift.
      - 193.2
 
 Note how late the link's outputs are against the pin. At SS ``out_data`` is
-valid at most 1,137.8 ps after a core_clk edge reaches the block's pin, that
-is 236.9 ps into the next cycle as seen at the pin. A matrix engine whose
-registers were clocked at the pin's time would therefore miss every beat,
-and one clocked with the block's registers, about 666 ps later, takes it
-with room to spare. For the same reason ``out_ready`` must be stable from
-224.4 ps to 571.9 ps after the edge at the pin at SS.
+valid at most 1,137.8 ps after a core_clk edge reaches the block's pin,
+that is 236.9 ps into the next cycle as seen at the pin. A matrix engine
+whose registers were clocked at the pin's time would therefore miss every
+beat, and one clocked with the block's registers, about 666 ps later, takes
+it with room to spare. For the same reason ``out_ready`` must be stable
+from 224.4 ps to 571.9 ps after the edge at the pin at SS.
 
 The views fold the 5% on-chip variation into setup and hold, but give
 clock-to-output and insertion at nominal delay for the reader's timer to
 derate. The tables above carry that derate, late delays 5% up and early
 ones 5% down, as the block's sign-off applies it. On the extracted
 recovered top, with the same constraints and transitions, the timer gives
-these figures to within 1.5 ps. A timer that reads the views with ideal clocks takes the block's
-insertion out of every arc, as if the registers were clocked at the pin, so
-the views should be read with propagated clocks.
+these figures to within 1.5 ps. A timer that reads the views with ideal
+clocks takes the block's insertion out of every arc, as if the registers
+were clocked at the pin, so the views should be read with propagated
+clocks.
 
 The interface budgets of *Kamsack-ABE specification* (clocks and interface
 budgets) split each cycle between the block and its neighbours, with the
@@ -287,11 +293,17 @@ neighbours' registers taken at the mean arrival above.
      - 360 ps input delay
      - 514 ps to the output register's load enable
 
-``out_ready`` is the one input that is not registered at the port, and its
-path into the collector's clock gate is the block's worst setup path:
-+34.9 ps at SS in the fourth make signoff run. The matrix engine must launch it from a
-register. Every other port path keeps more, and hold is met at every port
-at SS and FF.
+``out_ready`` is the one input that is not registered at the port, so the
+matrix engine must launch it from a register. In the fifth run the top's
+worst setup path at SS was a port path, ``scan_in[43]`` into tile 5, at
++21.3 ps, and hold was met at every port at SS and FF. Flat timing, which
+times the top with the tiles' netlists in place of their views, read that
+path at −14.28 ps and ``out_ready`` into the collector's clock gate at
++8.77 ps, because the flat reference register for the port budgets moves
+19.2 ps later and the tile's view reads that scan input 16.4 ps early
+(*Make signoff from a clean clone*, fifth run). The top's views read the
+tiles through the tiles' views, so their setup for ``scan_in[43]`` is 16.4
+ps optimistic in the same way.
 
 Stream order
 ------------
@@ -357,8 +369,8 @@ where its 20 ps setup margin was set (*Tile leakage recovery*). In the top,
 545 of the 661 uW at SS are in the clock tree, whose cells keep the flavor
 that the tree was built and balanced with.
 
-The block's standard cells leak 8 x 265.3 + 660.6 = 2,783 uW at SS and
-8 x 35.3 + 92.0 = 375 uW at TT. The SRAMs' typical views add 1,804.6 uW at
+The block's standard cells leak 8 x 265.3 + 660.6 = 2,783 uW at SS and 8 x
+35.3 + 92.0 = 375 uW at TT. The SRAMs' typical views add 1,804.6 uW at
 every corner, an estimate, which brings the block to 4,587 uW at SS.
 
 Power, supplies and IR drop
@@ -380,11 +392,11 @@ testbench.
    * - tile
      - 13.46 mW
      - clock 2.59 mW, leakage 0.04 mW
-     - fourth make signoff run, a0030dd
+     - fifth make signoff run, d22c9a8
    * - top
-     - 173.4 mW
-     - own cells 23.8 mW, the eight tiles and 14 SRAMs 149.8 mW
-     - fourth make signoff run, a0030dd
+     - 173.3 mW
+     - own cells 23.7 mW, the eight tiles and 14 SRAMs 149.8 mW
+     - fifth make signoff run, d22c9a8
 
 The top's figure counts its own cells from the activity, each tile at its
 own sign-off figure and each SRAM at the specification's 4 mW for a
@@ -392,8 +404,8 @@ own sign-off figure and each SRAM at the specification's 4 mW for a
 
 The static drop is shared out between the levels, since the drops add: 1.7%
 for the top and 0.3% inside a tile, 2% in all. Each level was checked with
-ideal supplies at its feed points, the tile at its M6 pins and the top at the
-M9 straps under the bumps.
+ideal supplies at its feed points, the tile at its M6 pins and the top at
+the M9 straps under the bumps.
 
 .. list-table::
    :header-rows: 1
@@ -420,18 +432,19 @@ M9 straps under the bumps.
      - tile 3, at the top of the vertical leg
    * - top
      - VSS
-     - 1.548% (10.8 mV)
+     - 1.542% (10.8 mV)
      - 1.7%
      - a repair buffer at (480.2, 19.4) um, in the lower right corner
 
-The worst drops of both levels add to 0.172 + 1.548 = 1.72% on VSS, inside
-the 2% of each rail. The figures come from the fourth make signoff run, at commit a0030dd.
+The worst drops of both levels add to 0.172 + 1.542 = 1.71% on VSS, inside
+the 2% of each rail. The figures come from the fifth make signoff run, at
+commit d22c9a8.
 
 Supplies and bumps
 ~~~~~~~~~~~~~~~~~~
 
-The block has one supply, VDD, and its ground VSS. The SRAMs and every
-tile share them, and there is no power switch or level shifter. The kit's
+The block has one supply, VDD, and its ground VSS. The SRAMs and every tile
+share them, and there is no power switch or level shifter. The kit's
 corners are SS at 0.63 V and 100 C, TT at 0.70 V and 25 C and FF at 0.77 V
 and 0 C, and the drops above are given against 0.70 V.
 
@@ -502,8 +515,10 @@ one folder a level, with a manifest of the commit and each file's sha256.
      - func and shift, and the views constraints (func without driving
        cells) that the Liberty views were written from
 
-The mode constraints take the port budgets from the mean clock arrival
-through the sign-off's SDC helper, which they source. The figures of these
-notes come from the views that ``make handoff`` (commit d22c9a8) wrote from
-the recovered layout of commit a3dfd60. None of the views is kept in the
-repository.
+``make handoff-check`` reads every view back with the tool that will use
+it, and compares the timing models with their netlists port by port
+(*Hand-off views and their read-back*). The mode constraints take the port
+budgets from the mean clock arrival through the sign-off's SDC helper,
+which they source, so the integrator needs that helper or must replace it.
+``make pins-tile`` gives the tables of these notes for the tile's views.
+None of the views is kept in the repository.
