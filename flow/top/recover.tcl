@@ -136,9 +136,27 @@ set before [figures $block $reports before]
 # flop below it. The dont_touch cells (the core_clk trunk, the tiles' taps
 # and pads, and the port buffers) keep their flavor too, since their delays
 # were set against the tiles' clock pins and the port budgets.
+# Cells on paths from the input ports keep their flavor too. Those paths
+# end in the tiles' scan inputs or in the top's own port registers, and flat
+# timing read one of them 36 ps worse than the tile views do: the port
+# budget's reference arrival moves 19 ps later once the tiles' registers
+# count, and the view read that tile's scan input 16 ps early.
+# scan_en is left out, or every scan flop would count.
+set data_inputs {}
+foreach port [all_inputs -no_clocks] {
+    if {[get_full_name $port] ne "scan_en"} {
+        lappend data_inputs $port
+    }
+}
+set input_cells [dict create]
+foreach cell [get_fanout -from $data_inputs -only_cells] {
+    dict set input_cells [get_full_name $cell] 1
+}
+
 set candidates {}
 set clock_cells 0
 set held_cells 0
+set input_kept 0
 set short_cells 0
 set setup_margin [dict get $settings recover setup_margin_ps]
 foreach inst [$block getInsts] {
@@ -165,6 +183,10 @@ foreach inst [$block getInsts] {
         continue
     }
     set name [$inst getName]
+    if {[dict exists $input_cells [string map {\\ ""} $name]]} {
+        incr input_kept
+        continue
+    }
     # A cell already below the margin would only be tried and taken back.
     set slack [expr {[cell_slack_ps $name] * 1.0}]
     if {$slack < $setup_margin} {
@@ -287,7 +309,7 @@ foreach name [dict keys $taken_back] {
 
 set summary [open $reports/summary.txt w]
 puts $summary "candidates [llength $candidates], clock cells kept $clock_cells, dont_touch cells kept $held_cells,\
-    below the setup margin $short_cells"
+    input path cells kept $input_kept, below the setup margin $short_cells"
 puts $summary "swapped $swapped, taken back alone $still_back, batches undone $undone,\
     refused alone [llength $refused] ([join $refused {, }])"
 puts $summary [format "%-30s %12s %12s" figure before after]
