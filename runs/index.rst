@@ -163,15 +163,27 @@ the figure.
      - tile 7,428, top 7,231 cell um2
 
    * - `Leakage recovery at both levels`_
-     - a3dfd60
+     - a3dfd60, top d4ebbd6
      - both
-     - recovered: tile 87.6% RVT, top 96.9% RVT; partial sign-off of the top
-     - tile +20.0 (stage), top +21.3 (sign-off)
+     - recovered: tile 87.6% RVT, top 96.5% RVT; partial sign-off of the top
+     - tile +20.0 (stage), top +27.5 (sign-off)
      - 0
      - tile +8.2 (stage), top +12.5 (sign-off)
      - 0
      - −
-     - leakage at SS, own cells: tile 371.7 to 265.3 uW, top 755.5 to 660.6 uW
+     - leakage at SS, own cells: tile 371.7 to 265.3 uW, top 755.5 to 662.7 uW
+
+   * - `Make signoff from a clean clone`_, fifth run
+     - d22c9a8
+     - both
+     - release bars: SIGNOFF PASS at both levels; flat timing FAIL after the
+       top's first recovery
+     - tile +25.2, top +21.3; flat −14.28
+     - 0
+     - tile +7.75, top +12.5
+     - 0
+     - 0 in the sign-off
+     - top 96.9% RVT
 
    * - `Hand-off views and their read-back`_
      - d054cd7

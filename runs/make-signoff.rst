@@ -239,3 +239,76 @@ The testbench took two commits after this run (08b1786, 7625364), which add
 stimulus for three surviving control mutants. On this layout the new bench
 passed gatesim (20 of 20) and bench (14 of 14) in a partial run, and the
 mutant check with it gave 29 of 30 and 20 of 20.
+
+Fifth run, with the release bars
+--------------------------------
+
+A clean clone at commit d22c9a8, the first with the top's leakage recovery
+in the flow, ran ``make signoff SIGNOFF_FLAGS=--release`` at 4 threads, so
+that each level's sign-off ran whole against the release bars
+(``signoff run --release``). The recovered DEFs of both levels were the
+same files as in the checkout. Both levels gave SIGNOFF PASS with the
+release bars, the top with its levels judged and 17 figures within the
+record, and the top's drc took 4,251 s. The project's checks passed but
+one::
+
+    signoff: kab_tile: SIGNOFF PASS kab_tile: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
+    signoff: kamsack_abe: SIGNOFF PASS kamsack_abe: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+    signoff: flat-timing: FAIL
+    FAIL  flat timing func SS setup WNS -14.28 TNS -14.28, hold WNS 23.33 TNS 0.00 (ps), 8 blocks, 0 drivers unannotated, 0 constraint gaps
+
+Flat timing failed on one path in functional mode, from ``scan_in[43]``
+through the top's input buffer, three slew buffers and a rebuffer into the
+scan input of ``load_data[41]`` in tile 5. Before the top's recovery the
+path was not among the worst ten, which ended at +13.34 ps. The recovery had
+moved the three slew buffers to RVT, judged on the tile's view, where the
+path kept +21.3 ps (the sign-off's own worst setup). Flat timing reads it
+35.6 ps worse, for two reasons that the flat reports show:
+
+* The scan inputs' budget is taken from the mean clock arrival of the
+  registers. With the tiles flat, their registers count too, and the
+  reference pin moves from a top register at 709.0 ps to one inside tile 1
+  at 728.2 ps, so every core_clk input path loses 19.2 ps.
+* The tile's view reads this scan input 16.4 ps early. Inside the tile the
+  pin drives a hold buffer (HB1xp67, 113 ps at SS) into the flop's scan
+  input, behind the load registers' clock gate.
+
+The out_ready path into the collector's clock gate lost the same 19.2 ps
+and read +8.77 ps flat. Every other path kept at least +12.35 ps, and hold
+was unchanged at +7.81 ps.
+
+The fix is in the top's recovery stage, since the design must hold what
+flat timing reads: cells on paths from the input ports now keep their
+flavor (389 cells). The sign-off, the tile, the clock ports, the Vt mix and
+every other check are as in the fourth run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - kab_tile
+     - kamsack_abe
+   * - setup WNS, func at SS
+     - +25.2 ps
+     - +21.3 ps (was +34.9)
+   * - worst hold at FF, func and shift
+     - +7.75 ps
+     - +12.5 ps
+   * - flat timing, func (setup at SS, hold at FF)
+     - −
+     - −14.28 ps, +7.81 ps
+   * - power at the workload (TT)
+     - 13.46 mW
+     - 173.3 mW
+   * - static IR drop
+     - 0.17%
+     - 1.54%
+   * - coverage (lines, branches)
+     - 99.5%, 98.6%
+     - 99.0%, 97.2%
+   * - mutants (all, control)
+     - 26 of 30, 18 of 20
+     - 29 of 30, 20 of 20
+   * - Vt mix (RVT, LVT, SLVT)
+     - 87.6%, 6.6%, 5.8%
+     - 96.9%, 0.2%, 2.9%
