@@ -277,10 +277,11 @@ The out_ready path into the collector's clock gate lost the same 19.2 ps
 and read +8.77 ps flat. Every other path kept at least +12.35 ps, and hold
 was unchanged at +7.81 ps.
 
-The fix is in the top's recovery stage, since the design must hold what
-flat timing reads: cells on paths from the input ports now keep their
-flavor (389 cells). The sign-off, the tile, the clock ports, the Vt mix and
-every other check are as in the fourth run:
+The fix is in the top's recovery stage (commit d4ebbd6), since the design
+must hold what flat timing reads: cells on paths from the data input ports
+now keep their flavor (157 cells), and flat timing on the new recovered top
+gives +12.35 ps setup and +7.81 ps hold again (*Leakage recovery at both
+levels*). This run's figures were:
 
 .. list-table::
    :header-rows: 1
