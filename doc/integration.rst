@@ -17,6 +17,10 @@ is both levels after their leakage recovery, and each names the run or
 stage and the commit that gave it. The sign-off figures come from the fifth
 run of *Make signoff from a clean clone*, the first on both recovered
 levels, which passed the sign-off of both levels with the release bars.
+After that run the top's recovery was changed (commit d4ebbd6) to keep the
+flavor of 157 cells on paths from the data input ports, which the pin
+timing and the Vt mix below follow. That adds 2.1 uW of leakage at SS, and
+the top has not been signed off whole on it yet.
 
 Placement and pins
 ------------------
@@ -30,7 +34,7 @@ Neither abstract carries antenna data. The block must be placed so that its
 bump sites (see `Supplies and bumps`_) land on the core grid's bumps.
 
 The pins by edge are below, as ``make pins-top`` lists them from the
-recovered DEF of the top (stage ``top-recover``, commit a3dfd60). Positions
+recovered DEF of the top (stage ``top-recover``, commit d4ebbd6). Positions
 are along the edge from the die's lower left corner, and the exact shapes
 are in the LEF. Where an edge has two layers, neighbouring pins alternate
 between them.
@@ -108,16 +112,16 @@ read as described under `Timing at the pins`_. The mean is the sign-off's
 figure (fifth run), taken with the BUFx2 that the constraints put on every
 input driving the clock pin, and the port budgets below are timed against
 it. ``core_clk`` reaches the tiles over a buffered trunk of up to seven
-buffers, which is why it arrives so much later than fabric_clk, which
-clocks only the stream input at the notch.
+buffers, so it arrives much later than ``fabric_clk``, which clocks only
+the stream input at the notch.
 
 Timing at the pins
 ------------------
 
-The figures come from the top's Liberty views, which ``make handoff`` wrote
-at commit d054cd7 one corner a session from the extracted recovered top
-(the layout of commit a0030dd, recovered at a3dfd60), with propagated
-clocks and 5% OCV. ``make pins-top`` reads them with
+The figures come from the top's Liberty views as the hand-off writes them.
+Its stages (``flow/common/extract.tcl`` and ``flow/top/timing_model.tcl``)
+ran on the recovered top of commit d4ebbd6, one corner a session, with
+propagated clocks and 5% OCV. ``make pins-top`` reads them with
 ``flow/common/pin_timing.py`` at 20 ps transitions on the clock and data
 inputs and 3 fF on each output, which is the load of the constraints. Every
 time is counted from the rising edge at the block's own clock pin, and a
@@ -154,15 +158,15 @@ the bound from the constraints.
      - -
    * - ``out_ready``
      - core_clk
-     - −224.4
+     - −231.2
      - 571.9
-     - −118.2
-     - 307.9
+     - −120.7
+     - 307.8
    * - ``scan_in[69:0]``
      - core_clk
-     - −223.1 (scan_in[42])
+     - −270.4 (scan_in[64])
      - 584.3 (scan_in[68])
-     - −155.8 (scan_in[45])
+     - −173.2 (scan_in[21])
      - 325.9 (scan_in[68])
    * - ``fabric_rst_n``
      - fabric_clk
@@ -180,7 +184,7 @@ the bound from the constraints.
      - fabric_clk
      - 243.5
      - 75.9
-     - 112.9
+     - 113.0
      - 44.1
    * - ``s_axis_tdata[255:0]``
      - fabric_clk
@@ -206,10 +210,10 @@ the bound from the constraints.
      - Max clock-to-output at FF (ps)
    * - ``out_error``
      - core_clk
-     - 894.4
-     - 1048.8
+     - 894.5
+     - 1049.0
      - 476.2
-     - 550.1
+     - 550.2
    * - ``out_first``
      - core_clk
      - 867.1
@@ -218,10 +222,10 @@ the bound from the constraints.
      - 543.7
    * - ``out_valid``
      - core_clk
-     - 886.7
-     - 1042.9
-     - 476.1
-     - 549.6
+     - 887.0
+     - 1043.3
+     - 476.3
+     - 549.8
    * - ``out_data[63:0]``
      - core_clk
      - 777.5 (out_data[0])
@@ -253,7 +257,7 @@ that is 236.9 ps into the next cycle as seen at the pin. A matrix engine
 whose registers were clocked at the pin's time would therefore miss every
 beat, and one clocked with the block's registers, about 666 ps later, takes
 it with room to spare. For the same reason ``out_ready`` must be stable
-from 224.4 ps to 571.9 ps after the edge at the pin at SS.
+from 231.2 ps to 571.9 ps after the edge at the pin at SS.
 
 The views fold the 5% on-chip variation into setup and hold, but give
 clock-to-output and insertion at nominal delay for the reader's timer to
@@ -294,16 +298,19 @@ neighbours' registers taken at the mean arrival above.
      - 514 ps to the output register's load enable
 
 ``out_ready`` is the one input that is not registered at the port, so the
-matrix engine must launch it from a register. In the fifth run the top's
-worst setup path at SS was a port path, ``scan_in[43]`` into tile 5, at
-+21.3 ps, and hold was met at every port at SS and FF. Flat timing, which
-times the top with the tiles' netlists in place of their views, read that
-path at −14.28 ps and ``out_ready`` into the collector's clock gate at
-+8.77 ps, because the flat reference register for the port budgets moves
-19.2 ps later and the tile's view reads that scan input 16.4 ps early
-(*Make signoff from a clean clone*, fifth run). The top's views read the
-tiles through the tiles' views, so their setup for ``scan_in[43]`` is 16.4
-ps optimistic in the same way.
+matrix engine must launch it from a register. The fifth run signed off the
+first version of the top's recovery, with its worst setup at SS on a port
+path, ``scan_in[43]`` into tile 5, at +21.3 ps, and hold met at every port
+at SS and FF. Flat timing, which times the top with the tiles' netlists in
+place of their views, read that path at −14.28 ps and ``out_ready`` into
+the collector's clock gate at +8.77 ps. The reference register for the
+port budgets moves 19.2 ps later once the tiles' registers count, and the
+tile's view reads that scan input 16.4 ps early (*Make signoff from a
+clean clone*, fifth run). On the recovered top of commit d4ebbd6 the
+sign-off's timing checks give +27.5 ps setup at SS and +12.5 ps hold, and
+flat timing +12.35 ps and +7.81 ps (*Leakage recovery at both levels*).
+The top's views still read the tiles through the tiles' views, so their
+setup for ``scan_in[43]`` is 16.4 ps optimistic.
 
 Stream order
 ------------
@@ -332,8 +339,8 @@ Both levels were closed at the slow corner and then moved to RVT by slack
 on the routed database, with setup and hold kept at every corner and in
 both modes (*Leakage recovery at both levels*). The mix below is each
 level's own cells, without taps and fill, from the summaries of the two
-recovery stages, which ran at commit a3dfd60. Leakage is the router's
-reading at each corner on the extracted level.
+recovery stages. Leakage is the router's reading at each corner on the
+extracted level.
 
 .. list-table::
    :header-rows: 1
@@ -356,22 +363,22 @@ reading at each corner on the extracted level.
      - stage ``tile-recover``, commit a3dfd60
    * - top, own cells
      - 46,308
-     - 44,851 (96.9%)
-     - 93 (0.2%)
-     - 1,364 (2.9%)
-     - 660.6, was 755.5
-     - 92.0, was 105.9
-     - stage ``top-recover``, commit a3dfd60
+     - 44,708 (96.5%)
+     - 208 (0.4%)
+     - 1,392 (3.0%)
+     - 662.7, was 755.5
+     - 92.3, was 105.9
+     - stage ``top-recover``, commit d4ebbd6
 
 Both levels hold the specification's limits (at most 25% SLVT and at least
 30% RVT). The tile's recovered layout is the same as at commit c133800,
 where its 20 ps setup margin was set (*Tile leakage recovery*). In the top,
-545 of the 661 uW at SS are in the clock tree, whose cells keep the flavor
+545 of the 663 uW at SS are in the clock tree, whose cells keep the flavor
 that the tree was built and balanced with.
 
-The block's standard cells leak 8 x 265.3 + 660.6 = 2,783 uW at SS and 8 x
-35.3 + 92.0 = 375 uW at TT. The SRAMs' typical views add 1,804.6 uW at
-every corner, an estimate, which brings the block to 4,587 uW at SS.
+The block's standard cells leak 8 x 265.3 + 662.7 = 2,785 uW at SS and
+8 x 35.3 + 92.3 = 375 uW at TT. The SRAMs' typical views add 1,804.6 uW at
+every corner, an estimate, which brings the block to 4,590 uW at SS.
 
 Power, supplies and IR drop
 ---------------------------
