@@ -118,10 +118,10 @@ the stream input at the notch.
 Timing at the pins
 ------------------
 
-The figures come from the top's Liberty views as the hand-off writes them.
-Its stages (``flow/common/extract.tcl`` and ``flow/top/timing_model.tcl``)
-ran on the recovered top of commit d4ebbd6, one corner a session, with
-propagated clocks and 5% OCV. ``make pins-top`` reads them with
+The figures come from the top's Liberty views that ``make handoff`` wrote
+at commit d4ebbd6 on a clean tree, one corner a session from the extracted
+recovered top, with propagated clocks and 5% OCV (SS view sha256
+37c4bc2b, FF view 95d5aff7). ``make pins-top`` reads them with
 ``flow/common/pin_timing.py`` at 20 ps transitions on the clock and data
 inputs and 3 fF on each output, which is the load of the constraints. Every
 time is counted from the rising edge at the block's own clock pin, and a
