@@ -34,7 +34,7 @@ CI_THREADS := 4
 CI_FUNCTION_STEPS := tile-signoff-function top-signoff-function
 CI_LAYOUT_STEPS := tile-flow top-flow tile-early top-early tile-route-gate top-route-gate \
 	tile-equivalence top-equivalence tile-check top-check scan-tile scan-top xcheck-tile xcheck-top \
-	checks-selftest gate-selftest handoff handoff-selftest
+	checks-selftest gate-selftest pin-timing-selftest handoff handoff-selftest
 
 ci:
 	@MAKE="$(MAKE)" .ci/lanes --threads $(CI_THREADS) --out build/ci --prepare top-sram-views \
