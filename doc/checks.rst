@@ -4,7 +4,8 @@ Kamsack-ABE project checks
 The sign-off command judges timing, layout and function level by level, but
 four of the project's targets lie outside it: the Vt mix of each level, the
 utilization of each level, the clock arrival at the tiles seen from the
-top, and timing across the hierarchy with the tiles' real netlists. Each
+top, and timing across the hierarchy with the tiles' real netlists. A fifth
+check reads the hand-off views back. Each
 has a short script under ``flow/checks`` and a make target in
 ``flow/checks.mk``. Every script prints a PASS or FAIL line for each item
 and a last line with the number of failures, and exits non-zero on a miss
@@ -42,8 +43,9 @@ and on any input that it cannot find, read or parse.
 Every input path is a make variable with a default, so a copy can be
 passed in, for example
 ``make vt-mix-top VT_MIX_TOP_NETLIST=build/other/routed.v``. The top's
-targets take its routed views once ``build/top/route`` holds them and its
-placed or clock-tree views until then.
+targets take its recovered views once ``build/top/recover`` holds them,
+its routed views before that, and its placed or clock-tree views until
+then.
 
 Vt mix
 ------
@@ -148,9 +150,9 @@ tile's flow must have run first (``make tile-views``).
 Results
 -------
 
-These come from the scripts at commit 825a25c. The tile is the routed tile
-of commit 9235744 with its whole sign-off run, and the top is its latest
-routed database, which has no sign-off run yet.
+These come from the sixth make signoff run, a clean clone of commit
+d4ebbd6, on the recovered tile and top (*Make signoff from a clean
+clone*).
 
 .. list-table::
    :header-rows: 1
@@ -162,16 +164,16 @@ routed database, which has no sign-off run yet.
      - cells
      - left out
    * - tile (``make vt-mix-tile``)
-     - 33,964 (69.9%)
-     - 9,645 (19.9%)
-     - 4,977 (10.2%)
+     - 42,540 (87.6%)
+     - 3,226 (6.6%)
+     - 2,820 (5.8%)
      - 48,586
      - 109,600 taps and fill
    * - top (``make vt-mix-top``)
-     - 40,039 (92.2%)
-     - 2,197 (5.1%)
-     - 1,199 (2.8%)
-     - 43,435
+     - 44,708 (96.5%)
+     - 208 (0.4%)
+     - 1,392 (3.0%)
+     - 46,308
      - taps and fill, 8 tiles, 14 macros
 
 .. list-table::
@@ -186,12 +188,12 @@ routed database, which has no sign-off run yet.
      - 10,444.6 um2
      - 71.5%
    * - top (``make utilization-top``)
-     - 6,562.6 um2
-     - 33,080.8 um2
-     - 19.8%
+     - 7,394.7 um2
+     - 29,718.4 um2
+     - 24.9%
 
-The tile's insertion from ``make tile-clock-ports`` is below. The views miss
-by up to 54 ps, because they were timed without the routed wires.
+The tile's insertion from ``make tile-clock-ports`` is below, on the
+extracted recovered tile, against its SS and FF views.
 
 .. list-table::
    :header-rows: 1
@@ -203,16 +205,16 @@ by up to 54 ps, because they were timed without the routed wires.
    * - SS
      - 189.2 to 247.5 ps
      - 214.2 ps
-     - 140.3 to 193.7 ps (fails)
+     - 199.2 to 235.8 ps
    * - FF
-     - 101.4 to 136.4 ps
+     - 101.4 to 136.3 ps
      - 116.6 ps
-     - 76.2 to 102.8 ps (max fails)
+     - 106.7 to 129.8 ps
 
-On the routed top of commit a0030dd (*Top clock trunk* in ``runs/``) the
-tiles' port registers stand from their partners as below, and all tiles'
-registers spread over 178.3 ps at SS and 105.7 ps at FF from the root. Every
-tile passes at both corners.
+On the recovered top the tiles' port registers stand from their partners
+as below, and all tiles' registers spread over 178.3 ps at SS and 105.7 ps
+at FF from the root. Every tile passes at both corners. The recovery keeps
+every clock cell, so these are the figures of the routed top.
 
 .. list-table::
    :header-rows: 1
@@ -243,39 +245,52 @@ tile passes at both corners.
      - −7.5
      - −7.4
      - −8.1
-     - −7.2
+     - −7.1
 
-The flat timing of the routed tile alone, with the netlist and parasitics
-of its whole sign-off run as the top, agrees with the sign-off's figures
-within 0.6 ps at every corner in func mode.
+Flat timing of the recovered top with every tile's netlist and parasitics
+keeps 0 unannotated drivers and 0 constraint gaps in every session.
 
 .. list-table::
    :header-rows: 1
 
-   * - Figure
-     - flat timing
-     - sign-off
-   * - setup, func SS
-     - 30.05 ps
-     - 30.07 ps
-   * - hold, func SS
-     - 16.33 ps
-     - 15.71 ps
-   * - setup, func FF
-     - 194.79 ps
-     - 195.29 ps
-   * - hold, func FF
-     - 7.81 ps
-     - 7.75 ps
+   * - Mode and corner
+     - setup WNS
+     - hold WNS
+   * - func, SS
+     - +12.35 ps, inside every tile (softcap exponent)
+     - +23.33 ps
+   * - func, FF
+     - +234.78 ps
+     - +7.81 ps
+   * - shift, SS
+     - +478.20 ps
+     - +23.33 ps
+   * - shift, FF
+     - +698.89 ps
+     - +7.81 ps
 
-The top has no whole sign-off run, so ``make flat-timing`` cannot run on
-its defaults and fails. On the latest routed top, extracted in the router
-and with the tile's sign-off run under each instance, setup is met (+30.05
-ps at SS, inside a tile) and hold misses by 2.88 ps at FF, from
-``scan_in[7]`` into the first scan flop of tile 0. The first synchronizer
-stages of both reset pins show as unconstrained endpoints in every
-session. These figures are estimates until the top's own sign-off run
-gives its netlist and parasitics.
+Flat timing reads the top's core_clk input paths about 19 ps worse than
+the sign-off, because the ports' reference, the mean clock arrival at the
+registers, moves later once the tiles' registers count. The top's first
+leakage recovery spent that margin on a scan input path, which only this
+check caught (*Leakage recovery at both levels*, paths that only flat
+timing saw).
+
+Hand-off read-back
+------------------
+
+``make handoff-check`` (``flow/checks/handoff_check.py``) reads the
+hand-off views back with the tools that consume them. The router reads
+each level's LEF, whose size, pins and layers must match the GDS top cell
+and the netlist's ports. The timer reads each netlist with its SPEF, each
+mode's constraints and the Liberty of SS and FF, and the worst setup and
+hold must come within 10 ps (setup within 1% of the period) of the
+level's whole sign-off on the same layout. Each timing model's port
+slacks must come within 10 ps of its netlist's, and the manifest's
+checksums must hold. A level that cannot be compared with a whole
+sign-off of the same layout fails. ``make handoff-selftest`` runs it on
+seven bad views from ``tests/cases/handoff`` (*Hand-off views and their
+read-back*, in ``runs/``).
 
 Routed-flow gate
 ----------------

@@ -14,13 +14,11 @@ the pin places in *Kamsack-ABE floorplan*.
 These notes are for the core integrator and for the owners of the router
 and the matrix engine. The figures are those of the recovered design, that
 is both levels after their leakage recovery, and each names the run or
-stage and the commit that gave it. The sign-off figures come from the fifth
-run of *Make signoff from a clean clone*, the first on both recovered
-levels, which passed the sign-off of both levels with the release bars.
-After that run the top's recovery was changed (commit d4ebbd6) to keep the
-flavor of 157 cells on paths from the data input ports, which the pin
-timing and the Vt mix below follow. That adds 2.1 uW of leakage at SS, and
-the top has not been signed off whole on it yet.
+stage and the commit that gave it. The sign-off figures come from the sixth
+run of *Make signoff from a clean clone*, a clean clone of the release
+commit d4ebbd6, which passed the sign-off of both levels with the release
+bars and every project check, flat timing and the read-back of these views
+among them.
 
 Placement and pins
 ------------------
@@ -109,7 +107,7 @@ exactly that.
 
 The insertion is the range that the views give for the block's clock trees,
 read as described under `Timing at the pins`_. The mean is the sign-off's
-figure (fifth run), taken with the BUFx2 that the constraints put on every
+figure (sixth run), taken with the BUFx2 that the constraints put on every
 input driving the clock pin, and the port budgets below are timed against
 it. ``core_clk`` reaches the tiles over a buffered trunk of up to seven
 buffers, so it arrives much later than ``fabric_clk``, which clocks only
@@ -298,19 +296,16 @@ neighbours' registers taken at the mean arrival above.
      - 514 ps to the output register's load enable
 
 ``out_ready`` is the one input that is not registered at the port, so the
-matrix engine must launch it from a register. The fifth run signed off the
-first version of the top's recovery, with its worst setup at SS on a port
-path, ``scan_in[43]`` into tile 5, at +21.3 ps, and hold met at every port
-at SS and FF. Flat timing, which times the top with the tiles' netlists in
-place of their views, read that path at −14.28 ps and ``out_ready`` into
-the collector's clock gate at +8.77 ps. The reference register for the
-port budgets moves 19.2 ps later once the tiles' registers count, and the
-tile's view reads that scan input 16.4 ps early (*Make signoff from a
-clean clone*, fifth run). On the recovered top of commit d4ebbd6 the
-sign-off's timing checks give +27.5 ps setup at SS and +12.5 ps hold, and
-flat timing +12.35 ps and +7.81 ps (*Leakage recovery at both levels*).
-The top's views still read the tiles through the tiles' views, so their
-setup for ``scan_in[43]`` is 16.4 ps optimistic.
+matrix engine must launch it from a register. The sixth run gives +27.5 ps
+setup at SS and +12.5 ps hold at FF at the sign-off, and +12.35 ps and
++7.81 ps in flat timing, which times the top with the tiles' netlists in
+place of their views. Flat timing reads the core_clk input paths about
+19 ps worse than the sign-off, because the reference register for the port
+budgets moves later once the tiles' registers count, and the tile's view
+reads ``scan_in[3]`` 16.4 ps early, so the top's views are that much
+optimistic on the scan inputs into the tiles. The top's leakage recovery
+leaves the cells on input paths as they were for that reason (*Leakage
+recovery at both levels*).
 
 Stream order
 ------------
@@ -399,11 +394,11 @@ testbench.
    * - tile
      - 13.46 mW
      - clock 2.59 mW, leakage 0.04 mW
-     - fifth make signoff run, d22c9a8
+     - sixth make signoff run, d4ebbd6
    * - top
      - 173.3 mW
      - own cells 23.7 mW, the eight tiles and 14 SRAMs 149.8 mW
-     - fifth make signoff run, d22c9a8
+     - sixth make signoff run, d4ebbd6
 
 The top's figure counts its own cells from the activity, each tile at its
 own sign-off figure and each SRAM at the specification's 4 mW for a
@@ -444,8 +439,8 @@ the M9 straps under the bumps.
      - a repair buffer at (480.2, 19.4) um, in the lower right corner
 
 The worst drops of both levels add to 0.172 + 1.542 = 1.71% on VSS, inside
-the 2% of each rail. The figures come from the fifth make signoff run, at
-commit d22c9a8.
+the 2% of each rail. The figures come from the sixth make signoff run, at
+commit d4ebbd6.
 
 Supplies and bumps
 ~~~~~~~~~~~~~~~~~~

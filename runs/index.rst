@@ -196,6 +196,18 @@ the figure.
      - −
      - 20 views, 455 MB
 
+   * - `Make signoff from a clean clone`_, sixth run (release)
+     - d4ebbd6
+     - both
+     - release bars: SIGNOFF PASS at both levels, every project check
+       passing, hand-off views read back
+     - tile +25.2, top +27.5; flat +12.35
+     - 0
+     - tile +7.75, top +12.5; flat +7.81
+     - 0
+     - 0 in the sign-off
+     - tile 87.6% and top 96.5% RVT
+
 .. _Tile first synthesis: tile-first-synthesis.rst
 .. _Tile placed and routed: tile-routed.rst
 .. _Top, four core chains: top-four-chains.rst

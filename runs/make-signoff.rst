@@ -313,3 +313,125 @@ levels*). This run's figures were:
    * - Vt mix (RVT, LVT, SLVT)
      - 87.6%, 6.6%, 5.8%
      - 96.9%, 0.2%, 2.9%
+
+Sixth run, the release
+----------------------
+
+A clean clone of commit d4ebbd6, with the top's recovery keeping the input
+paths, ran ``make signoff SIGNOFF_FLAGS=--release`` at 4 threads. The clone
+stood beside the specification's locked limits, so the lock check ran
+too. The run built both levels and the hand-off views, signed off both
+levels whole against the release bars, and ran every project check, the
+views' read-back last. The top's drc took 4,616 s::
+
+    signoff: kab_tile: SIGNOFF PASS kab_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    signoff: kamsack_abe: SIGNOFF PASS kamsack_abe: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    signoff: scan-tile: pass
+    signoff: scan-top: pass
+    signoff: xcheck-tile: pass
+    signoff: xcheck-top: pass
+    signoff: vt-mix-tile: pass
+    signoff: vt-mix-top: pass
+    signoff: utilization-tile: pass
+    signoff: utilization-top: pass
+    signoff: tile-clock-ports: pass
+    signoff: flat-timing: pass
+    signoff: handoff-check: pass
+    signoff: every level and check passed
+
+The levels check judged the top against the tile's PASS, and the record
+check compared 17 figures of the top and 15 of the tile within 2% of
+``runs/signoff.csv``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - kab_tile
+     - kamsack_abe
+   * - setup WNS, func at SS
+     - +25.2 ps
+     - +27.5 ps
+   * - worst hold at FF, func and shift
+     - +7.75 ps
+     - +12.5 ps
+   * - setup WNS, shift at SS
+     - +5,703 ps
+     - +486.3 ps
+   * - flat timing, func (setup at SS, hold at FF)
+     - −
+     - +12.35 ps, +7.81 ps
+   * - flat timing, shift (setup at SS, hold at FF)
+     - −
+     - +478.20 ps, +7.81 ps
+   * - clock latency and skew at the registers, SS
+     - 239.5 ps, 24.3 ps
+     - 665.7 ps, 107.1 ps
+   * - cells, sign-off's count (synthesis, placed)
+     - 42,074, 48,586
+     - 19,745, 46,308
+   * - Vt mix of the final netlist (RVT, LVT, SLVT)
+     - 87.6%, 6.6%, 5.8%
+     - 96.5%, 0.4%, 3.0%
+   * - power at the workload (TT)
+     - 13.46 mW
+     - 173.3 mW
+   * - static IR drop
+     - 0.17%
+     - 1.54%
+   * - sustained workload
+     - latency_cycles 24
+     - pair_rate_milli 1000, and 1001 at two groups a pass
+   * - coverage (lines, branches)
+     - 99.5%, 98.6%
+     - 99.0%, 97.2%
+   * - mutants (all, control)
+     - 26 of 30, 18 of 20
+     - 29 of 30, 20 of 20
+   * - router and drc markers
+     - 0 and 0
+     - 0 and 0 in the sign-off; the router's own report keeps 526 at the notch
+
+The hand-off read-back compared each level with this run's sign-off:
+
+=============  ===============  =========  ===========
+Level          Figure           Read-back  Sign-off
+=============  ===============  =========  ===========
+kab_tile       func setup, SS   +20.21 ps  +25.16 ps
+kab_tile       func hold, FF    +8.18 ps   +7.75 ps
+kamsack_abe    func setup, SS   +19.98 ps  +27.49 ps
+kamsack_abe    func hold, FF    +11.02 ps  +12.47 ps
+kamsack_abe    shift setup, SS  +473.7 ps  +486.3 ps
+kamsack_abe    shift hold, FF   +12.38 ps  +12.47 ps
+=============  ===============  =========  ===========
+
+Every port slack of both levels' timing models came within 10 ps of its
+netlist at SS, TT and FF (798 in the tile, 940 in the top), but the reset
+pins' setup, which the models cannot carry. The manifest of the views,
+written at d4ebbd6 on a clean tree:
+
+.. code-block:: text
+
+   kab_tile/kab_tile.gds              kab_tile     gds      -            67797936  e2f42e655e6f0f5b97b6ec9cfe2abc8f6ee7f58187c22da6e59028f9626008cd
+   kab_tile/kab_tile.lef              kab_tile     lef      -               59386  cd5adc76c5d6f3a2247f74107ad1481054fd61a2cf25be3c17a389fedca304b0
+   kab_tile/kab_tile_SS.lib           kab_tile     liberty  SS            1065783  f6e90daf7558b958da0d8e4545e390ccfd4839e512bbd6d20b743c3b0bf782db
+   kab_tile/kab_tile_TT.lib           kab_tile     liberty  TT            1047465  1702510cfb8719ea83acab9fcdd6d3567fb2e938b30070ef4b4c0a703bf0d18e
+   kab_tile/kab_tile_FF.lib           kab_tile     liberty  FF            1038973  23a0ac2abc7193f6250b52511650832ba485b9f441e1d2f7acab8e3c98d886c0
+   kab_tile/kab_tile.v                kab_tile     netlist  -            14200266  2d2d3c43ab41bfa1e16204657dfc697873eba63e7d414a638042af1451518362
+   kab_tile/kab_tile.spef             kab_tile     spef     SS,TT,FF     41088340  08fb117729792b088bced8306c073621ece762eeb892a16b0c4e63905d7b4057
+   kab_tile/kab_tile_func.sdc         kab_tile     sdc      func             2103  ca1187bdfb47fffac5d0903804b135f08f05564945aed351ae0103629ac520d2
+   kab_tile/kab_tile_shift.sdc        kab_tile     sdc      shift            1604  e360b49ff45100c24859f5c3fb08f88f59f753d1058e521c8d121ab5db175cb7
+   kab_tile/kab_tile_views.sdc        kab_tile     sdc      views            2124  0de4281a268fafb57ac93a9b9bada62d6e583239d841a869282ae61bfd148874
+   kamsack_abe/kamsack_abe.gds        kamsack_abe  gds      -           202612582  693c44f0fc3947dc18fa63c460c0459e783bc89edb5263b082ab7f1af776b031
+   kamsack_abe/kamsack_abe.lef        kamsack_abe  lef      -               90222  c91a854234bffbfe168b76f0871a21324331264984c9962e2b8dd1c8c1a31760
+   kamsack_abe/kamsack_abe_SS.lib     kamsack_abe  liberty  SS            1212465  37c4bc2bf39d647fa90fab25c2a69fa3947e39fb33ef9d7d00155e24e6ccb144
+   kamsack_abe/kamsack_abe_TT.lib     kamsack_abe  liberty  TT            1210354  b9638014f369b4d40f4489366371ec31cf9744b60d597431a76d5b4c12c38191
+   kamsack_abe/kamsack_abe_FF.lib     kamsack_abe  liberty  FF            1204962  95d5aff766c1c70e186103fa7bad9b45f83ef23bbd68d54a15abe7d1ff792d89
+   kamsack_abe/kamsack_abe.v          kamsack_abe  netlist  -            37036543  77e8243227d69239ec4f989c11e324191003c319effd1bb9391a9bf62a856559
+   kamsack_abe/kamsack_abe.spef       kamsack_abe  spef     SS,TT,FF    106761584  0e785bae93a28eb8b3cb57296850b37011bfd72723d982fb365e9666019ad109
+   kamsack_abe/kamsack_abe_func.sdc   kamsack_abe  sdc      func             5947  b64b5b9bd646c52731d895a72130beadfdc50a2f699dd902e019ba88ca96b469
+   kamsack_abe/kamsack_abe_shift.sdc  kamsack_abe  sdc      shift            5415  8fb6b745eeea8eef2b9f77d890eb7a91e268439dfee1221c9974cfbda5bc8d4d
+   kamsack_abe/kamsack_abe_views.sdc  kamsack_abe  sdc      views            5974  a916ee1cbbd4dc86f0b087face298e6bcaeb8f7ad24a9883c9a67a507f99ef1d
+
+The GDS files carry the time of writing in their headers, so their
+checksums change from build to build, while the other views repeat.
