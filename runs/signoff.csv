@@ -22,8 +22,8 @@ kamsack_abe,exceptions,18
 kamsack_abe,hold_slack_ns,0.012473
 kamsack_abe,max_delays_ns,0.9
 kamsack_abe,period_ns,0.9009
-kamsack_abe,power_mw,173.422
-kamsack_abe,setup_slack_ns,0.034855
+kamsack_abe,power_mw,173.33
+kamsack_abe,setup_slack_ns,0.027488
 kamsack_abe,synth_cells,19745
 kamsack_abe,timed_endpoints,46458
 kamsack_abe,wire_length_um,966342
