@@ -182,9 +182,11 @@ of writing.
 What was not checked
 --------------------
 
-- The top's timing was not compared with a whole sign-off of the recovered
-  layout, since none has run. Against the partial run it agrees within
-  1.5 ps in func and 12.6 ps in shift setup.
+- At the time of this run the top's timing was not compared with a whole
+  sign-off of the recovered layout, since none had run. Against the
+  partial run it agreed within 1.5 ps in func and 12.6 ps in shift setup.
+  The sixth make signoff run later compared both levels with their whole
+  sign-off and passed (*Make signoff from a clean clone*, sixth run).
 - The read-back times SS setup and FF hold only. TT is covered by the
   model comparison alone.
 - The router's own reading of the top's views constraints at TT gave a

@@ -435,3 +435,8 @@ written at d4ebbd6 on a clean tree:
 
 The GDS files carry the time of writing in their headers, so their
 checksums change from build to build, while the other views repeat.
+
+After the run, a partial run of slack and power with ``--record`` on this
+build renewed the top's setup (+27.5 ps) and power (173.33 mW) in
+``runs/signoff.csv`` (commit 6c3ceed), which had held the unrecovered
+top's.
