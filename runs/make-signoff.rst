@@ -3,8 +3,8 @@ Make signoff from a clean clone
 
 ``make signoff THREADS=6`` ran twice on clones of the repository under
 ``/var/cache``, each with ``build/`` linked to an empty folder of its own
-and an empty HOME. The sign-off's lock check has no ``../shared`` there and
-prints N/A.
+and an empty HOME. The sign-off's lock check finds no locked limits beside
+such a clone and prints N/A.
 
 First run
 ---------
@@ -187,8 +187,8 @@ check.
     signoff: every level and check passed
 
 The levels check was judged and passed (1 of 1), and the record check
-compared 17 figures. The lock check is N/A here, since a clone has no
-``../shared`` beside it.
+compared 17 figures. The lock check is N/A here, since the clone had no
+locked limits beside it.
 
 .. list-table::
    :header-rows: 1
