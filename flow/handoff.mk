@@ -48,6 +48,43 @@ top-views: top-spef top-abstract tile-views $(TOP)/views/kamsack_abe_views.sdc
 		FLOW_IN=$(TOP)/recover/recovered.odb FLOW_OUT=$(TOP)/views/$(corner) \
 		$(ROUTER) flow/top/timing_model.tcl &&) true
 
+# Stand-alone constraints, one file a level, mode and corner. The mode
+# constraints source the sign-off's helper for their port budgets, so each
+# copy takes the helper's reference register at that corner from a session
+# on the extracted layout, with the timer that the read-back gives the mode.
+# The views constraints are the functional ones without set_driving_cell.
+HANDOFF_MODES := func shift
+HANDOFF_SDC_TIMER_func = $(TIMER)
+HANDOFF_SDC_TIMER_shift = $(ROUTER)
+HANDOFF_VT := RVT LVT SLVT
+handoff_sdc_libs_kab_tile = $(call asap7_libs,$(TILE_CORNER_NAME_$(1)),$(HANDOFF_VT))
+handoff_sdc_libs_kamsack_abe = $(call asap7_libs,$(TILE_CORNER_NAME_$(1)),$(HANDOFF_VT)) $(TOP_MACRO_LIBS) \
+	$(TILE)/views/$(1)/kab_tile_$(TILE_CORNER_NAME_$(1)).lib
+
+# level, build folder, mode, corner
+handoff_sdc_stage = $(STAGE) $(2)/views/sdc/$(3)_$(TILE_CORNER_NAME_$(4)) --inputs $(2)/recover/recovered.v \
+	$(2)/views/spef/$(1).spef constraints/$(1)_$(3).sdc flow/common/handoff_sdc.tcl $(call handoff_sdc_libs_$(1),$(4)) \
+	--outputs $(1)_$(3)_$(TILE_CORNER_NAME_$(4)).sdc -- env SDC_LIBS="$(call handoff_sdc_libs_$(1),$(4))" \
+	SDC_NETLIST=$(2)/recover/recovered.v SDC_TOP=$(1) SDC_SPEF=$(2)/views/spef/$(1).spef \
+	SDC_IN=constraints/$(1)_$(3).sdc SDC_CORNER=$(TILE_CORNER_NAME_$(4)) \
+	SDC_OUT=$(2)/views/sdc/$(3)_$(TILE_CORNER_NAME_$(4))/$(1)_$(3)_$(TILE_CORNER_NAME_$(4)).sdc \
+	$(HANDOFF_SDC_TIMER_$(3)) flow/common/handoff_sdc.tcl
+
+# level, build folder, corner
+handoff_views_sdc = mkdir -p $(2)/views/sdc/views_$(TILE_CORNER_NAME_$(3)) && \
+	{ echo "\# generated from $(1)_func_$(TILE_CORNER_NAME_$(3)).sdc by flow/handoff.mk, without driving cells"; \
+	  grep -v set_driving_cell $(2)/views/sdc/func_$(TILE_CORNER_NAME_$(3))/$(1)_func_$(TILE_CORNER_NAME_$(3)).sdc; } \
+	> $(2)/views/sdc/views_$(TILE_CORNER_NAME_$(3))/$(1)_views_$(TILE_CORNER_NAME_$(3)).sdc
+
+.PHONY: tile-sdc top-sdc
+tile-sdc: tile-spef
+	$(foreach corner,$(TILE_CORNERS),$(foreach mode,$(HANDOFF_MODES),$(call handoff_sdc_stage,kab_tile,$(TILE),$(mode),$(corner)) &&) \
+		$(call handoff_views_sdc,kab_tile,$(TILE),$(corner)) &&) true
+
+top-sdc: top-spef tile-views
+	$(foreach corner,$(TILE_CORNERS),$(foreach mode,$(HANDOFF_MODES),$(call handoff_sdc_stage,kamsack_abe,$(TOP),$(mode),$(corner)) &&) \
+		$(call handoff_views_sdc,kamsack_abe,$(TOP),$(corner)) &&) true
+
 # The collected views. Each entry is level, kind, corner or mode, source
 # and the name in the level's folder.
 handoff_entries = \
@@ -57,9 +94,8 @@ handoff_entries = \
 		$(2)/views/$(corner)/$(1)_$(TILE_CORNER_NAME_$(corner)).lib $(1)_$(TILE_CORNER_NAME_$(corner)).lib) \
 	$(1) netlist - $(2)/recover/recovered.v $(1).v \
 	$(1) spef SS,TT,FF $(2)/views/spef/$(1).spef $(1).spef \
-	$(1) sdc func constraints/$(1)_func.sdc $(1)_func.sdc \
-	$(1) sdc shift constraints/$(1)_shift.sdc $(1)_shift.sdc \
-	$(1) sdc views $(2)/views/$(1)_views.sdc $(1)_views.sdc
+	$(foreach corner,$(TILE_CORNER_NAME_slow) $(TILE_CORNER_NAME_typical) $(TILE_CORNER_NAME_fast),$(foreach mode,$(HANDOFF_MODES) views,\
+		$(1) sdc $(mode)/$(corner) $(2)/views/sdc/$(mode)_$(corner)/$(1)_$(mode)_$(corner).sdc $(1)_$(mode)_$(corner).sdc))
 HANDOFF_ENTRIES = $(call handoff_entries,kab_tile,$(TILE)) $(call handoff_entries,kamsack_abe,$(TOP))
 HANDOFF_SOURCES = $(foreach index,$(shell seq 4 5 $(words $(HANDOFF_ENTRIES))),$(word $(index),$(HANDOFF_ENTRIES)))
 HANDOFF_NOTES = \
@@ -68,11 +104,11 @@ HANDOFF_NOTES = \
 	--note "kamsack_abe:liberty" "Each corner holds the tile model of that corner. The SRAMs have typical views only, which stand at every corner." \
 	--note "*:netlist" "The recovered netlist." \
 	--note "kamsack_abe:gds" "Merged with the tile GDS. The SRAMs have no layout in the kit and stay empty cells." \
-	--note "*:sdc" "The mode constraints source /opt/signoff/sdc.tcl for at_mean_arrival, which takes the port delays from the mean clock arrival once ::clock_tree_built is 1. The views constraints are the functional ones without set_driving_cell."
+	--note "*:sdc" "One file a mode and corner, standing alone. The port delays count from the clock pin of the register nearest the mean clock arrival at that corner, which each file names with -reference_pin. The views constraints are the functional ones without set_driving_cell."
 HANDOFF_COMMIT = $(shell git rev-parse HEAD)
 HANDOFF_CHANGES = $(shell git status --porcelain | wc -l)
 
-handoff: tile-gds tile-views tile-spef top-gds top-views
+handoff: tile-gds tile-views tile-spef tile-sdc top-gds top-views top-sdc
 	$(STAGE) $(HANDOFF) --inputs $(HANDOFF_SOURCES) flow/common/handoff.py --outputs manifest.json manifest.txt \
 		-- python3 flow/common/handoff.py --out $(HANDOFF) --commit $(HANDOFF_COMMIT) \
 		--changes $(HANDOFF_CHANGES) --entries $(HANDOFF_ENTRIES) $(HANDOFF_NOTES)
@@ -104,7 +140,6 @@ HANDOFF_MODEL_EXEMPT := core_rst_n:setup fabric_rst_n:setup
 
 HANDOFF_LEVELS ?= kab_tile kamsack_abe
 HANDOFF_MODEL_LEVELS ?= kab_tile kamsack_abe
-HANDOFF_VT := RVT LVT SLVT
 HANDOFF_CHECK_ARGS = --router "$(ROUTER)" \
 	--timer func "$(TIMER)" --timer views "$(TIMER)" --timer shift "$(ROUTER)" \
 	--tech-lef $(PLATFORM)/lef/asap7_tech_1x_201209.lef --lyt $(PLATFORM)/KLayout/asap7.lyt \
@@ -140,6 +175,7 @@ HANDOFF_EXPECT_manifest_checksum := ^FAIL  manifest: kab_tile/kab_tile.lef sha25
 HANDOFF_EXPECT_manifest_missing := ^FAIL  manifest: kab_tile/kab_tile.v is missing
 HANDOFF_EXPECT_sdc_period := ^FAIL  kab_tile func SS worst setup -[0-9.]+ ps is negative
 HANDOFF_EXPECT_sdc_broken := ^FAIL  kab_tile func SS: the timer gave no figures
+HANDOFF_EXPECT_sdc_helper := ^FAIL  kab_tile func SS: the timer gave no figures .*the constraints source /opt/signoff/sdc.tcl
 HANDOFF_EXPECT_liberty_edge := ^FAIL  kab_tile model SS: .* [1-9][0-9]* apart: res_valid
 
 # case, edited view, parts
@@ -152,6 +188,7 @@ handoff-selftest:
 	@$(call handoff_expect,lef_pin_layer,kab_tile/kab_tile.lef,lef)
 	@$(call handoff_expect,manifest_checksum,manifest.json,manifest)
 	@$(call handoff_expect,manifest_missing,kab_tile/kab_tile.v,manifest)
-	@$(call handoff_expect,sdc_period,kab_tile/kab_tile_func.sdc,timing)
-	@$(call handoff_expect,sdc_broken,kab_tile/kab_tile_func.sdc,timing)
+	@$(call handoff_expect,sdc_period,kab_tile/kab_tile_func_SS.sdc,timing)
+	@$(call handoff_expect,sdc_broken,kab_tile/kab_tile_func_SS.sdc,timing)
+	@$(call handoff_expect,sdc_helper,kab_tile/kab_tile_func_SS.sdc,timing)
 	@$(call handoff_expect,liberty_edge,kab_tile/kab_tile_SS.lib,model)

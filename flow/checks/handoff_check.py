@@ -66,7 +66,8 @@ def check_manifest(check, folder, levels, verify):
     if not verify:
         return files
     wanted = [("gds", ""), ("lef", ""), ("netlist", ""), ("spef", "SS,TT,FF")]
-    wanted += [("liberty", corner) for corner in CORNERS] + [("sdc", mode) for mode in MODES]
+    wanted += [("liberty", corner) for corner in CORNERS]
+    wanted += [("sdc", f"{mode}/{corner}") for mode in MODES + ("views",) for corner in CORNERS]
     for level in levels:
         for kind, corner in wanted:
             if (level, kind, corner) not in files:
@@ -251,7 +252,12 @@ def time_session(timer, out, environment, tag):
                     os.path.join(out, "timer.log"))
     figures = read_summary(summary)
     if code != 0 or figures is None or not {"setup_ps", "hold_ps"} <= set(figures):
-        return None, f"{tag}: the timer gave no figures (exit {code}, see {out}/timer.log)"
+        reason = ""
+        with open(os.path.join(out, "timer.log"), errors="replace") as handle:
+            for line in handle:
+                if line.startswith("FAIL  handoff timing"):
+                    reason = ", " + line.split(": ", 1)[-1].strip()
+        return None, f"{tag}: the timer gave no figures (exit {code}{reason}, see {out}/timer.log)"
     return figures, None
 
 
@@ -417,7 +423,7 @@ def main():
             if reason and "timing" in args.parts:
                 check.note(f"{level}: not compared with the sign-off, since {reason}")
             for mode in MODES if "timing" in args.parts else ():
-                period = shortest_period(view(level, "sdc", mode))
+                period = shortest_period(view(level, "sdc", f"{mode}/SS"))
                 for corner, side in (("SS", "setup"), ("FF", "hold")):
                     tolerance = args.tolerance_ps
                     if side == "setup":
@@ -427,7 +433,7 @@ def main():
                         "CHECK_LEVEL": level, "CHECK_MODE": mode, "CHECK_CORNER": corner,
                         "CHECK_THREADS": args.threads, "CHECK_LIBS": libs_for(level, corner),
                         "CHECK_NETLIST": netlist, "CHECK_TOP": level, "CHECK_SPEF": view(level, "spef", "SS,TT,FF"),
-                        "CHECK_SDC": view(level, "sdc", mode), "CHECK_PORTS": "0"}, tag)
+                        "CHECK_SDC": view(level, "sdc", f"{mode}/{corner}"), "CHECK_PORTS": "0"}, tag)
                     if fault:
                         check.result(False, fault)
                         continue
@@ -458,15 +464,15 @@ def main():
             # the timing models against the netlist, port by port
             if level not in args.model_levels or "model" not in args.parts:
                 continue
-            views_sdc = view(level, "sdc", "views")
-            netlist_sdc = os.path.join(args.out, f"{level}_ports_netlist.sdc")
-            model_sdc = os.path.join(args.out, f"{level}_ports_model.sdc")
             wrapper = os.path.join(args.out, f"{level}_model.v")
-            write_port_constraints(views_sdc, netlist_sdc, keep=True)
-            write_port_constraints(views_sdc, model_sdc, keep=False)
             write_wrapper(ports, level, wrapper)
             for corner in CORNERS:
                 tag = f"{level} model {corner}"
+                views_sdc = view(level, "sdc", f"views/{corner}")
+                netlist_sdc = os.path.join(args.out, f"{level}_ports_netlist_{corner}.sdc")
+                model_sdc = os.path.join(args.out, f"{level}_ports_model_{corner}.sdc")
+                write_port_constraints(views_sdc, netlist_sdc, keep=True)
+                write_port_constraints(views_sdc, model_sdc, keep=False)
                 common = {"CHECK_LEVEL": level, "CHECK_MODE": "views", "CHECK_CORNER": corner,
                           "CHECK_THREADS": args.threads, "CHECK_PORTS": "1"}
                 netlist_out = os.path.join(args.out, f"{level}_ports_netlist_{corner}")

@@ -13,9 +13,13 @@ if {[catch {
     link_design $::env(CHECK_TOP)
     if {$::env(CHECK_SPEF) ne ""} { read_spef $::env(CHECK_SPEF) }
 
-    # The constraints take the port budgets from the built tree.
-    set ::clock_tree_built 1
+    # The hand-off constraints must stand alone, so nothing may be sourced
+    # from them, the sign-off's helper least of all.
+    rename source handoff_source
+    proc source {args} { error "the constraints source [lindex $args end], which the hand-off cannot carry" }
     read_sdc $::env(CHECK_SDC)
+    rename source ""
+    rename handoff_source source
     set_propagated_clock [all_clocks]
 
     with_output_to_variable gaps {check_setup -verbose -unconstrained_endpoints -no_clock}
