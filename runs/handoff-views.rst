@@ -176,8 +176,8 @@ Manifest
    kamsack_abe/kamsack_abe_shift.sdc  kamsack_abe  sdc      shift            5415  8fb6b745eeea8eef2b9f77d890eb7a91e268439dfee1221c9974cfbda5bc8d4d
    kamsack_abe/kamsack_abe_views.sdc  kamsack_abe  sdc      views            5974  a916ee1cbbd4dc86f0b087face298e6bcaeb8f7ad24a9883c9a67a507f99ef1d
 
-A GDS checksum changes with every rebuild, since its cells carry the time
-of writing.
+At this run a GDS checksum changed with every rebuild, since its cells
+carried the time of writing. They now carry the commit's time.
 
 What was not checked
 --------------------
@@ -199,5 +199,102 @@ What was not checked
 - Neither abstract carries antenna data, and the top's SIZE covers the
   notch, so a placer that checks bounding boxes will see the network
   router overlap the block.
-- The mode constraints source the sign-off's helper (``/opt/signoff/sdc.tcl``)
-  for ``at_mean_arrival``, which the integrator needs or must replace.
+- The mode constraints sourced the sign-off's helper (``/opt/signoff/sdc.tcl``)
+  for ``at_mean_arrival``. The hand-off now carries stand-alone copies
+  (*Stand-alone constraints, GDS dates and the open points of 1.0*).
+
+Stand-alone constraints, GDS dates and the open points of 1.0
+-------------------------------------------------------------
+
+All figures in this section were read on the release 1.0 layout (commit
+d4ebbd6, the layout of the sixth make signoff run), rebuilt in a worktree
+at commit 3e73eb2 with ``make handoff``, ``make handoff-check`` and
+``make handoff-selftest`` (THREADS=4).
+
+The mode constraints source the sign-off's helper for ``at_mean_arrival``,
+which no integrator has. ``make handoff`` now writes one stand-alone file
+a level, mode and corner (``flow/common/handoff_sdc.tcl``): a timer session
+on the extracted layout at that corner lets the helper pick the reference
+register, and the copy names that register's clock pin with
+``-reference_pin``, so any timer counts the budget from that pin's arrival
+at its own corner. Each file says that it is generated and by what, and
+lists its picks with the mean register clock arrival, for example::
+
+   # kab_tile_func constraints at SS, generated from constraints/kab_tile_func.sdc by flow/common/handoff_sdc.tcl
+   #   clk u_softcap.u_constant_delay.g_stage[4].held[37]$_DFF_P_/CLK (mean register clock arrival 241.74 ps)
+
+The picks differ by corner, as they do in the sign-off, so one file a
+corner is needed. They are not the sign-off's own registers (it reads its
+own extraction from the database, and picked
+``u_row_store.g_word[33].current_bits[21]`` at SS), but every candidate lies
+within a fraction of a picosecond of the mean. The read-back now refuses any
+``source`` in the constraints and gave the same figures as the release run:
+
+==============================  ============  ============  ==============
+figure                          with helper   stand-alone   sign-off
+==============================  ============  ============  ==============
+tile func setup, SS (ps)        +20.21        +20.21        +25.16
+tile func hold, FF (ps)         +8.18         +8.18         +7.75
+top func setup, SS (ps)         +19.98        +19.98        +27.49
+top func hold, FF (ps)          +11.02        +11.02        +12.47
+model port slacks within 10 ps  all           all           -
+==============================  ============  ============  ==============
+
+``make handoff-selftest`` now has eight cases, and the new one, the tile's
+SS functional file with the helper's ``source`` and call put back, failed
+as it should::
+
+   FAIL  kab_tile func SS: the timer gave no figures (exit 2, Error: kab_tile_func_SS.sdc, 1 the constraints
+   source /opt/signoff/sdc.tcl, which the hand-off cannot carry, ...)
+
+The GDS headers (BGNLIB and every BGNSTR) now carry the commit's time,
+SOURCE_DATE_EPOCH when it is set, else the committer time of HEAD, in place
+of the time of writing. Merged twice into scratch folders from the release
+DEF, each GDS gave one checksum, and it differs from the old file only in
+the header bytes (2,352 bytes in 294 headers for the tile):
+
+===========  ===========  ================  ================
+level        bytes        first merge       second merge
+===========  ===========  ================  ================
+kab_tile     67,797,936   e52b85d4...       e52b85d4...
+kamsack_abe  202,612,582  c72d20b3...       c72d20b3...
+===========  ===========  ================  ================
+
+Every other view that ``make handoff`` wrote here has the checksum of the
+sixth run's manifest (LEF, Liberty, netlist, SPEF of both levels).
+
+The tile's row of ``runs/signoff.csv`` still held the figures of its first
+whole sign-off (commit 22c48dd), on the layout before leakage recovery.
+The record check passed only because 4.9 ps lies within its 2% of the
+period. The setup and power rows now come from the sixth run's whole
+sign-off of the tile (release layout), +30.1 to +25.2 ps and 13.62 to
+13.46 mW. The other eleven figures were already equal.
+
+The router's hold of −6.12 ps at TT, read while the top's TT view was
+written, is the path from ``scan_in[68]`` through ``input81270`` (BUFx2),
+``load_slew81728`` (BUFx16f) and ``load_slew81729`` (BUFx2) to the scan
+input of ``u_collector.g_tile[0].g_entry[1].pair[29]`` (SDFHx2, 3.85 ps
+library hold), captured behind the entry's clock gate. The session had the
+TT libraries only. Its script reads the constraints before the SPEF, so
+``at_mean_arrival`` picked its reference register on a layout without
+parasitics (mean 307.8 ps, the first stage of the FIFO's write-pointer
+synchronizer). With the SPEF that register's clock arrives at 422.13 ps
+early, where the mean is 467.8 ps, so the input budgets start about 45 ps
+early and the hold check at the reference's early edge loses the margin.
+The reference pin does not enter the model's arcs, and the TT model agrees
+with its netlist at all 940 port slacks within 10 ps, so the TT Liberty
+carries no wrong arc and was not rewritten.
+
+The tile's reading of ``scan_in[3]`` 16.4 ps early was not traced to its
+end. Under the read-back's conditions (zero port delays, ideal input
+transition, SS) the view and the netlist agree at this pin to 0.1 ps
+(setup +927.28 against +927.38 ps, hold −170.94 against −170.94 ps), so
+the extraction itself holds. The difference must come from the conditions
+at the pin inside the top (the input transition from the top's rebuffer
+into the tile's HB1xp67, the clock transition at the tile's ``clk`` and the
+reconvergence credit on the shared clock path), which were not separated.
+
+What was not done: the top's SDC picks were not compared with a whole
+sign-off run that reads the stand-alone files; no clean clone was built
+(the worktree's build was brought up to date by the changed stages only);
+``make signoff`` was not run.
