@@ -305,9 +305,10 @@ budgets moves later once the tiles' registers count, and the tile's view
 reads ``scan_in[3]`` 16.4 ps early, so the top's views are that much
 optimistic on the scan inputs into the tiles. Read alone at SS with ideal
 transitions, the view and the tile's netlist agree at that pin within
-0.1 ps, so the difference comes from the conditions at the pin inside the
-top (input and clock transitions, reconvergence credit), and it was not
-traced further on the 1.0 layout. Until it is, take the flat figure for
+0.1 ps, and still within 0.1 ps with 80 ps on the pin and 40 ps on
+``clk``. The difference therefore lies on the clock side inside the top
+(derated clock path through the tile against the model's folded latency,
+reconvergence credit), and it was not traced further on the 1.0 layout. Until it is, take the flat figure for
 the tiles' scan inputs. While the top's TT view was written, the router
 read a hold of −6.12 ps at TT, where OpenSTA reads +9.77 ps and the
 sign-off +14.85 ps. That session picked the budgets' reference register

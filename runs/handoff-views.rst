@@ -289,10 +289,13 @@ The tile's reading of ``scan_in[3]`` 16.4 ps early was not traced to its
 end. Under the read-back's conditions (zero port delays, ideal input
 transition, SS) the view and the netlist agree at this pin to 0.1 ps
 (setup +927.28 against +927.38 ps, hold −170.94 against −170.94 ps), so
-the extraction itself holds. The difference must come from the conditions
-at the pin inside the top (the input transition from the top's rebuffer
-into the tile's HB1xp67, the clock transition at the tile's ``clk`` and the
-reconvergence credit on the shared clock path), which were not separated.
+the extraction itself holds. With 80 ps on ``scan_in[3]`` and 40 ps on
+``clk`` (a scratch session with the read-back's port constraints) they
+still agree, +916.87 against +916.94 ps, so the transitions at the pin do
+not explain it either. What is left is the clock side inside the top (the
+derated clock path through the tile's tree against the model's folded
+latency, and the reconvergence credit between the reference register in
+tile 1 and the capturing flop in tile 5), which was not separated.
 
 What was not done: the top's SDC picks were not compared with a whole
 sign-off run that reads the stand-alone files; no clean clone was built
