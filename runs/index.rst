@@ -208,6 +208,19 @@ the figure.
      - 0 in the sign-off
      - tile 87.6% and top 96.5% RVT
 
+   * - `Top repair buffers`_
+     - 9f870e3, trials uncommitted
+     - kamsack_abe
+     - placement trials A to H; D routed and recovered, setup missed, no
+       change landed; 1.0 rebuilt, partial sign-off (electrical, slack)
+     - D: +41.36 placed, −20.86 routed; 1.0 rebuilt: +12.79 routed,
+       +27.5 (sign-off)
+     - D: −30.22 routed; 1.0: 0
+     - D: +11.70; 1.0 rebuilt: +12.38 (stage), +12.5 (sign-off)
+     - not run
+     - −
+     - D 42,146 cells routed against 46,330
+
 .. _Tile first synthesis: tile-first-synthesis.rst
 .. _Tile placed and routed: tile-routed.rst
 .. _Top, four core chains: top-four-chains.rst
@@ -220,3 +233,4 @@ the figure.
 .. _Top clock trunk: top-clock-trunk.rst
 .. _Leakage recovery at both levels: leakage-recovery.rst
 .. _Hand-off views and their read-back: handoff-views.rst
+.. _Top repair buffers: top-repair-buffers.rst
