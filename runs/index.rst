@@ -208,6 +208,17 @@ the figure.
      - 0 in the sign-off
      - tile 87.6% and top 96.5% RVT
 
+   * - `Top hold buffers by cause`_
+     - d4ebbd6
+     - kamsack_abe
+     - clock stage, hold before repair; shared pads tried, not kept
+     - −1.73 (clock stage); −12.28 with one shared pad
+     - −1.73; −27.12
+     - +10.00 (clock stage); 3,441 hold buffers, 2,864 with one shared pad
+     - −
+     - −
+     - −
+
 .. _Tile first synthesis: tile-first-synthesis.rst
 .. _Tile placed and routed: tile-routed.rst
 .. _Top, four core chains: top-four-chains.rst
@@ -220,3 +231,4 @@ the figure.
 .. _Top clock trunk: top-clock-trunk.rst
 .. _Leakage recovery at both levels: leakage-recovery.rst
 .. _Hand-off views and their read-back: handoff-views.rst
+.. _Top hold buffers by cause: top-hold-cause.rst
