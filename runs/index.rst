@@ -220,6 +220,16 @@ the figure.
      - not run
      - −
      - D 42,146 cells routed against 46,330
+   * - `Top hold buffers by cause`_
+     - d4ebbd6
+     - kamsack_abe
+     - clock stage, hold before repair; shared pads tried, not kept
+     - −1.73 (clock stage); −12.28 with one shared pad
+     - −1.73; −27.12
+     - +10.00 (clock stage); 3,441 hold buffers, 2,864 with one shared pad
+     - −
+     - −
+     - −
 
 .. _Tile first synthesis: tile-first-synthesis.rst
 .. _Tile placed and routed: tile-routed.rst
@@ -234,3 +244,4 @@ the figure.
 .. _Leakage recovery at both levels: leakage-recovery.rst
 .. _Hand-off views and their read-back: handoff-views.rst
 .. _Top repair buffers: top-repair-buffers.rst
+.. _Top hold buffers by cause: top-hold-cause.rst
