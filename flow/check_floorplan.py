@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Hold a placed DEF and the flow's settings to the floorplan and scan targets."""
+"""Hold a placed DEF and the flow's settings to the floorplan targets, and the stitched chains to the scan targets."""
 import argparse
 import json
 import re
@@ -414,17 +414,17 @@ def check_top(report, design, masters, settings, outline, block):
     report.item("channel tracks", bool(lines) and not short, f"{'; '.join(lines)}; short: {short}")
 
 
-def check_tile(report, design, masters, layers, settings):
+def check_tile(report, design, chain_design, masters, layers, settings):
     check_outline(report, design, settings)
     check_utilization(report, design, masters, settings)
     check_keepouts(report, design, masters, settings)
     check_pins(report, design, settings)
     check_macros(report, design, masters)
     check_layers(report, design, layers, settings)
-    check_chains(report, design, masters, list(range(settings["scan"]["chains"])), settings["scan"]["max_length"])
+    check_chains(report, chain_design, masters, list(range(settings["scan"]["chains"])), settings["scan"]["max_length"])
 
 
-def check_top_level(report, design, masters, layers, settings, outline, block):
+def check_top_level(report, design, chain_design, masters, layers, settings, outline, block):
     if block not in masters:
         raise Unreadable(f"no LEF for {block}")
     check_top(report, design, masters, settings, outline, block)
@@ -433,7 +433,7 @@ def check_top_level(report, design, masters, layers, settings, outline, block):
     check_layers(report, design, layers, settings)
     scan = settings["scan"]
     chains = list(range(scan["first_core_chain"], scan["first_core_chain"] + scan["core_chains"]))
-    check_chains(report, design, masters, chains + [scan["fabric_chain"]], scan["max_length"])
+    check_chains(report, chain_design, masters, chains + [scan["fabric_chain"]], scan["max_length"])
 
 
 def main():
@@ -441,6 +441,8 @@ def main():
     parser.add_argument("--level", choices=["tile", "top"], default="tile")
     parser.add_argument("--settings", required=True, help="the level's settings.toml")
     parser.add_argument("--def", dest="def_file", required=True, help="the level's placed DEF")
+    parser.add_argument("--chains-def", required=True,
+                        help="a DEF from the clock tree stage on, where the chains are stitched")
     parser.add_argument("--lef", nargs="+", required=True,
                         help="technology, cell and, at the top, macro and tile LEFs")
     parser.add_argument("--outline", help="the top's outline JSON, with its channels")
@@ -453,14 +455,15 @@ def main():
             settings = tomllib.load(handle)
         masters, layers = read_lef(args.lef)
         design = read_def(args.def_file)
+        chain_design = read_def(args.chains_def)
         if args.level == "tile":
-            check_tile(report, design, masters, layers, settings)
+            check_tile(report, design, chain_design, masters, layers, settings)
         else:
             if not args.outline:
                 raise Unreadable("the top needs --outline")
             with open(args.outline) as handle:
                 outline = json.load(handle)
-            check_top_level(report, design, masters, layers, settings, outline, args.block)
+            check_top_level(report, design, chain_design, masters, layers, settings, outline, args.block)
     except (Unreadable, OSError, KeyError, ValueError, tomllib.TOMLDecodeError, json.JSONDecodeError) as error:
         print(f"FAIL  input: {error!r}")
         print("floorplan check: could not read its input")

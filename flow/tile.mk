@@ -62,7 +62,7 @@ tile-scan: tile-power-grid
 		$(ROUTER) flow/common/scan_swap.tcl
 
 tile-global-place: tile-scan
-	$(STAGE) $(TILE)/global_place --inputs $(TILE)/scan/scan.odb flow/tile/global_place.tcl flow/common/scan_stitch.tcl \
+	$(STAGE) $(TILE)/global_place --inputs $(TILE)/scan/scan.odb flow/tile/global_place.tcl \
 		$(LAYOUT_COMMON) --outputs global_place.odb -- env $(LAYOUT_ENV) FLOW_IN=$(TILE)/scan/scan.odb \
 		FLOW_OUT=$(TILE)/global_place $(ROUTER) flow/tile/global_place.tcl
 
@@ -72,7 +72,7 @@ tile-place: tile-global-place
 		FLOW_OUT=$(TILE)/place $(ROUTER) flow/tile/place.tcl
 
 tile-clock-tree: tile-place
-	$(STAGE) $(TILE)/clock_tree --inputs $(TILE)/place/placed.odb flow/tile/clock_tree.tcl $(LAYOUT_COMMON) \
+	$(STAGE) $(TILE)/clock_tree --inputs $(TILE)/place/placed.odb flow/tile/clock_tree.tcl flow/common/scan_stitch.tcl $(LAYOUT_COMMON) \
 		--outputs clock_tree.odb clock_tree.def -- env $(LAYOUT_ENV) FLOW_LIBS_FAST="$(TILE_LIBS_FAST)" \
 		FLOW_IN=$(TILE)/place/placed.odb \
 		FLOW_OUT=$(TILE)/clock_tree $(ROUTER) flow/tile/clock_tree.tcl
@@ -130,8 +130,9 @@ tile-views: tile-recover $(TILE)/views/kab_tile_views.sdc
 
 uppercase = $(shell echo $(1) | tr a-z A-Z)
 
-tile-check: tile-place
-	python3 flow/check_floorplan.py --level tile --settings $(TILE_SETTINGS) --def $(TILE)/place/placed.def --lef $(TILE_LEFS)
+tile-check: tile-place tile-clock-tree
+	python3 flow/check_floorplan.py --level tile --settings $(TILE_SETTINGS) --def $(TILE)/place/placed.def \
+		--chains-def $(TILE)/clock_tree/clock_tree.def --lef $(TILE_LEFS)
 
 tile-flow: tile-place tile-picture tile-views tile-check tile-route tile-recover tile-gds
 

@@ -1,12 +1,42 @@
-# Scan stitching by location, after a first global placement
+# Scan stitching on the built clock tree, in the order of its leaves
 
 proc scan_connect {iterm net} {
-    set old [$iterm getNet]
-    if {$old ne "NULL"} { $iterm disconnect }
+    if {[$iterm getNet] ne "NULL"} { $iterm disconnect }
     $iterm connect $net
 }
 
-proc scan_port_net {block name} {
+proc scan_location {inst} {
+    set box [$inst getBBox]
+    return [list [$box xCenter] [$box yCenter]]
+}
+
+proc scan_port_location {block name} {
+    set port [$block findBTerm $name]
+    if {$port eq "NULL"} { error "scan_stitch: no port $name" }
+    set box [[lindex [$port getBPins] 0] getBBox]
+    return [list [$box xCenter] [$box yCenter]]
+}
+
+# A port buffer at the port, from net input to a new net
+proc scan_port_buffer {block master name input} {
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    if {$inst eq "NULL"} { error "scan_stitch: no buffer $master" }
+    set output [odb::dbNet_create $block "${name}_net"]
+    [$inst findITerm A] connect $input
+    [$inst findITerm Y] connect $output
+    return $inst
+}
+
+proc scan_place_at_port {inst block port_name} {
+    lassign [scan_port_location $block $port_name] x y
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+}
+
+# The net a chain starts from, the output of the scan_in port's buffer.
+# Global placement buffers only ports with loads, and scan_in has none
+# until now, so the buffer is mostly added here.
+proc scan_in_net {block name buffer} {
     set port [$block findBTerm $name]
     if {$port eq "NULL"} { error "scan_stitch: no port $name" }
     set net [$port getNet]
@@ -14,74 +44,194 @@ proc scan_port_net {block name} {
         set net [odb::dbNet_create $block $name]
         $port connect $net
     }
-    return $net
+    set loads [$net getITerms]
+    if {[llength $loads] == 1} {
+        set inst [[lindex $loads 0] getInst]
+        if {[string match BUF* [[$inst getMaster] getName]]} {
+            set output [[$inst findITerm Y] getNet]
+            if {$output eq "NULL"} { error "scan_stitch: port buffer [$inst getName] of $name drives nothing" }
+            return $output
+        }
+    }
+    if {[llength $loads]} { error "scan_stitch: $name already has [llength $loads] loads" }
+    set inst [scan_port_buffer $block $buffer "input_[string map {[ _ ] {}} $name]" $net]
+    scan_place_at_port $inst $block $name
+    return [[$inst findITerm Y] getNet]
 }
 
-proc scan_stitch {block chains band} {
-    set dbu [[$block getTech] getDbUnitsPerMicron]
-
-    # flops by x
-    set flops {}
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] findMTerm SI] eq "NULL"} continue
-        lassign [$inst getLocation] x y
-        lappend flops [list $x $y $inst]
-    }
-    set flops [lsort -integer -index 0 $flops]
-    set count [llength $flops]
-
-    # Each chain takes an equal share of the flops from its strip. It runs
-    # up the left half and down the right, in serpentine bands, so that both
-    # ends lie at the bottom edge beside their pins.
-    set band_dbu [expr {int($band * $dbu)}]
-    for {set chain 0} {$chain < $chains} {incr chain} {
-        set first [expr {$chain * $count / $chains}]
-        set last [expr {($chain + 1) * $count / $chains - 1}]
-        set strip [lrange $flops $first $last]
-        set middle [expr {[llength $strip] / 2}]
-        set order {}
-        foreach half [list [lrange $strip 0 [expr {$middle - 1}]] [lrange $strip $middle end]] direction {up down} {
-            set keyed {}
-            foreach flop $half {
-                lassign $flop x y inst
-                set row [expr {$y / $band_dbu}]
-                set along [expr {$row % 2 ? -$x : $x}]
-                lappend keyed [list $row $along $inst]
-            }
-            set keyed [lsort -integer -index 1 $keyed]
-            if {$direction eq "up"} {
-                set keyed [lsort -integer -index 0 $keyed]
+# The RTL ties scan_out low, straight or through the port's buffer. The
+# chain's last QN takes the tie's place, through a new port buffer where
+# there was none, and the tie goes once it drives nothing else.
+proc scan_out_connect {block name net buffer} {
+    set port [$block findBTerm $name]
+    if {$port eq "NULL"} { error "scan_stitch: no port $name" }
+    set port_net [$port getNet]
+    set tied "NULL"
+    set sink $port
+    if {$port_net ne "NULL"} {
+        foreach iterm [$port_net getITerms] {
+            if {![$iterm isOutputSignal]} continue
+            set master [[[$iterm getInst] getMaster] getName]
+            if {[string match BUF* $master]} {
+                set sink [[$iterm getInst] findITerm A]
+                set tied [$sink getNet]
+            } elseif {[string match TIE* $master]} {
+                set tied $port_net
             } else {
-                set keyed [lsort -integer -decreasing -index 0 $keyed]
-            }
-            foreach item $keyed { lappend order [lindex $item 2] }
-        }
-
-        set previous [scan_port_net $block "scan_in\[$chain\]"]
-        foreach inst $order {
-            scan_connect [$inst findITerm SI] $previous
-            set previous [[$inst findITerm QN] getNet]
-            if {$previous eq "NULL"} {
-                set previous [odb::dbNet_create $block "[$inst getName]_scan_q"]
-                [$inst findITerm QN] connect $previous
+                error "scan_stitch: $name driven by [[$iterm getInst] getName], not by a tie"
             }
         }
-
-        # The RTL ties scan_out low. Its tie cell goes, and the port takes
-        # the last flop's QN.
-        set port [$block findBTerm "scan_out\[$chain\]"]
-        set tied [$port getNet]
-        if {$tied ne "NULL"} {
-            $port disconnect
-            set pins [$tied getITerms]
-            if {[llength $pins] == 1 && [string match TIE* [[[[lindex $pins 0] getInst] getMaster] getName]]} {
-                odb::dbInst_destroy [[lindex $pins 0] getInst]
-            }
-            if {[llength [$tied getITerms]] == 0 && [llength [$tied getBTerms]] == 0} {
-                odb::dbNet_destroy $tied
-            }
-        }
-        $port connect $previous
-        puts "scan_stitch: chain $chain holds [llength $order] flops"
     }
+    if {$tied ne "NULL"} {
+        foreach iterm [$tied getITerms] {
+            if {[$iterm isOutputSignal] && ![string match TIE* [[[$iterm getInst] getMaster] getName]]} {
+                error "scan_stitch: $name tied through [[$iterm getInst] getName], not a tie"
+            }
+        }
+    }
+    $sink disconnect
+    if {$sink eq $port} {
+        set inst [scan_port_buffer $block $buffer "output_[string map {[ _ ] {}} $name]" $net]
+        scan_place_at_port $inst $block $name
+        $port connect [[$inst findITerm Y] getNet]
+    } else {
+        $sink connect $net
+    }
+    if {$tied ne "NULL" && [llength [$tied getBTerms]] == 0} {
+        set loads 0
+        foreach iterm [$tied getITerms] { if {![$iterm isOutputSignal]} { incr loads } }
+        if {$loads == 0} {
+            foreach iterm [$tied getITerms] { odb::dbInst_destroy [$iterm getInst] }
+            odb::dbNet_destroy $tied
+        }
+    }
+}
+
+# Items {x y payload} in nearest-neighbour order from the point x y
+proc scan_short_path {items x y} {
+    set order {}
+    while {[llength $items]} {
+        set best 0
+        set best_distance -1
+        set index 0
+        foreach item $items {
+            set distance [expr {abs([lindex $item 0] - $x) + abs([lindex $item 1] - $y)}]
+            if {$best_distance < 0 || $distance < $best_distance} {
+                set best $index
+                set best_distance $distance
+            }
+            incr index
+        }
+        lassign [lindex $items $best] x y payload
+        lappend order $payload
+        set items [lreplace $items $best $best]
+    }
+    return $order
+}
+
+# Flops in leaf order: grouped by the clock net on their CLK pin, the groups
+# on a short path over their centres from the point x y, and each group's
+# flops on a short path from where the last group ended
+proc scan_leaf_order {flops x y} {
+    set groups {}
+    foreach inst $flops {
+        set net [[$inst findITerm CLK] getNet]
+        if {$net eq "NULL"} { error "scan_stitch: [$inst getName] has no clock" }
+        dict lappend groups [$net getName] $inst
+    }
+    set centres {}
+    dict for {net members} $groups {
+        set sum_x 0
+        set sum_y 0
+        foreach inst $members {
+            lassign [scan_location $inst] fx fy
+            incr sum_x $fx
+            incr sum_y $fy
+        }
+        lappend centres [list [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}] $net]
+    }
+    set order {}
+    foreach net [scan_short_path $centres $x $y] {
+        set items {}
+        foreach inst [dict get $groups $net] { lappend items [list {*}[scan_location $inst] $inst] }
+        set members [scan_short_path $items $x $y]
+        lassign [scan_location [lindex $members end]] x y
+        lappend order {*}$members
+    }
+    puts "scan_stitch: [llength $flops] flops on [dict size $groups] clock leaves"
+    return $order
+}
+
+# Cut an ordered list of flops into equal runs, one a chain, each run taking
+# the free chain whose scan_in port lies nearest its first flop
+proc scan_cut {block order chains} {
+    set count [llength $order]
+    set free $chains
+    set runs {}
+    for {set index 0} {$index < [llength $chains]} {incr index} {
+        set first [expr {$index * $count / [llength $chains]}]
+        set last [expr {($index + 1) * $count / [llength $chains] - 1}]
+        set run [lrange $order $first $last]
+        lassign [scan_location [lindex $run 0]] x y
+        set items [lmap chain $free { list {*}[scan_port_location $block "scan_in\[$chain\]"] $chain }]
+        set chain [lindex [scan_short_path $items $x $y] 0]
+        set free [lsearch -all -inline -not -exact $free $chain]
+        dict set runs $chain $run
+    }
+    return $runs
+}
+
+# One chain from its scan_in port through the flops to its scan_out port
+proc scan_stitch_chain {block chain flops buffer} {
+    set previous [scan_in_net $block "scan_in\[$chain\]" $buffer]
+    foreach inst $flops {
+        scan_connect [$inst findITerm SI] $previous
+        set previous [[$inst findITerm QN] getNet]
+        if {$previous eq "NULL"} {
+            set previous [odb::dbNet_create $block "[$inst getName]_scan_q"]
+            [$inst findITerm QN] connect $previous
+        }
+    }
+    scan_out_connect $block "scan_out\[$chain\]" $previous $buffer
+    puts "scan_stitch: chain $chain holds [llength $flops] flops"
+}
+
+# Hold on the scan links
+# A link that misses hold by no more than the largest delay cell gets one
+# delay cell ahead of its SI pin, the smallest that meets the margin, so
+# that the general hold repair later finds it closed. Each pass upsizes the
+# cells whose link still misses.
+proc scan_hold_cells {flops cells margin} {
+    estimate_parasitics -placement
+    set added {}
+    foreach inst $flops {
+        set pin [get_pins "[$inst getName]/SI"]
+        if {[get_property $pin slack_min] >= $margin} continue
+        insert_buffer -buffer_cell [lindex $cells 0] -load_pins $pin -buffer_name hold_scan -net_name hold_scan_net
+        foreach iterm [[[$inst findITerm SI] getNet] getITerms] {
+            if {[$iterm isOutputSignal]} { lappend added [list $inst [[$iterm getInst] getName]] }
+        }
+    }
+    puts "scan_stitch: [llength $added] scan links below the hold margin of $margin ps"
+    set block [ord::get_db_block]
+    foreach cell [lrange $cells 1 end] {
+        estimate_parasitics -placement
+        set upsized 0
+        foreach entry $added {
+            lassign $entry inst name
+            if {[get_property [get_pins "[$inst getName]/SI"] slack_min] >= $margin} continue
+            [$block findInst $name] swapMaster [[ord::get_db] findMaster $cell]
+            incr upsized
+        }
+        puts "scan_stitch: $upsized delay cells up to $cell"
+    }
+    estimate_parasitics -placement
+    set sizes {}
+    set open 0
+    foreach entry $added {
+        lassign $entry inst name
+        dict incr sizes [[[$block findInst $name] getMaster] getName]
+        if {[get_property [get_pins "[$inst getName]/SI"] slack_min] < $margin} { incr open }
+    }
+    puts "scan_stitch: [llength $added] delay cells on scan links ($sizes), $open links still below the margin"
 }

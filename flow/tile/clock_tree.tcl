@@ -1,6 +1,7 @@
 # kab_tile clock tree and timing repair with propagated clocks
 
 source flow/common/open.tcl
+source flow/common/scan_stitch.tcl
 read_db $::env(FLOW_IN)
 read_sdc $::env(FLOW_SDC)
 source $::env(FLOW_PLATFORM)/setRC.tcl
@@ -19,6 +20,24 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 unset_case_analysis [get_ports scan_en]
+
+# Scan chains in leaf order
+# Flops on one leaf share their clock edge, so a link between them holds
+# without a buffer. The chains are stitched only now, so that hold repair
+# sees the final links.
+set block [ord::get_db_block]
+set flops {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] findMTerm SI] ne "NULL"} { lappend flops $inst }
+}
+set chains {}
+for {set chain 0} {$chain < [dict get $settings scan chains]} {incr chain} { lappend chains $chain }
+set order [scan_leaf_order $flops {*}[scan_port_location $block "scan_in\[0\]"]]
+dict for {chain run} [scan_cut $block $order $chains] {
+    if {[llength $run] > [dict get $settings scan max_length]} { error "clock_tree: chain $chain holds [llength $run] flops" }
+    scan_stitch_chain $block $chain $run [dict get $settings scan port_buffer]
+}
+scan_hold_cells $flops [dict get $settings scan hold_cells] [dict get $settings clock hold_margin_ps]
 
 estimate_parasitics -placement
 repair_clock_nets
