@@ -75,8 +75,8 @@ top-scan: top-power-grid
 		FLOW_OUT=$(TOP)/scan $(ROUTER) flow/common/scan_swap.tcl
 
 top-global-place: top-scan
-	$(STAGE) $(TOP)/global_place --inputs $(TOP)/scan/scan.odb flow/top/global_place.tcl flow/top/scan_stitch.tcl \
-		flow/common/scan_stitch.tcl $(TOP_LAYOUT_COMMON) --outputs global_place.odb global_place.def \
+	$(STAGE) $(TOP)/global_place --inputs $(TOP)/scan/scan.odb flow/top/global_place.tcl \
+		$(TOP_LAYOUT_COMMON) --outputs global_place.odb global_place.def \
 		-- env $(TOP_LAYOUT_ENV) FLOW_IN=$(TOP)/scan/scan.odb FLOW_OUT=$(TOP)/global_place \
 		$(ROUTER) flow/top/global_place.tcl
 
@@ -102,7 +102,8 @@ TOP_FAST_ENV = FLOW_LIBS_FAST="$(TOP_LIBS_FAST) $(TOP_MACRO_LIBS) $(TOP_TILE_LIB
 TOP_TILE_INSERTION := $(TILE)/views/slow/port_insertion.txt $(TILE)/views/fast/port_insertion.txt
 
 top-clock-tree: top-place
-	$(STAGE) $(TOP)/clock_tree --inputs $(TOP)/place/placed.odb flow/top/clock_tree.tcl $(TOP_LAYOUT_COMMON) \
+	$(STAGE) $(TOP)/clock_tree --inputs $(TOP)/place/placed.odb flow/top/clock_tree.tcl flow/top/scan_stitch.tcl \
+		flow/common/scan_stitch.tcl $(TOP_LAYOUT_COMMON) \
 		$(TOP_TILE_LIB_FAST) $(TOP_TILE_INSERTION) flow/top/clock_balance.tcl --outputs clock_tree.odb clock_tree.def -- env $(TOP_LAYOUT_ENV) $(TOP_FAST_ENV) \
 		FLOW_IN=$(TOP)/place/placed.odb FLOW_OUT=$(TOP)/clock_tree $(ROUTER) flow/top/clock_tree.tcl
 	@cat $(TOP)/clock_tree/summary.txt
@@ -148,9 +149,9 @@ top-picture-routed: top-recover
 		FLOW_IMAGE=$(TOP)/picture_routed/routed.png FLOW_IMAGE_SMALL=$(TOP)/picture_routed/routed_small.png \
 		$(VIEWER) flow/common/picture.tcl
 
-top-check: top-place
+top-check: top-place top-clock-tree
 	python3 flow/check_floorplan.py --level top --settings $(TOP_SETTINGS) --def $(TOP)/place/placed.def \
-		--lef $(TOP_LEFS) --outline $(TOP)/outline/outline.json
+		--chains-def $(TOP)/clock_tree/clock_tree.def --lef $(TOP_LEFS) --outline $(TOP)/outline/outline.json
 
 # The recovered netlist against the RTL, in functional mode. The tile and the
 # macros are compared at their pins, so the tile's RTL stays out and its

@@ -162,21 +162,53 @@ proc scan_leaf_order {flops x y} {
     return $order
 }
 
-# Cut an ordered list of flops into equal runs, one a chain, each run taking
-# the free chain whose scan_in port lies nearest its first flop
-proc scan_cut {block order chains} {
-    set count [llength $order]
-    set free $chains
+# Chains that run out from their scan_in port through one half of their
+# share of the leaves and back to their scan_out port through the other. A
+# chain's last flop drives its scan_out port in functional mode as well, so
+# both ends must stay beside the ports. The leaves are shared out in the
+# order of key, which is x for ports in a row along the bottom edge, or the
+# angle around the first scan_in port for ports that lie together, and a
+# leaf is split between two chains at most.
+proc scan_folded_chains {block flops chains key} {
+    lassign [scan_port_location $block "scan_in\[[lindex $chains 0]\]"] x y
+    set groups {}
+    foreach inst $flops {
+        set net [[$inst findITerm CLK] getNet]
+        if {$net eq "NULL"} { error "scan_stitch: [$inst getName] has no clock" }
+        dict lappend groups [$net getName] $inst
+    }
+    set keyed {}
+    dict for {net members} $groups {
+        set sum_x 0
+        set sum_y 0
+        foreach inst $members {
+            lassign [scan_location $inst] fx fy
+            incr sum_x $fx
+            incr sum_y $fy
+        }
+        set cx [expr {double($sum_x) / [llength $members]}]
+        set cy [expr {double($sum_y) / [llength $members]}]
+        lappend keyed [list [expr {$key eq "x" ? $cx : atan2($cy - $y, $cx - $x)}] $net]
+    }
+    set sequence {}
+    foreach item [lsort -real -index 0 $keyed] { lappend sequence {*}[dict get $groups [lindex $item 1]] }
+
+    if {$key eq "x"} {
+        set chains [lmap item [lsort -real -index 0 [lmap chain $chains {
+            list [lindex [scan_port_location $block "scan_in\[$chain\]"] 0] $chain
+        }]] { lindex $item 1 }]
+    }
+    set count [llength $sequence]
     set runs {}
-    for {set index 0} {$index < [llength $chains]} {incr index} {
-        set first [expr {$index * $count / [llength $chains]}]
-        set last [expr {($index + 1) * $count / [llength $chains] - 1}]
-        set run [lrange $order $first $last]
-        lassign [scan_location [lindex $run 0]] x y
-        set items [lmap chain $free { list {*}[scan_port_location $block "scan_in\[$chain\]"] $chain }]
-        set chain [lindex [scan_short_path $items $x $y] 0]
-        set free [lsearch -all -inline -not -exact $free $chain]
-        dict set runs $chain $run
+    set index 0
+    foreach chain $chains {
+        set run [lrange $sequence [expr {$index * $count / [llength $chains]}] \
+            [expr {($index + 1) * $count / [llength $chains] - 1}]]
+        set middle [expr {[llength $run] / 2}]
+        set out [scan_leaf_order [lrange $run 0 [expr {$middle - 1}]] {*}[scan_port_location $block "scan_in\[$chain\]"]]
+        set back [scan_leaf_order [lrange $run $middle end] {*}[scan_port_location $block "scan_out\[$chain\]"]]
+        dict set runs $chain [concat $out [lreverse $back]]
+        incr index
     }
     return $runs
 }

@@ -32,8 +32,7 @@ foreach inst [$block getInsts] {
 }
 set chains {}
 for {set chain 0} {$chain < [dict get $settings scan chains]} {incr chain} { lappend chains $chain }
-set order [scan_leaf_order $flops {*}[scan_port_location $block "scan_in\[0\]"]]
-dict for {chain run} [scan_cut $block $order $chains] {
+dict for {chain run} [scan_folded_chains $block $flops $chains x] {
     if {[llength $run] > [dict get $settings scan max_length]} { error "clock_tree: chain $chain holds [llength $run] flops" }
     scan_stitch_chain $block $chain $run [dict get $settings scan port_buffer]
 }

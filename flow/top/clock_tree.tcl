@@ -520,6 +520,11 @@ foreach inst [concat $trunk_cells $pads [dict values [dict map {name tap} $taps 
 }
 foreach net $trunk_nets { set_dont_touch [get_nets [$net getName]] }
 
+# Scan chains in leaf order, on the finished tree and ahead of the repairs
+source flow/common/scan_stitch.tcl
+source flow/top/scan_stitch.tcl
+top_scan_stitch $block $settings
+
 # Repair
 # The tree builder moves clock gates next to their registers, which can
 # leave a gate's enable on a long wire from a weak driver, so the design

@@ -1,8 +1,6 @@
-# kamsack_abe global placement and scan stitching
+# kamsack_abe global placement
 
 source flow/common/open.tcl
-source flow/common/scan_stitch.tcl
-source flow/top/scan_stitch.tcl
 read_db $::env(FLOW_IN)
 read_sdc $::env(FLOW_SDC)
 source $::env(FLOW_PLATFORM)/setRC.tcl
@@ -46,9 +44,8 @@ dict for {tile slot} [dict get $outline tiles] {
     puts "global_place: spine stage $tile holds $count cells in the trunk"
 }
 
+# SI stays open here. The chains are stitched on the built clock tree.
 global_placement -density [dict get $settings place density]
-
-top_scan_stitch [ord::get_db_block] $settings
 
 write_db $::env(FLOW_OUT)/global_place.odb
 write_def $::env(FLOW_OUT)/global_place.def
