@@ -208,6 +208,18 @@ the figure.
      - 0 in the sign-off
      - tile 87.6% and top 96.5% RVT
 
+   * - `Scan chains in clock-leaf order`_
+     - 84586f0
+     - both
+     - recovered, scan shift, equivalence, floorplan check; no sign-off
+     - tile +11.41, top +30.01 (route stage)
+     - 0
+     - tile +10.18, top +11.72 (route stage)
+     - −
+     - −
+     - hold buffers: tile 3,895 to 1,547, top 10,558 to 5,505; tile
+       leakage not recovered (339.4 uW)
+
 .. _Tile first synthesis: tile-first-synthesis.rst
 .. _Tile placed and routed: tile-routed.rst
 .. _Top, four core chains: top-four-chains.rst
@@ -220,3 +232,4 @@ the figure.
 .. _Top clock trunk: top-clock-trunk.rst
 .. _Leakage recovery at both levels: leakage-recovery.rst
 .. _Hand-off views and their read-back: handoff-views.rst
+.. _Scan chains in clock-leaf order: scan-leaf-order.rst
