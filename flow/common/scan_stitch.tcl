@@ -229,10 +229,10 @@ proc scan_stitch_chain {block chain flops buffer} {
 }
 
 # Hold on the scan links
-# A link that misses hold by no more than the largest delay cell gets one
-# delay cell ahead of its SI pin, the smallest that meets the margin, so
-# that the general hold repair later finds it closed. Each pass upsizes the
-# cells whose link still misses.
+# Each link below the hold margin gets one delay cell ahead of its SI pin,
+# the smallest that meets the margin, so that the general hold repair later
+# finds it closed. Each pass upsizes the cells whose link still misses, and
+# a link that the largest cell cannot close is left to the general repair.
 proc scan_hold_cells {flops cells margin} {
     estimate_parasitics -placement
     set added {}
