@@ -138,5 +138,13 @@ though, left the top at −5.93 ps setup (``scan_out[45]`` from tile 5) and
 stage needs to get back above the recovery margin before this change can
 be released.
 
-Sign-off was not run on either level, not even the slack check. Flat
-timing, the clock-port check, the hand-off views and CI were not run.
+Of the sign-off, only the tile's slack check was run (``signoff run
+signoff/kab_tile.toml --only slack``, four threads, on this run's recovered
+tile). It passed all 30 items with setup +16.66 ps and hold +10.21 ps,
+against +25.2 ps and +7.75 ps in the 1.0 sign-off::
+
+    PASS  slack        30 of 30 items passed, 197 s
+    figures: period_ns=0.9009 setup_slack_ns=0.01666 hold_slack_ns=0.010206
+
+The rest of the tile's sign-off and all of the top's were not run, and
+neither were flat timing, the clock-port check, the hand-off views or CI.
