@@ -230,6 +230,17 @@ the figure.
      - −
      - −
      - −
+   * - `Scan chains in clock-leaf order`_
+     - 84586f0
+     - both
+     - recovered, scan shift, equivalence, floorplan check; no sign-off
+     - tile +11.41, top +30.01 (route stage)
+     - 0
+     - tile +10.18, top +11.72 (route stage)
+     - −
+     - −
+     - hold buffers: tile 3,895 to 1,547, top 10,558 to 5,505; tile
+       leakage not recovered (339.4 uW)
 
 .. _Tile first synthesis: tile-first-synthesis.rst
 .. _Tile placed and routed: tile-routed.rst
@@ -245,3 +256,4 @@ the figure.
 .. _Hand-off views and their read-back: handoff-views.rst
 .. _Top repair buffers: top-repair-buffers.rst
 .. _Top hold buffers by cause: top-hold-cause.rst
+.. _Scan chains in clock-leaf order: scan-leaf-order.rst
