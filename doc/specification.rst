@@ -337,15 +337,24 @@ ready either loses or repeats a beat or runs at half rate (finding R2), and
 that path has 0.9009 − 0.360 − 0.027 = 0.514 ns.
 
 Hold is read at FF with 8 ps of uncertainty at both levels, and both
-layouts repair it with a margin on top. The tile keeps 10 ps. The top's
-route stage keeps 20 ps, for two reasons. First, the top's whole sign-off
-read its worst hold 8.2 ps below the route stage's own figure for the same
-layout (+0.06 ps in the second make signoff run, +8.28 ps in the route
-stage of commit 66586f9), as it extracts and times one corner a session. Second, flat timing with the
-tiles' netlists reads paths inside and into a tile up to 6 ps differently
-from the top's reading through the tile's views. With 20 ps in the flow, a
-top path should keep about 10 ps at sign-off, and no path rests within a
-few ps of zero once both gaps are taken.
+layouts repair it with a margin on top. The tile keeps 10 ps, and so does
+the top's route stage. Release 1.0 kept 20 ps at the top, because its
+second make signoff run read the top's worst hold 8.2 ps below the route
+stage's own figure. That gap is gone on the released layout, where the
+route stage read +12.38 ps and the whole sign-off +12.5 ps (*Top hold
+buffers by cause* in ``runs/``). The gap that remains is that of flat
+timing, which reads paths inside and into a tile up to 6 ps below the top's
+reading through the tile's views, so 10 ps still leaves a few ps at every
+top path once it is taken.
+
+Most of the top's functional hold buffers sit between neighbouring spine
+stages and between spine stage 0 and the collector. Their data hops take
+50 to 60 ps, and the launch and capture registers share the clock only up
+to their trunk node, so the 5% derate on 370 to 520 ps of uncommon clock
+path costs 18 to 26 ps of hold on every such hop. Sharing pad chains
+between the groups on one trunk node cut the clock stage's hold buffers by
+17% in a trial, but cost 10 ps of setup, so the clock structure stays as
+in release 1.0 (finding R20 stays open as a margin item).
 
 Modes
 -----

@@ -111,11 +111,25 @@ set before [figures $block $reports before]
 # candidates
 # Cells that drive a clock net stay as they are: the tree was balanced with
 # them, and a slower gate on one branch moves hold on every flop below it.
+# Cells on the paths to the scan outputs keep their flavor too. At the top
+# such a path runs on through repair and port buffers to the top's own
+# scan_out port, and with them moved to RVT it missed setup there by 12 ps,
+# which the tile's own output budget does not show.
+set output_cells [dict create]
+foreach cell [get_fanin -to [get_ports scan_out*] -only_cells] {
+    dict set output_cells [get_full_name $cell] 1
+}
+
 set candidates {}
 set clock_cells 0
+set output_kept 0
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {![regexp $flavor_pattern $master -> stem flavor]} {
+        continue
+    }
+    if {[dict exists $output_cells [string map {\\ ""} [$inst getName]]]} {
+        incr output_kept
         continue
     }
     if {[string match FILLER* $master] || [string match TAPCELL* $master]} {
@@ -141,13 +155,14 @@ set candidates [lsort -real -decreasing -index 3 $candidates]
 # the setup margin. A batch whose swaps together break the design's setup
 # or hold floor is undone and tried again in quarters, down to single cells.
 set setup_margin [dict get $settings recover setup_margin_ps]
+set setup_floor [expr {min([dict get $before setup], $setup_margin)}]
 set hold_floor [expr {min([dict get $before hold], [dict get $settings recover hold_margin_ps])}]
 
 # Every path that a swap took below the margin at SS is kept for the report.
 set reopened {}
 set taken_back [dict create]
 
-proc try_batch {batch target setup_margin hold_floor} {
+proc try_batch {batch target setup_margin setup_floor hold_floor} {
     global reopened taken_back
     set kept {}
     foreach candidate $batch {
@@ -162,9 +177,9 @@ proc try_batch {batch target setup_margin hold_floor} {
             lappend kept $candidate
         }
     }
-    if {[setup_ps] < $setup_margin || [hold_ps] < $hold_floor} {
+    if {[setup_ps] < $setup_floor || [hold_ps] < $hold_floor} {
         puts [format "batch of %d undone at setup %.2f ps, hold %.2f ps" [llength $batch] [setup_ps] [hold_ps]]
-        if {[setup_ps] < $setup_margin} {
+        if {[setup_ps] < $setup_floor} {
             lappend reopened [list {*}[worst_path max slow] "batch of [llength $batch] undone"]
         }
         foreach candidate $kept {
@@ -187,7 +202,7 @@ set refused {}
 while {[llength $queue] > 0} {
     set batch [lindex $queue 0]
     set queue [lrange $queue 1 end]
-    set kept [try_batch $batch $target $setup_margin $hold_floor]
+    set kept [try_batch $batch $target $setup_margin $setup_floor $hold_floor]
     if {$kept >= 0} {
         incr swapped $kept
         continue
@@ -247,7 +262,7 @@ foreach name [dict keys $taken_back] {
 }
 
 set summary [open $reports/summary.txt w]
-puts $summary "candidates [llength $candidates], clock cells kept $clock_cells"
+puts $summary "candidates [llength $candidates], clock cells kept $clock_cells, scan output path cells kept $output_kept"
 puts $summary "swapped $swapped, taken back alone $still_back, batches undone $undone, refused alone [llength $refused]"
 puts $summary [format "%-22s %12s %12s" figure before after]
 foreach flavor {R L SL} {
