@@ -525,6 +525,14 @@ source flow/common/scan_stitch.tcl
 source flow/top/scan_stitch.tcl
 top_scan_stitch $block $settings
 
+# The scan ports' new buffers are held like the other port buffers, or hold
+# repair turns them into delay cells and the port's load and delay move.
+foreach inst [$block getInsts] {
+    if {[string match {input_scan_in*} [$inst getName]] || [string match {output_scan_out*} [$inst getName]]} {
+        set_dont_touch [get_cells [$inst getName]]
+    }
+}
+
 # Repair
 # The tree builder moves clock gates next to their registers, which can
 # leave a gate's enable on a long wire from a weak driver, so the design
