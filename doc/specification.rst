@@ -206,49 +206,80 @@ Cells as placed
 
 Layout adds cells to both levels, and the requirements' 345,000 cells
 count the block as placed. The counts below leave out taps and fill, and
-come from ``flow/common/cell_growth.py`` on the routed and recovered tile
-and the routed top of commit a0030dd (*Top clock trunk* in ``runs/``).
+come from ``flow/common/cell_growth.py`` on the recovered DEFs of release
+1.0 (commit d4ebbd6) and release 1.1 (commit 847728d).
+A hold buffer counts as on a scan link when all that it drives, through
+other buffers, is scan inputs.
 
 .. list-table::
    :header-rows: 1
 
    * - Cause
-     - Tile
-     - Top
+     - Tile 1.0
+     - Tile 1.1
+     - Top 1.0
+     - Top 1.1
    * - synthesis with scan
      - 42,074
+     - 42,074
      - 19,767
-   * - hold buffers
-     - 3,895
-     - 10,558
+     - 19,767
+   * - hold buffers on scan links
+     - 3,065
+     - 310
+     - 5,290
+     - 1,070
+   * - other hold buffers
+     - 830
+     - 1,237
+     - 5,268
+     - 3,953
    * - design repair (slew, load, long wires)
      - 0
+     - 0
      - 7,606
+     - 8,480
    * - setup repair, rebuilt logic and removed cells
      - 1,443
+     - 1,647
      - 6,408
+     - −20
    * - clock tree, with the top's trunk, taps and pads
      - 674
+     - 617
      - 1,264
+     - 1,349
    * - port buffers and ties
      - 500
+     - 500
+     - 727
      - 727
    * - as placed
      - 48,586
+     - 46,385
      - 46,330
+     - 35,326
 
-Three causes carry most of the growth. Hold at FF needs a delay on most
-scan links, where a flop's output drives the next flop's scan input
-directly (2,600 of the tile's hold buffers and about half of the top's),
-and on the spine's hops between stages. The top's buses cross the tiles on
-M7 between the spine stages and run along both legs, and those wires need
-repeaters for slew and load, with 20% of the slew limit kept in hand
-because routed wires come out slower than placement estimates them. Setup
-repair at placement then sizes and buffers the top's paths through those
-repeaters. None adds function, and none can go without failing hold, the
-electrical limits or setup. The block as placed is therefore
-8 x 48,586 + 46,330 = 435,018 cells, 26% over the requirements' estimate,
-and the placed estimate of this specification is about 435,000.
+In release 1.0 the chains were stitched by location after the first global
+placement, so a link often joined flops on two leaves of the clock tree,
+whose skew took the link below hold at FF. Release 1.1 stitches the chains
+once the tree is built, leaf by leaf, and gives a link that still misses
+hold one delay cell sized to its shortfall (*Scan chains in clock-leaf
+order* in ``runs/``). The top's placement also no longer times chains that
+run to far scan ports, which took its setup repair to 6,415 buffers in 1.0
+and to none now. The functional hold buffers that remain sit on the spine's
+short hops between stages (see the hold margin below), and the top's
+design repair still buffers its high-fanout select nets and the buses into
+the tiles with 20% of the slew limit in hand (*Top repair buffers* in
+``runs/``).
+
+The block as placed is 8 x 46,385 + 35,326 = 406,406 cells, 17.8% over
+the requirements' estimate (8 x 48,586 + 46,330 = 435,018, or 26%, in
+release 1.0). The aim of 397,000 cells, within 15% of the estimate, is not
+met, and ``signoff/pending`` lists it. About 4,300 cells a tile (34,500 in
+the block) are the tile's own setup and hold repair, and the top's design
+repair is the largest single cause left there. The placed estimate of this
+specification is about 406,000.
 
 Memories
 --------
@@ -337,15 +368,17 @@ ready either loses or repeats a beat or runs at half rate (finding R2), and
 that path has 0.9009 − 0.360 − 0.027 = 0.514 ns.
 
 Hold is read at FF with 8 ps of uncertainty at both levels, and both
-layouts repair it with a margin on top. The tile keeps 10 ps, and so does
-the top's route stage. Release 1.0 kept 20 ps at the top, because its
-second make signoff run read the top's worst hold 8.2 ps below the route
-stage's own figure. That gap is gone on the released layout, where the
-route stage read +12.38 ps and the whole sign-off +12.5 ps (*Top hold
-buffers by cause* in ``runs/``). The gap that remains is that of flat
-timing, which reads paths inside and into a tile up to 6 ps below the top's
-reading through the tile's views, so 10 ps still leaves a few ps at every
-top path once it is taken.
+layouts repair it with a margin on top. The tile keeps 10 ps. The top's
+route stage keeps 20 ps. Release 1.0 set that margin because its second
+make signoff run read the top's worst hold 8.2 ps below the route stage's
+own figure, and that gap is gone on the released layout, where the route
+stage read +12.38 ps and the whole sign-off +12.5 ps (*Top hold buffers by
+cause* in ``runs/``). A trial at 10 ps on the release 1.1 layout then failed
+flat timing, which read the stream inputs' hold 11 ps below the route
+stage (−3.66 ps at FF) and paths into a tile up to 6 ps below, because it
+takes the port budgets' reference arrival from every core and fabric
+register, the tiles' among them. So the route stage keeps 20 ps, and flat
+timing passes with +4.36 ps of hold and +4.46 ps of setup.
 
 Most of the top's functional hold buffers sit between neighbouring spine
 stages and between spine stage 0 and the collector. Their data hops take
@@ -404,9 +437,13 @@ cell and its drivers keeps 20 ps of setup at SS, and undoes any batch of
 swaps that takes the worst hold at any corner below a floor (5 ps in the
 tile, the routed top's own worst hold at the top). Cells that drive a clock
 net keep their flavor, because the trees were balanced with them, and so do
-the top's dont_touch cells. The wiring stays as it is. The tile ends at
-about 88% RVT and 6% SLVT, the top's own cells at about 97% RVT and 3%
-SLVT.
+the top's dont_touch cells, the cells on the top's paths from its data
+inputs, and the tile's cells on the paths to its scan outputs. Those paths
+run on through the top's buffers to its own ports, where flat timing
+counts them and the level's own budget does not. Where the routed level's
+worst setup is already below 20 ps, no batch may take it lower. The
+wiring stays as it is. In release 1.1 the tile ends at 86.7% RVT and 5.9%
+SLVT, the top's own cells at 95.9% RVT and 3.9% SLVT.
 
 Resets
 ------

@@ -175,3 +175,10 @@ checks-selftest:
 		FLAT_TILE_SPEF_SS=$(FLAT_CASE_DIR)/flat_block_slow.spef FLAT_OUT=$(SELFTEST)/flat_slow_block,^flat timing: failed)
 	@$(call expect_failure,flat_timing_missing,$(MAKE) --no-print-directory flat-timing $(FLAT_CASE) \
 		FLAT_TILE_SPEF_SS=$(SELFTEST)/missing.spef FLAT_OUT=$(SELFTEST)/flat_missing,^flat timing: failed)
+	@$(call expect_failure,cell_growth_no_nets,python3 flow/common/cell_growth.py \
+		$(CHECK_CASES)/cell_growth_no_nets.def $(CHECK_CASES)/cell_growth_no_nets.def,^cell_growth: no NETS)
+	@$(call expect_failure,cell_growth_bad_net,python3 flow/common/cell_growth.py \
+		$(CHECK_CASES)/cell_growth_bad_net.def $(CHECK_CASES)/cell_growth_bad_net.def,^cell_growth: unreadable net)
+	@sed -f $(CHECK_CASES)/chain_cut.sed $(TILE)/clock_tree/clock_tree.def > $(SELFTEST)/chain_cut.def
+	@$(call expect_failure,floorplan_chain_cut,python3 flow/check_floorplan.py --level tile --settings $(TILE_SETTINGS) \
+		--def $(TILE)/place/placed.def --chains-def $(SELFTEST)/chain_cut.def --lef $(TILE_LEFS),forks or ends after)

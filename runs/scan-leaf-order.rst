@@ -123,28 +123,66 @@ reported ``chain 5 forks or ends after 196 flops``. The cell count stopped
 on a DEF without NETS and on one with an unreadable net
 (``tests/cases/checks/cell_growth_*.def``).
 
-What is open
-------------
+Recovery and integration
+------------------------
 
-The tile's leakage recovery did nothing on this run. The route stage left
-the worst setup at SS at +11.41 ps, on ``u_softcap.u_exp.base_y[1]`` to
-``lookup_square[10]``, a functional path and not a scan link. That is below
-the recovery's 20 ps margin, so every batch was undone (``swapped 0``), and
-leakage stayed at 339.4 uW against 265.3 uW in 1.0. The Vt mix still meets
-the specification's limits. The first, unfolded run of the tile reached
-+20.57 ps before recovery, 280.2 uW after it and 86.8% RVT. Its views,
-though, left the top at −5.93 ps setup (``scan_out[45]`` from tile 5) and
-−16.02 ps hold (``scan_in[47]`` into tile 5). Setup at the tile's route
-stage needs to get back above the recovery margin before this change can
-be released.
+On the first folded run the tile's leakage recovery did nothing. The route
+stage left the worst setup at SS at +11.41 ps, on
+``u_softcap.u_exp.base_y[1]`` to ``lookup_square[10]``, a functional path
+and not a scan link, and the recovery undid every batch that left the
+design below its 20 ps margin (``swapped 0``, 339.4 uW at SS). The tile's
+recovery now takes the top's rule: a batch may not take the worst setup
+below the margin or below the routed tile's own worst, whichever is lower.
+It then swapped 7,999 cells (253.9 uW at SS).
 
-Of the sign-off, only the tile's slack check was run (``signoff run
-signoff/kab_tile.toml --only slack``, four threads, on this run's recovered
-tile). It passed all 30 items with setup +16.66 ps and hold +10.21 ps,
-against +25.2 ps and +7.75 ps in the 1.0 sign-off::
+With that tile, the top's route stage read −12.05 ps on tile 5's
+``scan_out[7]`` to the top's ``scan_out[47]``: the tile's recovery had
+moved its scan output buffers to RVT, and the tile's own 540 ps output
+budget does not see the top's buffers after the pin. The tile's recovery
+therefore keeps the cells on the paths to its scan outputs (8 cells), and
+the top's route stage then read +27.96 ps.
 
-    PASS  slack        30 of 30 items passed, 197 s
-    figures: period_ns=0.9009 setup_slack_ns=0.01666 hold_slack_ns=0.010206
+That run also tried a hold margin of 10 ps in place of 20 at the top's
+route stage and recovery. Flat timing across the tiles failed it. Hold at
+FF read −3.66 ps on ``s_axis_tdata[27]`` into
+``u_stream_in.u_unpacker.spare_data[27]``, 11 ps below the route stage,
+and setup at SS −1.62 ps on ``scan_in[65]`` into
+``u_stager.u_kv_buffer.read_k[30]/SI``, whose port buffer hold repair had
+turned into an HB2xp67. The margin went back to 20 ps, and the top's new
+scan port buffers are now held through the repairs like the other port
+buffers. Two builds of the top from placement, with and without the held
+buffers, both passed flat timing, and the one with them was kept.
 
-The rest of the tile's sign-off and all of the top's were not run, and
-neither were flat timing, the clock-port check, the hand-off views or CI.
+=====================================  ============  ============
+Flat timing, top with every tile       margin 10 ps  margin 20 ps
+=====================================  ============  ============
+setup at SS, func                      −1.62         +4.46
+hold at FF, func and shift             −3.66         +4.36
+=====================================  ============  ============
+
+Figures of the kept build (commit 847728d, four threads), from the stage
+summaries and ``flow/common/cell_growth.py`` on the recovered DEFs:
+
+==========================================  ===========  ===========  ===========  ===========
+Figure                                      Tile 1.0     Tile 1.1     Top 1.0      Top 1.1
+==========================================  ===========  ===========  ===========  ===========
+hold buffers on scan links                  3,065        310          5,290        1,070
+other hold buffers                          830          1,237        5,268        3,953
+cells as placed, without taps and fill      48,586       46,385       46,330       35,326
+setup at SS, route stage (ps)               +14.18       +11.41       +12.79       +30.48
+hold, route stage (ps)                      +10.00       +10.18       +12.38       +11.71
+setup at SS after recovery (ps)             +20.01       +11.56       +12.79       +20.33
+leakage at SS, own cells, after (uW)        265.3        253.9        662.7        678.8
+leakage at TT, own cells, after (uW)        35.3         33.5         92.3         94.5
+Vt mix after recovery (RVT, LVT, SLVT)      87.6, 6.6,   86.7, 7.4,   96.5, 0.4,   95.9, 0.2,
+                                            5.8          5.9          3.0          3.9
+==========================================  ===========  ===========  ===========  ===========
+
+The scan shift and four-state checks, the floorplan checks, the tile clock
+ports (tile 0 at +15.8 ps at SS and −23.1 ps at FF, against +25.2 ps in
+1.0), the top's equivalence check and flat timing passed on this build in
+the main checkout. The top's own cells leak 16 uW more at SS than in 1.0,
+although the block's own cells leak 75 uW less (8 x 253.9 + 678.8 against
+8 x 265.3 + 662.7). The top now holds 8,480 design-repair buffers, 874
+more than in 1.0, and its recovery leaves 1,201 clock cells at their
+flavor, so the swaps do not make up for them. ``signoff/pending`` lists it.
