@@ -147,7 +147,7 @@ row is closed when the test or run in its last column exists and passes.
      - minor
      - Chains are at most about 1,500 flops long, and a tile has eight.
      - Scan shift simulation through every chain, and the chain check in
-       the floorplan check. Passes: the scan shift simulation of the placed tile (eight chains of 1,216 and 1,217 flops) and of the top (six core chains of 1,360 and 1,361, fabric 851), and the chain check of the floorplan check.
+       the floorplan check. Passes: the scan shift simulation of the placed tile (eight chains of 1,216 and 1,217 flops) and of the top (six core chains of 1,360 and 1,361, fabric 885), and the chain check of the floorplan check.
    * - R12
      - After an abort, or a reset of the fabric side alone, the matrix
        engine cannot tell where the next job's pairs start among those of

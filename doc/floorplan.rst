@@ -292,9 +292,11 @@ Scan
 ----
 
 The top's own flops form chains 64 to 69 on core_clk and chain 70 on
-fabric_clk, stitched by location after global placement, so no chain mixes
-clocks. The 8,161 core flops give five chains of 1,360 and one of 1,361,
-and the 851 fabric flops one chain, all under the limit of 1,500.
+fabric_clk, so no chain mixes clocks. They are stitched once the clock tree
+is built, leaf by leaf, and each chain runs out from its scan_in pin and
+back to its scan_out pin, since its last flop drives that port in
+functional mode too. The 8,161 core flops give five chains of 1,360 and one of 1,361,
+and the 885 fabric flops one chain, all under the limit of 1,500.
 
 Results
 -------
@@ -324,7 +326,7 @@ is at SS with 5% OCV.
    * - utilization of the top's own rows
      - 56.9%
    * - scan chain lengths
-     - 1,360 (five chains), 1,361 and 851
+     - 1,360 (five chains), 1,361 and 885
 
 The worst setup paths at global route are inside the feeder's divider. The
 worst hold paths are the stream inputs into the unpacker, which is why
