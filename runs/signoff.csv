@@ -14,16 +14,16 @@ kab_tile,timed_endpoints,39056
 kab_tile,wire_length_um,197694
 kamsack_abe,bench_pair_rate_milli,1000
 kamsack_abe,bench_pair_rate_two_groups_milli,1001
-kamsack_abe,cell_area_um2,7231.07
+kamsack_abe,cell_area_um2,6775.56
 kamsack_abe,core_area_um2,233905
 kamsack_abe,die_area_um2,278252
 kamsack_abe,excepted_endpoints,88
 kamsack_abe,exceptions,18
-kamsack_abe,hold_slack_ns,0.012473
+kamsack_abe,hold_slack_ns,0.003617
 kamsack_abe,max_delays_ns,0.9
 kamsack_abe,period_ns,0.9009
-kamsack_abe,power_mw,173.33
-kamsack_abe,setup_slack_ns,0.027488
+kamsack_abe,power_mw,172.39
+kamsack_abe,setup_slack_ns,0.017075
 kamsack_abe,synth_cells,19745
 kamsack_abe,timed_endpoints,46458
-kamsack_abe,wire_length_um,966342
+kamsack_abe,wire_length_um,896560
