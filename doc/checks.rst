@@ -146,6 +146,12 @@ tile's flow must have run first (``make tile-views``).
      - ``tests/cases/checks/flat``, a top with two copies of a two-register
        block, with ``flat_block_slow.spef`` (setup -2,812 ps inside both
        copies) and with the block's SPEF missing
+   * - cell count by cause
+     - ``tests/cases/checks/cell_growth_no_nets.def`` (no NETS section) and
+       ``cell_growth_bad_net.def`` (a net that cannot be read)
+   * - scan chains of the floorplan check
+     - the tile's clock-tree DEF with one scan input taken off its net by
+       ``tests/cases/checks/chain_cut.sed``
 
 Results
 -------

@@ -368,17 +368,18 @@ ready either loses or repeats a beat or runs at half rate (finding R2), and
 that path has 0.9009 − 0.360 − 0.027 = 0.514 ns.
 
 Hold is read at FF with 8 ps of uncertainty at both levels, and both
-layouts repair it with a margin on top. The tile keeps 10 ps. The top's
-route stage keeps 20 ps. Release 1.0 set that margin because its second
-make signoff run read the top's worst hold 8.2 ps below the route stage's
-own figure, and that gap is gone on the released layout, where the route
-stage read +12.38 ps and the whole sign-off +12.5 ps (*Top hold buffers by
-cause* in ``runs/``). A trial at 10 ps on the release 1.1 layout then failed
-flat timing, which read the stream inputs' hold 11 ps below the route
-stage (−3.66 ps at FF) and paths into a tile up to 6 ps below, because it
-takes the port budgets' reference arrival from every core and fabric
-register, the tiles' among them. So the route stage keeps 20 ps, and flat
-timing passes with +4.36 ps of hold and +4.46 ps of setup.
+layouts repair it with a margin on top. The tile keeps 10 ps and the top's
+route stage 20 ps, for two reasons. First, the top's whole sign-off can
+read its worst hold about 8 ps below the route stage's own figure for the
+same layout, as it extracts and times one corner a session. The gap was
+8.2 ps on commit 66586f9, none on the release 1.0 layout (+12.38 ps at the
+stage, +12.5 ps at sign-off), and 8.1 ps again on the release 1.1 layout
+(+11.71 ps at the stage, +3.62 ps at sign-off). Second, flat timing takes
+the port budgets' reference arrival from every register, the tiles'
+among them, and reads some top paths more than 10 ps below the route stage.
+A trial at 10 ps on the release 1.1 layout read the stream inputs' hold at
+−3.66 ps in flat timing (*Scan chains in clock-leaf order* in ``runs/``).
+With 20 ps, flat timing passes with +4.36 ps of hold and +4.46 ps of setup.
 
 Most of the top's functional hold buffers sit between neighbouring spine
 stages and between spine stage 0 and the collector. Their data hops take
