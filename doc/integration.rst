@@ -32,48 +32,144 @@ Neither abstract carries antenna data. The block must be placed so that its
 bump sites (see `Supplies and bumps`_) land on the core grid's bumps.
 
 The pins by edge are below, as ``make pins-top`` lists them from the
-recovered DEF of the top (stage ``top-recover``, commit d4ebbd6). Positions
-are along the edge from the die's lower left corner, and the exact shapes
-are in the LEF. Where an edge has two layers, neighbouring pins alternate
-between them.
+recovered DEF of the top of release 1.1 (stage ``top-recover`` of the
+release 1.1 make signoff run, commit 847728d). The pins stand where they
+stood in release 1.0. Positions are along the edge from the die's lower
+left corner, and the exact shapes are in the LEF. Where an edge has two
+layers, neighbouring pins alternate between them.
 
 .. list-table::
    :header-rows: 1
 
    * - Edge
+     - Pins
      - Layers
-     - Pins, in order along the edge
-     - Span (um)
+     - From (um)
+     - To (um)
+   * - left
+     - ``scan_in[31:0]``
+     - M4 16, M6 16
+     - 203.340
+     - 482.192
+   * - left
+     - ``scan_out[31:0]``
+     - M4 16, M6 16
+     - 204.108
+     - 482.960
+   * - inner vertical at x = 139.968
+     - ``s_axis_tready``
+     - M4 1
+     - 203.340
+     - 203.340
+   * - inner vertical at x = 139.968
+     - ``s_axis_tdata[127:0]``
+     - M4 64, M6 64
+     - 203.536
+     - 227.916
+   * - inner horizontal at y = 202.176
+     - ``fabric_clk``
+     - M5 1
+     - 141.132
+     - 141.132
+   * - inner horizontal at y = 202.176
+     - ``fabric_rst_n``
+     - M7 1
+     - 141.328
+     - 141.328
+   * - inner horizontal at y = 202.176
+     - ``s_axis_tvalid``
+     - M5 1
+     - 141.516
+     - 141.516
+   * - inner horizontal at y = 202.176
+     - ``s_axis_tlast``
+     - M7 1
+     - 141.712
+     - 141.712
+   * - inner horizontal at y = 202.176
+     - ``s_axis_tdata[255:128]``
+     - M5 64, M7 64
+     - 141.900
+     - 166.288
+   * - inner horizontal at y = 202.176
+     - ``scan_in[70]``
+     - M5 1
+     - 166.476
+     - 166.476
+   * - inner horizontal at y = 202.176
+     - ``scan_out[70]``
+     - M7 1
+     - 166.672
+     - 166.672
+   * - right
+     - ``scan_in[63:56,47:40]``
+     - M4 8, M6 8
+     - 106.572
+     - 108.752
+   * - right
+     - ``scan_out[63:56,47:40]``
+     - M4 8, M6 8
+     - 107.340
+     - 109.520
    * - bottom
-     - M5, M7
-     - ``out_valid``, ``out_ready``, ``out_first``, ``out_error``,
-       ``out_data[63:0]``, ``core_clk``, ``core_rst_n``, ``scan_en``,
-       ``scan_in`` and ``scan_out`` 64 to 69
-     - x 95.676 to 103.548
-   * - bottom, below tiles 4 and 6
-     - M5
-     - ``scan_in`` and ``scan_out`` 32 to 39, then 48 to 55
-     - x 206.124 to 476.172
-   * - notch, horizontal inner edge (y = 202.176)
-     - M5, M7
-     - ``fabric_clk``, ``fabric_rst_n``, ``s_axis_tvalid``, ``s_axis_tlast``,
-       ``s_axis_tdata[255:128]``, ``scan_in[70]``, ``scan_out[70]``
-     - x 141.132 to 166.672
-   * - notch, vertical inner edge (x = 139.968)
-     - M4, M6
-     - ``s_axis_tready``, ``s_axis_tdata[127:0]``
-     - y 203.340 to 227.916
-   * - left, in the channel below each tile of the vertical leg
-     - M4, M6
-     - ``scan_in`` and ``scan_out`` 0 to 31, eight chains a tile
-     - y 203.340 to 482.960
-   * - right, in the channel between the rows
-     - M4, M6
-     - ``scan_in`` and ``scan_out`` 40 to 47, then 56 to 63
-     - y 106.572 to 109.520
+     - ``out_valid``
+     - M5 1
+     - 95.676
+     - 95.676
+   * - bottom
+     - ``out_ready``
+     - M7 1
+     - 95.760
+     - 95.760
+   * - bottom
+     - ``out_first``
+     - M5 1
+     - 95.868
+     - 95.868
+   * - bottom
+     - ``out_error``
+     - M7 1
+     - 95.952
+     - 95.952
+   * - bottom
+     - ``out_data[63:0]``
+     - M5 32, M7 32
+     - 96.060
+     - 102.096
+   * - bottom
+     - ``core_clk``
+     - M5 1
+     - 102.204
+     - 102.204
+   * - bottom
+     - ``core_rst_n``
+     - M7 1
+     - 102.288
+     - 102.288
+   * - bottom
+     - ``scan_en``
+     - M5 1
+     - 102.396
+     - 102.396
+   * - bottom
+     - ``scan_in[69:64,55:48,39:32]``
+     - M5 19, M7 3
+     - 102.480
+     - 476.172
+   * - bottom
+     - ``scan_out[69:64,55:48,39:32]``
+     - M5 19, M7 3
+     - 103.056
+     - 379.884
 
-Chain ``8t + c`` is chain ``c`` of tile ``t``, as in the interface, so
-every tile's chains stand beside that tile.
+Chain ``8t + c`` is chain ``c`` of tile ``t``, as in the interface, and
+every tile's chains stand beside that tile. The pins of chains 0 to 31
+are on the left edge in the channel below each tile of the vertical leg,
+those of 40 to 47 and 56 to 63 on the right edge in the channel between
+the rows, and those of 32 to 39 and 48 to 55 on the bottom edge below
+tiles 4 and 6, from x = 206.124 um. The top's own chains 64 to 69 have
+their pins on the bottom edge next to ``scan_en``, up to x = 103.548 um,
+and the fabric chain 70 at the notch.
 
 Clocks
 ------
@@ -116,10 +212,11 @@ the stream input at the notch.
 Timing at the pins
 ------------------
 
-The figures come from the top's Liberty views that ``make handoff`` wrote
-at commit d4ebbd6 on a clean tree, one corner a session from the extracted
-recovered top, with propagated clocks and 5% OCV (SS view sha256
-37c4bc2b, FF view 95d5aff7). ``make pins-top`` reads them with
+The figures come from the top's Liberty views of release 1.1, which the
+hand-off step of the release 1.1 make signoff run wrote from a clean clone
+of commit 847728d, one corner a session from the extracted recovered top,
+with propagated clocks and 5% OCV (SS view sha256 9433754b, FF view
+1d13fef5). ``make pins-top`` reads them with
 ``flow/common/pin_timing.py`` at 20 ps transitions on the clock and data
 inputs and 3 fF on each output, which is the load of the constraints. Every
 time is counted from the rising edge at the block's own clock pin, and a
@@ -150,52 +247,52 @@ the bound from the constraints.
      - Hold at FF (ps)
    * - ``core_rst_n``
      - core_clk
-     - −476.0
+     - −469.1
      - -
-     - −258.5
+     - −262.9
      - -
    * - ``out_ready``
      - core_clk
-     - −231.2
-     - 571.9
-     - −120.7
-     - 307.8
+     - −341.7
+     - 608.5
+     - −181.0
+     - 326.2
    * - ``scan_in[69:0]``
      - core_clk
-     - −270.4 (scan_in[64])
-     - 584.3 (scan_in[68])
-     - −173.2 (scan_in[21])
-     - 325.9 (scan_in[68])
+     - −255.9 (scan_in[67])
+     - 600.2 (scan_in[5])
+     - −168.2 (scan_in[21])
+     - 330.1 (scan_in[66])
    * - ``fabric_rst_n``
      - fabric_clk
-     - −77.7
+     - −40.9
      - -
-     - −42.4
+     - −27.4
      - -
    * - ``s_axis_tlast``
      - fabric_clk
-     - 126.9
-     - 80.9
-     - 39.6
-     - 47.1
+     - 53.2
+     - 83.0
+     - 22.1
+     - 62.9
    * - ``s_axis_tvalid``
      - fabric_clk
-     - 243.5
-     - 75.9
-     - 113.0
-     - 44.1
+     - 192.7
+     - 75.8
+     - 89.2
+     - 44.5
    * - ``s_axis_tdata[255:0]``
      - fabric_clk
-     - 121.9 (s_axis_tdata[163])
-     - 52.2 (s_axis_tdata[146])
-     - 33.7 (s_axis_tdata[163])
-     - 51.7 (s_axis_tdata[106])
+     - 158.3 (s_axis_tdata[59])
+     - 104.9 (s_axis_tdata[122])
+     - 68.5 (s_axis_tdata[59])
+     - 76.7 (s_axis_tdata[122])
    * - ``scan_in[70]``
      - fabric_clk
-     - 1.1
-     - 87.9
-     - −14.5
-     - 59.7
+     - 31.8
+     - 43.2
+     - −9.4
+     - 53.0
 
 .. list-table::
    :header-rows: 1
@@ -208,68 +305,75 @@ the bound from the constraints.
      - Max clock-to-output at FF (ps)
    * - ``out_error``
      - core_clk
-     - 894.5
-     - 1049.0
-     - 476.2
-     - 550.2
+     - 929.8
+     - 1077.6
+     - 493.5
+     - 567.4
    * - ``out_first``
      - core_clk
-     - 867.1
-     - 1022.6
-     - 468.5
-     - 543.7
+     - 940.6
+     - 1097.0
+     - 502.1
+     - 578.1
    * - ``out_valid``
      - core_clk
-     - 887.0
-     - 1043.3
-     - 476.3
-     - 549.8
+     - 927.1
+     - 1080.9
+     - 493.9
+     - 566.4
    * - ``out_data[63:0]``
      - core_clk
-     - 777.5 (out_data[0])
-     - 1137.8 (out_data[33])
-     - 432.1 (out_data[0])
-     - 610.1 (out_data[52])
+     - 807.8 (out_data[37])
+     - 1126.7 (out_data[58])
+     - 445.5 (out_data[37])
+     - 608.8 (out_data[58])
    * - ``scan_out[69:0]``
      - core_clk
-     - 876.4 (scan_out[67])
-     - 1138.5 (scan_out[31])
-     - 466.5 (scan_out[50])
-     - 612.9 (scan_out[47])
+     - 785.9 (scan_out[67])
+     - 1152.7 (scan_out[22])
+     - 442.1 (scan_out[67])
+     - 619.7 (scan_out[47])
    * - ``s_axis_tready``
      - fabric_clk
-     - 351.6
-     - 423.4
-     - 177.7
-     - 207.2
+     - 310.0
+     - 382.1
+     - 159.0
+     - 189.1
    * - ``scan_out[70]``
      - fabric_clk
-     - 304.7
-     - 351.1
-     - 168.1
-     - 193.2
+     - 277.4
+     - 327.8
+     - 153.5
+     - 179.0
+
+In these views the core_clk tree reaches the registers 592.2 to 801.3 ps
+after the pin at SS and 330.6 to 445.2 ps after it at FF, and the
+fabric_clk tree 128.7 to 185.5 ps and 74.8 to 123.5 ps after it. The
+hand-off's constraints for SS count the port budgets from a register at
+the mean arrival, 696.1 ps for core_clk and 189.3 ps for fabric_clk.
 
 Note how late the link's outputs are against the pin. At SS ``out_data`` is
-valid at most 1,137.8 ps after a core_clk edge reaches the block's pin,
-that is 236.9 ps into the next cycle as seen at the pin. A matrix engine
+valid at most 1,126.7 ps after a core_clk edge reaches the block's pin,
+that is 225.8 ps into the next cycle as seen at the pin. A matrix engine
 whose registers were clocked at the pin's time would therefore miss every
-beat, and one clocked with the block's registers, about 666 ps later, takes
+beat, and one clocked with the block's registers, about 696 ps later, takes
 it with room to spare. For the same reason ``out_ready`` must be stable
-from 231.2 ps to 571.9 ps after the edge at the pin at SS.
+from 341.7 ps to 608.5 ps after the edge at the pin at SS.
 
 The views fold the 5% on-chip variation into setup and hold, but give
 clock-to-output and insertion at nominal delay for the reader's timer to
 derate. The tables above carry that derate, late delays 5% up and early
 ones 5% down, as the block's sign-off applies it. On the extracted
-recovered top, with the same constraints and transitions, the timer gives
-these figures to within 1.5 ps. A timer that reads the views with ideal
-clocks takes the block's insertion out of every arc, as if the registers
-were clocked at the pin, so the views should be read with propagated
-clocks.
+recovered top of release 1.0, with the same constraints and transitions,
+the timer gave the figures of those views to within 1.5 ps. This
+comparison was not repeated on the release 1.1 views. A timer that reads
+the views with ideal clocks takes the block's insertion out of every arc,
+as if the registers were clocked at the pin, so the views should be read
+with propagated clocks.
 
 The interface budgets of *Kamsack-ABE specification* (clocks and interface
 budgets) split each cycle between the block and its neighbours, with the
-neighbours' registers taken at the mean arrival above.
+neighbours' registers taken at the mean arrival.
 
 .. list-table::
    :header-rows: 1
@@ -296,25 +400,29 @@ neighbours' registers taken at the mean arrival above.
      - 514 ps to the output register's load enable
 
 ``out_ready`` is the one input that is not registered at the port, so the
-matrix engine must launch it from a register. The sixth run gives +27.5 ps
-setup at SS and +12.5 ps hold at FF at the sign-off, and +12.35 ps and
-+7.81 ps in flat timing, which times the top with the tiles' netlists in
-place of their views. Flat timing reads the core_clk input paths about
-19 ps worse than the sign-off, because the reference register for the port
-budgets moves later once the tiles' registers count, and the tile's view
-reads ``scan_in[3]`` 16.4 ps early, so the top's views are that much
-optimistic on the scan inputs into the tiles. Read alone at SS with ideal
-transitions, the view and the tile's netlist agree at that pin within
-0.1 ps, and still within 0.1 ps with 80 ps on the pin and 40 ps on
-``clk``. The difference therefore lies on the clock side inside the top
+matrix engine must launch it from a register. On the release 1.1 layout,
+flat timing, which times the top with the tiles' netlists in place of
+their views, gave +4.46 ps setup at SS and +4.36 ps hold at FF (*Scan
+chains in clock-leaf order*, commit 847728d). Its sign-off figures will
+come from the release 1.1 make signoff run. In release 1.0 the sixth run
+gave +27.5 ps setup at SS and +12.5 ps hold at FF at the sign-off, and
++12.35 ps and +7.81 ps in flat timing. There, flat timing read the core_clk
+input paths about 19 ps worse than the sign-off, because the reference
+register for the port budgets moves later once the tiles' registers count,
+and the tile's view read ``scan_in[3]`` 16.4 ps early, so the top's views
+were that much optimistic on the scan inputs into the tiles. Read alone at
+SS with ideal transitions, the view and the tile's netlist agree at that
+pin within 0.1 ps, and still within 0.1 ps with 80 ps on the pin and 40 ps
+on ``clk``. The difference therefore lies on the clock side inside the top
 (derated clock path through the tile against the model's folded latency,
-reconvergence credit), and it was not traced further on the 1.0 layout. Until it is, take the flat figure for
-the tiles' scan inputs. While the top's TT view was written, the router
-read a hold of −6.12 ps at TT, where OpenSTA reads +9.77 ps and the
-sign-off +14.85 ps. That session picked the budgets' reference register
-before it read the SPEF, so the budgets started about 45 ps early. The
-TT view's arcs do not depend on it and agree with the netlist. The top's leakage recovery
-leaves the cells on input paths as they were for that reason (*Leakage
+reconvergence credit), and it was not traced further on the 1.0 layout.
+Until it is, take the flat figure for the tiles' scan inputs. While the
+top's TT view of release 1.0 was written, the router read a hold of
+−6.12 ps at TT, where OpenSTA reads +9.77 ps and the sign-off +14.85 ps.
+That session picked the budgets' reference register before it read the
+SPEF, so the budgets started about 45 ps early. The TT view's arcs do not
+depend on it and agree with the netlist. The top's leakage recovery leaves
+the cells on input paths as they were for that reason (*Leakage
 recovery at both levels*).
 
 Stream order
@@ -343,47 +451,127 @@ Threshold voltages and leakage
 Both levels were closed at the slow corner and then moved to RVT by slack
 on the routed database, with setup and hold kept at every corner and in
 both modes (*Leakage recovery at both levels*). The mix below is each
-level's own cells, without taps and fill, from the summaries of the two
-recovery stages. Leakage is the router's reading at each corner on the
-extracted level.
+level's own cells, without taps and fill, before and after recovery, from
+the summaries of the two recovery stages. Release 1.0's figures are those
+of the release build at commit d4ebbd6, and release 1.1's those of the
+release 1.1 make signoff run at commit 847728d.
 
 .. list-table::
    :header-rows: 1
 
    * - Level
+     - Release
+     - Recovery
      - Cells
      - RVT
      - LVT
      - SLVT
-     - Leakage at SS (uW)
-     - Leakage at TT (uW)
-     - Source
    * - tile
+     - 1.0
+     - before
+     - 48,586
+     - 33,964 (69.9%)
+     - 9,645 (19.9%)
+     - 4,977 (10.2%)
+   * - tile
+     - 1.0
+     - after
      - 48,586
      - 42,540 (87.6%)
      - 3,226 (6.6%)
      - 2,820 (5.8%)
-     - 265.3, was 371.7
-     - 35.3, was 50.8
-     - stage ``tile-recover``, commit a3dfd60
+   * - tile
+     - 1.1
+     - before
+     - 46,385
+     - 32,242 (69.5%)
+     - 9,686 (20.9%)
+     - 4,457 (9.6%)
+   * - tile
+     - 1.1
+     - after
+     - 46,385
+     - 40,233 (86.7%)
+     - 3,420 (7.4%)
+     - 2,732 (5.9%)
    * - top, own cells
+     - 1.0
+     - before
+     - 46,308
+     - 42,700 (92.2%)
+     - 1,695 (3.7%)
+     - 1,913 (4.1%)
+   * - top, own cells
+     - 1.0
+     - after
      - 46,308
      - 44,708 (96.5%)
      - 208 (0.4%)
      - 1,392 (3.0%)
-     - 662.7, was 755.5
-     - 92.3, was 105.9
-     - stage ``top-recover``, commit d4ebbd6
+   * - top, own cells
+     - 1.1
+     - before
+     - 35,304
+     - 31,830 (90.2%)
+     - 1,533 (4.3%)
+     - 1,941 (5.5%)
+   * - top, own cells
+     - 1.1
+     - after
+     - 35,304
+     - 33,863 (95.9%)
+     - 70 (0.2%)
+     - 1,371 (3.9%)
 
 Both levels hold the specification's limits (at most 25% SLVT and at least
-30% RVT). The tile's recovered layout is the same as at commit c133800,
-where its 20 ps setup margin was set (*Tile leakage recovery*). In the top,
-545 of the 663 uW at SS are in the clock tree, whose cells keep the flavor
-that the tree was built and balanced with.
+30% RVT) in both releases. In release 1.1 the routed tile has +11.55 ps of
+setup at SS, below the recovery's 20 ps margin, so its recovery holds the
+worst setup at the routed tile's own figure, and it keeps the cells on the
+paths to the tile's scan outputs at their flavor (*Scan chains in
+clock-leaf order*).
 
-The block's standard cells leak 8 x 265.3 + 662.7 = 2,785 uW at SS and
-8 x 35.3 + 92.3 = 375 uW at TT. The SRAMs' typical views add 1,804.6 uW at
-every corner, an estimate, which brings the block to 4,590 uW at SS.
+Leakage is the router's reading at each corner on the extracted level, in
+the same stages.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Release
+     - Leakage at SS (uW)
+     - Leakage at TT (uW)
+   * - tile
+     - 1.0
+     - 265.3, was 371.7
+     - 35.3, was 50.8
+   * - tile
+     - 1.1
+     - 253.9, was 339.4
+     - 33.5, was 45.8
+   * - top, own cells
+     - 1.0
+     - 662.7, was 755.5
+     - 92.3, was 105.9
+   * - top, own cells
+     - 1.1
+     - 678.8, was 765.3
+     - 94.5, was 106.8
+
+The top's own cells leak more in release 1.1 than in 1.0, which
+``signoff/pending`` lists as ``leakage_top``. The rise lies in the clock
+network, whose cells recovery keeps at their flavor. The recovered DEF
+holds 80 more clock tree buffers than in 1.0, 46 of them SLVT, and the
+recovery stage's power report puts the clock network at 572.1 uW at SS
+against 544.9 uW. The rest of the top's cells leak 106.7 uW at SS against
+117.8 uW, although they include 874 more design-repair buffers (8,480),
+nearly all of them RVT already.
+
+The block's standard cells leak 8 x 253.86 + 678.8 = 2,709.7 uW at SS and
+8 x 33.52 + 94.5 = 362.7 uW at TT in release 1.1, against 2,785 uW and
+375 uW in release 1.0. The SRAMs' typical views add 1,804.6 uW at every
+corner, an estimate, which brings the top with its SRAMs to 2,483.4 uW at
+SS and 1,899.1 uW at TT (1.0: 2,467.3 and 1,896.9 uW), and the block to
+4,514 uW at SS (1.0: 4,590 uW).
 
 Power, supplies and IR drop
 ---------------------------
@@ -392,7 +580,9 @@ Power is read at TT with the activity of each level's sustained workload.
 At the top that is a causal job of three K/V blocks at three Q groups a
 pass, sent in the interface's order, which delivers 1,000 pairs in 1,000
 core cycles. The tile's figure comes from the workload of its own
-testbench.
+testbench. The figures in this section are those of release 1.0, and
+those of release 1.1 will follow from its whole sign-off, the release 1.1
+make signoff run.
 
 .. list-table::
    :header-rows: 1
