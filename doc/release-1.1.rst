@@ -73,9 +73,10 @@ Open rows
    tile, and the top's design repair of its select nets and tile buses.
 
 ``leakage_top``
-   The top's own cells leak 678.8 uW at SS against 662.7 uW in 1.0, since
-   the top holds 874 more design-repair buffers, while the block's own
-   cells leak 75 uW less.
+   The top's own cells leak 678.8 uW at SS against 662.7 uW in 1.0. The
+   rise is in its clock network (572.1 against 544.9 uW), which holds 80
+   more clock-tree buffers that the recovery keeps at their flavor, while
+   the block's own cells leak 75 uW less.
 
 Rebuilding the views
 --------------------

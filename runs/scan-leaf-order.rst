@@ -183,6 +183,8 @@ ports (tile 0 at +15.8 ps at SS and −23.1 ps at FF, against +25.2 ps in
 1.0), the top's equivalence check and flat timing passed on this build in
 the main checkout. The top's own cells leak 16 uW more at SS than in 1.0,
 although the block's own cells leak 75 uW less (8 x 253.9 + 678.8 against
-8 x 265.3 + 662.7). The top now holds 8,480 design-repair buffers, 874
-more than in 1.0, and its recovery leaves 1,201 clock cells at their
-flavor, so the swaps do not make up for them. ``signoff/pending`` lists it.
+8 x 265.3 + 662.7). The recovery stage's power reports put the rise in
+the top's clock network, which leaks 572.1 uW at SS against 544.9 uW in
+1.0: it holds 80 more clock-tree buffers, 46 of them SLVT, and the recovery
+keeps clock cells at their flavor. The top's other cells fall from 117.8 to
+106.7 uW. ``signoff/pending`` lists it.
