@@ -11,16 +11,16 @@ result is defined bit by bit in *Kamsack-ABE numerics*.
 Parameters
 ----------
 
-=============  =====  =====================================================
-name           value  meaning
-=============  =====  =====================================================
-``W``          8      slice width, elements of K and of V per core cycle
-``HEAD_DIM``   64     elements in a row of Q, K, V and dO
-``KEYS``       64     keys in a K/V block
-``ROWS``       8      query rows in a Q group, one for each tile
-``SLICES``     8      slices in a key, ``HEAD_DIM / W``
-``TILE_CHAINS`` 8     scan chains in a tile
-=============  =====  =====================================================
+===============  =====  =====================================================
+name             value  meaning
+===============  =====  =====================================================
+``W``            8      slice width, elements of K and of V per core cycle
+``HEAD_DIM``     64     elements in a row of Q, K, V and dO
+``KEYS``         64     keys in a K/V block
+``ROWS``         8      query rows in a Q group, one for each tile
+``SLICES``       8      slices in a key, ``HEAD_DIM / W``
+``TILE_CHAINS``  8      scan chains in a tile
+===============  =====  =====================================================
 
 Ports of the block
 ------------------
