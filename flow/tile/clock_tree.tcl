@@ -38,6 +38,12 @@ dict for {chain run} [scan_folded_chains $block $flops $chains x] {
 }
 scan_hold_cells $flops [dict get $settings scan hold_cells] [dict get $settings clock hold_margin_ps]
 
+# The port buffers and delay cells of the chains come in after the power
+# grid, so their supply pins are joined here.
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+
 estimate_parasitics -placement
 repair_clock_nets
 repair_timing -setup
