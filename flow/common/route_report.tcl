@@ -318,10 +318,34 @@ foreach net [$block getNets] {
         }
         lappend pin_shapes [$bterm getName] $shapes
     }
-    set roots {}
+    # Pieces that meet on one pin are joined through the pin's own metal, as
+    # where the router reaches a pin from two sides.
     set missed {}
     foreach {pin shapes} $pin_shapes {
-        set touched 0
+        set touched {}
+        foreach {layer pin_box} $shapes {
+            if {![dict exists $boxes $layer]} continue
+            foreach box [dict get $boxes $layer] {
+                if {[box_touches $pin_box $box]} {
+                    set root [lindex $box 4]
+                    while {[lindex $piece $root] != $root} { set root [lindex $piece $root] }
+                    lappend touched $root
+                }
+            }
+        }
+        if {![llength $touched]} {
+            lappend missed $pin
+            continue
+        }
+        set first [lindex $touched 0]
+        foreach root $touched {
+            while {[lindex $piece $root] != $root} { set root [lindex $piece $root] }
+            while {[lindex $piece $first] != $first} { set first [lindex $piece $first] }
+            if {$root != $first} { lset piece $root $first }
+        }
+    }
+    set roots {}
+    foreach {pin shapes} $pin_shapes {
         foreach {layer pin_box} $shapes {
             if {![dict exists $boxes $layer]} continue
             foreach box [dict get $boxes $layer] {
@@ -329,11 +353,9 @@ foreach net [$block getNets] {
                     set root [lindex $box 4]
                     while {[lindex $piece $root] != $root} { set root [lindex $piece $root] }
                     dict set roots $root 1
-                    set touched 1
                 }
             }
         }
-        if {!$touched} { lappend missed $pin }
     }
     if {[llength $missed] || [dict size $roots] > 1} {
         incr not_reached
