@@ -50,3 +50,41 @@ project's checks, and passed all 18 steps in 35 minutes::
 The top's gate passed with two classes listed in ``signoff/pending``: the
 router's 526 markers at the notch (``route_drc_top``) and the reset
 synchronizers' count in ``check_setup`` (``route_unconstrained_top``).
+
+Release 1.1
+-----------
+
+A clean clone of commit 4185633 ran ``.ci/run`` with an empty HOME, beside
+the seventh make signoff run of the release, and took 25 min 11 s. It
+failed the routed-flow gates of both levels and passed the other 19 steps::
+
+    layout: tile-route-gate failed in 0m09s
+    layout: top-route-gate failed in 0m14s
+    19 passed, 2 failed
+
+The tile's gate found the supply pins of the scan port buffers that the
+tile's stitching adds on no net (``input_scan_in_3/VDD is on no net`` and
+so on), which commit 81aa067 mends. The top's gate read the ``scan_en``
+branch ``net84520`` as two pieces, which meet only on a flop's SE pin, and
+the sign-off's routing check passes the net. Commit 21423ad has the gate
+join pieces that meet on one pin. On the rebuilt layouts in the main
+checkout both gates then passed (``route gate: tile passed``, ``route
+gate: top passed, 1 listed as pending``). CI was not run again on a clean
+clone after those two commits. The gate's pin joining was not tried on a
+net cut on purpose.
+
+The steps' times, with the sign-off run taking four to eight threads
+beside them:
+
+=======================  =======
+Step                     Minutes
+=======================  =======
+top-signoff-function     10.2
+tile-flow                6.1
+handoff                  5.2
+top-flow                 5.1
+handoff-selftest         3.4
+tile-signoff-function    3.1
+tile-early, top-early    3.7
+the other 14 steps       1.6
+=======================  =======

@@ -440,3 +440,37 @@ After the run, a partial run of slack and power with ``--record`` on this
 build renewed the top's setup (+27.5 ps) and power (173.33 mW) in
 ``runs/signoff.csv`` (commit 6c3ceed), which had held the unrecovered
 top's.
+
+Seventh run, release 1.1
+------------------------
+
+A clean clone of commit b31ff58, beside the specification's locked limits
+and testbench, started ``make signoff SIGNOFF_FLAGS=--release`` at 4
+threads from an empty build folder. Flat timing in the main checkout then
+failed that layout (the top's hold margin of 10 ps, *Scan chains in
+clock-leaf order*), so the run was stopped in the top's clock stage, the
+clone took 847728d, and ``make signoff`` started again in the same folder,
+which reran every stage whose inputs had changed and kept the tile's
+(their stamps are content hashes). Before the tile's record check, the
+clone took a1d7942, which only renews ``runs/signoff.csv`` from partial
+runs with ``--record`` on the same layout built in the main checkout (the
+recovered DEFs of both levels were byte for byte the clone's).
+
+That run failed the tile's whole sign-off on two checks of one cause. The
+scan port buffers that the tile's stitching adds came in after the power
+grid, and nothing joined their supply pins::
+
+    FAIL  grid         6 of 7 items passed, 193 s
+            fail pins: 32 supply pins are on no net of their kind (global_connect ties cells that were added late): input_scan_in_0/VDD, input_scan_in_0/VSS, ...
+    ERROR ir           0 of 1 items passed, 697 s
+            error run: the current of input_scan_in_0, input_scan_in_1, input_scan_in_2 and 13 more cannot be counted, since their supply pins are on no supply net
+    SIGNOFF FAIL kab_tile (not signed off): 26 passed; failed: grid, ir
+
+CI's routed-flow gate on a clean clone of 4185633 failed on the same pins.
+The top's sign-off was stopped, since its levels check needs the tile's
+pass. Commit 81aa067 joins the pins in the tile's clock stage, and
+``make signoff`` started a third time in the clone, with the sign-off
+command at 8 threads (``SIGNOFF="signoff run -j 8"``) and the flow still
+at 4.
+
+RUN7_RESULT
