@@ -580,9 +580,11 @@ Power is read at TT with the activity of each level's sustained workload.
 At the top that is a causal job of three K/V blocks at three Q groups a
 pass, sent in the interface's order, which delivers 1,000 pairs in 1,000
 core cycles. The tile's figure comes from the workload of its own
-testbench. The figures in this section are those of release 1.0, and
-those of release 1.1 will follow from its whole sign-off, the release 1.1
-make signoff run.
+testbench. The table and the drop figures below are those of release
+1.0. Release 1.1's make signoff run (seventh run, commit 81aa067) gives
+13.26 mW a tile and 172.39 mW for the block, and a worst static drop of
+0.22% in the tile (VDD) and 1.49% at the top (VSS, 1.35% on VDD), which
+add to 1.71%, inside the 2% of each rail.
 
 .. list-table::
    :header-rows: 1

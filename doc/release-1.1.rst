@@ -10,7 +10,16 @@ recovery, and the way the hand-off views are written.
 Release commit
 --------------
 
-SIGNOFF_RESULT_PARAGRAPH
+The release is commit 81aa067. A clean clone, beside the specification's
+locked limits and testbench, was signed off with ``make signoff
+SIGNOFF_FLAGS=--release`` (*Make signoff from a clean clone*, seventh run,
+in ``runs/``): SIGNOFF PASS for ``kab_tile`` (28 passed) and for
+``kamsack_abe`` (30 passed, levels judged, lock and record compared), and
+every project check passed, flat timing and the hand-off read-back among
+them. The run began at b31ff58 and took 847728d and 81aa067 on the way, as
+its record says, and every stage whose inputs changed was built again. The
+commits after 81aa067 change only the routed-flow gate of CI, the
+documents and the run records.
 
 What changed from 1.0
 ---------------------
@@ -57,7 +66,87 @@ Kept as in 1.0, after trials
 Figures of both releases
 ------------------------
 
-FIGURES_TABLE
+The release 1.1 figures come from its make signoff run (seventh run in
+*Make signoff from a clean clone*), the cells and leakage from the
+recovery stages and ``flow/common/cell_growth.py`` on the same layout.
+Release 1.0's come from its own notes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Tile 1.0
+     - Tile 1.1
+     - Top 1.0
+     - Top 1.1
+   * - cells as placed, without taps and fill
+     - 48,586
+     - 46,385
+     - 46,330
+     - 35,326
+   * - hold buffers on scan links, other
+     - 3,065, 830
+     - 310, 1,237
+     - 5,290, 5,268
+     - 1,070, 3,953
+   * - setup at SS, func
+     - +25.2 ps
+     - +16.7 ps
+     - +27.5 ps
+     - +17.1 ps
+   * - hold at FF, func and shift
+     - +7.8 ps
+     - +10.4 ps
+     - +12.5 ps
+     - +3.6 ps
+   * - setup at SS, shift
+     - +5,703 ps
+     - +5,755 ps
+     - +486.3 ps
+     - +475.3 ps
+   * - flat timing, setup at SS and hold at FF
+     - −
+     - −
+     - +12.35, +7.81 ps
+     - +5.99, +3.67 ps
+   * - tile clock ports, worst tile against its partners
+     - −
+     - −
+     - +25.2 ps (tile 0, SS)
+     - −23.1 ps (tile 0, FF), +15.8 ps at SS
+   * - Vt mix, RVT, LVT, SLVT
+     - 87.6, 6.6, 5.8%
+     - 86.7, 7.4, 5.9%
+     - 96.5, 0.4, 3.0%
+     - 95.9, 0.2, 3.9%
+   * - leakage of own cells at SS, after recovery
+     - 265.3 uW
+     - 253.9 uW
+     - 662.7 uW
+     - 678.8 uW
+   * - leakage of own cells at TT, after recovery
+     - 35.3 uW
+     - 33.5 uW
+     - 92.3 uW
+     - 94.5 uW
+   * - power at the sustained workload, TT
+     - 13.46 mW
+     - 13.26 mW
+     - 173.3 mW, the block
+     - 172.4 mW, the block
+   * - static IR drop, worst rail
+     - 0.17%
+     - 0.22%
+     - 1.54%
+     - 1.49%
+   * - utilization, routed and recovered
+     - 71.5%
+     - 70.2%
+     - −
+     - −
+
+The block as placed falls from 435,018 to 406,406 cells, and its own
+cells' leakage at SS from 2,785 to 2,710 uW.
 
 Open rows
 ---------

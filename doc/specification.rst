@@ -379,7 +379,8 @@ the port budgets' reference arrival from every register, the tiles'
 among them, and reads some top paths more than 10 ps below the route stage.
 A trial at 10 ps on the release 1.1 layout read the stream inputs' hold at
 −3.66 ps in flat timing (*Scan chains in clock-leaf order* in ``runs/``).
-With 20 ps, flat timing passes with +4.36 ps of hold and +4.46 ps of setup.
+With 20 ps, flat timing passes with +3.67 ps of hold and +5.99 ps of setup in the release
+1.1 make signoff run.
 
 Most of the top's functional hold buffers sit between neighbouring spine
 stages and between spine stage 0 and the collector. Their data hops take

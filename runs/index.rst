@@ -208,6 +208,18 @@ the figure.
      - 0 in the sign-off
      - tile 87.6% and top 96.5% RVT
 
+   * - `Make signoff from a clean clone`_, seventh run (release 1.1)
+     - 81aa067
+     - both
+     - release bars: SIGNOFF PASS at both levels, every project check
+       passing, hand-off views read back
+     - tile +16.7, top +17.1; flat +5.99
+     - 0
+     - tile +10.4, top +3.6; flat +3.67
+     - 0
+     - 0 in the sign-off
+     - tile 46,385 and top 35,304 cells placed; 86.7% and 95.9% RVT
+
    * - `Top repair buffers`_
      - 9f870e3, trials uncommitted
      - kamsack_abe

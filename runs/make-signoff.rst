@@ -473,4 +473,81 @@ pass. Commit 81aa067 joins the pins in the tile's clock stage, and
 command at 8 threads (``SIGNOFF="signoff run -j 8"``) and the flow still
 at 4.
 
-RUN7_RESULT
+That third start, at 81aa067, rebuilt the tile from its clock stage,
+found every stage of the top up to date (the tile's views came out byte
+for byte as before), wrote the hand-off views, signed off both levels
+whole against the release bars and ran every project check. The top's drc
+took 2,240 s at 8 threads::
+
+    signoff: kab_tile: SIGNOFF PASS kab_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    signoff: kamsack_abe: SIGNOFF PASS kamsack_abe: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    signoff: scan-tile: pass
+    signoff: scan-top: pass
+    signoff: xcheck-tile: pass
+    signoff: xcheck-top: pass
+    signoff: vt-mix-tile: pass
+    signoff: vt-mix-top: pass
+    signoff: utilization-tile: pass
+    signoff: utilization-top: pass
+    signoff: tile-clock-ports: pass
+    signoff: flat-timing: pass
+    signoff: handoff-check: pass
+    signoff: every level and check passed
+
+The lock check compared the locked limits and testbench (0 of 8 locked
+files changed), the top's levels check read the tile's PASS, and the
+record check compared 15 figures of the tile and 17 of the top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - kab_tile
+     - kamsack_abe
+   * - setup WNS, func at SS
+     - +16.7 ps
+     - +17.1 ps
+   * - worst hold at FF, func and shift
+     - +10.4 ps
+     - +3.6 ps
+   * - setup WNS, shift at SS
+     - +5,755 ps
+     - +475.3 ps
+   * - flat timing, func (setup at SS, hold at FF)
+     - −
+     - +5.99 ps, +3.67 ps
+   * - flat timing, shift (setup at SS, hold at FF)
+     - −
+     - +466.91 ps, +3.67 ps
+   * - clock latency and skew at the registers, SS
+     - 242.1 ps, 36.6 ps
+     - 706.6 ps, 91.0 ps
+   * - port skew
+     - 18.6 ps
+     - 19.4 ps
+   * - cells, sign-off's count (synthesis, placed)
+     - 42,074, 46,385
+     - 19,745, 35,304
+   * - power at the workload (TT)
+     - 13.26 mW
+     - 172.39 mW, the block
+   * - static IR drop, worst rail
+     - 0.22% (VDD)
+     - 1.49% (VSS)
+   * - coverage, lines and branches
+     - 99.5%, 98.6%
+     - 99.0%, 97.2%
+   * - mutants, all and control
+     - 26 of 30, 18 of 20
+     - 29 of 30, 20 of 20
+
+The hand-off manifest names commit 81aa067 on a clean tree. Both GDS files
+carry that commit's time in their headers::
+
+   kab_tile/kab_tile.gds              kab_tile     gds      -            67785310  2405cc29e93666c0b57287b190a1ea67b4e8644baa625d7f8609b524f0f4aba1
+   kamsack_abe/kamsack_abe.gds        kamsack_abe  gds      -           194112604  68414bf8e25be6bff3c7854349a8d5d8463346094f1e0f7ee335f24d2999409f
+
+The whole manifest is ``build/handoff/manifest.txt`` of such a run. Two
+builds of the GDS from one commit were compared only in the hand-off
+record, on the release 1.0 layout; the clean-clone rebuild of 81aa067 was
+not repeated.
