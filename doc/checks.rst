@@ -157,8 +157,10 @@ Results
 -------
 
 These come from the sixth make signoff run, a clean clone of commit
-d4ebbd6, on the recovered tile and top (*Make signoff from a clean
-clone*).
+d4ebbd6, on the recovered tile and top of release 1.0 (*Make signoff from
+a clean clone*). The seventh run, release 1.1, passed the same checks on
+its layout, and its Vt mix, flat timing and clock-port figures are given
+in *Kamsack-ABE release 1.1*. The tables below were not redrawn for it.
 
 .. list-table::
    :header-rows: 1
