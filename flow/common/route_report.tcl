@@ -321,22 +321,20 @@ foreach net [$block getNets] {
     # Pieces that meet on one pin are joined through the pin's own metal, as
     # where the router reaches a pin from two sides.
     set missed {}
+    set pin_pieces {}
     foreach {pin shapes} $pin_shapes {
         set touched {}
         foreach {layer pin_box} $shapes {
             if {![dict exists $boxes $layer]} continue
             foreach box [dict get $boxes $layer] {
-                if {[box_touches $pin_box $box]} {
-                    set root [lindex $box 4]
-                    while {[lindex $piece $root] != $root} { set root [lindex $piece $root] }
-                    lappend touched $root
-                }
+                if {[box_touches $pin_box $box]} { lappend touched [lindex $box 4] }
             }
         }
         if {![llength $touched]} {
             lappend missed $pin
             continue
         }
+        lappend pin_pieces $touched
         set first [lindex $touched 0]
         foreach root $touched {
             while {[lindex $piece $root] != $root} { set root [lindex $piece $root] }
@@ -345,16 +343,10 @@ foreach net [$block getNets] {
         }
     }
     set roots {}
-    foreach {pin shapes} $pin_shapes {
-        foreach {layer pin_box} $shapes {
-            if {![dict exists $boxes $layer]} continue
-            foreach box [dict get $boxes $layer] {
-                if {[box_touches $pin_box $box]} {
-                    set root [lindex $box 4]
-                    while {[lindex $piece $root] != $root} { set root [lindex $piece $root] }
-                    dict set roots $root 1
-                }
-            }
+    foreach touched $pin_pieces {
+        foreach root $touched {
+            while {[lindex $piece $root] != $root} { set root [lindex $piece $root] }
+            dict set roots $root 1
         }
     }
     if {[llength $missed] || [dict size $roots] > 1} {
