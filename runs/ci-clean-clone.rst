@@ -69,9 +69,16 @@ branch ``net84520`` as two pieces, which meet only on a flop's SE pin, and
 the sign-off's routing check passes the net. Commit 21423ad has the gate
 join pieces that meet on one pin. On the rebuilt layouts in the main
 checkout both gates then passed (``route gate: tile passed``, ``route
-gate: top passed, 1 listed as pending``). CI was not run again on a clean
-clone after those two commits. The gate's pin joining was not tried on a
-net cut on purpose.
+gate: top passed, 1 listed as pending``). A clean clone of commit 1da19bf,
+which holds both, then ran ``.ci/run`` with an empty HOME on an otherwise
+idle machine and passed every step in 22 min 4 s::
+
+    ci: every lane done after 22m03s, times in build/ci/times.txt
+    21 passed, 0 failed
+
+Commit 4205666 only reorders the gate's loops, and both gates passed on it
+in the main checkout. The gate's pin joining was not tried on a net cut on
+purpose.
 
 The steps' times, with the sign-off run taking four to eight threads
 beside them:
