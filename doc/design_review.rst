@@ -14,7 +14,12 @@ R26 came from a review of the top's clock distribution (*Kamsack-ABE
 floorplan*, clock distribution), given with the requirements and the plan
 to a reviewer who had no part in it, before the trunk was built into the
 flow. The reviewer worked the cases in a small timing model of the kit's
-cells and wires, so the figures in those rows are the model's.
+cells and wires, so the figures in those rows are the model's. R27 to R30
+came from the same kind of review of the release 1.2 change, the
+sliding-window mask made as a functional ECO on the release 1.1 layout. A
+reviewer who had no part in the change was given the requirements, the
+plan with that change and the block's documents, and worked cases through
+them.
 
 Every fix below is in the specification, in *Kamsack-ABE interface* or in
 *Kamsack-ABE floorplan*. A
@@ -295,3 +300,55 @@ row is closed when the test or run in its last column exists and passes.
        the port budgets from the mean register arrival once the tree is
        built. Shift paths are timed with the functional ones in the flow.
      - The clock trunk run record.
+   * - R27
+     - The key register is reloaded every eight cycles, and the mask is
+       applied in cycle 22 of the tile's map. A window read there would
+       judge the last two keys of a job with the next job's window. Job A
+       (causal, window 1, rows 64 to 71 against keys 0 to 63, every pair
+       masked) followed at once by job B with window 0 then sends 16
+       nonzero pairs that the model zeroes, and the order 0 then 1 zeroes
+       16 good pairs. Carrying the window's 15 bits down the chain instead
+       would cost 210 flops that the plan does not count.
+     - major
+     - The window travels with the causal flag through the feeder's two
+       job slots, row word 34 and the key register. The window test is
+       formed with the causal compare in the soft-cap unit's first stage,
+       from the key register in the cycle that reads it, as one
+       three-operand test, and only the mask bit travels on.
+     - ECO testbench run with back-to-back jobs at windows 1 then 0 and 0
+       then 1, and with the window's edge among a group's last three keys,
+       every pair bit-exact against the model.
+   * - R28
+     - The ECO copies the changed cones from the resynthesized netlist,
+       and that netlist was also the reference for equivalence. A
+       mis-mapped compare or a stale copy of the patched RTL would be
+       compared with itself and pass.
+     - major
+     - The patched RTL is the design of the ECO's sign-off configuration,
+       so the sign-off's RTL check and the project's own equivalence run in
+       CI prove the ECO'd netlist against it.
+     - The ECO's equivalence run against the patched RTL, seen to fail once
+       on a netlist whose window compare is deliberately wrong.
+   * - R29
+     - A new flop stitched to its nearest flop can join two clock leaves,
+       for example a key-register flop and a dot-engine operand flop
+       behind another gate. That link misses hold at FF, the failure that
+       release 1.1 removed (*Scan chains in clock-leaf order*).
+     - minor
+     - Each new flop is stitched beside a flop of its own clock gate, found
+       by query, so the chains keep their clock-leaf order and stay within
+       1,500 flops.
+     - The scan-link hold buffers at each level before and after the ECO,
+       and the scan shift check on the ECO'd netlists.
+   * - R30
+     - Release 1.1 ignores CONFIG bits 223:160, so a 1.1 stream with bits
+       174:160 at 0x7FFF is legal. Release 1.2 reads it as a window of
+       32767, which zeroes every key at or below 7,233 for a row at
+       position 40,000.
+     - minor
+     - *Kamsack-ABE interface* and *Kamsack-ABE integration notes* state
+       that the bits are read since release 1.2 and must be zero where no
+       window is wanted. A case file that fills ignored bits is
+       regenerated.
+     - A CONFIG with bit 175 and bits 223:176 set and a window of zero,
+       which must give exactly release 1.1's pairs.

@@ -437,6 +437,18 @@ is a CONFIG that ends a discard while the stream FIFO is full, which waits
 with ``s_axis_tready`` low until the core side has read the entries ahead
 of it.
 
+Sliding window
+--------------
+
+Since release 1.2 the block reads CONFIG bits 174:160 as ``window``, which
+masks every key that lies ``window`` or more positions below the query
+(*Kamsack-ABE interface*, stream packets). Release 1.1 ignored these bits,
+so a driver written for it that left them set now gets a window, and pairs
+that 1.1 computed come out as zeros. Drivers must write the bits as zero
+wherever no window is wanted, and the pairs are then exactly those of
+release 1.1. Bit 175 and bits 223:176 stay ignored. Release 1.2 adds no
+port and leaves the pins and the outline of release 1.1 as they are.
+
 Resets
 ------
 

@@ -83,9 +83,16 @@ bits       field
 127:97     ignored
 143:128    ``kv_blocks``, K/V blocks in the job, 1 to 65535
 159:144    ``groups``, Q groups for each block (one pass), 1 to 65535
-223:160    ignored
+174:160    ``window``, unsigned, 0 for no window (since release 1.2)
+175        ignored
+223:176    ignored
 255:224    signature ``0x4B414243``
 =========  =============================================================
+
+Every value of ``window`` is legal. A window of zero masks nothing, and the
+job's pairs are then exactly those of release 1.1. Bits 174:160 were
+ignored before release 1.2 and are read since, so a sender must write them
+as zero wherever no window is wanted.
 
 KV_CHUNK header:
 
@@ -175,12 +182,15 @@ bits        field
 
 Pairs leave group by group in stream order, and within a group key by key
 (key 0 to 63 of the pass's block); each key gives four beats, for rows (0,
-1), (2, 3), (4, 5) and (6, 7). A masked pair (causal flag set and key
-position above query position) is sent as zeros. ``out_first`` is high on
-the first beat of every job and low on every other beat. ``out_valid``,
-once high, stays high with ``out_data`` and ``out_first`` unchanged until the
-beat is taken. The receiver that sees ``out_first`` discards any pairs of an
-unfinished earlier job.
+1), (2, 3), (4, 5) and (6, 7). A masked pair is sent as zeros. A pair is
+masked when the causal flag is set and its key position is above its query
+position, or when ``window`` is not zero and key position + ``window`` ≤
+query position (*Kamsack-ABE numerics*, mask). Each job is masked by its
+own flag and window. ``out_first`` is high on the first beat of every job
+and low on every other beat. ``out_valid``, once high, stays high with
+``out_data`` and ``out_first`` unchanged until the beat is taken. The
+receiver that sees ``out_first`` discards any pairs of an unfinished
+earlier job.
 
 Errors
 ------
@@ -298,7 +308,8 @@ word      contents
 16 - 31   dO row, in the same way
 32        L at 31:0, D at 63:32
 33        c at 31:0, k = scale/c at 63:32
-34        scale at 31:0, query position at 47:32, causal flag at 48
+34        scale at 31:0, query position at 47:32, causal flag at 48,
+          window at 63:49 (zeros before release 1.2)
 ========  ================================================================
 
 A tile gives the pair of a key ``res_valid`` exactly once, in key order.

@@ -242,12 +242,28 @@ xor the sign of scale, rounded to BF16, nearest even. A result below
 finite BF16 is 0x7F7F with that sign. dS is +0 when ``σ = 0`` or scale is
 zero.
 
-Causal mask
-~~~~~~~~~~~
+Mask
+~~~~
 
-With the causal flag set, a score whose key position is above its query
-position (as unsigned 16-bit numbers) gives P = dS = +0. The diagonal,
-where the two positions are equal, is computed as any other score.
+A masked score gives P = dS = +0. Positions are unsigned 16-bit numbers,
+and a score is masked in either of two cases:
+
+* the causal flag is set and the key position is above the query position;
+* ``window`` is not zero and key position + ``window`` ≤ query position
+  (since release 1.2).
+
+The sum is formed in 17 bits, so it never wraps. It is at most
+65535 + 32767 = 98,302. A window of zero masks nothing, and the results
+are then exactly those of release 1.1. The diagonal, where the two
+positions are equal, is never masked, and is computed as any other score.
+
+With the causal flag set, a window of 1 keeps only the diagonal, and a
+window of 4096 keeps the keys at the 4096 positions up to and including
+the diagonal.
+A row at position 65535 with window 32767 keeps keys 32,769 to 65,535.
+A stream written for release 1.1 with CONFIG bits 174:160 at 0x7FFF has a
+window of 32767 in release 1.2, which zeroes every key at or below 7,233
+for a row at position 40,000.
 
 Worked example
 ~~~~~~~~~~~~~~
@@ -319,14 +335,21 @@ Soft-cap pipeline
 
 The soft-cap unit (``kab_softcap``) takes one score a cycle and gives its
 pair exactly ``SOFTCAP_LATENCY`` = 15 cycles later, with no stall. Every
-operand of a score (L, D, c, k, scale, the positions and the causal flag)
-enters with it and is carried beside it, so a new row set or job never
-reaches a score that is already inside. The stages are:
+operand of a score (L, D, c, k and scale) enters with it and is carried
+beside it, so a new row set or job never reaches a score that is already
+inside. The positions, the causal flag and the window are not carried.
+Stage 1 forms the causal compare and the window test from the tile's key
+register in the cycle that reads it, and only their one mask bit travels
+on to stage 15. The key register is reloaded every eight cycles, so the
+window must never be read from it in a later stage. The window test is a
+single three-operand test, ``window`` not zero and
+query − key − ``window`` ≥ 0 (an 18-bit difference whose sign bit is
+clear). The stages are:
 
 =====  ====================================================  ==========================
 stage  main path                                             beside it
 =====  ====================================================  ==========================
-1      k·S significand product in two halves                 C and Lf, dP − D aligned
+1      k·S significand product in two halves                 C and Lf, dP − D aligned, mask bit
 2      halves added, shifted to U, saturated                 σ
 3      tanh segment lookup, d²                               \|σ\| and its leading one
 4      linear term in two halves, quadratic term             Dn and e_diff
