@@ -11,6 +11,7 @@ include tests/checks.mk
 -include flow/gate.mk
 -include flow/pins.mk
 -include flow/handoff.mk
+-include flow/eco.mk
 
 .PHONY: help top-signoff-function ci signoff
 help:
