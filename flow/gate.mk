@@ -14,7 +14,7 @@ TILE_GATE_DRC ?= $(TILE)/route/drc.rpt
 TOP_GATE_IN ?= $(TOP)/recover/recovered.odb
 TOP_GATE_DRC ?= $(TOP)/route/drc.rpt
 
-.PHONY: tile-route-gate top-route-gate gate-selftest
+.PHONY: tile-route-gate top-route-gate gate-selftest gate-cut-selftest
 tile-route-gate:
 	$(STAGE) $(ROUTE_GATE)/tile --inputs $(TILE_GATE_IN) $(TILE_GATE_DRC) $(ROUTE_REPORT) $(LAYOUT_COMMON) \
 		--outputs items.txt -- env $(LAYOUT_ENV) FLOW_LIBS_FAST="$(TILE_LIBS_FAST)" FLOW_IN=$(TILE_GATE_IN) \
@@ -56,3 +56,34 @@ gate-selftest:
 		&& grep -q '^route gate: tile passed, 1 listed as pending$$' $(ROUTE_GATE_SELFTEST)/listed.log; then \
 		echo "gate-selftest: listed passed with its row"; \
 	else echo "gate-selftest: listed failed with its row, see $(ROUTE_GATE_SELFTEST)/listed.log"; exit 1; fi
+
+# The gate on two copies of the routed tile, each with one segment taken out
+# of one signal net's wire. In the first the net's pins fall into two groups,
+# and the check must name the net as unrouted. In the second the two pieces
+# still meet on a pin, and the tile must pass. This reads the routed tile, so
+# it runs after the tile's flow.
+ROUTE_GATE_CUT := $(ROUTE_GATE)/selftest_cut
+route_gate_cut_check = env $(LAYOUT_ENV) FLOW_LIBS_FAST="$(TILE_LIBS_FAST)" FLOW_IN=$(ROUTE_GATE_CUT)/$(1).odb \
+	FLOW_DRC=$(TILE_GATE_DRC) FLOW_OUT=$(ROUTE_GATE_CUT)/$(1) $(ROUTER) $(ROUTE_REPORT) > $(ROUTE_GATE_CUT)/$(1)/log.txt 2>&1; \
+	python3 flow/check_routed.py --report $(ROUTE_GATE_CUT)/$(1)/items.txt --pending $(2) --level tile \
+	> $(ROUTE_GATE_CUT)/$(1).log 2>&1
+
+gate-cut-selftest:
+	@rm -rf $(ROUTE_GATE_CUT) && mkdir -p $(ROUTE_GATE_CUT)/cut $(ROUTE_GATE_CUT)/joined
+	@env FLOW_IN=$(TILE_GATE_IN) FLOW_OUT=$(ROUTE_GATE_CUT) $(ROUTER) $(ROUTE_GATE_CASES)/cut_net.tcl \
+		> $(ROUTE_GATE_CUT)/cut_net.log 2>&1 \
+		|| { echo "gate-cut-selftest: the cut copies were not written, see $(ROUTE_GATE_CUT)/cut_net.log"; exit 1; }
+	@grep -E '^(cut|joined):' $(ROUTE_GATE_CUT)/cut_net.log
+	@net=$$(cat $(ROUTE_GATE_CUT)/cut_net.txt); \
+	if $(call route_gate_cut_check,cut,$(ROUTE_GATE_CASES)/pending_unrelated); then \
+		echo "gate-cut-selftest: cut passed with $$net in two pieces"; exit 1; \
+	elif grep -q -E '$(ROUTE_GATE_FAILED)' $(ROUTE_GATE_CUT)/cut.log \
+		&& grep -q '^route gate: unrouted failed;' $(ROUTE_GATE_CUT)/cut.log \
+		&& grep -q -x -F "    $$net is in 2 pieces" $(ROUTE_GATE_CUT)/cut.log; then \
+		echo "gate-cut-selftest: cut failed as it should, naming $$net"; \
+	else echo "gate-cut-selftest: cut stopped without naming $$net as unrouted, see $(ROUTE_GATE_CUT)/cut.log"; exit 1; fi
+	@net=$$(cat $(ROUTE_GATE_CUT)/joined_net.txt); \
+	if $(call route_gate_cut_check,joined,$(ROUTE_GATE_PENDING)) \
+		&& grep -q '^route gate: tile passed' $(ROUTE_GATE_CUT)/joined.log; then \
+		echo "gate-cut-selftest: joined passed with $$net meeting on a pin"; \
+	else echo "gate-cut-selftest: joined failed with $$net meeting on a pin, see $(ROUTE_GATE_CUT)/joined.log"; exit 1; fi
