@@ -85,20 +85,43 @@
    output logic        out_valid,
    output logic [15:0] out_p,
    output logic [15:0] out_ds
-@@ -75,9 +76,16 @@
+@@ -75,9 +76,39 @@
    // scale and mask
    logic [23:0] significand_scale;
    logic        masked;
-+  logic [17:0] window_distance;
++  logic [17:0] window_query;
++  logic [17:0] window_key;
++  logic [17:0] window_span;
++  logic [17:0] window_sum;
++  logic [17:0] window_carry;
++  logic [18:0] window_distance;
 +  logic        outside_window;
  
-+  // The window test reads the key register in the same cycle as the causal
-+  // compare, because the next key overwrites that register before the mask
-+  // is applied. Only the mask bit travels on.
    assign significand_scale = (in_scale[30:23] == 8'd0) ? 24'd0 : {1'b1, in_scale[22:0]};
 -  assign masked = in_causal && (in_key_pos > in_query_pos);
-+  assign window_distance = {2'b00, in_query_pos} - {2'b00, in_key_pos} - {3'b000, in_window};
-+  assign outside_window = (in_window != 15'd0) && !window_distance[17];
++
++  // window test: query − key − window ≥ 0
++  // The test reads the key register in the same cycle as the causal compare,
++  // because the next key overwrites that register before the mask is
++  // applied, and only the mask bit travels on. It is one carry-save row and
++  // one conditional-sum carry chain. The two ones of the complements enter
++  // as a low bit of 1 on both operands and a carry word shifted in over a 1,
++  // so bits 18:1 of the total are the 18-bit difference.
++  assign window_query = {2'b00, in_query_pos};
++  assign window_key = ~{2'b00, in_key_pos};
++  assign window_span = ~{3'b000, in_window};
++  assign window_sum = window_query ^ window_key ^ window_span;
++  assign window_carry = (window_query & window_key) | (window_query & window_span) | (window_key & window_span);
++
++  kab_cond_sum_adder #(
++    .WIDTH(19)
++  ) u_window_adder (
++    .a({window_sum, 1'b1}),
++    .b({window_carry[16:0], 1'b1, 1'b1}),
++    .sum(window_distance)
++  );
++
++  assign outside_window = (in_window != 15'd0) && !window_distance[18];
 +  assign masked = (in_causal && (in_key_pos > in_query_pos)) || outside_window;
  
    logic [23:0] scale_significand;
