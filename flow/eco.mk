@@ -184,3 +184,18 @@ eco-top-equivalence: eco-top
 		--folder $(ECO_TOP)/equivalence --libs $(TOP_LIBS_SLOW) $(TOP_MACRO_LIBS) $(ECO_TILE)/views/slow/kab_tile_SS.lib \
 		--rtl $(filter-out %/kab_tile.sv,$(ECO_TOP_RTL)) --clock core_clk fabric_clk \
 		--constant scan_en=0 --remove-port scan_out --threads $(THREADS) --budget 1800
+
+# Own-cell leakage at SS and TT, before and after the ECO
+.PHONY: eco-leakage
+eco-leakage: eco-tile eco-top
+	$(foreach pair,$(TILE)/recover/recovered.odb:$(ECO_TILE)/leakage/base $(ECO_TILE)/eco/eco.odb:$(ECO_TILE)/leakage/eco,\
+		$(STAGE) $(word 2,$(subst :, ,$(pair))) --inputs $(word 1,$(subst :, ,$(pair))) flow/common/leakage.tcl \
+		--outputs leakage.txt -- env $(LAYOUT_ENV) FLOW_LIBS_TYPICAL="$(TILE_LIBS_TYPICAL)" \
+		FLOW_IN=$(word 1,$(subst :, ,$(pair))) FLOW_OUT=$(word 2,$(subst :, ,$(pair))) $(ROUTER) flow/common/leakage.tcl &&) true
+	$(foreach pair,$(TOP)/recover/recovered.odb:$(ECO_TOP)/leakage/base $(ECO_TOP)/eco/eco.odb:$(ECO_TOP)/leakage/eco,\
+		$(STAGE) $(word 2,$(subst :, ,$(pair))) --inputs $(word 1,$(subst :, ,$(pair))) flow/common/leakage.tcl \
+		--outputs leakage.txt -- env $(ECO_TOP_ENV) FLOW_LIBS_TYPICAL="$(TOP_LIBS_TYPICAL) $(TOP_MACRO_LIBS) \
+		$(ECO_TILE)/views/typical/kab_tile_TT.lib" FLOW_IN=$(word 1,$(subst :, ,$(pair))) \
+		FLOW_OUT=$(word 2,$(subst :, ,$(pair))) $(ROUTER) flow/common/leakage.tcl &&) true
+	@for level in tile top; do for state in base eco; do \
+		echo "$$level $$state: $$(tr '\n' ' ' < $(ECO)/$$level/leakage/$$state/leakage.txt)"; done; done

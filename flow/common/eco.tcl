@@ -17,6 +17,7 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 set reports $::env(FLOW_OUT)
 set prefix [dict get $eco_settings eco prefix]
+set ::prefix $prefix
 
 # The sign-off's own parasitics of the start layout, so that repair sees
 # the slack that sign-off saw
@@ -62,6 +63,34 @@ proc port_net {block name} {
     return $net
 }
 
+# A cell on a path to a scan output keeps its load. The top times those
+# paths against its own port budget, which the level does not see, and a
+# new load on the last flop of a tile's chain slowed its scan_out arc by
+# 15 ps. The patch's gates then read such a net through a buffer of its own.
+set ::scan_out_cells [dict create]
+foreach cell [get_fanin -to [get_ports scan_out*] -only_cells] {
+    dict set ::scan_out_cells [get_full_name $cell] 1
+}
+set ::isolated [dict create]
+set ::isolation_buffer [[ord::get_db] findMaster [dict get $settings scan port_buffer]]
+
+proc isolated_net {block inst net} {
+    set key [$net getName]
+    if {[dict exists $::isolated $key]} { return [dict get $::isolated $key] }
+    set count [dict size $::isolated]
+    set buffer [odb::dbInst_create $block $::isolation_buffer "$::prefix[format isolate_%d $count]"]
+    set output [odb::dbNet_create $block "$::prefix[format isolate_%d_net $count]"]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    lassign [location $inst] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    lappend ::new_cells $buffer
+    dict set ::rewired [$net getName] 1
+    dict set ::isolated $key $output
+    return $output
+}
+
 proc edit_net {block spec} {
     if {[dict exists $spec new]} {
         set name [dict get $spec new]
@@ -77,6 +106,9 @@ proc edit_net {block spec} {
     if {$iterm eq "NULL"} { error "eco: no pin [dict get $spec pin] on [dict get $spec instance]" }
     set net [$iterm getNet]
     if {$net eq "NULL"} { error "eco: [dict get $spec instance]/[dict get $spec pin] drives no net" }
+    if {[dict exists $::scan_out_cells [string map {\\ ""} [$inst getName]]]} {
+        return [isolated_net $block $inst $net]
+    }
     return $net
 }
 
@@ -144,7 +176,7 @@ proc scan_successor {flop} {
 }
 
 # cells and registers of the patch
-set new_cells {}
+set ::new_cells {}
 set touched_nets [dict create]
 foreach gate [dict get $edits gates] {
     set master [$db findMaster [dict get $gate master]]
@@ -168,7 +200,9 @@ foreach register [dict get $edits new_registers] {
     set master_name [regsub $flop_pattern [dict get $register master] $twin_name]
     set master [$db findMaster $master_name]
     if {$master eq "NULL"} { error "eco: no scan twin $master_name for $name" }
-    set inst [odb::dbInst_create $block $master $name]
+    # The database keeps the brackets of register names escaped, as the
+    # netlist reader left them, and the sign-off's parasitics go by that form.
+    set inst [odb::dbInst_create $block $master [string map {[ \\[ ] \\]} $name]]
     dict for {pin spec} [dict get $register pins] {
         set net [edit_net $block $spec]
         connect_pin $inst $pin $net
@@ -412,8 +446,9 @@ if {[llength $unplaced]} { error "eco: [llength $unplaced] new cells found no pl
 
 global_connect
 
-# Only the new cells move: every other cell is locked while they are
-# legalized, and released after.
+# Only the new cells move: every other cell stays locked through
+# legalization and repair, whose own legalizer would otherwise shift
+# neighbours of the cells it inserts, and is released at the end.
 proc hold_others {block new_names status} {
     foreach inst [$block getInsts] {
         if {[dict exists $new_names [$inst getName]]} continue
@@ -424,7 +459,6 @@ set new_names [dict create]
 foreach inst $new_cells { dict set new_names [$inst getName] 1 }
 hold_others $block $new_names LOCKED
 detailed_placement
-hold_others $block $new_names PLACED
 
 # Repair reaches only the touched nets and the new cells.
 foreach net [$block getNets] {
@@ -435,14 +469,13 @@ foreach inst [$block getInsts] {
     if {![dict exists $new_names [$inst getName]]} { $inst setDoNotTouch 1 }
 }
 repair_design
-repair_timing -setup
+repair_timing -setup {*}$setup_repair_options
 repair_timing -hold -hold_margin [dict get $eco_settings eco hold_margin_ps]
 foreach inst [$block getInsts] {
     if {![dict exists $start_cells [$inst getName]]} { dict set new_names [$inst getName] 1 }
 }
 hold_others $block $new_names LOCKED
 detailed_placement
-hold_others $block $new_names PLACED
 foreach net [$block getNets] { $net setDoNotTouch 0 }
 foreach inst [$block getInsts] { $inst setDoNotTouch 0 }
 
@@ -480,11 +513,51 @@ foreach net [$block getNets] {
 global_route -end_incremental
 puts "eco: $rerouted nets to route again"
 
+# The router can leave a rewired net open where it took up a part of the
+# old wire (seen on three high-fanout feeder nets at the top). Such nets
+# lose their wires and are routed again, up to three times.
+proc open_nets {block changed} {
+    sta::redirect_string_begin
+    check_wiring -verbose
+    set text [sta::redirect_string_end]
+    set nets [dict create]
+    foreach line [split $text "\n"] {
+        if {[regexp {^(Open|DeadEnd)\s+(\S+)\s} $line -> kind name] && [dict exists $changed $name]} {
+            dict set nets $name 1
+        }
+    }
+    return [dict keys $nets]
+}
+
+proc route_changed {block reports bottom top changed} {
+    detailed_route -bottom_routing_layer $bottom -top_routing_layer $top -output_drc $reports/drc.rpt
+    for {set round 1} {$round <= 3} {incr round} {
+        set nets [open_nets $block $changed]
+        if {![llength $nets]} { return }
+        puts "eco: [llength $nets] nets left open, routed again ([join [lrange $nets 0 4] {, }])"
+        global_route -start_incremental
+        foreach name $nets {
+            set wire [[$block findNet $name] getWire]
+            if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+        }
+        global_route -end_incremental
+        detailed_route -bottom_routing_layer $bottom -top_routing_layer $top -output_drc $reports/drc.rpt
+    }
+    set nets [open_nets $block $changed]
+    if {[llength $nets]} { error "eco: [llength $nets] nets still open: [join [lrange $nets 0 9] {, }]" }
+}
+
+set changed_nets [dict create]
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {[dict exists $::rewired $name]} { dict set changed_nets $name 1; continue }
+    foreach iterm [$net getITerms] {
+        if {[dict exists $new_names [[$iterm getInst] getName]]} { dict set changed_nets $name 1; break }
+    }
+}
 set bottom [lindex [split [dict get $settings route signal_layers] -] 0]
-detailed_route \
-    -bottom_routing_layer $bottom \
-    -top_routing_layer [dict get $settings route top_layer] \
-    -output_drc $reports/drc.rpt
+route_changed $block $reports $bottom [dict get $settings route top_layer] $changed_nets
+write_db $reports/routed.odb
 
 # A second round on the routed wires: the first saw no wire on the new
 # nets. What it changes is placed and routed again the same way.
@@ -499,7 +572,7 @@ foreach inst [$block getInsts] {
 set before_round [dict create]
 foreach inst [$block getInsts] { dict set before_round [$inst getName] [[$inst getMaster] getName] }
 global_route -start_incremental
-repair_timing -setup -setup_margin [dict get $eco_settings eco setup_margin_ps]
+repair_timing -setup -setup_margin [dict get $eco_settings eco setup_margin_ps] {*}$setup_repair_options
 repair_timing -hold -hold_margin [dict get $eco_settings eco hold_margin_ps]
 set round_changed {}
 foreach inst [$block getInsts] {
@@ -511,7 +584,6 @@ foreach inst [$block getInsts] {
 }
 hold_others $block $new_names LOCKED
 detailed_placement
-hold_others $block $new_names PLACED
 foreach net [$block getNets] { $net setDoNotTouch 0 }
 foreach inst [$block getInsts] { $inst setDoNotTouch 0 }
 set second_round 0
@@ -527,12 +599,15 @@ foreach inst $round_changed {
 }
 global_route -end_incremental
 puts "eco: second round changed [llength $round_changed] cells, $second_round pins to route again"
-if {[llength $round_changed]} {
-    detailed_route \
-        -bottom_routing_layer $bottom \
-        -top_routing_layer [dict get $settings route top_layer] \
-        -output_drc $reports/drc.rpt
+# The incremental global route can take parts of wires up even where the
+# round changed nothing, so the router always runs after it.
+foreach inst $round_changed {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL"} { dict set changed_nets [$net getName] 1 }
+    }
 }
+route_changed $block $reports $bottom [dict get $settings route top_layer] $changed_nets
 
 # Repair's own cells of this round take the prefix as well.
 foreach inst [$block getInsts] {
@@ -585,6 +660,7 @@ foreach name [dict keys $new_names] {
 }
 puts "eco: $swapped new cells moved to $target, $kept kept at their flavor"
 
+hold_others $block $new_names PLACED
 filler_placement [dict get $settings route fillers]
 global_connect
 check_placement
