@@ -502,3 +502,137 @@ that reason.
 
 The utilization figures are those of ``make utilization-tile`` and
 ``make utilization-top`` on the routed databases of commit 78470af.
+
+Release 1.2: the sliding-window mask as an ECO
+----------------------------------------------
+
+Release 1.2 adds the window of *Kamsack-ABE interface* (CONFIG bits
+174:160) and its mask rule (*Kamsack-ABE numerics*, mask) as a functional
+ECO on the recovered, routed databases of release 1.1. The RTL, testbench,
+model and flow of release 1.1 stay as they are, and ``make`` still rebuilds
+release 1.1's databases from them. The change is a set of patches in
+``eco/``, which ``make eco-sources`` applies to a copy under
+``build/eco/src``. No port, pin, outline or LEF changes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Unit
+     - Change
+     - New flops
+   * - top
+     - stager
+     - window from the held CONFIG beat
+     - none
+   * - top
+     - feeder
+     - window in each job slot, behind the slot's clock gate, and in bits
+       63:49 of row word 34 on the load lane
+     - 2 x 15
+   * - tile
+     - row store
+     - word 34 at 64 bits, shadow and current, behind word 34's gates
+     - 2 x 15
+   * - tile
+     - key register
+     - window beside the causal flag, behind the key register's gate
+     - 15
+   * - tile
+     - soft-cap unit
+     - window test ORed into the mask bit
+     - none
+
+The window test is formed where the causal compare is, from the key
+register in the cycle that reads it, because the next key overwrites that
+register eight cycles later, before the mask is applied (finding R27). It
+is one three-operand test, window not zero and query − key − window ≥ 0,
+built as one carry-save row and a conditional-sum carry chain
+(``kab_cond_sum_adder``, after "Conditional-Sum Adder in Verilog:
+Speculate-Both-Carries with Code", section "How the conditional-sum adder
+works"). The two ones of the complements enter as a low bit of 1 on both
+operands of a 19-bit adder and a carry word shifted in over a 1, so the
+total's bits 18:1 are the 18-bit difference and bit 18 is its sign. A first
+version left the difference to synthesis, which built a 17-bit ripple of
+full adders: on the routed tile that path kept 2.5 ps of setup at SS with
+its cells on SLVT, so it would have failed on RVT. With the conditional-sum
+chain the new cells are RVT but two, and the test stays in its cycle, so
+the latency stays at 24 cycles and only the mask bit travels.
+
+ECO stages
+~~~~~~~~~~
+
+Each level has one scripted stage (``flow/common/eco.tcl``), the tile's
+first, since the top times against the ECO'd tile's views. It starts from
+release 1.1's recovered, routed database.
+
+1. The patched sources are synthesized with the base script and settings.
+   ``flow/common/eco_cones.py`` compares the base and the patched netlists
+   register by register. Synthesis restructures logic far from the patch,
+   so the comparison is by function: both netlists are simulated on the same
+   256 random patterns at every register output, port and macro pin, and a
+   register is changed when it is new or its inputs differ on some pattern.
+   The tile gives 45 new flops and one changed flop (the mask bit's first
+   delay stage), the top 30 new flops and 15 changed ones (the load lane's
+   bits 63:49). The changed registers' fan-in cones are copied into the
+   database (register names match, gate and net names do not), and the
+   old cones' gates that then drive nothing are swept.
+2. New cells are placed with every other cell locked, also through repair,
+   whose own legalizer would otherwise shift their neighbours.
+3. Each new flop joins the clock tree of its own gate (finding R29). The
+   gate's flops are found by query through its tree, and the new flops are
+   spread over its leaves in proportion to the flops that each leaf
+   drives. A first version put the 15 new flops of word 34's shadow bank on
+   the one leaf nearest their cone, and the later clock took a scan link
+   into that bank 14 ps down, to −5.2 ps of hold at SS. Each new flop is
+   stitched into the chain right after a flop of its own leaf, so the
+   chains keep their leaf order and stay within one clock.
+4. A cell on a path to a scan output keeps its load: the patch's gates
+   read such a net through a buffer of their own. The top times these paths
+   against its own port budget, which the tile does not see, and a new load
+   on the last flop of tile chain 4 slowed its scan_out arc by 15 ps, which
+   failed the top's setup by 1.1 ps.
+5. Repair (design, setup and hold) reaches only the touched nets and the
+   new cells: every other net and cell is held. It reads the sign-off's own
+   parasitics of the 1.1 layout (``signoff run --only parasitics``), so it
+   keeps 5 ps of hold, the recovery's floor, where the route stages keep 10
+   ps (tile) and 20 ps (top) for the gap between their own parasitics and
+   the sign-off's.
+6. Nets whose pins changed lose their wires and are routed again
+   incrementally. Any that the router leaves open are routed once more.
+   A second round of setup and hold repair then runs on the routed wires,
+   new cells take the slowest flavor that their slack allows (20 ps of
+   setup kept at SS), fill is placed again and the supplies joined.
+
+ECO targets
+~~~~~~~~~~~
+
+The targets of the ECO sign-off configurations (``signoff/kab_tile_eco.toml``
+and ``signoff/kamsack_abe_eco.toml``) come from the patch's synthesized
+cones (``build/eco/*/cones/cones.txt``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Cone
+     - cells_added
+     - nets_rerouted
+     - cells_moved
+   * - tile
+     - 141 gates, 45 flops, 248 nets
+     - 1.25 x 186 = 233
+     - 1.5 x (248 + 3 x 45) + 47 = 621
+     - 0
+   * - top
+     - 231 gates, 30 flops, 617 nets
+     - 2 x 261 = 522
+     - 1.5 x (617 + 3 x 30) + 261 = 1,321
+     - 0
+
+Each new flop joins three more nets (its scan link, clock leaf and scan
+enable). The margin on the cells is for repair: 25% at the tile, and 100%
+at the top, whose design repair buffers each new net that runs into or over
+a tile, as it does for the top's own nets. The 50% on the nets covers the
+swept gates' nets and the neighbours that the router rewires, and each
+allowed repair cell brings one net. No unchanged cell may move.
