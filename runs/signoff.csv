@@ -12,6 +12,19 @@ kab_tile,setup_slack_ns,0.016671
 kab_tile,synth_cells,42074
 kab_tile,timed_endpoints,39056
 kab_tile,wire_length_um,197694
+kab_tile_eco,bench_latency_cycles,24
+kab_tile_eco,cell_area_um2,7314.35
+kab_tile_eco,core_area_um2,10444.6
+kab_tile_eco,die_area_um2,10892.9
+kab_tile_eco,excepted_endpoints,0
+kab_tile_eco,exceptions,2
+kab_tile_eco,hold_slack_ns,0.010392
+kab_tile_eco,period_ns,0.9009
+kab_tile_eco,power_mw,13.2685
+kab_tile_eco,setup_slack_ns,0.016671
+kab_tile_eco,synth_cells,42103
+kab_tile_eco,timed_endpoints,39236
+kab_tile_eco,wire_length_um,200635
 kamsack_abe,bench_pair_rate_milli,1000
 kamsack_abe,bench_pair_rate_two_groups_milli,1001
 kamsack_abe,cell_area_um2,6775.56

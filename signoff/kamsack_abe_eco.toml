@@ -28,9 +28,10 @@ gds = "build/eco/tile/gds/kab_tile.gds"
 lib = { slow = "build/eco/tile/views/slow/kab_tile_SS.lib", typical = "build/eco/tile/views/typical/kab_tile_TT.lib", fast = "build/eco/tile/views/fast/kab_tile_FF.lib" }
 
 # The tiles draw their current through the top's grid. Their power is the
-# recovered tile's own sign-off figure at its bench workload (13.45 mW).
+# ECO'd tile's own sign-off figure at its bench workload (13.27 mW, run
+# kab_tile_eco of release 1.2).
 [power]
-macro_mw.kab_tile = 13.45
+macro_mw.kab_tile = 13.27
 
 # The kit's SRAM models are missing or have other ports, so the project's
 # own stand in. Their timing views are the kit's, with the placeholder power
