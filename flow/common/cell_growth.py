@@ -86,7 +86,7 @@ def scan_link_holds(cells, nets, path):
         return True
 
     return {name for name, master in cells.items()
-            if cause(name, master).startswith("hold buffers") and reaches_scan_only(name, {name})}
+            if "hold buffers" in cause(name, master) and reaches_scan_only(name, {name})}
 
 
 def components(path):
@@ -96,8 +96,21 @@ def components(path):
     return cells, scan_link_holds(cells, read_nets(found["NETS"], path), path)
 
 
+# A functional ECO names its cells with this prefix, the repair's cells
+# before their own names.
+ECO_PREFIX = "eco12_"
+
+
 def cause(name, master, scan_holds=frozenset()):
     leaf = name.split(".")[-1]
+    if leaf.startswith(ECO_PREFIX):
+        rest = leaf[len(ECO_PREFIX):]
+        for label, test in CAUSES:
+            if test(rest, master):
+                if label == "hold buffers":
+                    label = "hold buffers on scan links" if name in scan_holds else "hold buffers, other"
+                return f"ECO {label}"
+        return "ECO patch and its isolation buffers"
     for label, test in CAUSES:
         if test(leaf, master):
             if label == "hold buffers":

@@ -479,15 +479,15 @@ detailed_placement
 foreach net [$block getNets] { $net setDoNotTouch 0 }
 foreach inst [$block getInsts] { $inst setDoNotTouch 0 }
 
-# Repair's own cells take the patch's prefix too, so that every added cell
-# can be told by its name.
+# Repair's own cells take the patch's prefix before their own names, so
+# that every added cell can be told by its name and its cause.
 set repair_cells 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $start_cells $name] || [string match "${prefix}*" $name]} continue
     if {[lsearch -exact $new_flop_names $name] >= 0} continue
     dict unset new_names $name
-    set new_name "${prefix}repair_$repair_cells"
+    set new_name "${prefix}$name"
     $inst rename $new_name
     dict set new_names $new_name 1
     incr repair_cells
@@ -615,7 +615,7 @@ foreach inst [$block getInsts] {
     if {[dict exists $start_cells $name] || [string match "${prefix}*" $name]} continue
     if {[lsearch -exact $new_flop_names $name] >= 0} continue
     dict unset new_names $name
-    set new_name "${prefix}repair_$repair_cells"
+    set new_name "${prefix}$name"
     $inst rename $new_name
     dict set new_names $new_name 1
     incr repair_cells
