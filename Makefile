@@ -12,62 +12,100 @@ include tests/checks.mk
 -include flow/pins.mk
 -include flow/handoff.mk
 -include flow/eco.mk
+-include flow/eco_checks.mk
 
-.PHONY: help top-signoff-function ci signoff
+.PHONY: help top-signoff-function ci signoff signoff-base signoff-eco
 help:
 	@echo "tile:  tile-synth tile-floorplan tile-power-grid tile-scan tile-global-place tile-place"
 	@echo "       tile-picture tile-views tile-check tile-early tile-equivalence tile-signoff-function tile-flow"
 	@echo "top:   top-flow top-check top-early top-equivalence top-signoff-function"
 	@echo "views: handoff handoff-check handoff-selftest"
-	@echo "all:   ci signoff"
+	@echo "1.2:   eco-tile-flow eco-top-flow eco-handoff eco-handoff-check eco-tile-equivalence eco-top-equivalence"
+	@echo "all:   ci signoff (signoff-base for 1.1, signoff-eco for 1.2)"
 
 # top sign-off of the sources
 top-signoff-function: top-sram-views
 	$(SIGNOFF) signoff/kamsack_abe.toml --only lock,design,bench,coverage,mutants --out build/signoff_top_function
 
-# CI in two lanes side by side, each at four threads. The function lane
-# signs off the sources and needs no layout. The layout lane hardens the
-# tile before the top, whose outline reads the tile's abstract, and then
-# checks both levels. Every step runs whatever failed before it, a step that
-# needs a failed step's output fails in turn, and the last line counts them.
-# Each step's log is build/ci/STEP.log.
+# CI in three lanes side by side, each at four threads. The function lane
+# signs off the sources of both releases and needs no layout. The layout
+# lane hardens the tile before the top, whose outline reads the tile's
+# abstract, and then checks both levels. The ECO lane synthesizes the
+# patched sources while the base layouts are built, and waits for each
+# level's base flow (after:STEP) before its ECO, so that no two lanes write
+# one folder. The ECO'd tile's early sign-off runs at the end of the layout
+# lane, which is the shorter. Every step runs whatever failed before it, a step that needs a
+# failed step's output fails in turn, and the last line counts them. Each
+# step's log is build/ci/STEP.log.
 CI_THREADS := 4
-CI_FUNCTION_STEPS := tile-signoff-function top-signoff-function
-CI_LAYOUT_STEPS := tile-flow top-flow tile-early top-early tile-route-gate top-route-gate \
+CI_PREPARE := top-sram-views eco-sources $(CHECK_CELLS) build/scan/cells/icg_flavors.v
+CI_FUNCTION_STEPS := tile-signoff-function top-signoff-function eco-top-signoff-function
+CI_LAYOUT_STEPS := tile-flow top-flow tile-early top-early tile-route-gate top-route-gate gate-cut-selftest \
 	tile-equivalence top-equivalence tile-check top-check scan-tile scan-top xcheck-tile xcheck-top \
-	checks-selftest gate-selftest pin-timing-selftest handoff handoff-selftest
+	checks-selftest gate-selftest pin-timing-selftest handoff handoff-selftest after:eco-tile-flow eco-tile-early
+CI_ECO_STEPS := eco-tile-signoff-function eco-tile-synth eco-top-synth after:tile-flow eco-tile-flow \
+	after:top-flow eco-top-flow eco-tile-equivalence eco-tile-equivalence-selftest eco-top-equivalence \
+	eco-top-early eco-tile-route-gate eco-top-route-gate eco-scan-tile eco-scan-top \
+	eco-xcheck-tile eco-xcheck-top eco-vt-mix-tile eco-vt-mix-top eco-utilization-tile eco-utilization-top
 
 ci:
-	@MAKE="$(MAKE)" .ci/lanes --threads $(CI_THREADS) --out build/ci --prepare top-sram-views \
-		function="$(CI_FUNCTION_STEPS)" layout="$(CI_LAYOUT_STEPS)"
+	@MAKE="$(MAKE)" .ci/lanes --threads $(CI_THREADS) --out build/ci --prepare "$(CI_PREPARE)" \
+		function="$(CI_FUNCTION_STEPS)" layout="$(CI_LAYOUT_STEPS)" eco="$(CI_ECO_STEPS)"
 
 # Every level from its sources to GDS and its hand-off views, then the whole
 # sign-off of each level and the project's own checks, the views' read-back
 # against the sign-off last. The tile's run stays in its default folder,
-# where the top's run looks for its verdict.
+# where the top's run looks for its verdict. SIGNOFF_FLAGS=--release runs
+# each level's whole sign-off against the release bars.
+SIGNOFF_FLAGS ?=
+
+# name, build targets, configurations, checks, the checks' arguments, log
+signoff_run = mkdir -p build; : > $(6); failed=""; \
+	$(MAKE) --no-print-directory $(2) || failed="$$failed flow"; \
+	for level in $(3); do \
+		$(SIGNOFF) signoff/$$level.toml $(SIGNOFF_FLAGS) 2>&1 | tee build/signoff_$$level.log; \
+		verdict=$$(tail -n 1 build/signoff_$$level.log); \
+		echo "$(1): $$level: $$verdict" >> $(6); \
+		case "$$verdict" in "SIGNOFF PASS"*) ;; *) failed="$$failed $$level";; esac; \
+	done; \
+	for check in $(4); do \
+		if $(MAKE) --no-print-directory $$check $(5); then \
+			echo "$(1): $$check: pass" >> $(6); \
+		else \
+			echo "$(1): $$check: FAIL" >> $(6); failed="$$failed $$check"; \
+		fi; \
+	done; \
+	cat $(6); \
+	if [ -n "$$failed" ]; then echo "$(1): not signed off:$$failed"; exit 1; fi; \
+	echo "$(1): every level and check passed"
+
 SIGNOFF_CHECKS := scan-tile scan-top xcheck-tile xcheck-top vt-mix-tile vt-mix-top \
 	utilization-tile utilization-top tile-clock-ports flat-timing handoff-check
 SIGNOFF_LOG := build/signoff_all.log
-# SIGNOFF_FLAGS=--release runs each level's whole sign-off against the
-# release bars
-SIGNOFF_FLAGS ?=
 
+SIGNOFF_BUILD := tile-gds tile-views top-gds top-sram-views handoff
+
+signoff-base:
+	+@$(call signoff_run,signoff-base,$(SIGNOFF_BUILD),kab_tile kamsack_abe,$(SIGNOFF_CHECKS),FLAT_TILE_SIGNOFF=build/signoff/kab_tile,$(SIGNOFF_LOG))
+
+# Release 1.2: the ECO'd layouts of both levels, their sign-off runs, the
+# tile's first since the top's run judges it, and the same checks on them.
+# The base tile's views come first, since the top's base flow reads them
+# without a rule that makes them.
+SIGNOFF_ECO_BUILD := tile-views eco-tile-flow eco-top-flow top-sram-views eco-handoff
+SIGNOFF_ECO_CHECKS := eco-scan-tile eco-scan-top eco-xcheck-tile eco-xcheck-top eco-vt-mix-tile eco-vt-mix-top \
+	eco-utilization-tile eco-utilization-top eco-scan-links eco-tile-clock-ports eco-flat-timing eco-handoff-check
+SIGNOFF_ECO_LOG := build/signoff_eco.log
+
+signoff-eco:
+	+@$(call signoff_run,signoff-eco,$(SIGNOFF_ECO_BUILD),kab_tile_eco kamsack_abe_eco,$(SIGNOFF_ECO_CHECKS),,$(SIGNOFF_ECO_LOG))
+
+# Both releases in one run, the base first: release 1.1's databases, which
+# the ECO starts from, and release 1.2's ECO'd layouts.
 signoff:
-	@mkdir -p build; : > $(SIGNOFF_LOG); failed=""; \
-	$(MAKE) --no-print-directory tile-gds tile-views top-gds top-sram-views handoff || failed="$$failed flow"; \
-	for level in kab_tile kamsack_abe; do \
-		$(SIGNOFF) signoff/$$level.toml $(SIGNOFF_FLAGS) 2>&1 | tee build/signoff_$$level.log; \
-		verdict=$$(tail -n 1 build/signoff_$$level.log); \
-		echo "signoff: $$level: $$verdict" >> $(SIGNOFF_LOG); \
-		case "$$verdict" in "SIGNOFF PASS"*) ;; *) failed="$$failed $$level";; esac; \
-	done; \
-	for check in $(SIGNOFF_CHECKS); do \
-		if $(MAKE) --no-print-directory $$check FLAT_TILE_SIGNOFF=build/signoff/kab_tile; then \
-			echo "signoff: $$check: pass" >> $(SIGNOFF_LOG); \
-		else \
-			echo "signoff: $$check: FAIL" >> $(SIGNOFF_LOG); failed="$$failed $$check"; \
-		fi; \
-	done; \
-	cat $(SIGNOFF_LOG); \
+	@failed=""; \
+	$(MAKE) --no-print-directory signoff-base || failed="$$failed 1.1"; \
+	$(MAKE) --no-print-directory signoff-eco || failed="$$failed 1.2"; \
+	cat $(SIGNOFF_LOG) $(SIGNOFF_ECO_LOG); \
 	if [ -n "$$failed" ]; then echo "signoff: not signed off:$$failed"; exit 1; fi; \
-	echo "signoff: every level and check passed"
+	echo "signoff: both releases passed"

@@ -22,13 +22,14 @@ vt-mix-top:
 # utilization
 UTILIZATION_TILE_DEF ?= $(TILE)/recover/recovered.def
 UTILIZATION_TOP_DEF ?= $(call latest,$(TOP)/recover/recovered.def,$(TOP)/route/routed.def,$(TOP)/place/placed.def)
+UTILIZATION_TOP_LEFS ?= $(TOP_LEFS)
 
 .PHONY: utilization-tile utilization-top
 utilization-tile:
 	python3 flow/checks/utilization.py $(UTILIZATION_TILE_DEF) --settings $(TILE_SETTINGS) --lef $(TILE_LEFS)
 
 utilization-top:
-	python3 flow/checks/utilization.py $(UTILIZATION_TOP_DEF) --settings $(TOP_SETTINGS) --lef $(TOP_LEFS)
+	python3 flow/checks/utilization.py $(UTILIZATION_TOP_DEF) --settings $(TOP_SETTINGS) --lef $(UTILIZATION_TOP_LEFS)
 
 # Clock arrival at the tiles' registers against the spine registers that
 # exchange data with them. The routed tile gives its own insertion delay at
@@ -39,6 +40,7 @@ utilization-top:
 CLOCK_PORTS_OUT := $(CHECKS)/tile_clock_ports
 CLOCK_PORTS_LIMIT_PS := 27
 CLOCK_PORTS_TILE_DB ?= $(TILE)/recover/recovered.odb
+CLOCK_PORTS_TILE_VIEWS ?= $(TILE)/views
 CLOCK_PORTS_CORNERS := slow fast
 CLOCK_PORTS_INPUTS := bc_* ld_*
 CLOCK_PORTS_OUTPUTS := res_*
@@ -56,12 +58,14 @@ else
 CLOCK_PORTS_DB ?= $(call latest,$(TOP)/recover/recovered.odb,$(TOP)/route/routed.odb,$(TOP)/clock_tree/clock_tree.odb)
 CLOCK_PORTS_LEVEL_LEFS = $(TOP_LEFS)
 CLOCK_PORTS_LEVEL_LIBS = $(call asap7_libs,$(TILE_CORNER_NAME_$(1)),$(TOP_SYNTH_VT)) $(TOP_MACRO_LIBS) \
-	$(TILE)/views/$(1)/kab_tile_$(TILE_CORNER_NAME_$(1)).lib
+	$(CLOCK_PORTS_TILE_VIEWS)/$(1)/kab_tile_$(TILE_CORNER_NAME_$(1)).lib
 CLOCK_PORTS_LEVEL_SDC = $(TOP_SDC_FUNC)
 CLOCK_PORTS_LEVEL_CLOCK := core_clk
 endif
 # A routed or recovered database is extracted, a placed one estimated.
-clock_ports_parasitics = $(if $(filter %routed.odb %recovered.odb,$(1)),extract,placement)
+# CLOCK_PORTS_EXTRACTED adds patterns of other routed databases.
+CLOCK_PORTS_EXTRACTED ?=
+clock_ports_parasitics = $(if $(filter %routed.odb %recovered.odb $(CLOCK_PORTS_EXTRACTED),$(1)),extract,placement)
 
 # role, corner, database, LEFs, libraries, constraints, clock, folder and,
 # in place of the tile's own, a view
@@ -74,8 +78,8 @@ clock_ports_command = env CHECK_ROLE=$(1) CHECK_CORNER=$(TILE_CORNER_NAME_$(2)) 
 clock_ports_run = $(call clock_ports_command,$(1),$(2),$(3),$(4),$(5),$(6),$(7),$(CLOCK_PORTS_OUT)) \
 	> $(CLOCK_PORTS_OUT)/$(1)_$(2).log 2>&1 || echo $(1)/$(2) >> $(CLOCK_PORTS_OUT)/failed; \
 	sed -n '/^block \|^insertion\|^g_tile\|^clk \|^tiles\|^PASS\|^FAIL\|^\[ERROR/p' $(CLOCK_PORTS_OUT)/$(1)_$(2).log;
-CLOCK_PORTS_VIEW_slow ?= $(TILE)/views/slow/kab_tile_SS.lib
-CLOCK_PORTS_VIEW_fast ?= $(TILE)/views/fast/kab_tile_FF.lib
+CLOCK_PORTS_VIEW_slow ?= $(CLOCK_PORTS_TILE_VIEWS)/slow/kab_tile_SS.lib
+CLOCK_PORTS_VIEW_fast ?= $(CLOCK_PORTS_TILE_VIEWS)/fast/kab_tile_FF.lib
 CLOCK_PORTS_TIMEOUT ?= 1800
 
 .PHONY: tile-clock-ports

@@ -59,13 +59,14 @@ HANDOFF_SDC_TIMER_shift = $(ROUTER)
 HANDOFF_VT := RVT LVT SLVT
 handoff_sdc_libs_kab_tile = $(call asap7_libs,$(TILE_CORNER_NAME_$(1)),$(HANDOFF_VT))
 handoff_sdc_libs_kamsack_abe = $(call asap7_libs,$(TILE_CORNER_NAME_$(1)),$(HANDOFF_VT)) $(TOP_MACRO_LIBS) \
-	$(TILE)/views/$(1)/kab_tile_$(TILE_CORNER_NAME_$(1)).lib
+	$(or $(2),$(TILE)/views)/$(1)/kab_tile_$(TILE_CORNER_NAME_$(1)).lib
 
-# level, build folder, mode, corner
-handoff_sdc_stage = $(STAGE) $(2)/views/sdc/$(3)_$(TILE_CORNER_NAME_$(4)) --inputs $(2)/recover/recovered.v \
-	$(2)/views/spef/$(1).spef constraints/$(1)_$(3).sdc flow/common/handoff_sdc.tcl $(call handoff_sdc_libs_$(1),$(4)) \
-	--outputs $(1)_$(3)_$(TILE_CORNER_NAME_$(4)).sdc -- env SDC_LIBS="$(call handoff_sdc_libs_$(1),$(4))" \
-	SDC_NETLIST=$(2)/recover/recovered.v SDC_TOP=$(1) SDC_SPEF=$(2)/views/spef/$(1).spef \
+# level, build folder, mode, corner and, where they are not the recovered
+# database's, the netlist and the tile's views
+handoff_sdc_stage = $(STAGE) $(2)/views/sdc/$(3)_$(TILE_CORNER_NAME_$(4)) --inputs $(or $(5),$(2)/recover/recovered.v) \
+	$(2)/views/spef/$(1).spef constraints/$(1)_$(3).sdc flow/common/handoff_sdc.tcl $(call handoff_sdc_libs_$(1),$(4),$(6)) \
+	--outputs $(1)_$(3)_$(TILE_CORNER_NAME_$(4)).sdc -- env SDC_LIBS="$(call handoff_sdc_libs_$(1),$(4),$(6))" \
+	SDC_NETLIST=$(or $(5),$(2)/recover/recovered.v) SDC_TOP=$(1) SDC_SPEF=$(2)/views/spef/$(1).spef \
 	SDC_IN=constraints/$(1)_$(3).sdc SDC_CORNER=$(TILE_CORNER_NAME_$(4)) \
 	SDC_OUT=$(2)/views/sdc/$(3)_$(TILE_CORNER_NAME_$(4))/$(1)_$(3)_$(TILE_CORNER_NAME_$(4)).sdc \
 	$(HANDOFF_SDC_TIMER_$(3)) flow/common/handoff_sdc.tcl
@@ -86,13 +87,14 @@ top-sdc: top-spef tile-views
 		$(call handoff_views_sdc,kamsack_abe,$(TOP),$(corner)) &&) true
 
 # The collected views. Each entry is level, kind, corner or mode, source
-# and the name in the level's folder.
+# and the name in the level's folder. A third argument names a netlist other
+# than the recovered one.
 handoff_entries = \
 	$(1) gds - $(2)/gds/$(1).gds $(1).gds \
 	$(1) lef - $(2)/views/lef/$(1).lef $(1).lef \
 	$(foreach corner,$(TILE_CORNERS),$(1) liberty $(TILE_CORNER_NAME_$(corner)) \
 		$(2)/views/$(corner)/$(1)_$(TILE_CORNER_NAME_$(corner)).lib $(1)_$(TILE_CORNER_NAME_$(corner)).lib) \
-	$(1) netlist - $(2)/recover/recovered.v $(1).v \
+	$(1) netlist - $(or $(3),$(2)/recover/recovered.v) $(1).v \
 	$(1) spef SS,TT,FF $(2)/views/spef/$(1).spef $(1).spef \
 	$(foreach corner,$(TILE_CORNER_NAME_slow) $(TILE_CORNER_NAME_typical) $(TILE_CORNER_NAME_fast),$(foreach mode,$(HANDOFF_MODES) views,\
 		$(1) sdc $(mode)/$(corner) $(2)/views/sdc/$(mode)_$(corner)/$(1)_$(mode)_$(corner).sdc $(1)_$(mode)_$(corner).sdc))
@@ -129,6 +131,8 @@ handoff: tile-gds tile-views tile-spef tile-sdc top-gds top-views top-sdc
 # clock through the clock gates and leaves most registers untimed.
 HANDOFF_CHECK := build/checks/handoff
 HANDOFF_SIGNOFF ?= build/signoff
+HANDOFF_TILE_DEF ?= $(TILE)/recover/recovered.def
+HANDOFF_TOP_DEF ?= $(TOP)/recover/recovered.def
 HANDOFF_TOLERANCE_PS := 10
 HANDOFF_MODEL_TOLERANCE_PS := 10
 
@@ -145,7 +149,7 @@ HANDOFF_CHECK_ARGS = --router "$(ROUTER)" \
 	--tech-lef $(PLATFORM)/lef/asap7_tech_1x_201209.lef --lyt $(PLATFORM)/KLayout/asap7.lyt \
 	$(foreach corner,SS TT FF,--cell-libs $(corner) "$(call asap7_libs,$(corner),$(HANDOFF_VT))") \
 	--macro-libs "$(TOP_MACRO_LIBS)" --blocks kamsack_abe kab_tile \
-	--defs kab_tile $(TILE)/recover/recovered.def --defs kamsack_abe $(TOP)/recover/recovered.def \
+	--defs kab_tile $(HANDOFF_TILE_DEF) --defs kamsack_abe $(HANDOFF_TOP_DEF) \
 	--signoff $(HANDOFF_SIGNOFF) --tolerance-ps $(HANDOFF_TOLERANCE_PS) --tolerance-period 0.01 \
 	--model-tolerance-ps $(HANDOFF_MODEL_TOLERANCE_PS) --model-exempt $(HANDOFF_MODEL_EXEMPT) --threads $(THREADS)
 

@@ -11,6 +11,9 @@ CHECK_TILE_NETLIST ?= build/tile/recover/recovered.v
 CHECK_TOP_NETLIST ?= build/top/recover/recovered.v
 XCHECK_TILE_RTL ?= $(call check_design_files,designs/kab_tile.json)
 XCHECK_TOP_RTL ?= $(call check_design_files,designs/kamsack_abe.json)
+CHECK_PACKAGE ?= rtl/kab_pkg.sv
+SCAN_OUT ?= build/scan
+XCHECK_OUT ?= build/xcheck
 
 # The clock gate is our own model. Timing repair may move it to another Vt,
 # so it is copied under the other flavors' names.
@@ -34,37 +37,37 @@ $(CHECK_CELLS) &: tests/scan/cell_models.py
 # Scan shift. A flop left off its chain shortens the chain without breaking
 # it, so the lengths must also add up to every scan flop of the netlist.
 scan-tile: $(CHECK_CELLS) build/scan/cells/icg_flavors.v
-	$(GATE_SIMULATOR) --top kab_tile_scan_tb --out build/scan/tile $(CHECK_CELL_OPTIONS) \
-		rtl/kab_pkg.sv $(CHECK_CLOCK_GATE) $(CHECK_TILE_NETLIST) \
+	$(GATE_SIMULATOR) --top kab_tile_scan_tb --out $(SCAN_OUT)/tile $(CHECK_CELL_OPTIONS) \
+		$(CHECK_PACKAGE) $(CHECK_CLOCK_GATE) $(CHECK_TILE_NETLIST) \
 		tests/scan/scan_check_pkg.sv tests/scan/kab_tile_scan_tb.sv
-	python3 tests/scan/chain_total.py --log build/scan/tile/simulate.log --top kab_tile $(CHECK_TILE_NETLIST)
+	python3 tests/scan/chain_total.py --log $(SCAN_OUT)/tile/simulate.log --top kab_tile $(CHECK_TILE_NETLIST)
 
 # The top's netlist holds the tiles as instances, so the tile's netlist goes
 # under it and chains 0 to 63 run through real tiles.
 scan-top: $(CHECK_CELLS) build/scan/cells/icg_flavors.v
-	$(GATE_SIMULATOR) --top kamsack_abe_scan_tb --out build/scan/top $(CHECK_CELL_OPTIONS) \
-		rtl/kab_pkg.sv $(CHECK_CLOCK_GATE) $(CHECK_MACROS) $(CHECK_TILE_NETLIST) $(CHECK_TOP_NETLIST) \
+	$(GATE_SIMULATOR) --top kamsack_abe_scan_tb --out $(SCAN_OUT)/top $(CHECK_CELL_OPTIONS) \
+		$(CHECK_PACKAGE) $(CHECK_CLOCK_GATE) $(CHECK_MACROS) $(CHECK_TILE_NETLIST) $(CHECK_TOP_NETLIST) \
 		tests/scan/scan_check_pkg.sv tests/scan/kamsack_abe_scan_tb.sv
-	python3 tests/scan/chain_total.py --log build/scan/top/simulate.log --top kamsack_abe \
+	python3 tests/scan/chain_total.py --log $(SCAN_OUT)/top/simulate.log --top kamsack_abe \
 		$(CHECK_TILE_NETLIST) $(CHECK_TOP_NETLIST)
 
 # four-state reset, on the sources and on the placed netlist
 xcheck-tile: $(CHECK_CELLS) build/scan/cells/icg_flavors.v
-	$(SIMULATOR) --top kab_tile_xcheck_tb --out build/xcheck/tile_rtl \
+	$(SIMULATOR) --top kab_tile_xcheck_tb --out $(XCHECK_OUT)/tile_rtl \
 		$(CHECK_CLOCK_GATE) $(XCHECK_TILE_RTL) tests/xcheck/kab_tile_xcheck_tb.sv
-	$(GATE_SIMULATOR) --top kab_tile_xcheck_tb --out build/xcheck/tile_netlist $(CHECK_CELL_OPTIONS) \
-		rtl/kab_pkg.sv $(CHECK_CLOCK_GATE) $(CHECK_TILE_NETLIST) tests/xcheck/kab_tile_xcheck_tb.sv
+	$(GATE_SIMULATOR) --top kab_tile_xcheck_tb --out $(XCHECK_OUT)/tile_netlist $(CHECK_CELL_OPTIONS) \
+		$(CHECK_PACKAGE) $(CHECK_CLOCK_GATE) $(CHECK_TILE_NETLIST) tests/xcheck/kab_tile_xcheck_tb.sv
 
 # Both pins, then the fabric pin alone, which is all that power-up needs.
 # Each run has its own seed and so its own clock phase.
 xcheck-top: $(CHECK_CELLS) build/scan/cells/icg_flavors.v
-	$(SIMULATOR) --top kamsack_abe_xcheck_tb --out build/xcheck/top_rtl_both --seed 1 --plusarg +reset=both \
+	$(SIMULATOR) --top kamsack_abe_xcheck_tb --out $(XCHECK_OUT)/top_rtl_both --seed 1 --plusarg +reset=both \
 		$(CHECK_CLOCK_GATE) $(CHECK_MACROS) $(XCHECK_TOP_RTL) tests/xcheck/kamsack_abe_xcheck_tb.sv
-	$(SIMULATOR) --top kamsack_abe_xcheck_tb --out build/xcheck/top_rtl_fabric --seed 2 --plusarg +reset=fabric \
+	$(SIMULATOR) --top kamsack_abe_xcheck_tb --out $(XCHECK_OUT)/top_rtl_fabric --seed 2 --plusarg +reset=fabric \
 		$(CHECK_CLOCK_GATE) $(CHECK_MACROS) $(XCHECK_TOP_RTL) tests/xcheck/kamsack_abe_xcheck_tb.sv
-	$(GATE_SIMULATOR) --top kamsack_abe_xcheck_tb --out build/xcheck/top_netlist_both --seed 3 --plusarg +reset=both \
-		$(CHECK_CELL_OPTIONS) rtl/kab_pkg.sv $(CHECK_CLOCK_GATE) $(CHECK_MACROS) \
+	$(GATE_SIMULATOR) --top kamsack_abe_xcheck_tb --out $(XCHECK_OUT)/top_netlist_both --seed 3 --plusarg +reset=both \
+		$(CHECK_CELL_OPTIONS) $(CHECK_PACKAGE) $(CHECK_CLOCK_GATE) $(CHECK_MACROS) \
 		$(CHECK_TILE_NETLIST) $(CHECK_TOP_NETLIST) tests/xcheck/kamsack_abe_xcheck_tb.sv
-	$(GATE_SIMULATOR) --top kamsack_abe_xcheck_tb --out build/xcheck/top_netlist_fabric --seed 4 --plusarg +reset=fabric \
-		$(CHECK_CELL_OPTIONS) rtl/kab_pkg.sv $(CHECK_CLOCK_GATE) $(CHECK_MACROS) \
+	$(GATE_SIMULATOR) --top kamsack_abe_xcheck_tb --out $(XCHECK_OUT)/top_netlist_fabric --seed 4 --plusarg +reset=fabric \
+		$(CHECK_CELL_OPTIONS) $(CHECK_PACKAGE) $(CHECK_CLOCK_GATE) $(CHECK_MACROS) \
 		$(CHECK_TILE_NETLIST) $(CHECK_TOP_NETLIST) tests/xcheck/kamsack_abe_xcheck_tb.sv
