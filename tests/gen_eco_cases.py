@@ -13,7 +13,7 @@ ECO_MODEL = os.path.join(ROOT, "build", "eco", "src", "model")
 if not os.path.isfile(os.path.join(ECO_MODEL, "kab_model", "block.py")):
     sys.exit(f"gen_eco_cases: no patched model in {ECO_MODEL}: run make eco-sources first")
 sys.path.insert(0, ECO_MODEL)
-from kab_model import block, numerics  # noqa: E402
+from kab_model import block, numerics, tables  # noqa: E402
 
 sys.path.insert(1, os.path.join(ROOT, "tests"))
 import gen_cases  # noqa: E402
@@ -125,6 +125,168 @@ def edge_positions(rng, query_pos, window, causal, count):
     return positions
 
 
+# dot-product and soft-cap boundary cases
+
+def bf16_bits(sign, exponent, fraction):
+    return sign << 15 | exponent << 7 | fraction
+
+
+def sparse_row(elements):
+    row = [0] * block.HEAD_DIM
+    for index, bits in elements:
+        row[index] = bits
+    return row
+
+
+def split_exponent(total):
+    return total // 2, total - total // 2
+
+
+def small_sum(rng, top_bit, sign, exponent_sum):
+    """Operands of one slice whose aligned sum has its highest bit at ``top_bit``.
+
+    Two products of exponent sum ``exponent_sum`` cancel exactly, and a third
+    one 23 to 31 places below them leaves only its top bits. Above bit 0 the
+    sum is kept off a power of two, so that the rounded fraction is not zero.
+    """
+    while True:
+        fa, fb = rng.randrange(128), rng.randrange(128)
+        product = (128 + fa) * (128 + fb)
+        shift = product.bit_length() - 1 - top_bit
+        kept = product >> shift
+        if top_bit == 0 or kept & (kept - 1):
+            break
+    ea, eb = split_exponent(exponent_sum)
+    fc, fd = rng.randrange(128), rng.randrange(128)
+    sa, sb = split_exponent(exponent_sum - 16 - shift)
+    a = [(0, bf16_bits(0, ea, fc)), (1, bf16_bits(0, ea, fc)), (2, bf16_bits(sign, sa, fa))]
+    b = [(0, bf16_bits(0, eb, fd)), (1, bf16_bits(1, eb, fd)), (2, bf16_bits(0, sb, fb))]
+    return a, b
+
+
+def late_small_slice(rng, distance, sign):
+    """Operands whose second slice comes ``distance`` exponent steps below the first.
+
+    Bit ``distance - 5`` of the second product is zero, so bit 11 of the
+    shifted slice is zero. The first product sits near 2^31 in the accumulator.
+    """
+    while True:
+        fa, fb = rng.randrange(128), rng.randrange(128)
+        if not (128 + fa) * (128 + fb) >> (distance - 5) & 1:
+            break
+    fc, fd = rng.randrange(128), rng.randrange(128)
+    ea, eb = split_exponent(263)
+    sa, sb = split_exponent(263 - distance)
+    a = [(0, bf16_bits(0, ea, fc)), (block.W, bf16_bits(sign, sa, fa))]
+    b = [(0, bf16_bits(0, eb, fd)), (block.W, bf16_bits(0, sb, fb))]
+    return a, b
+
+
+def rounding_tie(rng):
+    """Operands whose S sum is an exact FP32 tie with an even fraction.
+
+    The first product sits at 2^31 in the accumulator, and a second one, 1 mod
+    4 and nine places below it, sets the guard bit alone under an even fraction.
+    """
+    while True:
+        fa, fb = rng.randrange(40, 128), rng.randrange(40, 128)
+        if (128 + fa) * (128 + fb) >= 1 << 15:
+            break
+    fc = rng.randrange(0, 128, 2) | 1
+    fd = (fc & 3) | (rng.randrange(32) << 2)
+    ea, eb = split_exponent(260)
+    sa, sb = split_exponent(260 - 9)
+    a = [(0, bf16_bits(0, ea, fa)), (block.W + 1, bf16_bits(0, sa, fc))]
+    b = [(0, bf16_bits(0, eb, fb)), (block.W + 1, bf16_bits(0, sb, fd))]
+    return a, b
+
+
+def tanh_remainder(u):
+    """Bits below t's truncation in the tanh segment sum of u (units of 2^-22 of a step)."""
+    if u >> 29:
+        index, delta = 224 + ((u >> 27) & 3), (u >> 7) & 0xFFFFF
+    elif u >> 28:
+        index, delta = 192 + ((u >> 23) & 31), (u >> 3) & 0xFFFFF
+    elif u >> 27:
+        index, delta = 128 + ((u >> 21) & 63), (u >> 1) & 0xFFFFF
+    else:
+        index, delta = u >> 20, u & 0xFFFFF
+    c0, c1, c2 = tables.TANH_TABLE[index]
+    square_bits = tables.TANH_SQUARE_BITS
+    square = (delta * delta) >> (2 * tables.TANH_DELTA_BITS - square_bits)
+    total = (c0 << 20) + c1 * delta + ((c2 * square) << (tables.TANH_DELTA_BITS - square_bits))
+    return total & ((1 << (tables.TANH_DELTA_BITS + tables.TANH_ROUND_BITS)) - 1)
+
+
+def p_step(row, k_row, v_row):
+    """Set L to the smallest value in [0.25, 0.266] at which P takes the lower of two BF16 steps.
+
+    Any increase of c * t then moves P up one step.
+    """
+    def p_of(l_bits):
+        row.l = l_bits
+        return row.pair(k_row, v_row, 0)[0]
+
+    low, high = fp32(0.25), fp32(0.25 + 2.0 ** -6)
+    low_p = p_of(low)
+    assert p_of(high) != low_p
+    while high - low > 1:
+        middle = (low + high) // 2
+        if p_of(middle) == low_p:
+            low = middle
+        else:
+            high = middle
+    row.l = high
+
+
+def boundary_entries(cases):
+    """Rows and keys at the edges of the dot engines' alignment and rounding and of t's truncation."""
+    rng = random.Random(67)
+    c, scale = fp32(30.0), fp32(0.125)
+    entries = []
+
+    def add(q, do, k, v, l=fp32(14.0), d=0, tune_p=False, match_d=False):
+        row = WindowRow(gen_cases.TileRow(sparse_row(q), sparse_row(do), l, d, c, scale, 0, False), 0)
+        k_row, v_row = sparse_row(k), sparse_row(v)
+        if match_d:
+            row.d = numerics.dot(row.do, v_row)
+        if tune_p:
+            p_step(row, k_row, v_row)
+        row_index = cases.add_row(row)
+        key_index = cases.add_key(k_row, v_row)
+        entries.extend(cases.positioned(row_index, [key_index], [0]))
+
+    # S and dP sums of a few units, highest bit 0 to 7, either sign
+    for top_bit in range(8):
+        for sign in (0, 1):
+            q, k = small_sum(rng, top_bit, sign, 291 - top_bit)
+            do, v = small_sum(rng, top_bit, sign, 284 - top_bit)
+            add(q, do, k, v)
+
+    # a dP slice 12 to 15 steps below the running sum, matched by D, with an
+    # S that rounds on an exact tie next to a P step
+    for distance in (12, 13, 14, 15, 12, 13, 14, 15):
+        q, k = rounding_tie(rng)
+        do, v = late_small_slice(rng, distance, rng.randrange(2))
+        add(q, do, k, v, tune_p=True, match_d=True)
+
+    # S whose tanh sum lies within 2^13 of t's next step, next to a P step
+    found = 0
+    while found < 8:
+        fa, fb = rng.randrange(128), rng.randrange(128)
+        q = [(0, bf16_bits(0, 130, fa))]
+        k = [(0, bf16_bits(0, 131, fb))]
+        s = numerics.dot(sparse_row(q), sparse_row(k))
+        u = numerics.softcap_trace(s, 0, 0, 0, c, numerics.fp32_div_rne(scale, c), scale,
+                                   0, 0, False)["u"]
+        if tanh_remainder(u) >> 13 != 0x1FF:
+            continue
+        add(q, [], k, [], tune_p=True)
+        found += 1
+
+    return entries
+
+
 def tile_cases():
     cases = EcoTileCases(seed=41)
     rng = cases.rng
@@ -189,6 +351,8 @@ def tile_cases():
         entries += cases.positioned(row, order[:count], [64 * g + n for n in range(count)],
                                     first_reset=reset_cycles)
     runs["reset"] = entries
+
+    runs["windows"] += boundary_entries(cases)
 
     cases.write(runs)
     return cases, runs
