@@ -100,12 +100,19 @@ SIGNOFF_ECO_LOG := build/signoff_eco.log
 signoff-eco:
 	+@$(call signoff_run,signoff-eco,$(SIGNOFF_ECO_BUILD),kab_tile_eco kamsack_abe_eco,$(SIGNOFF_ECO_CHECKS),,$(SIGNOFF_ECO_LOG))
 
-# Both releases in one run, the base first: release 1.1's databases, which
-# the ECO starts from, and release 1.2's ECO'd layouts.
+# Both releases in one run: release 1.1's databases, which the ECO starts
+# from, and release 1.2's ECO'd layouts. Everything is built first, in one
+# make, and the two releases' sign-off runs and checks then go side by side,
+# since they share no folder. Each one's output is in its log.
+SIGNOFF_PREPARE := $(SIGNOFF_BUILD) $(SIGNOFF_ECO_BUILD) $(CHECK_CELLS) build/scan/cells/icg_flavors.v
+
 signoff:
-	@failed=""; \
-	$(MAKE) --no-print-directory signoff-base || failed="$$failed 1.1"; \
-	$(MAKE) --no-print-directory signoff-eco || failed="$$failed 1.2"; \
+	@mkdir -p build; failed=""; \
+	$(MAKE) --no-print-directory $(SIGNOFF_PREPARE) || failed="$$failed flow"; \
+	$(MAKE) --no-print-directory signoff-base > build/signoff_base.out 2>&1 & base=$$!; \
+	$(MAKE) --no-print-directory signoff-eco > build/signoff_eco.out 2>&1 & eco=$$!; \
+	wait $$base || failed="$$failed 1.1"; \
+	wait $$eco || failed="$$failed 1.2"; \
 	cat $(SIGNOFF_LOG) $(SIGNOFF_ECO_LOG); \
 	if [ -n "$$failed" ]; then echo "signoff: not signed off:$$failed"; exit 1; fi; \
 	echo "signoff: both releases passed"
