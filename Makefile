@@ -28,26 +28,27 @@ top-signoff-function: top-sram-views
 	$(SIGNOFF) signoff/kamsack_abe.toml --only lock,design,bench,coverage,mutants --out build/signoff_top_function
 
 # CI in four lanes side by side, each at four threads. The two function
-# lanes sign off the sources of each release and need no layout; the second
-# then builds the base hand-off views once the top's flow is done. The
-# layout lane hardens the tile before the top, whose outline reads the
-# tile's abstract, and then checks both levels. The ECO lane synthesizes the
+# lanes sign off the sources of each release and need no layout. The first
+# then proves the ECO'd tile against the patched sources and runs that
+# proof's self-test, the second builds the base hand-off views, each once
+# the layout it needs is done. The layout lane hardens the tile before the
+# top, whose outline reads the tile's abstract, checks both levels and ends
+# with the ECO'd levels' early sign-off. The ECO lane synthesizes the
 # patched sources while the base layouts are built, and waits for each
 # level's base flow (after:STEP) before its ECO, so that no two lanes write
-# one folder. The ECO'd tile's early sign-off runs at the end of the layout
-# lane, which is the shorter. Every step runs whatever failed before it, a
-# step that needs a failed step's output fails in turn, and the last line
-# counts them. Each step's log is build/ci/STEP.log.
+# one folder. Every step runs whatever failed before it, a step that needs
+# a failed step's output fails in turn, and the last line counts them. Each
+# step's log is build/ci/STEP.log.
 CI_THREADS := 4
 CI_PREPARE := top-sram-views eco-sources $(CHECK_CELLS) build/scan/cells/icg_flavors.v
-CI_FUNCTION_STEPS := tile-signoff-function top-signoff-function
+CI_FUNCTION_STEPS := tile-signoff-function top-signoff-function after:eco-tile-flow eco-tile-equivalence \
+	eco-tile-equivalence-selftest
 CI_ECO_FUNCTION_STEPS := eco-tile-signoff-function eco-top-signoff-function after:top-flow handoff handoff-selftest
 CI_LAYOUT_STEPS := tile-flow top-flow tile-early top-early tile-route-gate top-route-gate gate-cut-selftest \
 	tile-equivalence top-equivalence tile-check top-check scan-tile scan-top xcheck-tile xcheck-top \
-	checks-selftest gate-selftest pin-timing-selftest after:eco-tile-flow eco-tile-early
+	checks-selftest gate-selftest pin-timing-selftest after:eco-tile-flow eco-tile-early after:eco-top-flow eco-top-early
 CI_ECO_STEPS := eco-tile-synth eco-top-synth after:tile-flow eco-tile-flow \
-	after:top-flow eco-top-flow eco-tile-equivalence eco-tile-equivalence-selftest eco-top-equivalence \
-	eco-top-early eco-tile-route-gate eco-top-route-gate eco-scan-tile eco-scan-top \
+	after:top-flow eco-top-flow eco-top-equivalence eco-tile-route-gate eco-top-route-gate eco-scan-tile eco-scan-top \
 	eco-xcheck-tile eco-xcheck-top eco-vt-mix-tile eco-vt-mix-top eco-utilization-tile eco-utilization-top
 
 ci:

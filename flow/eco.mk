@@ -99,8 +99,9 @@ eco-tile-views: eco-tile $(TILE)/views/kab_tile_views.sdc
 
 eco-tile-picture: eco-tile
 	$(STAGE) $(ECO_TILE)/picture --inputs $(ECO_TILE)/eco/eco.def flow/common/picture.tcl \
-		--outputs eco.png -- env FLOW_LEFS="$(TILE_LEFS)" FLOW_DEF=$(ECO_TILE)/eco/eco.def \
-		FLOW_IMAGE=$(ECO_TILE)/picture/eco.png $(VIEWER) flow/common/picture.tcl
+		--outputs eco.png eco_small.png -- env FLOW_LEFS="$(TILE_LEFS)" FLOW_DEF=$(ECO_TILE)/eco/eco.def \
+		FLOW_IMAGE=$(ECO_TILE)/picture/eco.png FLOW_IMAGE_SMALL=$(ECO_TILE)/picture/eco_small.png \
+		$(VIEWER) flow/common/picture.tcl
 
 eco-tile-flow: eco-tile eco-tile-gds eco-tile-views eco-tile-picture
 
