@@ -40,3 +40,18 @@ kamsack_abe,setup_slack_ns,0.017075
 kamsack_abe,synth_cells,19745
 kamsack_abe,timed_endpoints,46458
 kamsack_abe,wire_length_um,896560
+kamsack_abe_eco,bench_pair_rate_milli,1000
+kamsack_abe_eco,bench_pair_rate_two_groups_milli,1001
+kamsack_abe_eco,cell_area_um2,6807.91
+kamsack_abe_eco,core_area_um2,233905
+kamsack_abe_eco,die_area_um2,278252
+kamsack_abe_eco,excepted_endpoints,88
+kamsack_abe_eco,exceptions,18
+kamsack_abe_eco,hold_slack_ns,0.003616
+kamsack_abe_eco,max_delays_ns,0.9
+kamsack_abe_eco,period_ns,0.9009
+kamsack_abe_eco,power_mw,170.981
+kamsack_abe_eco,setup_slack_ns,0.017286
+kamsack_abe_eco,synth_cells,19746
+kamsack_abe_eco,timed_endpoints,46578
+kamsack_abe_eco,wire_length_um,904245
