@@ -212,11 +212,12 @@ the stream input at the notch.
 Timing at the pins
 ------------------
 
-The figures come from the top's Liberty views of release 1.1, which the
-hand-off step of the release 1.1 make signoff run wrote from a clean clone
-of commit 847728d, one corner a session from the extracted recovered top,
-with propagated clocks and 5% OCV (SS view sha256 9433754b, FF view
-1d13fef5). ``make pins-top`` reads them with
+The figures come from the top's Liberty views of release 1.2, which
+``make eco-handoff`` wrote from the ECO'd top, one corner a session, with
+propagated clocks and 5% OCV (SS view sha256 04655ae8, FF view 7824a61a). They
+lie within 3 ps of release 1.1's, whose largest move is ``scan_out[69:0]``'s
+latest clock-to-output at SS, 1,152.7 to 1,155.7 ps. ``make pins-top``, with ``PINS_TOP_VIEWS`` naming
+these views, reads them with
 ``flow/common/pin_timing.py`` at 20 ps transitions on the clock and data
 inputs and 3 fF on each output, which is the load of the constraints. Every
 time is counted from the rising edge at the block's own clock pin, and a
@@ -247,22 +248,22 @@ the bound from the constraints.
      - Hold at FF (ps)
    * - ``core_rst_n``
      - core_clk
-     - −469.1
+     - −469.5
      - -
-     - −262.9
+     - −263.4
      - -
    * - ``out_ready``
      - core_clk
-     - −341.7
-     - 608.5
-     - −181.0
-     - 326.2
+     - −342.2
+     - 609.0
+     - −181.5
+     - 326.7
    * - ``scan_in[69:0]``
      - core_clk
-     - −255.9 (scan_in[67])
-     - 600.2 (scan_in[5])
-     - −168.2 (scan_in[21])
-     - 330.1 (scan_in[66])
+     - −255.6 (scan_in[21])
+     - 600.6 (scan_in[4])
+     - −168.0 (scan_in[21])
+     - 330.6 (scan_in[66])
    * - ``fabric_rst_n``
      - fabric_clk
      - −40.9
@@ -305,34 +306,34 @@ the bound from the constraints.
      - Max clock-to-output at FF (ps)
    * - ``out_error``
      - core_clk
-     - 929.8
-     - 1077.6
-     - 493.5
-     - 567.4
+     - 930.3
+     - 1078.2
+     - 494.0
+     - 567.9
    * - ``out_first``
      - core_clk
-     - 940.6
-     - 1097.0
-     - 502.1
-     - 578.1
+     - 941.1
+     - 1097.5
+     - 502.6
+     - 578.6
    * - ``out_valid``
      - core_clk
-     - 927.1
-     - 1080.9
-     - 493.9
-     - 566.4
+     - 927.6
+     - 1081.5
+     - 494.4
+     - 566.9
    * - ``out_data[63:0]``
      - core_clk
-     - 807.8 (out_data[37])
-     - 1126.7 (out_data[58])
-     - 445.5 (out_data[37])
-     - 608.8 (out_data[58])
+     - 808.3 (out_data[37])
+     - 1127.2 (out_data[58])
+     - 446.0 (out_data[37])
+     - 609.3 (out_data[58])
    * - ``scan_out[69:0]``
      - core_clk
-     - 785.9 (scan_out[67])
-     - 1152.7 (scan_out[22])
-     - 442.1 (scan_out[67])
-     - 619.7 (scan_out[47])
+     - 786.4 (scan_out[67])
+     - 1155.7 (scan_out[22])
+     - 442.5 (scan_out[67])
+     - 617.6 (scan_out[47])
    * - ``s_axis_tready``
      - fabric_clk
      - 310.0
@@ -346,19 +347,19 @@ the bound from the constraints.
      - 153.5
      - 179.0
 
-In these views the core_clk tree reaches the registers 592.2 to 801.3 ps
+In these views the core_clk tree reaches the registers 592.1 to 801.7 ps
 after the pin at SS and 330.6 to 445.2 ps after it at FF, and the
 fabric_clk tree 128.7 to 185.5 ps and 74.8 to 123.5 ps after it. The
 hand-off's constraints for SS count the port budgets from a register at
 the mean arrival, 696.1 ps for core_clk and 189.3 ps for fabric_clk.
 
 Note how late the link's outputs are against the pin. At SS ``out_data`` is
-valid at most 1,126.7 ps after a core_clk edge reaches the block's pin,
-that is 225.8 ps into the next cycle as seen at the pin. A matrix engine
+valid at most 1,127.2 ps after a core_clk edge reaches the block's pin,
+that is 226.3 ps into the next cycle as seen at the pin. A matrix engine
 whose registers were clocked at the pin's time would therefore miss every
 beat, and one clocked with the block's registers, about 696 ps later, takes
 it with room to spare. For the same reason ``out_ready`` must be stable
-from 341.7 ps to 608.5 ps after the edge at the pin at SS.
+from 342.2 ps to 609.0 ps after the edge at the pin at SS.
 
 The views fold the 5% on-chip variation into setup and hold, but give
 clock-to-output and insertion at nominal delay for the reader's timer to
@@ -366,7 +367,7 @@ derate. The tables above carry that derate, late delays 5% up and early
 ones 5% down, as the block's sign-off applies it. On the extracted
 recovered top of release 1.0, with the same constraints and transitions,
 the timer gave the figures of those views to within 1.5 ps. This
-comparison was not repeated on the release 1.1 views. A timer that reads
+comparison was not repeated on the release 1.1 and 1.2 views. A timer that reads
 the views with ideal clocks takes the block's insertion out of every arc,
 as if the registers were clocked at the pin, so the views should be read
 with propagated clocks.
@@ -592,11 +593,9 @@ Power is read at TT with the activity of each level's sustained workload.
 At the top that is a causal job of three K/V blocks at three Q groups a
 pass, sent in the interface's order, which delivers 1,000 pairs in 1,000
 core cycles. The tile's figure comes from the workload of its own
-testbench. The table and the drop figures below are those of release
-1.0. Release 1.1's make signoff run (seventh run, commit 81aa067) gives
-13.26 mW a tile and 172.39 mW for the block, and a worst static drop of
-0.22% in the tile (VDD) and 1.49% at the top (VSS, 1.35% on VDD), which
-add to 1.71%, inside the 2% of each rail.
+testbench. The table gives release 1.2, from the whole sign-off of the
+ECO'd tile and top, on the same workloads as release 1.1, which set no
+window. The power with a window was not measured.
 
 .. list-table::
    :header-rows: 1
@@ -604,15 +603,21 @@ add to 1.71%, inside the 2% of each rail.
    * - Level
      - Power at the workload, TT
      - Of which
-     - Run
+     - Release 1.1
    * - tile
-     - 13.46 mW
-     - clock 2.59 mW, leakage 0.04 mW
-     - sixth make signoff run, d4ebbd6
+     - 13.27 mW
+     - clock 2.45 mW, leakage 0.04 mW
+     - 13.26 mW
    * - top
-     - 173.3 mW
-     - own cells 23.7 mW, the eight tiles and 14 SRAMs 149.8 mW
-     - sixth make signoff run, d4ebbd6
+     - 171.0 mW
+     - own cells 22.6 mW, the eight tiles and 14 SRAMs 148.4 mW
+     - 172.4 mW
+
+The worst static drop is 0.22% in the tile (VDD) and 1.49% at the top
+(VSS, 1.33% on VDD), which add to 1.71%, inside the 2% of each rail, as in
+release 1.1. The top's block power is 1.4 mW below release 1.1's because
+each tile now counts at the ECO'd tile's own figure, 13.27 mW, where
+release 1.1's configuration gave 13.45 mW.
 
 The top's figure counts its own cells from the activity, each tile at its
 own sign-off figure and each SRAM at the specification's 4 mW for a

@@ -253,6 +253,26 @@ the figure.
      - −
      - hold buffers: tile 3,895 to 1,547, top 10,558 to 5,505; tile
        leakage not recovered (339.4 uW)
+   * - `The sliding-window ECO`_, tile
+     - b2a1cf2
+     - kab_tile_eco
+     - ECO on the recovered tile, GDS, whole sign-off (PASS, 28 passed)
+     - +16.67
+     - 0
+     - +10.39 (FF)
+     - −
+     - 0
+     - 7,314 um2 of cells, 193 added, 34 removed, 0 moved
+   * - `The sliding-window ECO`_, top
+     - b2a1cf2
+     - kamsack_abe_eco
+     - ECO on the recovered top, GDS, whole sign-off (PASS, 30 passed, levels judged)
+     - +17.29
+     - 0
+     - +3.62 (FF)
+     - −
+     - 526, listed (notch)
+     - 478 added, 165 removed, 0 moved; flat timing +4.39 setup, +3.67 hold
 
 .. _Tile first synthesis: tile-first-synthesis.rst
 .. _Tile placed and routed: tile-routed.rst
@@ -269,3 +289,4 @@ the figure.
 .. _Top repair buffers: top-repair-buffers.rst
 .. _Top hold buffers by cause: top-hold-cause.rst
 .. _Scan chains in clock-leaf order: scan-leaf-order.rst
+.. _The sliding-window ECO: eco-window.rst
