@@ -338,3 +338,40 @@ says. ``make gate-selftest`` runs the check on seven bad reports in
 
 Only functional mode is timed here, and the open-net test reads wire shapes
 without the router's patches.
+
+``make gate-cut-selftest`` also runs the gate on two copies of the routed
+tile that ``tests/cases/gate/cut_net.tcl`` writes, each with one segment
+taken out of one signal net's wire. In the first the net's pins fall into
+two groups, and the gate must fail with that net named as in two pieces.
+In the second the two pieces still meet on a pin, and the tile must pass.
+
+Release 1.2
+-----------
+
+Every check above runs on the ECO'd layouts too, as a target of
+``flow/eco_checks.mk`` that points the base check at the ECO's files:
+``eco-vt-mix-tile``, ``eco-utilization-top``, ``eco-tile-clock-ports``,
+``eco-flat-timing``, ``eco-scan-tile``, ``eco-xcheck-top``,
+``eco-tile-route-gate``, ``eco-handoff-check`` and so on. Two checks are
+new.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Measures
+     - Limit
+   * - ``eco-scan-links``
+     - hold buffers on scan links standing in each ECO'd DEF, against the
+       recovered DEF of release 1.1, both by ``flow/common/cell_growth.py``
+     - at most one more for each new flop, since each makes one link
+   * - ``eco-tile-equivalence-selftest``
+     - the ECO'd tile's equivalence run against the patched sources, on a
+       copy whose window test reads window bit 1 for bit 0
+       (``tests/cases/eco/wrong_window.py``)
+     - must end NOT equivalent
+
+``eco-scan-links`` fails when a count cannot be read, and was seen to fail
+with a scan-stage DEF as its base. The equivalence self-test passes only on
+the checker's own NOT equivalent verdict, so a crash or an undecided run
+fails it.
