@@ -95,3 +95,41 @@ tile-signoff-function    3.1
 tile-early, top-early    3.7
 the other 14 steps       1.6
 =======================  =======
+
+Release 1.2, three lanes
+------------------------
+
+A clean clone of 8980549, with an empty HOME, ran ``.ci/run`` with the
+ECO's steps in a third lane, while a whole sign-off of the ECO'd top ran
+at 8 threads in the main checkout for most of its time. All 43 steps
+passed, but the run took 44 min 24 s::
+
+    ci: function lane done after 33m21s
+    ci: layout lane done after 41m40s
+    ci: eco lane done after 44m24s
+    43 passed, 0 failed
+
+The base steps ran 1.6 to 1.8 times slower than in release 1.1's quiet run
+(``tile-flow`` 11.0 against 6.1 minutes). The longest chain was the base
+tile and top flows, the ECO'd top's flow (9.0 minutes) and the ECO's
+checks, among them the equivalence self-test (7.6 minutes), and the
+function lane held the sign-off of three sets of sources (33.3 minutes).
+The lanes were then made four: the two releases' sources each get a lane,
+the equivalence self-test moves behind the tile's sign-off of the sources,
+and the hand-off views behind the ECO's. That layout has not yet been timed
+on a quiet machine, so CI's 30-minute aim is not shown for release 1.2.
+
+=============================  =======
+Step (three lanes, loaded)     Minutes
+=============================  =======
+top-signoff-function           15.8
+eco-top-signoff-function       13.7
+tile-flow                      11.0
+top-flow                       9.7
+eco-top-flow                   9.0
+eco-tile-flow                  8.5
+eco-tile-equivalence-selftest  7.6
+handoff                        6.5
+handoff-selftest               4.2
+the other 34 steps             about 25 in all
+=============================  =======
