@@ -12,16 +12,18 @@ of 1.1.
 Release commit
 --------------
 
-The release candidate is commit 19cd6ba. Whole sign-off runs in the main
-checkout gave SIGNOFF PASS for ``kab_tile_eco`` (28 passed) and for
-``kamsack_abe_eco`` (30 passed, the ECO'd tile's run judged as its level),
-with the figures below. ``make signoff SIGNOFF_FLAGS=--release`` on a clean
-clone of 19cd6ba, beside the specification's locked limits and testbench,
-is running while these notes are written: both tiles (``kab_tile``, 28
-passed, and ``kab_tile_eco``, 29 passed) have SIGNOFF PASS against the
-release bars, and the tops' runs and the project's checks are not yet
-done. *Make signoff from a clean clone*, eighth run, in ``runs/``, will
-give its verdict lines.
+The release is commit 19cd6ba. A clean clone, beside the specification's
+locked limits and testbench, was signed off with ``make signoff
+SIGNOFF_FLAGS=--release`` (*Make signoff from a clean clone*, eighth run,
+in ``runs/``), on that one commit from an empty build folder: SIGNOFF PASS
+for ``kab_tile_eco`` (29 passed) and ``kamsack_abe_eco`` (31 passed, the
+ECO'd tile's run judged as its level, frozen table, ECO targets, lock and
+record compared), SIGNOFF PASS for release 1.1's ``kab_tile`` (28) and
+``kamsack_abe`` (30) on the rebuilt 1.1 databases, and every project check
+of both releases passed, flat timing, the scan-link count and the
+hand-off read-back among them. A second clean build of 19cd6ba gave the
+same sha256 for every file of the release 1.2 hand-off set. The commits
+after 19cd6ba change only documents and run records.
 
 The change
 ----------
@@ -98,7 +100,7 @@ each level, within one for each new link (``make eco-scan-links``).
 Figures of both releases
 ------------------------
 
-The release 1.2 figures come from the whole sign-off of both ECO configurations (``kab_tile_eco``, ``kamsack_abe_eco``), the project's checks on the ECO'd layouts, ``make eco-leakage`` and ``flow/common/cell_growth.py``, on the layouts of the main checkout's runs at b2a1cf2, which the clean clone of 19cd6ba rebuilt to the same hand-off checksums. Release 1.1's come from its own notes and its make signoff run. The top's figures at the same corner and mode are read where the worst path lies, and the flat timing adds every tile's netlist.
+The release 1.2 figures come from the whole sign-off of both ECO configurations (``kab_tile_eco``, ``kamsack_abe_eco``), the project's checks on the ECO'd layouts, ``make eco-leakage`` and ``flow/common/cell_growth.py``, on the layouts of the release run, whose figures equal the main checkout's runs. Release 1.1's come from its own notes and its make signoff run. The top's figures at the same corner and mode are read where the worst path lies, and the flat timing adds every tile's netlist.
 
 .. list-table::
    :header-rows: 1

@@ -551,3 +551,94 @@ The whole manifest is ``build/handoff/manifest.txt`` of such a run. Two
 builds of the GDS from one commit were compared only in the hand-off
 record, on the release 1.0 layout; the clean-clone rebuild of 81aa067 was
 not repeated.
+
+Eighth run, release 1.2
+-----------------------
+
+A clean clone of commit 19cd6ba, beside the specification's locked limits
+and testbench, ran ``make signoff SIGNOFF_FLAGS=--release
+SIGNOFF="signoff run -j 6"`` from an empty build folder, with the flow at
+4 threads. It built release 1.1's databases and release 1.2's ECO'd
+layouts and both hand-off sets in one make (34 minutes), then signed off
+the base tile and top beside the ECO'd tile and top, each level's tile
+first, and ran both releases' project checks. It took 101 minutes in all,
+on that one commit, and ended::
+
+    signoff-base: kab_tile: SIGNOFF PASS kab_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    signoff-base: kamsack_abe: SIGNOFF PASS kamsack_abe: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    signoff-base: scan-tile: pass
+    signoff-base: scan-top: pass
+    signoff-base: xcheck-tile: pass
+    signoff-base: xcheck-top: pass
+    signoff-base: vt-mix-tile: pass
+    signoff-base: vt-mix-top: pass
+    signoff-base: utilization-tile: pass
+    signoff-base: utilization-top: pass
+    signoff-base: tile-clock-ports: pass
+    signoff-base: flat-timing: pass
+    signoff-base: handoff-check: pass
+    signoff-eco: kab_tile_eco: SIGNOFF PASS kab_tile_eco: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+    signoff-eco: kamsack_abe_eco: SIGNOFF PASS kamsack_abe_eco: 31 passed; not applicable: antenna, rebuilt, faults
+    signoff-eco: eco-scan-tile: pass
+    signoff-eco: eco-scan-top: pass
+    signoff-eco: eco-xcheck-tile: pass
+    signoff-eco: eco-xcheck-top: pass
+    signoff-eco: eco-vt-mix-tile: pass
+    signoff-eco: eco-vt-mix-top: pass
+    signoff-eco: eco-utilization-tile: pass
+    signoff-eco: eco-utilization-top: pass
+    signoff-eco: eco-scan-links: pass
+    signoff-eco: eco-tile-clock-ports: pass
+    signoff-eco: eco-flat-timing: pass
+    signoff-eco: eco-handoff-check: pass
+    signoff: both releases passed
+
+An earlier start on 70df890 was stopped in its sign-off phase, since that
+commit lacked the ECO'd top's row in ``runs/signoff.csv`` and its record
+check would have failed. 19cd6ba adds the row and nothing else.
+
+The lock check compared the locked files (0 of 8 changed) in all four
+runs, the ECO'd top's levels check read the ECO'd tile's PASS, and the
+record check compared 13 figures of the ECO'd tile and 15 of the ECO'd
+top, each equal to the main checkout's runs. The frozen check found no
+change of ports, pins, pin order, outline, placement or clock tree beyond
+the listed swept gates and new flops, and the goals held: cells added 193
+(at most 233) and 478 (522), nets routed again 388 (621) and 1,277
+(1,321), no cell moved.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - kab_tile_eco
+     - kamsack_abe_eco
+   * - setup WNS at SS, func and shift
+     - +16.67 ps, +5,755.6 ps
+     - +17.29 ps, +475.29 ps
+   * - worst hold at FF, func and shift
+     - +10.39 ps
+     - +3.62 ps
+   * - flat timing (setup at SS, hold at FF)
+     - −
+     - func +4.39, +3.67 ps; shift +466.91, +3.67 ps
+   * - tile clock ports, worst
+     - −
+     - tile 0 −22.8 ps at FF, +16.3 ps at SS (within 27)
+   * - hold buffers on scan links
+     - 314 (310 in 1.1, 45 new links)
+     - 1,074 (1,070 in 1.1, 30 new links)
+   * - power at the workload, TT; worst drop
+     - 13.27 mW; 0.22%
+     - 170.98 mW for the block; 1.49%
+   * - mutants, all and control
+     - 29 of 30, 20 of 20
+     - 29 of 30, 20 of 20
+
+A second clean clone of 19cd6ba built ``make handoff eco-handoff`` alone
+(31 minutes at 4 threads). Its release 1.2 manifest lists the same 32
+files with the same sha256 as the release run's, the two GDS files
+included (``kab_tile.gds`` 944644f2, ``kamsack_abe.gds`` 2d9e089f, SS views
+9d15adf5 and 04655ae8), and only the time of writing differs. Its release
+1.1 manifest equals the release run's as well, and against release 1.1's
+own manifest (commit 81aa067) only the two GDS files differ, whose headers
+carry the commit's time.
