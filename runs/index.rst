@@ -253,6 +253,16 @@ the figure.
      - −
      - hold buffers: tile 3,895 to 1,547, top 10,558 to 5,505; tile
        leakage not recovered (339.4 uW)
+   * - `Make signoff from a clean clone`_, eighth run (release 1.2)
+     - 19cd6ba
+     - all four
+     - clean clone to GDS, views, whole sign-off of both releases (all PASS), every check
+     - tile +16.67, top +17.29 (ECO'd)
+     - 0
+     - tile +10.39, top +3.62 (FF)
+     - −
+     - top 526, listed (notch)
+     - hand-off checksums equal across two clean builds
    * - `The sliding-window ECO`_, tile
      - b2a1cf2
      - kab_tile_eco
