@@ -133,3 +133,33 @@ handoff                        6.5
 handoff-selftest               4.2
 the other 34 steps             about 25 in all
 =============================  =======
+
+Release 1.2, four lanes
+-----------------------
+
+A clean clone of 3296dda (release 19cd6ba's CI and flow, with later
+documents), with an empty HOME and nothing else running on the machine,
+ran ``.ci/run`` in the four lanes. All 43 steps passed in 19 min 14 s,
+within the 30-minute aim::
+
+    ci: eco lane done after 18m29s
+    ci: function lane done after 18m36s
+    ci: layout lane done after 18m38s
+    ci: eco-function lane done after 19m12s
+    43 passed, 0 failed
+
+=============================  ============  =======
+Step                           Lane          Minutes
+=============================  ============  =======
+eco-top-signoff-function       eco-function  9.7
+top-signoff-function           function      9.3
+eco-tile-equivalence-selftest  function      6.0
+eco-top-flow                   eco           5.1
+tile-flow                      layout        5.1
+handoff                        eco-function  4.3
+top-flow                       layout        4.2
+eco-tile-flow                  eco           4.1
+handoff-selftest               eco-function  3.4
+eco-top-early                  layout        3.0
+tile-signoff-function          function      2.8
+=============================  ============  =======
