@@ -19,7 +19,8 @@ came from the same kind of review of the release 1.2 change, the
 sliding-window mask made as a functional ECO on the release 1.1 layout. A
 reviewer who had no part in the change was given the requirements, the
 plan with that change and the block's documents, and worked cases through
-them.
+them. R31 to R35 came from the same kind of review of the release 1.3
+change, the top's core clock rebuilt for hold margin and clock power.
 
 Every fix below is in the specification, in *Kamsack-ABE interface* or in
 *Kamsack-ABE floorplan*. A
@@ -352,3 +353,63 @@ row is closed when the test or run in its last column exists and passes.
        regenerated.
      - A CONFIG with bit 175 and bits 223:176 set and a window of zero,
        which must give exactly release 1.1's pairs.
+   * - R31
+     - Neighbouring tiles' clock pins are one BUFx12 hop apart on the
+       chained trunk, about 65 ps at SS and 40 ps at FF. If stage 5 follows
+       tile 5, it is clocked about 40 ps after stage 4 at FF and the median
+       stage hop (52.4 ps of data, +13.1 ps of hold before repair) reads
+       about -25 ps. If stage 5 shares node 4's delay, tile 5 reads about
+       +65 ps at SS against the 27 ps limit.
+     - major
+     - Each leg is brought to one arrival, set by its latest branch. A
+       near tile's delay sits on its own node's branch, ahead of both the
+       tile's tap and its stage's tap. A balanced tree along each leg is
+       derived as the other form in *Kamsack-ABE floorplan*.
+     - The uncommon clock path per kind of path at SS and FF in the
+       specification, and the hold buffers by cause on the 1.3 layout.
+   * - R32
+     - With a late branch from the hub along each leg, stage 3 and tile 3's
+       port registers share the clock only to the hub, about 1,160 ps of
+       uncommon path at SS (58 ps of setup derate), and the broadcast into
+       the far tiles is among the top's tightest setup paths.
+     - major
+     - No stage is fed from the hub except the first stage of each leg.
+       Every other stage hangs on its own tile's branch.
+     - Setup at SS of the broadcast paths into tiles 3 and 7 at the clock
+       stage and at sign-off.
+   * - R33
+     - The port budgets count from the register nearest the mean clock
+       arrival. The corner units hold the port registers and carry the most
+       padding, so a corner matched only to stages 0 and 4 lands about
+       100 ps before the tiles' mean, takes out_ready from about +16 ps to
+       about -80 ps in flat timing and fails the far tiles' functional-mode
+       scan outputs at the top by about 100 ps.
+     - major
+     - The corner stays at the mean of all core registers at both corners:
+       every group is brought to one arrival, and the delay that all of
+       them need sits once between the pin and the hub, set against
+       release 1.2's corner arrival at SS and FF.
+     - The 1.3 views' insertion and pin windows against release 1.2's,
+       flat timing, and the top's scan_out paths at sign-off.
+   * - R34
+     - The route stage's 20 ps hold margin covers the stream inputs and the
+       paths into tiles, whose gap to flat timing is not a clock-tree
+       matter. With 10 ps on the 1.1 layout, flat hold read -3.66 ps on
+       s_axis_tdata[27] into the unpacker, a fabric_clk path.
+     - major
+     - The route stage keeps 20 ps on fabric_clk and port paths, and lowers
+       it on core register-to-register paths only by the derate that each
+       kind of path no longer loses. The 8 ps gap between the route stage's
+       hold and the sign-off's is traced to its paths and cause.
+     - Flat timing hold on the stream inputs, and the gap's diagnosis in
+       the release 1.3 clock run record.
+   * - R35
+     - The release 1.0 trunk, taps and pads were RVT like the tile's tree,
+       and tile 0, matched at SS, still read -3.0 ps at SS and -35.4 ps at
+       FF. The spread comes from wire-dominated parts and the tree's
+       structure, not from the flavor.
+     - minor
+     - Each tile keeps its own trim (tap size and its own pads, chosen at
+       SS and FF and set again after routing) on its own side of any
+       shared delay. The flavor is chosen for leakage.
+     - The tile clock-port check at SS and FF on the 1.3 layout.
