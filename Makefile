@@ -13,6 +13,7 @@ include tests/checks.mk
 -include flow/handoff.mk
 -include flow/eco.mk
 -include flow/eco_checks.mk
+-include flow/top13.mk
 
 .PHONY: help top-signoff-function ci signoff signoff-base signoff-eco
 help:

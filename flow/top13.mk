@@ -1,0 +1,107 @@
+# Release 1.3: the top rebuilt from the patched sources beside release 1.2's
+# ECO'd tile, with the core clock distribution of release 1.3. Every stage
+# but the clock stage runs the base top's script on the ECO'd tile's views.
+
+TOP13 := build/top13
+TOP13_SETTINGS := flow/top13/settings.toml
+TOP13_ENV = $(ECO_TOP_ENV)
+TOP13_COMMON = $(ECO_TOP_COMMON)
+
+TOP13_SETTINGS_TCL ?= $(TOP13)/settings13.tcl
+$(TOP13_SETTINGS_TCL): $(TOP13_SETTINGS) flow/common/settings.py
+	@mkdir -p $(@D)
+	python3 flow/common/settings.py $< --prefix top13 --tcl $@ --make $(@D)/settings13.mk
+
+.PHONY: top13-floorplan top13-power-grid top13-scan top13-global-place top13-place top13-clock-tree \
+	top13-route top13-recover top13-gds top13-picture top13-flow top13-equivalence top13-leakage top13-clock-cells
+
+# The outline is the base top's, and the netlist is the patched sources'
+# synthesis, which release 1.2's ECO reads too.
+top13-floorplan: eco-top-synth top-outline eco-tile-views
+	$(STAGE) $(TOP13)/floorplan --inputs $(ECO_TOP)/synth/synth.v flow/top/floorplan.tcl $(TOP13_COMMON) \
+		--outputs floorplan.odb floorplan.def -- env $(TOP13_ENV) FLOW_NETLIST=$(ECO_TOP)/synth/synth.v \
+		FLOW_OUT=$(TOP13)/floorplan $(ROUTER) flow/top/floorplan.tcl
+
+top13-power-grid: top13-floorplan
+	$(STAGE) $(TOP13)/power_grid --inputs $(TOP13)/floorplan/floorplan.odb flow/top/power_grid.tcl $(TOP13_COMMON) \
+		--outputs power_grid.odb power_grid.def -- env $(TOP13_ENV) FLOW_IN=$(TOP13)/floorplan/floorplan.odb \
+		FLOW_OUT=$(TOP13)/power_grid $(ROUTER) flow/top/power_grid.tcl
+
+top13-scan: top13-power-grid
+	$(STAGE) $(TOP13)/scan --inputs $(TOP13)/power_grid/power_grid.odb flow/common/scan_swap.tcl $(TOP13_COMMON) \
+		--outputs scan.odb scan.def -- env $(TOP13_ENV) FLOW_IN=$(TOP13)/power_grid/power_grid.odb \
+		FLOW_OUT=$(TOP13)/scan $(ROUTER) flow/common/scan_swap.tcl
+
+top13-global-place: top13-scan
+	$(STAGE) $(TOP13)/global_place --inputs $(TOP13)/scan/scan.odb flow/top/global_place.tcl $(TOP13_COMMON) \
+		--outputs global_place.odb global_place.def -- env $(TOP13_ENV) FLOW_IN=$(TOP13)/scan/scan.odb \
+		FLOW_OUT=$(TOP13)/global_place $(ROUTER) flow/top/global_place.tcl
+
+top13-place: top13-global-place
+	$(STAGE) $(TOP13)/place --inputs $(TOP13)/global_place/global_place.odb flow/top/place.tcl $(TOP13_COMMON) \
+		--outputs placed.odb placed.def placed.v summary.txt -- env $(TOP13_ENV) \
+		FLOW_IN=$(TOP13)/global_place/global_place.odb FLOW_OUT=$(TOP13)/place $(ROUTER) flow/top/place.tcl
+	@cat $(TOP13)/place/summary.txt
+
+# The 1.3 clock stage. Its folder can be set apart for a trial, with the
+# settings of that trial (TOP13_CLOCK=... TOP13_SETTINGS=...).
+TOP13_CLOCK ?= $(TOP13)/clock_tree
+top13-clock-tree: top13-place $(TOP13_SETTINGS_TCL)
+	$(STAGE) $(TOP13_CLOCK) --inputs $(TOP13)/place/placed.odb flow/top13/clock_tree.tcl flow/top/scan_stitch.tcl \
+		flow/common/scan_stitch.tcl flow/top/clock_balance.tcl $(TOP13_SETTINGS_TCL) $(TOP13_COMMON) \
+		$(call eco_tile_views,$(TOP_TILE_INSERTION)) --outputs clock_tree.odb clock_tree.def summary.txt -- \
+		env $(TOP13_ENV) FLOW_SETTINGS_13=$(TOP13_SETTINGS_TCL) FLOW_IN=$(TOP13)/place/placed.odb \
+		FLOW_OUT=$(TOP13_CLOCK) $(ROUTER) flow/top13/clock_tree.tcl
+	@cat $(TOP13_CLOCK)/summary.txt
+
+TOP13_ROUTE ?= $(TOP13)/route
+top13-route: top13-clock-tree
+	$(STAGE) $(TOP13_ROUTE) --inputs $(TOP13_CLOCK)/clock_tree.odb flow/top/route.tcl flow/top/clock_balance.tcl \
+		$(TOP13_COMMON) $(call eco_tile_views,$(TOP_TILE_INSERTION)) --outputs routed.odb routed.def routed.v summary.txt \
+		-- env $(TOP13_ENV) FLOW_IN=$(TOP13_CLOCK)/clock_tree.odb FLOW_OUT=$(TOP13_ROUTE) $(ROUTER) flow/top/route.tcl
+	@cat $(TOP13_ROUTE)/summary.txt
+
+top13-recover: top13-route
+	$(STAGE) $(TOP13)/recover --inputs $(TOP13_ROUTE)/routed.odb flow/top/recover.tcl $(TOP13_COMMON) \
+		$(ECO_TILE)/views/typical/kab_tile_TT.lib --outputs recovered.odb recovered.def recovered.v summary.txt -- \
+		env $(TOP13_ENV) FLOW_LIBS_TYPICAL="$(TOP_LIBS_TYPICAL) $(TOP_MACRO_LIBS) $(ECO_TILE)/views/typical/kab_tile_TT.lib" \
+		FLOW_IN=$(TOP13_ROUTE)/routed.odb FLOW_OUT=$(TOP13)/recover $(ROUTER) flow/top/recover.tcl
+	@cat $(TOP13)/recover/summary.txt
+
+top13-gds: top13-recover eco-tile-gds
+	$(STAGE) $(TOP13)/gds --inputs $(TOP13)/recover/recovered.def flow/common/gds_merge.py $(ECO_TILE)/gds/kab_tile.gds \
+		--outputs kamsack_abe.gds -- klayout -zz -r flow/common/gds_merge.py -rd tech=$(PLATFORM)/KLayout/asap7.lyt \
+		-rd lefs="$(ECO_TOP_LEFS)" -rd cells="$(ECO_TOP_GDS)" -rd def=$(TOP13)/recover/recovered.def \
+		-rd out=$(TOP13)/gds/kamsack_abe.gds -rd allow_empty="fakeram.* fakeregfile.*"
+
+top13-picture: top13-recover
+	$(STAGE) $(TOP13)/picture --inputs $(TOP13)/recover/recovered.def flow/common/picture.tcl \
+		--outputs routed.png routed_small.png -- env FLOW_LEFS="$(ECO_TOP_LEFS)" FLOW_DEF=$(TOP13)/recover/recovered.def \
+		FLOW_IMAGE=$(TOP13)/picture/routed.png FLOW_IMAGE_SMALL=$(TOP13)/picture/routed_small.png \
+		$(VIEWER) flow/common/picture.tcl
+
+top13-flow: top13-recover top13-gds top13-picture
+
+# The recovered netlist against the patched RTL, as for the ECO'd levels
+top13-equivalence: top13-recover
+	$(EQUIVALENCE) --top kamsack_abe --netlist $(TOP13)/recover/recovered.v --stages $(ECO_TOP)/synth/stages \
+		--folder $(TOP13)/equivalence --libs $(TOP_LIBS_SLOW) $(TOP_MACRO_LIBS) $(ECO_TILE)/views/slow/kab_tile_SS.lib \
+		--rtl $(filter-out %/kab_tile.sv,$(ECO_TOP_RTL)) --clock core_clk fabric_clk \
+		--constant scan_en=0 --remove-port scan_out --threads $(THREADS) --budget 1800
+
+top13-leakage: top13-recover
+	$(STAGE) $(TOP13)/leakage --inputs $(TOP13)/recover/recovered.odb flow/common/leakage.tcl --outputs leakage.txt -- \
+		env $(TOP13_ENV) FLOW_LIBS_TYPICAL="$(TOP_LIBS_TYPICAL) $(TOP_MACRO_LIBS) $(ECO_TILE)/views/typical/kab_tile_TT.lib" \
+		FLOW_IN=$(TOP13)/recover/recovered.odb FLOW_OUT=$(TOP13)/leakage $(ROUTER) flow/common/leakage.tcl
+	@cat $(TOP13)/leakage/leakage.txt
+
+# The clock network by role, master and flavor, for release 1.2's ECO'd
+# top and the 1.3 top, priced at SS
+CLOCK_CELL_LIBS = $(foreach vt,$(TOP_SYNTH_VT),$(foreach group,SEQ INVBUF,$(firstword \
+	$(wildcard $(ASAP7_LIB)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*))))
+top13-clock-cells: top13-recover
+	python3 flow/common/clock_cells.py $(ECO_TOP)/eco/eco.def --clocks core_clk fabric_clk \
+		--libs $(CLOCK_CELL_LIBS) > $(TOP13)/clock_cells_12.txt
+	python3 flow/common/clock_cells.py $(TOP13)/recover/recovered.def --clocks core_clk fabric_clk \
+		--libs $(CLOCK_CELL_LIBS) > $(TOP13)/clock_cells_13.txt
+	tail -n 8 $(TOP13)/clock_cells_12.txt $(TOP13)/clock_cells_13.txt
