@@ -14,21 +14,23 @@ include tests/checks.mk
 -include flow/eco.mk
 -include flow/eco_checks.mk
 -include flow/top13.mk
+-include flow/top13_checks.mk
 
-.PHONY: help top-signoff-function ci signoff signoff-base signoff-eco
+.PHONY: help top-signoff-function ci signoff signoff-base signoff-eco signoff-13
 help:
 	@echo "tile:  tile-synth tile-floorplan tile-power-grid tile-scan tile-global-place tile-place"
 	@echo "       tile-picture tile-views tile-check tile-early tile-equivalence tile-signoff-function tile-flow"
 	@echo "top:   top-flow top-check top-early top-equivalence top-signoff-function"
 	@echo "views: handoff handoff-check handoff-selftest"
 	@echo "1.2:   eco-tile-flow eco-top-flow eco-handoff eco-handoff-check eco-tile-equivalence eco-top-equivalence"
-	@echo "all:   ci signoff (signoff-base for 1.1, signoff-eco for 1.2)"
+	@echo "1.3:   top13-flow top13-handoff top13-handoff-check top13-equivalence top13-targets"
+	@echo "all:   ci signoff (signoff-base for 1.1, signoff-eco for 1.2, signoff-13 for 1.3)"
 
 # top sign-off of the sources
 top-signoff-function: top-sram-views
 	$(SIGNOFF) signoff/kamsack_abe.toml --only lock,design,bench,coverage,mutants --out build/signoff_top_function
 
-# CI in four lanes side by side, each at four threads. The two function
+# CI in five lanes side by side, each at four threads. The two function
 # lanes sign off the sources of each release and need no layout. The first
 # then proves the ECO'd tile against the patched sources and runs that
 # proof's self-test, the second builds the base hand-off views, each once
@@ -52,10 +54,15 @@ CI_ECO_STEPS := eco-tile-synth eco-top-synth after:tile-flow eco-tile-flow \
 	after:top-flow eco-top-flow eco-top-equivalence eco-tile-route-gate eco-top-route-gate eco-scan-tile eco-scan-top \
 	eco-xcheck-tile eco-xcheck-top eco-vt-mix-tile eco-vt-mix-top eco-utilization-tile eco-utilization-top
 
+# Release 1.3's top waits for the ECO'd tile's views and the base top's
+# outline, then builds through detailed routing with its gates, its early
+# sign-off and its equivalence.
+CI_TOP13_STEPS := after:top-flow after:eco-tile-flow top13-flow top13-route-gate top13-early top13-equivalence
+
 ci:
 	@MAKE="$(MAKE)" .ci/lanes --threads $(CI_THREADS) --out build/ci --prepare "$(CI_PREPARE)" \
 		function="$(CI_FUNCTION_STEPS)" eco-function="$(CI_ECO_FUNCTION_STEPS)" \
-		layout="$(CI_LAYOUT_STEPS)" eco="$(CI_ECO_STEPS)"
+		layout="$(CI_LAYOUT_STEPS)" eco="$(CI_ECO_STEPS)" top13="$(CI_TOP13_STEPS)"
 
 # Every level from its sources to GDS and its hand-off views, then the whole
 # sign-off of each level and the project's own checks, the views' read-back
@@ -105,19 +112,34 @@ SIGNOFF_ECO_LOG := build/signoff_eco.log
 signoff-eco:
 	+@$(call signoff_run,signoff-eco,$(SIGNOFF_ECO_BUILD),kab_tile_eco kamsack_abe_eco,$(SIGNOFF_ECO_CHECKS),,$(SIGNOFF_ECO_LOG))
 
-# Both releases in one run: release 1.1's databases, which the ECO starts
-# from, and release 1.2's ECO'd layouts. Everything is built first, in one
-# make, and the two releases' sign-off runs and checks then go side by side,
-# since they share no folder. Each one's output is in its log.
-SIGNOFF_PREPARE := $(SIGNOFF_BUILD) $(SIGNOFF_ECO_BUILD) $(CHECK_CELLS) build/scan/cells/icg_flavors.v
+# Release 1.3: the rebuilt top beside the ECO'd tile, its sign-off, which
+# judges its level on the ECO'd tile's run and so starts once signoff-eco has
+# that verdict, and the same checks with release 1.3's own targets.
+SIGNOFF_13_BUILD := eco-tile-flow top13-flow top-sram-views top13-handoff
+SIGNOFF_13_CHECKS := top13-scan-shift top13-xcheck top13-vt-mix top13-utilization top13-scan-links \
+	top13-tile-clock-ports top13-flat-timing top13-handoff-check top13-targets top13-uncommon top13-pins
+SIGNOFF_13_LOG := build/signoff_13.log
+
+signoff-13:
+	@for wait in $$(seq 360); do grep -q "^signoff-eco: kab_tile_eco:" $(SIGNOFF_ECO_LOG) 2>/dev/null && break; sleep 30; done
+	+@$(call signoff_run,signoff-13,$(SIGNOFF_13_BUILD),kamsack_abe_13,$(SIGNOFF_13_CHECKS),,$(SIGNOFF_13_LOG))
+
+# The three releases in one run: release 1.1's databases, which the ECO
+# starts from, release 1.2's ECO'd layouts and release 1.3's rebuilt top.
+# Everything is built first, in one make, and the releases' sign-off runs
+# and checks then go side by side, since they share no folder. Each one's
+# output is in its log.
+SIGNOFF_PREPARE := $(SIGNOFF_BUILD) $(SIGNOFF_ECO_BUILD) $(SIGNOFF_13_BUILD) $(CHECK_CELLS) build/scan/cells/icg_flavors.v
 
 signoff:
-	@mkdir -p build; failed=""; \
+	@mkdir -p build; failed=""; rm -f $(SIGNOFF_ECO_LOG); \
 	$(MAKE) --no-print-directory $(SIGNOFF_PREPARE) || failed="$$failed flow"; \
 	$(MAKE) --no-print-directory signoff-base > build/signoff_base.out 2>&1 & base=$$!; \
 	$(MAKE) --no-print-directory signoff-eco > build/signoff_eco.out 2>&1 & eco=$$!; \
+	$(MAKE) --no-print-directory signoff-13 > build/signoff_13.out 2>&1 & release13=$$!; \
 	wait $$base || failed="$$failed 1.1"; \
 	wait $$eco || failed="$$failed 1.2"; \
-	cat $(SIGNOFF_LOG) $(SIGNOFF_ECO_LOG); \
+	wait $$release13 || failed="$$failed 1.3"; \
+	cat $(SIGNOFF_LOG) $(SIGNOFF_ECO_LOG) $(SIGNOFF_13_LOG); \
 	if [ -n "$$failed" ]; then echo "signoff: not signed off:$$failed"; exit 1; fi; \
-	echo "signoff: both releases passed"
+	echo "signoff: all three releases passed"

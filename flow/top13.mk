@@ -105,3 +105,46 @@ top13-clock-cells: top13-recover
 	python3 flow/common/clock_cells.py $(TOP13)/recover/recovered.def --clocks core_clk fabric_clk \
 		--libs $(CLOCK_CELL_LIBS) > $(TOP13)/clock_cells_13.txt
 	tail -n 8 $(TOP13)/clock_cells_12.txt $(TOP13)/clock_cells_13.txt
+
+# Uncommon core_clk path of each kind of register pair, on release 1.2's
+# ECO'd top and on the 1.3 top's routed database
+TOP13_UNCOMMON ?= $(TOP13)/uncommon
+TOP13_UNCOMMON_INPUTS = flow/top13/uncommon.tcl flow/top/clock_balance.tcl $(TOP13_COMMON) \
+	$(call eco_tile_views,$(TOP_TILE_INSERTION))
+.PHONY: top13-uncommon
+top13-uncommon: eco-top top13-route
+	$(STAGE) $(TOP13_UNCOMMON)/release_12 --inputs $(ECO_TOP)/eco/eco.odb $(TOP13_UNCOMMON_INPUTS) \
+		--outputs uncommon.txt uncommon_pairs.txt -- env $(TOP13_ENV) FLOW_IN=$(ECO_TOP)/eco/eco.odb \
+		FLOW_OUT=$(TOP13_UNCOMMON)/release_12 $(ROUTER) flow/top13/uncommon.tcl
+	$(STAGE) $(TOP13_UNCOMMON)/release_13 --inputs $(TOP13_ROUTE)/routed.odb $(TOP13_UNCOMMON_INPUTS) \
+		--outputs uncommon.txt uncommon_pairs.txt -- env $(TOP13_ENV) FLOW_IN=$(TOP13_ROUTE)/routed.odb \
+		FLOW_OUT=$(TOP13_UNCOMMON)/release_13 $(ROUTER) flow/top13/uncommon.tcl
+	@cat $(TOP13_UNCOMMON)/release_12/uncommon.txt $(TOP13_UNCOMMON)/release_13/uncommon.txt
+
+# Targets of release 1.3 that the sign-off's figures do not carry, each
+# against release 1.2's ECO'd top: the top's own leakage at SS at or below
+# release 1.0's 662.7 uW, fewer clock buffers, and fewer hold buffers of
+# each kind, counted by cause from each layout's scan DEF.
+TOP13_LEAKAGE_MAX_UW := 662.7
+.PHONY: top13-targets
+top13-targets: top13-leakage top13-clock-cells eco-top
+	@mkdir -p $(TOP13)/targets
+	python3 flow/common/cell_growth.py $(TOP)/scan/scan.def $(ECO_TOP)/eco/eco.def --names scan eco \
+		> $(TOP13)/targets/growth_12.txt
+	python3 flow/common/cell_growth.py $(TOP13)/scan/scan.def $(TOP13)/recover/recovered.def --names scan top13 \
+		> $(TOP13)/targets/growth_13.txt
+	@python3 flow/top13/targets.py --leakage $(TOP13)/leakage/leakage.txt --leakage-max $(TOP13_LEAKAGE_MAX_UW) \
+		--clock-cells $(TOP13)/clock_cells_12.txt $(TOP13)/clock_cells_13.txt \
+		--growth $(TOP13)/targets/growth_12.txt $(TOP13)/targets/growth_13.txt
+
+# Power at the sustained workload with a window of 4096, for the ECO'd tile
+# and top of release 1.2 and the top of release 1.3, beside the sign-off's
+# figures with no window
+POWER_WINDOW_CONFIGS := kab_tile_eco kamsack_abe_eco kamsack_abe_13
+.PHONY: power-window
+power-window: top-sram-views
+	@for name in $(POWER_WINDOW_CONFIGS); do \
+		$(SIGNOFF) signoff/$${name}_window.toml --only power --out build/signoff_window/$$name > /dev/null 2>&1; \
+		python3 -c 'import json, sys; r = json.load(open(sys.argv[1])); print(sys.argv[2], r["verdict"], "%.2f mW" % r["figures"]["power_mw"])' \
+			build/signoff_window/$$name/report.json $$name || exit 1; \
+	done

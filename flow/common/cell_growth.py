@@ -9,7 +9,7 @@ import sys
 # Cause of a new cell, from the name that the stage gives it
 CAUSES = [
     ("fill and taps", lambda name, master: master.startswith(("FILLER", "TAPCELL", "DECAP"))),
-    ("clock trunk, taps and pads", lambda name, master: name.startswith(("clock_trunk", "clock_tap", "clock_pad"))),
+    ("clock trunk, taps and pads", lambda name, master: name.startswith(("clock_trunk", "clock_tap", "clock_pad", "clock_delay"))),
     ("SRAM clock buffers", lambda name, master: name.startswith("sram_clkbuf")),
     ("tile clock trim", lambda name, master: name.startswith("tile_clock_trim")),
     ("clock tree", lambda name, master: name.startswith("clkbuf") or name.startswith("clkload")),

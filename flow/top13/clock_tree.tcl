@@ -229,7 +229,18 @@ dict for {name sinks} $groups {
         error "clock_tree: no branch for $name"
     }
 }
-dict for {index iterm} $tiles { dict set branch_of "tile_$index" "node_$index" }
+# A tile whose stage is on the hub's branch joins it too, so that the two
+# share the hub's delay.
+dict for {index iterm} $tiles {
+    if {[dict get $branch_of "stage_$index"] eq "hub"} {
+        dict set branch_of "tile_$index" hub
+    } else {
+        dict set branch_of "tile_$index" "node_$index"
+    }
+}
+foreach branch [dict keys $branch_net] {
+    if {$branch ni [dict values $branch_of]} { set branch_net [dict remove $branch_net $branch] }
+}
 
 # Taps
 # A tile's tap sits at its clock pin, a group's at the centre of its
@@ -255,7 +266,7 @@ set taps {}
 set group_registers {}
 dict for {index iterm} $tiles {
     lassign [pin_location $iterm] x y
-    set tap [new_buffer $tap_master "clock_tap_tile_$index" $x $y [dict get $node_net $index]]
+    set tap [new_buffer $tap_master "clock_tap_tile_$index" $x $y [dict get $branch_net [dict get $branch_of "tile_$index"]]]
     $iterm disconnect
     $iterm connect [output_net $tap]
     dict set taps "tile_$index" $tap
@@ -643,6 +654,15 @@ foreach inst [$block getInsts] {
     }
 }
 
+# The nets from the input pins to their port buffers are held too. In a
+# first run hold repair put a delay cell on s_axis_tdata[221]'s pin net,
+# against the notch, where the router then left a short to a VDD strap on
+# every attempt.
+foreach port [all_inputs -no_clocks] {
+    set net [$block findNet [get_full_name $port]]
+    if {$net ne "NULL"} { set_dont_touch [get_nets -of_objects $port] }
+}
+
 # Repair
 estimate_parasitics -placement
 repair_design -slew_margin [dict get $settings place slew_margin_percent] \
@@ -656,11 +676,21 @@ detailed_placement
 estimate_parasitics -placement
 note [format "corner after repair %.1f SS %.1f FF" [group_arrival corner slow] [group_arrival corner fast]]
 set cost [expr {max(abs([group_arrival corner slow] - $target_slow), abs([group_arrival corner fast] - $target_fast))}]
+proc hold_root {held} {
+    set cells [concat $::root_chain [lmap iterm $::hub_loads {$iterm getInst}]]
+    set nets [lsort -unique [concat [lmap inst $cells {[output_net $inst] getName}] \
+        [lmap iterm $::hub_loads {[$iterm getNet] getName}] [$::root_net getName]]]
+    foreach inst $cells {
+        if {$held} { set_dont_touch [get_cells [$inst getName]] } else { unset_dont_touch [get_cells [$inst getName]] }
+    }
+    foreach net $nets {
+        if {$held} { set_dont_touch [get_nets $net] } else { unset_dont_touch [get_nets $net] }
+    }
+}
+hold_root 0
 if {[llength $root_chain] > 0} {
     set last [lindex $root_chain 0]
     set last_master [$last getMaster]
-    unset_dont_touch [get_cells [$last getName]]
-    unset_dont_touch [get_nets [[output_net $last] getName]]
     remove_pad $last
     estimate_parasitics -placement
     set trial [expr {max(abs([group_arrival corner slow] - $target_slow), abs([group_arrival corner fast] - $target_fast))}]
@@ -670,12 +700,11 @@ if {[llength $root_chain] > 0} {
         note "root delay: one pad taken out after the repairs"
     } else {
         set root_chain [lreplace $root_chain 0 0 [lindex [insert_pads clock_delay_root $hub_loads 1 $last_master] 0]]
-        set_dont_touch [get_cells [[lindex $root_chain 0] getName]]
         estimate_parasitics -placement
     }
 }
 size_pads $root_chain $target_slow $target_fast group_arrival\ corner [setting root_pad_sizes]
-foreach pad $root_chain { set_dont_touch [get_cells [$pad getName]] }
+hold_root 1
 detailed_placement
 check_placement
 estimate_parasitics -placement

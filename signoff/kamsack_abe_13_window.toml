@@ -1,0 +1,9 @@
+# The power of configuration kamsack_abe_13 at the sustained workload with a
+# window of 4096 (tests/cases/power_window, written by
+# tests/gen_power_window_cases.py). Only its power step is run, by make
+# power-window.
+include = "signoff/kamsack_abe_13.toml"
+name = "kamsack_abe_13"
+
+[power]
+workload = "+test=workload +cases=power_window/top"
