@@ -654,13 +654,16 @@ foreach inst [$block getInsts] {
     }
 }
 
-# The nets from the input pins to their port buffers are held too. In a
-# first run hold repair put a delay cell on s_axis_tdata[221]'s pin net,
-# against the notch, where the router then left a short to a VDD strap on
-# every attempt.
+# A net from an input pin to its port buffer alone is held too. In a first
+# run hold repair put a delay cell on s_axis_tdata[221]'s pin net, against
+# the notch, where the router then left a short to a VDD strap on every
+# attempt. A pin net with other loads (scan_en's) stays free for design
+# repair, since holding it left 11 scan-enable pins over the slew limit.
 foreach port [all_inputs -no_clocks] {
     set net [$block findNet [get_full_name $port]]
-    if {$net ne "NULL"} { set_dont_touch [get_nets -of_objects $port] }
+    if {$net eq "NULL"} continue
+    set loads [lmap iterm [$net getITerms] {[$iterm getInst] getName}]
+    if {[llength $loads] == 1 && [string match input* [lindex $loads 0]]} { set_dont_touch [get_nets -of_objects $port] }
 }
 
 # Repair
