@@ -17,6 +17,7 @@ ROLES = [
     ("trunk", re.compile(r"^clock_trunk_")),
     ("tap", re.compile(r"^clock_tap_")),
     ("pad", re.compile(r"^clock_pad_")),
+    ("delay", re.compile(r"^clock_delay_")),
     ("sram buffer", re.compile(r"^sram_clkbuf_")),
     ("leaf tree", re.compile(r"^clkbuf_")),
 ]
