@@ -288,6 +288,17 @@ of the nearest register of its clock, so a macro is clocked a buffer after
 the registers around it. fabric_clk clocks only the stream input's write
 side in the corner, and the tree builder gives it a stock tree.
 
+Release 1.3 keeps this trunk's root, hub and nodes, and builds them with
+``flow/top13/clock_tree.tcl`` (BUFx16f repeaters at most 200 um apart).
+The delay that balances the groups no longer sits ahead of each tap. The
+corner, the SRAMs, stages 0 and 4 and tiles 0 and 4 share one delay on
+the hub's branch, each other tile shares its node's delay with its own
+stage, and whatever every group needs sits between the root and the hub,
+set to keep the corner at release 1.2's arrival. Only a group's last
+difference to its branch partners is its own. The leaf trees and clock
+gates of core_clk are LVT. The figures and the reasons are in the
+specification (*Kamsack-ABE specification*, release 1.3).
+
 Scan
 ----
 

@@ -636,3 +636,275 @@ at the top, whose design repair buffers each new net that runs into or over
 a tile, as it does for the top's own nets. The 50% on the nets covers the
 swept gates' nets and the neighbours that the router rewires, and each
 allowed repair cell brings one net. No unchanged cell may move.
+
+Release 1.3: the top's core clock rebuilt
+-----------------------------------------
+
+Release 1.3 rebuilds the top's layout from the patched sources of release
+1.2, beside release 1.2's ECO'd tile, with a new core clock distribution.
+The function, the tile and its views, and the top's outline, pins, pin
+order, macro placement, power grid, constraints, fabric_clk tree and SRAM
+clock buffers stay as they are, so the top's LEF that the integrator holds
+does not change. Every stage but the clock stage runs the base top's script
+(``flow/top13.mk``), and the clock stage is ``flow/top13/clock_tree.tcl``.
+Releases 1.1 and 1.2 still build from their own scripts.
+
+Where release 1.2's clock leakage was
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The clock network of release 1.2's ECO'd top, counted from its DEF by
+``flow/common/clock_cells.py`` (``make top13-clock-cells``) and priced at
+the SS leakage that the libraries give each cell with no state condition,
+is below. The power report's clock group (572.2 uW at SS) counts its cells
+by their states, so the two sums differ.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Cells
+     - Masters and flavor
+     - Count
+     - Leakage at SS (uW)
+   * - core_clk
+     - leaf-tree drivers
+     - BUFx12f, BUFx16f, BUFx24, BUFx6f, SLVT
+     - 891
+     - 441.2
+   * - core_clk
+     - clock gates
+     - ICGx8DC, ICGx6p67DC, ICGx5p33DC, SLVT
+     - 127
+     - 82.3
+   * - core_clk
+     - leaf trees, trunk, taps and pads
+     - BUFx4 to BUFx12, RVT
+     - 316
+     - 1.8
+   * - fabric_clk
+     - leaf trees and clock gates
+     - SLVT
+     - 183
+     - 96.5
+   * - fabric_clk
+     - leaf trees and SRAM buffers
+     - RVT
+     - 30
+     - 0.2
+
+The flow's cell lists name only RVT buffers, but the tree builder drives
+its sink clusters with cells picked from every library it has, and sizes
+the clock gates by load the same way. The leakage recovery then keeps
+every cell on a clock net at its flavor, since the trees were balanced
+with it. So 864 BUFx12f SLVT leaf drivers alone leak 426 uW, and release
+1.1's 80 further clock buffers (46 SLVT) took the top from release 1.0's
+662.7 to 678.8 uW.
+
+Structure
+~~~~~~~~~
+
+The groups that trade data on core_clk are each spine stage with its
+neighbours and with its own tile, stage 0 of each leg with the corner
+units (the stager and feeder feed it, the collector takes the results),
+the corner units with the SRAMs, and the collector with the out_* ports.
+Release 1.3 keeps the chained trunk (root at the pin, hub where the legs
+meet, a node at each tile's clock pin) and moves the balancing delay to
+where these groups share it:
+
+* The corner, the SRAM group, the first stage of each leg (stages 0 and 4)
+  and those stages' tiles (0 and 4) hang on one branch behind the hub's
+  delay. Every other stage hangs on its own tile's branch, behind that
+  node's delay (R31, R32). A branch's delay ends in a BUFx12 that drives
+  the wires to its taps.
+* Within a branch, a group that comes early gets pads of its own, and each
+  tile keeps its own trim (tap size and one or two pads, chosen at SS and
+  FF and set again on the routed wires) on its side of the shared delay
+  (R35).
+* Whatever every group needs sits once between the root and the hub, and
+  is set so that the corner, which holds the port registers, stays at
+  release 1.2's arrival at SS and FF (R33). The repairs after the clock
+  stage moved every group by the same 17 ps at SS and 7 ps at FF in the
+  trials, so the root delay is set once more after them.
+* The leaf trees and clock gates of core_clk are LVT. The trunk, delays,
+  taps and pads are RVT.
+
+The trunk's repeaters are BUFx16f at most 200 um apart. On M7 (12.5 ohm
+and 0.147 fF per um) a 200 um hop adds about 28 ps of wire delay
+(0.38 rc L^2) and 29 fF, while each repeater that it saves takes out about
+45 ps of cell delay at SS. Against release 1.1's BUFx12 every 110 um, this
+brought the far tiles' pins about 80 ps earlier, which the hub and node
+delays need to hold the corner's arrival with LVT leaves (trial J below).
+
+Uncommon clock path
+~~~~~~~~~~~~~~~~~~~
+
+For each kind of path, the uncommon clock path is the clock path from the
+launch and capture registers' last common point, summed over both sides,
+with a tile's side running on to its port registers (218.7 ps at SS,
+117.2 ps at FF). Its cost in hold or setup is 5% of it. The figures are
+the median of 20 register pairs, measured on the extracted routed
+databases by ``flow/top13/uncommon.tcl`` (``make top13-uncommon``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - 1.2, SS (derate)
+     - 1.2, FF (derate)
+     - 1.3, SS (derate)
+     - 1.3, FF (derate)
+     - 1.3 common point
+   * - stage to stage
+     - 907 (45.4)
+     - 502 (25.1)
+     - 1,227 (61.3)
+     - 716 (35.8)
+     - trunk at the hub
+   * - stage to tile 0
+     - 956 (47.8)
+     - 536 (26.8)
+     - 795 (39.7)
+     - 487 (24.4)
+     - hub branch
+   * - stage to tile 3
+     - 597 (29.8)
+     - 343 (17.1)
+     - 547 (27.4)
+     - 316 (15.8)
+     - node 3 branch
+   * - stage to tile 4
+     - 928 (46.4)
+     - 498 (24.9)
+     - 858 (42.9)
+     - 522 (26.1)
+     - hub branch
+   * - stage to tile 7
+     - 671 (33.5)
+     - 373 (18.7)
+     - 534 (26.7)
+     - 304 (15.2)
+     - node 7 branch
+   * - corner to stage 0
+     - 942 (47.1)
+     - 551 (27.5)
+     - 787 (39.4)
+     - 497 (24.9)
+     - hub branch
+   * - corner to SRAM
+     - 909 (45.5)
+     - 503 (25.1)
+     - 755 (37.7)
+     - 467 (23.4)
+     - hub branch
+
+Every kind whose groups now share a branch loses 70 to 190 ps of
+uncommon path at SS. The stage hops do not: neighbouring stages on
+different branches part at the trunk below the hub, and each branch's own
+delay (up to five pads and its driver) is then uncommon on both sides, so
+the median hop grows by about 320 ps at SS and 210 ps at FF (10.7 ps more
+derate at FF). This is the limit that the review foresaw for the chained
+trunk (R31), made worse because the hub's branch and the node branches
+carry the delay that release 1.2 kept nearer the taps.
+
+The other form, a balanced tree along each leg, was derived and not
+built. With the four tiles of a leg at the leaves of a two-level tree from
+the hub, each node is two arms of about 200 um from the leg's root, so
+the near tiles need no delay. Tiles 0 and 1 (and 2 and 3) share the clock
+to their split point, one arm and a tap on each side beside the stages'
+leaves, about 2 x (60 + 30) ps plus the leaves at SS, against the chained
+trunk's one hop plus the branch delays. The middle pair (stages 1 and 2)
+shares only to the leg's root, two arms a side, so its uncommon path is
+about the chained trunk's, and the hub branch's delay for the corner is
+unchanged. The form also needs a second trunk wire along each leg on M7
+over the tiles.
+
+Hold margins
+~~~~~~~~~~~~
+
+The route stage keeps its 20 ps of hold margin on every path (R34). The
+margin was set for the stream inputs, whose flat-timing hold reads up to
+11 ps below the route stage, and for paths into tiles, up to 6 ps below.
+Neither is a clock-tree matter. The core register-to-register paths could
+take back only the derate that each kind no longer loses, and the stage
+hops, the most numerous kind, lose more in release 1.3, so no margin is
+lowered.
+
+The 8 ps between the route stage's worst hold and the sign-off's (R20)
+is not one path read two ways. The route stage's worst is
+g_spine[3]...ds[1] into u_stager.held_data[236] (+11.71 ps in release
+1.1 and 1.2), which the sign-off reads at +27.1 ps because its extraction
+puts each long trunk wire's coupling at one node, 4 to 5 ps more a hop on
+the launch branch. The sign-off's worst is s_axis_tdata[89] into the
+unpacker (+3.62 ps), which the route stage reads at +15.07 ps. Of those
+11.45 ps, 10.71 come from the port budget's reference register. The
+route stage reads the constraints before any parasitics, with the slow
+and fast corners loaded together, and so picks spare_data[128], which at
+the routed FF corner sits 11 ps after the mean. The sign-off reads its
+parasitics first and times one corner a session, and picks
+head_data[213]. The rest is 0.69 ps of parasitics and 0.05 ps between the
+timers. The route stage is release 1.1's script, which 1.3 keeps, so the
+gap stays. A route stage that read its parasitics before the constraints
+and picked the reference at FF alone would read that path within 0.7 ps of
+the sign-off.
+
+Release 1.2's flat-timing setup drop
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Flat timing's worst setup path in functional mode at SS is the same in
+releases 1.1 and 1.2: scan_in[67], a core_clk input whose 360 ps budget
+counts from the register nearest the mean arrival, into
+g_spine[0].u_stage.bc_v_out[64] (its SI pin). Its data delay did not
+change. The ECO added 360 tile registers and 30 top registers and put the
+clock about 0.45 ps later at the tiles' registers, so the mean of all
+core registers moved from 716.10 to 716.74 ps and the nearest register
+changed from g_tile[0]...u_difference.sum[25] to
+g_tile[5]...g_word[30].current_bits[47], whose late arrival is 2.06 ps
+later. The capture clock gained 0.47 ps, so the slack fell by 1.60 ps,
+from +5.99 to +4.39 ps.
+
+Targets
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Release 1.2
+     - Release 1.3 aim
+     - Derivation
+   * - top's own leakage at SS
+     - 679.2 uW
+     - at most 662.7 uW (release 1.0)
+     - the 891 SLVT leaf drivers and 127 clock gates at LVT leak about
+       76 uW in place of 524, so about 240 uW is expected
+   * - clock buffers
+     - 1,349
+     - fewer
+     - shared branch delays in place of one pad chain per tap
+   * - hold buffers on scan links
+     - 1,074
+     - fewer
+     - chains stay stitched by leaf, and corner and SRAM leaves share the
+       hub's delay
+   * - other hold buffers
+     - 3,955
+     - fewer
+     - the corner's paths (739 endpoints into the collector) lose 50 to
+       80 ps of uncommon path at FF, 2.5 to 4 ps of derate each
+   * - mean core_clk arrival (port reference)
+     - 707.1 ps SS, 401.5 ps FF
+     - within 10 ps
+     - root delay set against release 1.2's corner at both corners
+   * - setup SS, hold FF, top and flat
+     - +17.29, +3.62; flat +4.39, +3.67 ps
+     - no worse, TNS 0
+     - the goals of ``signoff/kamsack_abe_13.toml`` and the flat-timing
+       check
+   * - tile clock ports
+     - within 27 ps
+     - within 27 ps at SS and FF
+     - each tile's own trim (R35)
+
+The hold-buffer target rested on the corner's paths and did not count
+the stage hops, whose uncommon path grew. The measured figures are in
+*Kamsack-ABE release 1.3*.

@@ -1,0 +1,179 @@
+Release 1.3 core clock trials
+=============================
+
+The 1.3 top was placed once from the patched sources (``make
+top13-place``) and each clock structure was tried on that placement at
+the clock stage, some of them through routing, at four threads side by
+side (``make top13-clock-tree TOP13_SETTINGS=... TOP13_CLOCK=...``). The
+trial settings were copies of ``flow/top13/settings.toml`` with the
+differences named below. The aim at the clock stage was release 1.2's
+corner arrival, 686.4 ps at SS and 382.7 ps at FF (its clock stage's
+figures), and every tile within 27 ps of its partners.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Leaves
+     - Trunk
+     - Other
+     - Latest group before delays (SS)
+     - Corner SS / FF
+     - Worst tile (SS)
+   * - A
+     - RVT, no tree balance
+     - BUFx12, 110 um
+     -
+     - 886.7
+     - 816.0 / 422.7
+     - +44.6
+   * - B
+     - LVT, no tree balance
+     - BUFx12, 110 um
+     -
+     - 681.9
+     - 671.3 / 364.3
+     - +76.3
+   * - C
+     - LVT, no tree balance
+     - BUFx16f, 200 um
+     -
+     - 634.2
+     - 675.9 / 392.5
+     - +79.1
+   * - D, E
+     - LVT
+     - BUFx16f, 200 and 300 um
+     - branch pads at the first tap
+     - 690.0
+     - 683.8 / 386.1
+     - +93.1
+   * - F
+     - LVT
+     - BUFx16f, 200 um
+     - branch driver at the node, pads sized
+     - 690.0
+     - 676.3 / 378.9
+     - +21.1
+   * - G
+     - RVT
+     - BUFx16f, 200 um
+     - as F
+     - 752.7
+     - 760.5 / 412.7
+     - +14.3
+   * - H
+     - LVT
+     - BUFx16f, 200 um
+     - F, RVT or LVT last pads, root pad trimmed
+     - 690.0
+     - 690.7 / 386.9
+     - +21.1
+   * - I
+     - LVT
+     - BUFx16f, 200 um
+     - H with LVT pads
+     - 681.6
+     - 678.9 / 391.2
+     - +127.6
+   * - J
+     - LVT
+     - BUFx12, 110 um
+     - as H
+     - 767.1
+     - 782.1 / 438.3 after repair
+     -
+   * - release
+     - LVT
+     - BUFx16f, 200 um
+     - H, tiles 0 and 4 on the hub's branch
+     - 691.9
+     - 686.7 / 390.0 after repair
+     - +16.7 (routed)
+
+RVT leaves (A, G) are 60 to 200 ps too slow for the corner to stay at
+release 1.2's arrival: the spine stages' gated leaf trees span 500 to
+1,700 um of wire, and stage 3's tree alone takes about 350 ps at SS on
+RVT. LVT leaves leak 77 nW a BUFx12f at SS, against 493 nW on SLVT, and
+keep the far stage near 690 ps. Without the tree builder's own balance
+(B, C) the short trees behind a stage's clock gates end up to 100 ps
+before its long ones, so the registers that trade with a tile were far
+from their group's mean and tiles 0, 5 and 7 could not be trimmed within
+27 ps. The tree's balance stays on.
+
+In D and E each branch's pads were placed at its first tap, so one BUFx4
+drove the wires to all the branch's taps (400 um on the hub's branch, 224
+ps for one pad), and the branches spread over 60 ps. From F on each
+branch delay sits at its node and ends in a BUFx12 driver, and its last
+two pads are sized at both corners. The 300 um hop of E changed nothing,
+since no hop was longer than 200 um. J put back release 1.1's BUFx12
+every 110 um: the far tiles came 80 ps later and the corner 96 ps above
+its aim, so the longer hops stay. In I the LVT pads left the hub's branch
+with the SRAM group 120 ps after the corner; the cause was not traced and
+the form was dropped.
+
+H showed that the repairs after the delays moved every group by the same
+17.2 ps at SS and 6.5 ps at FF (corner 690.7 to 710.8 ps); the cause was
+not traced, and the stage now sets the root delay once more after them.
+F was routed: setup +2.16 ps and hold +4.13 ps at the route stage, on
+scan_in paths into tiles 7 and 0. Its uncommon clock path (``make
+top13-uncommon``) showed stage 0 and tile 0 parting at the trunk below the
+hub, 1,196 ps at SS, so the release puts tiles 0 and 4 on the hub's
+branch with their stages.
+
+The release's first route failed in its extraction: the router left a
+short between s_axis_tdata[221] and a VDD strap on M6 at the notch after
+three rounds of its own ECO, and the next try, which also took out the 21
+neighbouring stream nets, left it too::
+
+    violation type: Short
+        srcs: net:s_axis_tdata[221] net:VDD
+        bbox = (159.7330, 201.9200) - (159.8020, 201.9210) on Layer M6
+    [ERROR RCX-0577] 1 faults of the layout; no parasitics are kept.
+
+The clock stage's hold repair had put a delay cell (hold79743) on the net
+from that pin to its port buffer. The stage now holds every input pin's
+net, so hold cells go behind the port buffers, and the route then had no
+marker but the notch's 526.
+
+Release figures (commit a213b0d, ``make top13-flow``)::
+
+    clock_tree: root delay 0 pads, corner 686.7 SS 390.0 FF after the repairs
+    route:      worst slack max 26.72   worst slack min 13.21   (526 notch markers, 0 others)
+    recover:    leakage SS, own cells (uW)   299.20 -> 246.00
+                leakage TT, own cells (uW)    36.10 ->  28.10
+                Vt mix after: R 96.1%, L 3.0%, SL 0.9% of 36056 cells
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2 top
+     - Release 1.3 top
+   * - clock buffers (both clocks)
+     - 1,349
+     - 1,111
+   * - clock gates
+     - 198 (all SLVT)
+     - 198 (127 LVT, 71 SLVT on fabric_clk)
+   * - clock network leakage at SS (Liberty, no state)
+     - 622.1 uW
+     - 175.7 uW
+   * - own leakage SS / TT
+     - 679.2 / 94.5 uW
+     - 246.0 / 28.1 uW
+   * - functional hold buffers
+     - 3,955
+     - 4,671
+   * - hold buffers on scan links
+     - 1,074
+     - 957
+   * - cells as placed
+     - 35,639
+     - 36,078
+
+The functional hold buffers rose, against the target: the stage hops'
+uncommon path grew (see the specification's release 1.3 section), and
+the miss stands in ``signoff/pending`` as hold_buffers_top13. The
+balanced tree along each leg, the other form that the specification
+derives, was not built.
