@@ -103,9 +103,11 @@ Open rows
 ---------
 
 ``signoff/pending`` lists hold_buffers_top13 (the functional hold
-buffers rose, since the stage hops' uncommon clock path grew) and
-pins_top13 (the pin windows moved by more than 10 ps), beside the rows of
-release 1.2. The leakage row of release 1.2 is closed by this release's
+buffers rose, since the stage hops' uncommon clock path grew), pins_top13
+(the pin windows moved by more than 10 ps), flat_timing_top13 (flat
+setup +1.88 and hold +0.22 ps on port paths, against release 1.2's +4.39
+and +3.67), and the sign-off's two failures of the 1.3 top, beside the
+rows of release 1.2. The leakage row of release 1.2 is closed by this release's
 figure. The electrical and port-skew failures above are this release's
 next work.
 

@@ -284,6 +284,17 @@ the figure.
      - 526, listed (notch)
      - 478 added, 165 removed, 0 moved; flat timing +4.39 setup, +3.67 hold
 
+   * - `Release 1.3 core clock trials`_
+     - a213b0d
+     - kamsack_abe_13
+     - routed, recovered, GDS, whole sign-off in the main checkout (FAIL: slew on scan_en, port skew 46.1 ps)
+     - +27.06
+     - 0
+     - +7.69 (FF)
+     - 0
+     - 526, listed (notch)
+     - 36,078 cells as placed; flat timing +1.88 setup, +0.22 hold
+
 .. _Tile first synthesis: tile-first-synthesis.rst
 .. _Tile placed and routed: tile-routed.rst
 .. _Top, four core chains: top-four-chains.rst
@@ -300,3 +311,4 @@ the figure.
 .. _Top hold buffers by cause: top-hold-cause.rst
 .. _Scan chains in clock-leaf order: scan-leaf-order.rst
 .. _The sliding-window ECO: eco-window.rst
+.. _Release 1.3 core clock trials: top13-clock.rst

@@ -177,3 +177,33 @@ uncommon path grew (see the specification's release 1.3 section), and
 the miss stands in ``signoff/pending`` as hold_buffers_top13. The
 balanced tree along each leg, the other form that the specification
 derives, was not built.
+
+Main-checkout sign-off of a213b0d
+---------------------------------
+
+``signoff run -j 8 signoff/kamsack_abe_13.toml --record`` on the layout
+above, in the main checkout and not against the release bars, failed two
+checks and passed the others it had reached when this record was written
+(lock, size, structure, equivalence, crossings, bench, design, coverage,
+rtl, frozen, placement, parasitics, slack, corners, grid, gate
+simulation, macros, power, LVS, constraints, exceptions, SDC, routing,
+IR)::
+
+    FAIL  electrical   7 of 13 items passed, 335 s
+          fail slew/func/SS: 11 pins over; worst rebuffer76205/A 0.6496 ns (at most 0.32)
+    FAIL  clocks       15 of 16 items passed, 536 s
+          fail port_skew/func/SS/core_clk: 0.046051 ns (at most 0.045045),
+          u_collector.beat[1]$_DFFE_PP_/CLK at 0.6536, mean 0.6997; 6 of 88 port registers over
+
+Worst slacks from its timing tables, in ps: functional setup SS +27.06
+(scan_in[63] into tile 7), hold FF +7.69 (s_axis_tdata[175] into the
+unpacker); shift setup SS +475.29, hold FF +7.69. Release 1.2: +17.29,
++3.62, +475.29, +3.62. Flat timing (``make top13-flat-timing``): func
+setup SS +1.88, hold FF +0.22, shift +466.65 and +0.22, all on port paths
+(release 1.2: +4.39, +3.67). The project's checks on the same layout:
+scan shift through all 71 chains, four-state, Vt mix (96.1/3.0/0.9%),
+utilization 20.8%, scan-link count (957 against 1,074) and equivalence
+against the patched RTL passed; ``make top13-targets`` failed on the
+functional hold buffers. The slew failure's cause and fix are in the
+release notes. Mutants, DRC, levels, goals and record had not ended when
+the work stopped, so the run's verdict is not recorded.
