@@ -13,7 +13,7 @@ $(TOP13_SETTINGS_TCL): $(TOP13_SETTINGS) flow/common/settings.py
 	python3 flow/common/settings.py $< --prefix top13 --tcl $@ --make $(@D)/settings13.mk
 
 .PHONY: top13-floorplan top13-power-grid top13-scan top13-global-place top13-place top13-clock-tree \
-	top13-route top13-recover top13-gds top13-picture top13-flow top13-equivalence top13-leakage top13-clock-cells
+	top13-route top13-repair top13-recover top13-gds top13-picture top13-flow top13-equivalence top13-leakage top13-clock-cells
 
 # The outline is the base top's, and the netlist is the patched sources'
 # synthesis, which release 1.2's ECO reads too.
@@ -61,11 +61,20 @@ top13-route: top13-clock-tree
 		-- env $(TOP13_ENV) FLOW_IN=$(TOP13_CLOCK)/clock_tree.odb FLOW_OUT=$(TOP13_ROUTE) $(ROUTER) flow/top/route.tcl
 	@cat $(TOP13_ROUTE)/summary.txt
 
-top13-recover: top13-route
-	$(STAGE) $(TOP13)/recover --inputs $(TOP13_ROUTE)/routed.odb flow/top/recover.tcl $(TOP13_COMMON) \
+# Slew and load repair on the routed wires, the last violations fixed by
+# an ECO on the routed database
+TOP13_REPAIR ?= $(TOP13)/repair
+top13-repair: top13-route
+	$(STAGE) $(TOP13_REPAIR) --inputs $(TOP13_ROUTE)/routed.odb flow/top13/repair.tcl $(TOP13_COMMON) \
+		--outputs routed.odb routed.def routed.v summary.txt -- env $(TOP13_ENV) \
+		FLOW_IN=$(TOP13_ROUTE)/routed.odb FLOW_OUT=$(TOP13_REPAIR) $(ROUTER) flow/top13/repair.tcl
+	@cat $(TOP13_REPAIR)/summary.txt
+
+top13-recover: top13-repair
+	$(STAGE) $(TOP13)/recover --inputs $(TOP13_REPAIR)/routed.odb flow/top/recover.tcl $(TOP13_COMMON) \
 		$(ECO_TILE)/views/typical/kab_tile_TT.lib --outputs recovered.odb recovered.def recovered.v summary.txt -- \
 		env $(TOP13_ENV) FLOW_LIBS_TYPICAL="$(TOP_LIBS_TYPICAL) $(TOP_MACRO_LIBS) $(ECO_TILE)/views/typical/kab_tile_TT.lib" \
-		FLOW_IN=$(TOP13_ROUTE)/routed.odb FLOW_OUT=$(TOP13)/recover $(ROUTER) flow/top/recover.tcl
+		FLOW_IN=$(TOP13_REPAIR)/routed.odb FLOW_OUT=$(TOP13)/recover $(ROUTER) flow/top/recover.tcl
 	@cat $(TOP13)/recover/summary.txt
 
 top13-gds: top13-recover eco-tile-gds

@@ -13,7 +13,7 @@ top13-early: top13-recover eco-tile-views top-sram-views
 # route gate, with the DRC report of the route stage
 top13-route-gate: top13-recover eco-tile-views
 	$(MAKE) --no-print-directory top-route-gate ROUTE_GATE=$(TOP13)/gate TOP_GATE_IN=$(TOP13)/recover/recovered.odb \
-		TOP_GATE_DRC=$(TOP13_ROUTE)/drc.rpt TOP_TILE_LEF=$(ECO_TILE)/views/lef/kab_tile.lef \
+		TOP_GATE_DRC=$(TOP13_REPAIR)/drc.rpt TOP_TILE_LEF=$(ECO_TILE)/views/lef/kab_tile.lef \
 		TOP_TILE_LIB_SLOW=$(ECO_TILE)/views/slow/kab_tile_SS.lib TOP_TILE_LIB_FAST=$(ECO_TILE)/views/fast/kab_tile_FF.lib
 
 # Scan shift and four-state runs of the top, with the ECO'd tile under it.

@@ -1,0 +1,178 @@
+# kamsack_abe release 1.3: slew and load repair on the routed top, on the
+# extracted wires
+#
+# The route stage repairs on global-route estimates. A few nets came out of
+# detailed routing far longer than their estimate (a 131 um net with 12 kOhm
+# of detours in the trunk channel), and some buffers that hold repair had
+# made delay cells drive long nets, so the sign-off found slew over the
+# limit. Only the cells that repair adds or resizes change, every other cell
+# is locked, and only their nets are routed again.
+
+source flow/common/open.tcl
+read_db $::env(FLOW_IN)
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+unset_case_analysis [get_ports scan_en]
+source $::env(FLOW_PLATFORM)/setRC.tcl
+
+set block [ord::get_db_block]
+set reports $::env(FLOW_OUT)
+extract_parasitics -ext_model_file $::env(FLOW_PLATFORM)/rcx_patterns.rules
+write_spef $reports/start.spef
+read_spef $reports/start.spef
+
+proc slew_misses {} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -max_capacitance -violators
+    set text [sta::redirect_string_end]
+    return [llength [regexp -all -inline {\(VIOLATED\)} $text]]
+}
+proc open_nets {changed} {
+    sta::redirect_string_begin
+    check_wiring -verbose
+    set text [sta::redirect_string_end]
+    set found [dict create]
+    foreach line [split $text "\n"] {
+        if {[regexp {^(Open|DeadEnd)\s+(\S+)\s} $line -> kind name] && [dict exists $changed $name]} { dict set found $name 1 }
+    }
+    return [dict keys $found]
+}
+
+set before [slew_misses]
+puts "repair: $before slew and load misses on the routed wires"
+report_check_types -max_slew -max_capacitance -violators > $reports/misses_before.txt
+remove_fillers
+set_routing_layers \
+    -signal [dict get $settings route signal_layers] \
+    -clock [dict get $settings route clock_layers]
+set bottom [lindex [split [dict get $settings route signal_layers] -] 0]
+set all_changed 0
+set all_nets [dict create]
+
+# A round repairs the misses on the extracted wires and routes the changed
+# nets again. The new wires can put a neighbour over the limit, so up to
+# three rounds run.
+for {set round 1} {$round <= 3} {incr round} {
+    report_check_types -max_slew -max_capacitance -violators > $reports/misses_round_$round.txt
+    set handle [open $reports/misses_round_$round.txt]
+    set report_text [read $handle]
+    close $handle
+    set free_nets [dict create]
+    foreach {- pin} [regexp -all -inline -line {^(\S+/\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $report_text] {
+        set net [get_nets -quiet -of_objects [get_pins $pin]]
+        if {$net ne ""} { dict set free_nets [get_full_name $net] 1 }
+    }
+    if {[dict size $free_nets] == 0} break
+    puts "repair: round $round, [dict size $free_nets] nets with a miss"
+    global_route -start_incremental
+
+    # Repair reaches only the nets with a miss and their drivers. The
+    # clock network and the held cells stay as they are.
+    set free_cells [dict create]
+    foreach name [dict keys $free_nets] {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} { error "repair: no net $name" }
+        set driver [$net getFirstOutput]
+        if {$driver ne "NULL"} { dict set free_cells [[$driver getInst] getName] 1 }
+    }
+    set held_nets {}
+    set held_cells {}
+    foreach net [$block getNets] {
+        if {[$net isDoNotTouch]} continue
+        if {[$net getSigType] in {SIGNAL CLOCK} && ![dict exists $free_nets [$net getName]]} {
+            $net setDoNotTouch 1
+            lappend held_nets $net
+        }
+    }
+    set start_cells [dict create]
+    foreach inst [$block getInsts] {
+        dict set start_cells [$inst getName] [[$inst getMaster] getName]
+        if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
+        if {[$inst isDoNotTouch] || [dict exists $free_cells [$inst getName]]} continue
+        $inst setDoNotTouch 1
+        lappend held_cells $inst
+    }
+    repair_design
+    foreach net $held_nets { $net setDoNotTouch 0 }
+    foreach inst $held_cells { $inst setDoNotTouch 0 }
+
+    set changed {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $start_cells $name] || [dict get $start_cells $name] ne [[$inst getMaster] getName]} {
+            lappend changed $inst
+            if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
+        }
+    }
+    detailed_placement
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
+    }
+
+    # The nets of every added or resized cell lose their wires.
+    set nets [dict create]
+    foreach inst $changed {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} continue
+            dict set nets [$net getName] 1
+            dict set all_nets [$net getName] 1
+        }
+    }
+    foreach name [dict keys $nets] {
+        set wire [[$block findNet $name] getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+    global_route -end_incremental
+    incr all_changed [llength $changed]
+    puts "repair: round $round, [llength $changed] cells added or resized, [dict size $nets] nets to route again"
+    detailed_route -bottom_routing_layer $bottom -top_routing_layer [dict get $settings route top_layer] \
+        -output_drc $reports/drc.rpt
+
+    # A net that the router left open is routed again, up to three times.
+    for {set again 1} {$again <= 3} {incr again} {
+        set open [open_nets $nets]
+        if {![llength $open]} break
+        puts "repair: [llength $open] nets left open, routed again"
+        global_route -start_incremental
+        foreach name $open {
+            set wire [[$block findNet $name] getWire]
+            if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+        }
+        global_route -end_incremental
+        detailed_route -bottom_routing_layer $bottom -top_routing_layer [dict get $settings route top_layer] \
+            -output_drc $reports/drc.rpt
+    }
+    set open [open_nets $nets]
+    if {[llength $open]} { error "repair: [llength $open] nets still open: [join [lrange $open 0 9] {, }]" }
+
+    extract_parasitics -ext_model_file $::env(FLOW_PLATFORM)/rcx_patterns.rules
+    write_spef $reports/round.spef
+    read_spef $reports/round.spef
+}
+set changed_count $all_changed
+set nets $all_nets
+
+filler_placement [dict get $settings route fillers]
+global_connect
+check_placement
+
+write_db $reports/routed.odb
+write_def $reports/routed.def
+write_verilog $reports/routed.v
+
+# The same checks on the new wires
+extract_parasitics -ext_model_file $::env(FLOW_PLATFORM)/rcx_patterns.rules
+write_spef $reports/routed.spef
+read_spef $reports/routed.spef
+set after [slew_misses]
+report_check_types -max_slew -max_capacitance -violators > $reports/misses_after.txt
+set summary [open $reports/summary.txt w]
+puts $summary "slew and load misses $before before, $after after; $changed_count cells added or resized, [dict size $nets] nets routed again"
+close $summary
+report_tns >> $reports/summary.txt
+report_wns >> $reports/summary.txt
+report_worst_slack -max >> $reports/summary.txt
+report_worst_slack -min >> $reports/summary.txt
+if {$after > 0} { error "repair: $after slew and load misses left, see $reports/misses_after.txt" }
