@@ -86,45 +86,13 @@ foreach iterm [[$block findNet fabric_clk] getITerms] {
     if {[[$iterm getMTerm] getName] eq "CLK" && [is_register $inst]} { lappend fabric_registers $inst }
 }
 
-# Port registers of the corner
-# The registers that launch the core_clk outputs (out_*) and take the core
-# inputs (out_ready, core_rst_n) are a group of their own, so that the
-# balance brings them, and not only the corner's mean, to the common
-# arrival: the port budgets and the port skew limit count from the mean.
-# A clock gate in front of such a register joins the group with its bank.
-set port_cells {}
-foreach port [get_ports -quiet {out_*}] {
-    foreach cell [get_fanin -to $port -startpoints_only -only_cells] { lappend port_cells [get_full_name $cell] }
-}
-foreach port [get_ports -quiet {out_ready core_rst_n}] {
-    foreach cell [get_fanout -from $port -endpoints_only -only_cells] { lappend port_cells [get_full_name $cell] }
-}
-set port_sinks {}
-foreach name [lsort -unique $port_cells] {
-    set inst [$block findInst $name]
-    if {$inst eq "NULL" || ![is_register $inst]} continue
-    set clock [$inst findITerm CLK]
-    set net [$clock getNet]
-    if {$net eq "NULL"} continue
-    if {[$net getName] ne "core_clk"} {
-        set driver [$net getFirstOutput]
-        if {$driver eq "NULL" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} continue
-        set clock [[$driver getInst] findITerm CLK]
-        if {[[$clock getNet] getName] ne "core_clk"} continue
-    }
-    dict set port_sinks [[$clock getInst] getName] 1
-}
-puts "clock_tree: [dict size $port_sinks] port register sinks on core_clk"
-
 # core_clk sinks by group
 set core_net [$block findNet core_clk]
 set tiles {}
 set groups {}
 foreach iterm [$core_net getITerms] {
     set inst [$iterm getInst]
-    if {[dict exists $port_sinks [$inst getName]]} {
-        dict lappend groups ports $iterm
-    } elseif {[[$inst getMaster] getName] eq "kab_tile"} {
+    if {[[$inst getMaster] getName] eq "kab_tile"} {
         if {![regexp {g_tile\[(\d+)\]} [plain_name $inst] -> index]} { error "clock_tree: tile [$inst getName]" }
         dict set tiles $index $iterm
     } elseif {[regexp {^g_spine\[(\d+)\]} [plain_name $inst] -> index]} {
@@ -253,7 +221,7 @@ set branch_of {}
 set branch_net [dict create hub $hub_net]
 dict for {index net} $node_net { dict set branch_net "node_$index" $net }
 dict for {name sinks} $groups {
-    if {$name in {corner sram ports} || $name in $first_stages} {
+    if {$name in {corner sram} || $name in $first_stages} {
         dict set branch_of $name hub
     } elseif {[regexp {^stage_(\d+)$} $name -> index] && [dict exists $node_net $index]} {
         dict set branch_of $name "node_$index"
@@ -387,12 +355,9 @@ foreach iterm $fabric_sram_pins {
 # balance is measured. The trunk, delays, pads and taps keep the flavor
 # that they were placed with.
 proc clock_network {block ports} {
-    return [clock_cells_from [lmap port $ports {[$block findBTerm $port] getNet}]]
-}
-
-proc clock_cells_from {nets} {
     set cells {}
     set seen {}
+    set nets [lmap port $ports {[$block findBTerm $port] getNet}]
     while {[llength $nets]} {
         set nets [lassign $nets net]
         if {$net eq "NULL" || [dict exists $seen [$net getName]]} continue
@@ -561,24 +526,6 @@ proc note {text} {
 note "arrivals before balance, SS and FF (ps)"
 foreach name [lsort [dict keys $taps]] {
     note [format "  %-8s %-7s %6.1f %6.1f" $name [dict get $branch_of $name] [group_arrival $name slow] [group_arrival $name fast]]
-}
-
-# A group that already comes later than the ports' reference allows, less
-# a margin for the branch delays and the repairs, cannot be made earlier by
-# any delay above it, so its leaf tree takes the faster flavor.
-set fast_limit [expr {[setting corner_target_ss_ps] - [setting fast_margin_ps]}]
-foreach name [lsort [dict keys $taps]] {
-    if {[string match tile_* $name] || [group_arrival $name] <= $fast_limit} continue
-    set count 0
-    foreach inst [clock_cells_from [list [output_net [dict get $taps $name]]]] {
-        regexp {^(.*_ASAP7_75t_)(R|L|SL)$} [[$inst getMaster] getName] -> stem own
-        if {$own eq [setting fast_flavor]} continue
-        $inst swapMaster [master_of "$stem[setting fast_flavor]"]
-        incr count
-    }
-    estimate_parasitics -placement
-    note [format "fast leaves %-8s %d cells to %s, now %.1f SS %.1f FF" $name $count [setting fast_flavor] \
-        [group_arrival $name slow] [group_arrival $name fast]]
 }
 
 # 1. Within a branch, a group that comes early gets pads of its own, up to
