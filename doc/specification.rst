@@ -847,6 +847,20 @@ gap stays. A route stage that read its parasitics before the constraints
 and picked the reference at FF alone would read that path within 0.7 ps of
 the sign-off.
 
+Slew repair on the routed wires
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The route stage repairs on global-route estimates. On the first 1.3
+layout the sign-off found 11 pins over the slew limit at SS: a 131 um net
+with 12 kOhm of detours in the trunk channel (649.6 ps at
+rebuffer76205/A), and buffers that hold repair had turned into HB1xp67
+delay cells on long nets (the scan-enable net of stage 2, 638 ps). The
+1.3 flow therefore has a repair stage after the route stage
+(``flow/top13/repair.tcl``). It extracts the routed wires, lets design
+repair reach only the nets with a miss and their drivers, locks every
+other cell, routes the changed nets again, and repeats up to three rounds
+until the router's own extraction shows no slew or load miss.
+
 Release 1.2's flat-timing setup drop
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -40,6 +40,21 @@ kamsack_abe,setup_slack_ns,0.017075
 kamsack_abe,synth_cells,19745
 kamsack_abe,timed_endpoints,46458
 kamsack_abe,wire_length_um,896560
+kamsack_abe_13,bench_pair_rate_milli,1000
+kamsack_abe_13,bench_pair_rate_two_groups_milli,1001
+kamsack_abe_13,cell_area_um2,6025.3
+kamsack_abe_13,core_area_um2,233905
+kamsack_abe_13,die_area_um2,278252
+kamsack_abe_13,excepted_endpoints,88
+kamsack_abe_13,exceptions,18
+kamsack_abe_13,hold_slack_ns,0.007688
+kamsack_abe_13,max_delays_ns,0.9
+kamsack_abe_13,period_ns,0.9009
+kamsack_abe_13,power_mw,167.784
+kamsack_abe_13,setup_slack_ns,0.027061
+kamsack_abe_13,synth_cells,19746
+kamsack_abe_13,timed_endpoints,46578
+kamsack_abe_13,wire_length_um,891142
 kamsack_abe_eco,bench_pair_rate_milli,1000
 kamsack_abe_eco,bench_pair_rate_two_groups_milli,1001
 kamsack_abe_eco,cell_area_um2,6807.91

@@ -207,3 +207,57 @@ against the patched RTL passed; ``make top13-targets`` failed on the
 functional hold buffers. The slew failure's cause and fix are in the
 release notes. Mutants, DRC, levels, goals and record had not ended when
 the work stopped, so the run's verdict is not recorded.
+
+Trials K and L, and the repair stage
+------------------------------------
+
+The sign-off of a213b0d failed port skew by 1.1 ps (the collector's port
+registers 46 ps before the mean) and slew on 11 pins. K made the corner's
+port registers (77 registers behind 14 sinks, found by their paths to and
+from the core_clk ports) a group of its own on the hub's branch. The
+group came 76 ps early and took four pads of its own, but stage 3's
+leaves now ended at 709 ps before any delay, so every group followed it
+and the corner stood 24 ps late at SS after the repairs (710.9 against
+686.4 ps). L gave a stage whose leaves end past 656 ps SLVT leaves
+(stages 2 and 3, 71 and 57 cells, to 642.5 and 674.9 ps) and kept K's
+group::
+
+    clock_tree: fast leaves stage_2  71 cells to SL, now 642.5 SS 415.9 FF
+    clock_tree: fast leaves stage_3  57 cells to SL, now 674.9 SS 439.2 FF
+    clock_tree: root delay 1 pads, corner 680.5 SS 393.8 FF after the repairs
+    route:      worst slack max 42.43   worst slack min 3.18 (scan_in[32] into tile 4)
+
+The corner then sat 5.9 ps early at SS and 11.1 ps late at FF against
+release 1.2's clock stage. L was built through routing and the new
+repair stage as commit c625000, and a sign-off run of its slack,
+electrical, clocks and corners (``--only``, main checkout) passed
+electrical but failed hold on scan_in paths into tile 4::
+
+    fail hold/func/SS: -0.015124 ns (at least 0), scan_in[34] to g_tile[4].u_tile/scan_in[2]; 5 of 23131 endpoints miss
+    fail hold/func/FF: -0.004769 ns (at least 0), scan_in[32] to g_tile[4].u_tile/scan_in[0]; 5 of 23131 endpoints miss
+
+Tile 4's clock pin came 558 ps after the pin at SS, because its own
+first pad sits at the tile and is driven over the hub branch's 86 fF net
+(154 ps for that pad alone on the extracted wires, far more than the
+clock stage's estimate), while the reference register of the port budget
+(u_stager.g_rows[1].l_bits[212]) stood at 637 ps and the tile's scan_in
+hold arc is 172 ps. The hub branch's one driver for seven taps spread
+over 300 um is the weakness; K's and L's changes were taken back, and
+the release keeps a213b0d's clock stage with the repair stage after the
+route.
+
+The slew misses came from the route stage's estimates: a 131 um net of
+12 kOhm after detours in the trunk channel, and buffers that hold repair
+had made HB1xp67 delay cells on long nets. The new repair stage
+(``flow/top13/repair.tcl``) first let design repair reach every net and
+changed 4,382 cells and 7,931 nets, with the route stage's hold falling
+from +13.21 to +2.42 ps, so it was limited to the nets with a miss and
+their drivers. On a213b0d's route it then changed 29 cells and 39 nets
+and left no miss, with setup and hold as before (+26.74, +13.21 ps). On
+L's route the first round left two new misses next to the repaired nets,
+so the stage runs up to three rounds::
+
+    repair: 15 slew and load misses on the routed wires
+    repair: round 1, 27 cells added or resized, 37 nets to route again
+    repair: round 2, 5 cells added or resized, 7 nets to route again
+    slew and load misses 15 before, 0 after; 32 cells added or resized, 44 nets routed again
