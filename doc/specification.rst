@@ -876,6 +876,31 @@ g_tile[5]...g_word[30].current_bits[47], whose late arrival is 2.06 ps
 later. The capture clock gained 0.47 ps, so the slack fell by 1.60 ps,
 from +5.99 to +4.39 ps.
 
+Key positions at the top
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A top run can take a query position near 65,535, since the Q_GROUP header
+sets the group's first row (rows 65,528 and 65,532 are legal), but not a
+key position there. The key position is the job's pass count (10 bits)
+followed by the key's number in its block, and the unpacker takes the
+blocks only in order, so key 65,535 needs a job of at least 1,024 blocks:
+about 601,000 stream beats, 834,000 core cycles and 262,000 output beats.
+The locked top testbench holds at most 7,679 expected beats (29 passes,
+keys up to 1,855) and stops a run at 400,000 cycles, so the top's runs
+keep key positions small. The tile's testbench, which sets the positions
+directly, covers keys near 65,535.
+
+Power with a window
+~~~~~~~~~~~~~~~~~~~
+
+The window is a constant of the job, so its flops switch once a load, and
+the mask zeroes only the output register. With the release workload's
+own data and a window of 4096 (``tests/cases/power_window``, written by
+``tests/gen_power_window_cases.py``), the sign-off's power step
+(``make power-window``) gives for release 1.2 the tile 13.27 mW and the
+block 170.98 mW at TT, the same as with no window. A workload that masks
+far more pairs (329 of 512 at the tile) gives 13.19 mW.
+
 Targets
 ~~~~~~~
 

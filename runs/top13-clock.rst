@@ -261,3 +261,18 @@ so the stage runs up to three rounds::
     repair: round 1, 27 cells added or resized, 37 nets to route again
     repair: round 2, 5 cells added or resized, 7 nets to route again
     slew and load misses 15 before, 0 after; 32 cells added or resized, 44 nets routed again
+
+Trial M
+-------
+
+The first 1.3 layout's top registers spread over 170 ps at SS (the
+sign-off's clock_skew_ns), against 91 ps in release 1.2, since the leaf
+trees were balanced by the tree builder on its own cells and then set to
+LVT, which slows the deeper subtrees more. M gave the tree builder only
+LVT buffers (its buffer list, root and sink-cluster cells, and
+``-library asap7sc7p5t_INVBUF_LVT_SS_nldm_211120``). The builder still
+picked 910 cells of other flavors, which the stage then set to LVT, and
+the trees came out slower: tile 3 needed three pads of its own to reach
+stage 3 at 754.7 ps before any delay, and the corner stood at 751.9 ps
+at SS after the repairs, 65 ps over its aim. M was stopped at the clock
+stage.
