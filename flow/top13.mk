@@ -16,8 +16,10 @@ $(TOP13_SETTINGS_TCL): $(TOP13_SETTINGS) flow/common/settings.py
 	top13-route top13-repair top13-recover top13-gds top13-picture top13-flow top13-equivalence top13-leakage top13-clock-cells
 
 # The outline is the base top's, and the netlist is the patched sources'
-# synthesis, which release 1.2's ECO reads too.
-top13-floorplan: eco-top-synth top-outline eco-tile-views
+# synthesis, which release 1.2's ECO reads too. The base tile's views come
+# first, since the outline reads the base tile's abstract without a rule
+# that makes it.
+top13-floorplan: tile-views eco-top-synth top-outline eco-tile-views
 	$(STAGE) $(TOP13)/floorplan --inputs $(ECO_TOP)/synth/synth.v flow/top/floorplan.tcl $(TOP13_COMMON) \
 		--outputs floorplan.odb floorplan.def -- env $(TOP13_ENV) FLOW_NETLIST=$(ECO_TOP)/synth/synth.v \
 		FLOW_OUT=$(TOP13)/floorplan $(ROUTER) flow/top/floorplan.tcl
