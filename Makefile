@@ -113,8 +113,8 @@ signoff-eco:
 	+@$(call signoff_run,signoff-eco,$(SIGNOFF_ECO_BUILD),kab_tile_eco kamsack_abe_eco,$(SIGNOFF_ECO_CHECKS),,$(SIGNOFF_ECO_LOG))
 
 # Release 1.3: the rebuilt top beside the ECO'd tile, its sign-off, which
-# judges its level on the ECO'd tile's run and so starts once signoff-eco has
-# that verdict, and the same checks with release 1.3's own targets.
+# judges its level on the ECO'd tile's run and so waits for that verdict
+# when it runs alone, and the same checks with release 1.3's own targets.
 SIGNOFF_13_BUILD := eco-tile-flow top13-flow top-sram-views top13-handoff
 SIGNOFF_13_CHECKS := top13-scan-shift top13-xcheck top13-vt-mix top13-utilization top13-scan-links \
 	top13-tile-clock-ports top13-flat-timing top13-handoff-check top13-targets top13-uncommon top13-pins
@@ -126,20 +126,23 @@ signoff-13:
 
 # The three releases in one run: release 1.1's databases, which the ECO
 # starts from, release 1.2's ECO'd layouts and release 1.3's rebuilt top.
-# Everything is built first, in one make, and the releases' sign-off runs
-# and checks then go side by side, since they share no folder. Each one's
-# output is in its log.
+# Everything is built first, in one make. Release 1.1's sign-off runs and
+# checks then go beside release 1.2's and, after those, release 1.3's, so
+# that no more than two top-level sign-off runs share the machine's
+# memory: with three side by side one of them was killed for want of it.
+# Each one's output is in its log.
 SIGNOFF_PREPARE := $(SIGNOFF_BUILD) $(SIGNOFF_ECO_BUILD) $(SIGNOFF_13_BUILD) $(CHECK_CELLS) build/scan/cells/icg_flavors.v
 
 signoff:
 	@mkdir -p build; failed=""; rm -f $(SIGNOFF_ECO_LOG); \
 	$(MAKE) --no-print-directory $(SIGNOFF_PREPARE) || failed="$$failed flow"; \
+	rm -f build/signoff_later.failed; \
 	$(MAKE) --no-print-directory signoff-base > build/signoff_base.out 2>&1 & base=$$!; \
-	$(MAKE) --no-print-directory signoff-eco > build/signoff_eco.out 2>&1 & eco=$$!; \
-	$(MAKE) --no-print-directory signoff-13 > build/signoff_13.out 2>&1 & release13=$$!; \
+	{ $(MAKE) --no-print-directory signoff-eco > build/signoff_eco.out 2>&1 || echo 1.2 >> build/signoff_later.failed; \
+	  $(MAKE) --no-print-directory signoff-13 > build/signoff_13.out 2>&1 || echo 1.3 >> build/signoff_later.failed; } & later=$$!; \
 	wait $$base || failed="$$failed 1.1"; \
-	wait $$eco || failed="$$failed 1.2"; \
-	wait $$release13 || failed="$$failed 1.3"; \
+	wait $$later; \
+	if [ -s build/signoff_later.failed ]; then failed="$$failed $$(cat build/signoff_later.failed | tr '\n' ' ')"; fi; \
 	cat $(SIGNOFF_LOG) $(SIGNOFF_ECO_LOG) $(SIGNOFF_13_LOG); \
 	if [ -n "$$failed" ]; then echo "signoff: not signed off:$$failed"; exit 1; fi; \
 	echo "signoff: all three releases passed"
