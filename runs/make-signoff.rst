@@ -642,3 +642,25 @@ included (``kab_tile.gds`` 944644f2, ``kamsack_abe.gds`` 2d9e089f, SS views
 1.1 manifest equals the release run's as well, and against release 1.1's
 own manifest (commit 81aa067) only the two GDS files differ, whose headers
 carry the commit's time.
+
+Ninth run, release 1.3, stopped
+-------------------------------
+
+A clean clone of 0c34a57 ran ``make signoff SIGNOFF_FLAGS=--release
+SIGNOFF="signoff run -j 5"``, with the three releases' sign-off runs side
+by side and a second clean build of the hand-off views beside it. The
+build took 37 minutes, and both tiles' sign-off passed::
+
+    signoff-base: kab_tile: SIGNOFF PASS kab_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    signoff-eco: kab_tile_eco: SIGNOFF PASS kab_tile_eco: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+
+With three top-level runs at once, each sign-off process holding 9 to
+10 GB, the machine ran out of memory and the kernel killed the ECO'd
+top's run after its placement check::
+
+    Out of memory: Killed process 6055 (python3) total-vm:15305296kB, anon-rss:10980676kB
+    signoff-eco: kamsack_abe_eco: PASS  placement    4 of 4 items passed, 347 s
+
+The run was stopped. ``make signoff`` now runs release 1.3's sign-off
+after release 1.2's, beside release 1.1's (b63a864), so that no more than
+two top-level runs share the machine.
