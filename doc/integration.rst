@@ -707,6 +707,65 @@ in the views is measured at registers (checked on the recovered top at
 commit a3dfd60). The tile holds no SRAM, so none of its figures is an
 estimate.
 
+Release 1.3 top
+---------------
+
+Release 1.3 rebuilds the top's core clock beside release 1.2's tile, with
+the same outline, pins, pin order and LEF (*Kamsack-ABE release 1.3*). Its
+views (``make top13-handoff``, read by ``make top13-pins``) move the
+core_clk side of the interface, so an integrator who timed against
+release 1.2's views must time again. The figures are from the views of
+the 1.3 layout built at the release commit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (ps)
+     - Release 1.2, SS
+     - Release 1.3, SS
+     - Release 1.2, FF
+     - Release 1.3, FF
+   * - core_clk insertion, min to max
+     - 592.1 to 801.7
+     - 528.0 to 820.7
+     - 330.6 to 445.2
+     - 315.7 to 471.9
+   * - fabric_clk insertion, min to max
+     - 128.7 to 185.5
+     - 143.7 to 190.3
+     - 74.8 to 123.5
+     - 82.0 to 116.3
+   * - out_data clock-to-output, min and max
+     - 808.3, 1,127.2
+     - 900.5, 1,179.6
+     - 446.0, 609.3
+     - 488.1, 621.9
+   * - out_valid clock-to-output, min and max
+     - 927.6, 1,081.5
+     - 895.8, 1,050.2
+     - 494.4, 566.9
+     - 489.3, 560.2
+   * - out_ready setup and hold
+     - −342.2, 609.0
+     - −255.7, 588.7
+     - −181.5, 326.7
+     - −140.8, 331.3
+   * - s_axis_tdata setup and hold, worst bit
+     - 158.3, 104.9
+     - 61.2, 102.7
+     - 68.5, 76.7
+     - 3.7, 73.7
+
+The mean core_clk arrival at the top's registers, from which every
+core_clk port budget counts, stays within 10 ps of release 1.2's
+(699.7 against 707.1 ps at SS, 401.6 against 401.5 ps at FF, in the
+sign-off of the first 1.3 layout), but the registers at the ports moved
+by up to 92 ps (``signoff/pending``, pins_top13), and the sign-off's port
+skew check reads 46.1 ps against its 45 ps limit on the collector's
+port registers. Power at the sustained workload is 167.8 mW for the
+block (170.98 mW in release 1.2), with the clock network's part at
+5.64 mW (6.66 mW), both at TT from that sign-off run.
+
 Views
 -----
 
