@@ -11,7 +11,26 @@ buffers, so the LEF that the integrator holds does not change.
 Release run
 -----------
 
-RELEASE_RUN
+Release 1.3 is not signed off. A clean clone of b63a864, beside the
+specification's locked limits and testbench, ran ``make signoff
+SIGNOFF_FLAGS=--release SIGNOFF="signoff run -j 7"`` from an empty build
+folder, with release 1.3's sign-off after release 1.2's (tenth run of
+*Make signoff from a clean clone*, 166 minutes). Releases 1.1 and 1.2
+passed again, every level and check. The 1.3 top passed 30 checks and
+failed clocks on the port skew that ``signoff/pending`` lists for it::
+
+    signoff-13: kamsack_abe_13: SIGNOFF FAIL kamsack_abe_13 (not signed off): 30 passed; failed: clocks
+        fail port_skew/func/SS/core_clk: 0.046047 ns (at most 0.045045), u_collector.beat[1]$_DFFE_PP_/CLK at 0.6536, mean 0.6996
+
+Of its project checks, scan shift, four-state, Vt mix, utilization,
+scan-link count, tile clock ports, uncommon path and pin tables passed,
+while flat timing (setup at SS −0.14 ps), the views' read-back (one port
+of the SS model 14.5 ps apart) and the release's own targets (the
+functional hold buffers) failed. A second clean build of b63a864
+(``make tile-views top13-handoff``, 22 minutes) gave the same sha256 for
+all 32 files of the 1.3 hand-off set, GDS included, and the release run's
+release 1.2 set equals release 1.2's own but for the two GDS files, whose
+headers carry the commit's time.
 
 The change
 ----------
@@ -72,7 +91,16 @@ Releases 1.2 and 1.3
      - 23.5%
      - 20.8%
 
-FIGURES_13
+Sign-off figures of the 1.3 top in the release run, against release
+1.2's: setup at SS +28.31 ps (+17.29) in functional mode and +475.29 ps
+(+475.29) in shift; hold at FF +7.69 ps (+3.62) in both; mean core_clk
+arrival at the registers 699.6 ps at SS and 401.6 ps at FF (707.1,
+401.5); port skew 46.0 ps (19.4); top register skew 170.3 ps (91.1);
+power at the workload 167.79 mW for the block (170.98), its clock
+network 5.64 mW (6.66), and 167.79 mW with a window of 4096 on the first 1.3 layout (make power-window); top's own
+leakage at TT 28.6 uW (96.4); static IR drop 1.44% (1.49%); mutants 29
+of 30 and 20 of 20, coverage 99.2 and 97.5%. The uncommon clock path of
+each kind is in the specification's release 1.3 section.
 
 Open rows
 ---------

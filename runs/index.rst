@@ -295,6 +295,17 @@ the figure.
      - 526, listed (notch)
      - 36,078 cells as placed; flat timing +1.88 setup, +0.22 hold
 
+   * - `Make signoff from a clean clone`_, tenth run
+     - b63a864
+     - kamsack_abe_13
+     - release run: 1.1 and 1.2 PASS; 1.3 top FAIL (clocks: port skew 46.0 ps), 30 passed
+     - +28.31
+     - 0
+     - +7.69 (FF)
+     - 0
+     - 526, listed (notch)
+     - 36,085 placed; flat timing −0.14 setup, +7.63 hold
+
 .. _Tile first synthesis: tile-first-synthesis.rst
 .. _Tile placed and routed: tile-routed.rst
 .. _Top, four core chains: top-four-chains.rst

@@ -664,3 +664,67 @@ top's run after its placement check::
 The run was stopped. ``make signoff`` now runs release 1.3's sign-off
 after release 1.2's, beside release 1.1's (b63a864), so that no more than
 two top-level runs share the machine.
+
+Tenth run, release 1.3
+----------------------
+
+A clean clone of b63a864, beside the specification's locked limits and
+testbench, ran ``make signoff SIGNOFF_FLAGS=--release SIGNOFF="signoff
+run -j 7"`` from an empty build folder, release 1.3's sign-off following
+release 1.2's beside release 1.1's. It took 166 minutes on that one
+commit and ended::
+
+    signoff-base: kab_tile: SIGNOFF PASS kab_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    signoff-base: kamsack_abe: SIGNOFF PASS kamsack_abe: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    signoff-base: scan-tile: pass
+    signoff-base: scan-top: pass
+    signoff-base: xcheck-tile: pass
+    signoff-base: xcheck-top: pass
+    signoff-base: vt-mix-tile: pass
+    signoff-base: vt-mix-top: pass
+    signoff-base: utilization-tile: pass
+    signoff-base: utilization-top: pass
+    signoff-base: tile-clock-ports: pass
+    signoff-base: flat-timing: pass
+    signoff-base: handoff-check: pass
+    signoff-eco: kab_tile_eco: SIGNOFF PASS kab_tile_eco: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+    signoff-eco: kamsack_abe_eco: SIGNOFF PASS kamsack_abe_eco: 31 passed; not applicable: antenna, rebuilt, faults
+    signoff-eco: eco-scan-tile: pass
+    signoff-eco: eco-scan-top: pass
+    signoff-eco: eco-xcheck-tile: pass
+    signoff-eco: eco-xcheck-top: pass
+    signoff-eco: eco-vt-mix-tile: pass
+    signoff-eco: eco-vt-mix-top: pass
+    signoff-eco: eco-utilization-tile: pass
+    signoff-eco: eco-utilization-top: pass
+    signoff-eco: eco-scan-links: pass
+    signoff-eco: eco-tile-clock-ports: pass
+    signoff-eco: eco-flat-timing: pass
+    signoff-eco: eco-handoff-check: pass
+    signoff-13: kamsack_abe_13: SIGNOFF FAIL kamsack_abe_13 (not signed off): 30 passed; failed: clocks; not applicable: antenna, rebuilt, faults
+    signoff-13: top13-scan-shift: pass
+    signoff-13: top13-xcheck: pass
+    signoff-13: top13-vt-mix: pass
+    signoff-13: top13-utilization: pass
+    signoff-13: top13-scan-links: pass
+    signoff-13: top13-tile-clock-ports: pass
+    signoff-13: top13-flat-timing: FAIL
+    signoff-13: top13-handoff-check: FAIL
+    signoff-13: top13-targets: FAIL
+    signoff-13: top13-uncommon: pass
+    signoff-13: top13-pins: pass
+    signoff: not signed off: 1.3
+
+Releases 1.1 and 1.2 passed every level and check again. The 1.3 top
+failed the sign-off's clocks check on port skew (46.0 ps against 45.0,
+the collector's port registers, listed open), and three project checks:
+flat timing (functional setup at SS −0.14 ps, scan_in[63] into tile 7),
+the read-back of its views (s_axis_tvalid setup in the SS model 14.5 ps
+from the netlist's) and its own targets (4,671 functional hold buffers
+against 3,955). Each stands in ``signoff/pending``. A second clean build
+of b63a864 (``make tile-views top13-handoff``) gave the same sha256 for
+all 32 files of the 1.3 hand-off set, the two GDS files included
+(``kab_tile.gds`` de1df3e8, ``kamsack_abe.gds`` f97a9b40). The release
+run's release 1.2 set equals release 1.2's own manifest in 30 of 32
+files; the two GDS files differ in their headers, which carry the
+commit's time.
