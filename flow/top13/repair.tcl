@@ -154,6 +154,89 @@ for {set round 1} {$round <= 3} {incr round} {
 set changed_count $all_changed
 set nets $all_nets
 
+# Port register trim. The sign-off holds every register on a core_clk port
+# path within 5% of the period of the mean arrival of all core_clk
+# registers, at every corner. The corner's leaf trees are balanced on a
+# sample of its registers, so the collector's port registers can sit on
+# short leaves about 45 ps before the mean at SS. A leaf driver of a port
+# register that stands more than 35 ps before the mean is set from LVT to
+# RVT, and one more than 35 ps after it from LVT to SLVT: the footprint
+# and pins stay, so no wire changes. The registers are found by their
+# paths to and from the ports in functional mode (scan_en held low, as the
+# sign-off's functional constraints hold it), the drivers by the
+# registers' clock nets.
+proc flavor_twin {master suffix} {
+    if {![regexp {^(.*)_ASAP7_75t_L$} $master -> base]} { return "" }
+    set twin ${base}_ASAP7_75t_$suffix
+    if {[get_lib_cells -quiet */$twin] eq ""} { return "" }
+    return $twin
+}
+proc core_arrival {pin corner} {
+    with_output_to_variable text { report_arrival -scene $corner -digits 4 $pin }
+    if {![regexp {\(core_clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} { return "" }
+    return [expr {($early + $late) / 2}]
+}
+proc port_registers {} {
+    set clock_ports {}
+    foreach clock [all_clocks] { foreach source [get_property $clock sources] { lappend clock_ports [get_full_name $source] } }
+    set inputs {}
+    foreach port [all_inputs] { if {[get_full_name $port] ni $clock_ports} { lappend inputs $port } }
+    set found [dict create]
+    foreach cell [concat [get_fanout -from $inputs -endpoints_only -only_cells] \
+                         [get_fanin -to [all_outputs] -startpoints_only -only_cells]] {
+        set ref [get_property $cell ref_name]
+        if {![string match {*DF[FH]*} $ref]} continue
+        set pin [get_pins -quiet -of_objects $cell -filter "lib_pin_name == CLK"]
+        if {$pin eq "" || [core_arrival $pin slow] eq ""} continue
+        dict set found [get_full_name $cell] $pin
+    }
+    return $found
+}
+proc port_skew_report {registers tag} {
+    set lines {}
+    foreach corner {slow fast} {
+        set mean [mean_clock_arrival core_clk $corner]
+        set worst 0.0
+        set worst_name ""
+        dict for {name pin} $registers {
+            set gap [expr {[core_arrival $pin $corner] - $mean}]
+            if {abs($gap) > abs($worst)} { set worst $gap; set worst_name $name }
+        }
+        lappend lines [format "port registers %s %s: %d, mean core_clk arrival %.2f ps, worst %+.2f ps at %s" \
+            $tag $corner [dict size $registers] $mean $worst $worst_name]
+    }
+    return $lines
+}
+set_case_analysis 0 [get_ports scan_en]
+set trim_limit [expr {0.05 * [get_property [get_clocks core_clk] period] - 10.0}]
+set registers [port_registers]
+if {[dict size $registers] == 0} { error "repair: no core_clk port registers found" }
+set trim_lines [port_skew_report $registers before]
+set mean [mean_clock_arrival core_clk slow]
+set trimmed [dict create]
+dict for {name pin} $registers {
+    set gap [expr {[core_arrival $pin slow] - $mean}]
+    if {abs($gap) <= $trim_limit} continue
+    set net [get_nets -of_objects $pin]
+    set driver [get_pins -of_objects $net -filter "direction == output"]
+    set cell [get_cells -of_objects $driver]
+    set master [get_property $cell ref_name]
+    set twin [flavor_twin $master [expr {$gap < 0 ? "R" : "SL"}]]
+    if {$twin eq ""} {
+        puts "repair: port register $name [format %+.1f $gap] ps off the mean, its driver [get_full_name $cell] ($master) has no twin"
+        continue
+    }
+    dict set trimmed [get_full_name $cell] [list $master $twin $name [format %+.1f $gap]]
+}
+dict for {name entry} $trimmed {
+    lassign $entry master twin register gap
+    replace_cell [get_cells $name] $twin
+    lappend trim_lines "port register trim: $name $master -> $twin (for $register, $gap ps at slow)"
+}
+lappend trim_lines {*}[port_skew_report $registers after]
+foreach line $trim_lines { puts "repair: $line" }
+unset_case_analysis [get_ports scan_en]
+
 filler_placement [dict get $settings route fillers]
 global_connect
 check_placement
@@ -170,6 +253,10 @@ set after [slew_misses]
 report_check_types -max_slew -max_capacitance -violators > $reports/misses_after.txt
 set summary [open $reports/summary.txt w]
 puts $summary "slew and load misses $before before, $after after; $changed_count cells added or resized, [dict size $nets] nets routed again"
+foreach line $trim_lines { puts $summary $line }
+set_case_analysis 0 [get_ports scan_en]
+foreach line [port_skew_report $registers final] { puts $summary $line }
+unset_case_analysis [get_ports scan_en]
 close $summary
 report_tns >> $reports/summary.txt
 report_wns >> $reports/summary.txt
