@@ -7,6 +7,9 @@ TILE_SDC_FUNC := constraints/kab_tile_func.sdc
 TILE_SDC_SHIFT := constraints/kab_tile_shift.sdc
 TILE_SETTINGS := flow/tile/settings.toml
 
+# The open flow's installation, where the environment does not name it
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
 PLATFORM := $(FLOW_HOME)/platforms/asap7
 ASAP7_LIB := $(PLATFORM)/lib/NLDM
 STAGE := python3 flow/common/stage.py
