@@ -109,6 +109,9 @@ FLAT_MODES ?= func shift
 FLAT_CORNERS ?= SS FF
 FLAT_SDC_func ?= $(TOP_SDC_FUNC)
 FLAT_SDC_shift ?= $(TOP_SDC_SHIFT)
+# With FLAT_SDC_DIR, each mode and corner takes stand-alone constraints
+# from MODE_CORNER/LEVEL_MODE_CORNER.sdc there in place of the mode's.
+FLAT_SDC_DIR ?=
 FLAT_VT := RVT LVT SLVT
 FLAT_LIBS_SS := $(call asap7_libs,SS,$(FLAT_VT)) $(TOP_MACRO_LIBS)
 FLAT_LIBS_FF := $(call asap7_libs,FF,$(FLAT_VT)) $(TOP_MACRO_LIBS)
@@ -119,7 +122,7 @@ flat_run = env CHECK_OUT=$(FLAT_OUT)/$(1)_$(2) CHECK_MODE=$(1) CHECK_CORNER=$(2)
 	CHECK_LIBS="$(FLAT_LIBS_$(2))" CHECK_TOP=$(FLAT_TOP) CHECK_BLOCK=$(FLAT_BLOCK) \
 	CHECK_NETLISTS="$(if $(FLAT_BLOCK),$(FLAT_TILE_NETLIST)) $(FLAT_TOP_NETLIST)" \
 	CHECK_SPEF=$(FLAT_TOP_SPEF_$(2)) CHECK_BLOCK_SPEF=$(if $(FLAT_BLOCK),$(FLAT_TILE_SPEF_$(2))) \
-	CHECK_SDC=$(FLAT_SDC_$(1)) timeout $(FLAT_TIMEOUT) $(ROUTER) flow/checks/flat_timing.tcl \
+	CHECK_SDC=$(if $(FLAT_SDC_DIR),$(FLAT_SDC_DIR)/$(1)_$(2)/$(FLAT_TOP)_$(1)_$(2).sdc,$(FLAT_SDC_$(1))) timeout $(FLAT_TIMEOUT) $(ROUTER) flow/checks/flat_timing.tcl \
 	> $(FLAT_OUT)/$(1)_$(2).log 2>&1 || echo $(1)/$(2) >> $(FLAT_OUT)/failed; \
 	grep -h '^\[ERROR' $(FLAT_OUT)/$(1)_$(2).log; tail -n 1 $(FLAT_OUT)/$(1)_$(2).log;
 

@@ -66,17 +66,22 @@ top13-route: top13-clock-tree
 # Slew and load repair on the routed wires, the last violations fixed by
 # an ECO on the routed database
 TOP13_REPAIR ?= $(TOP13)/repair
-top13-repair: top13-route
+top13-repair: top13-route $(TOP13_SETTINGS_TCL)
 	$(STAGE) $(TOP13_REPAIR) --inputs $(TOP13_ROUTE)/routed.odb flow/top13/repair.tcl $(TOP13_COMMON) \
-		--outputs routed.odb routed.def routed.v summary.txt -- env $(TOP13_ENV) \
-		FLOW_IN=$(TOP13_ROUTE)/routed.odb FLOW_OUT=$(TOP13_REPAIR) $(ROUTER) flow/top13/repair.tcl
+		$(TOP13_SETTINGS_TCL) --outputs routed.odb routed.def routed.v port_budget.sdc summary.txt -- env $(TOP13_ENV) \
+		FLOW_SETTINGS_13=$(TOP13_SETTINGS_TCL) FLOW_IN=$(TOP13_ROUTE)/routed.odb FLOW_OUT=$(TOP13_REPAIR) \
+		$(ROUTER) flow/top13/repair.tcl
 	@cat $(TOP13_REPAIR)/summary.txt
 
+# The recovery reads the repair stage's constraints, whose core_clk port
+# budgets count from a register off the corner's branch (flow/top13/repair.tcl).
 top13-recover: top13-repair
 	$(STAGE) $(TOP13)/recover --inputs $(TOP13_REPAIR)/routed.odb flow/top/recover.tcl $(TOP13_COMMON) \
-		$(ECO_TILE)/views/typical/kab_tile_TT.lib --outputs recovered.odb recovered.def recovered.v summary.txt -- \
+		$(ECO_TILE)/views/typical/kab_tile_TT.lib $(TOP13_REPAIR)/port_budget.sdc \
+		--outputs recovered.odb recovered.def recovered.v summary.txt -- \
 		env $(TOP13_ENV) FLOW_LIBS_TYPICAL="$(TOP_LIBS_TYPICAL) $(TOP_MACRO_LIBS) $(ECO_TILE)/views/typical/kab_tile_TT.lib" \
-		FLOW_IN=$(TOP13_REPAIR)/routed.odb FLOW_OUT=$(TOP13)/recover $(ROUTER) flow/top/recover.tcl
+		FLOW_SDC=$(TOP13_REPAIR)/port_budget.sdc FLOW_IN=$(TOP13_REPAIR)/routed.odb FLOW_OUT=$(TOP13)/recover \
+		$(ROUTER) flow/top/recover.tcl
 	@cat $(TOP13)/recover/summary.txt
 
 top13-gds: top13-recover eco-tile-gds

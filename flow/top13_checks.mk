@@ -75,11 +75,52 @@ top13-tile-clock-ports: eco-tile eco-tile-views top13-recover
 		CLOCK_PORTS_LEVEL_LEFS="$(ECO_TOP_LEFS)"
 
 # flat timing with the netlists and parasitics of the 1.3 top's and the
-# ECO'd tile's sign-off runs
-.PHONY: top13-flat-timing
+# ECO'd tile's sign-off runs, with the port budgets counted from a top
+# register, as in the sign-off (flat-timing-top-reference below). Under the
+# mode constraints themselves the helper picks its reference among the
+# tiles' registers too, since the flat netlist holds them: on the release
+# run of b63a864 a register in tile 5 at 773 ps at SS, 73 ps after the
+# top's own mean, from which no budget of the sign-off or the hand-off
+# counts. That reading, the one of releases 1.1 and 1.2, stays available
+# as top13-flat-timing-helper.
+.PHONY: top13-flat-timing top13-flat-timing-helper
 top13-flat-timing:
-	$(MAKE) --no-print-directory flat-timing FLAT_OUT=$(TOP13_CHECKS)/flat_timing \
+	$(MAKE) --no-print-directory flat-timing-top-reference FLAT_REF_OUT=$(TOP13_CHECKS)/flat_timing \
+		FLAT_REF_TOP_SIGNOFF=$(TOP13_SIGNOFF)
+
+top13-flat-timing-helper:
+	$(MAKE) --no-print-directory flat-timing FLAT_OUT=$(TOP13_CHECKS)/flat_timing_helper \
 		FLAT_TOP_SIGNOFF=$(TOP13_SIGNOFF) FLAT_TILE_SIGNOFF=$(ECO_TILE_SIGNOFF)
+
+# Flat timing with the port budgets of a top: stand-alone constraints are
+# written by the hand-off's script on a sign-off run's top netlist and
+# parasitics, the tile as its model, so that the helper picks its
+# reference among the top's own registers as the sign-off does, and the
+# flat netlist is timed under them. For release 1.2's top:
+# FLAT_REF_TOP_SIGNOFF=build/signoff/kamsack_abe_eco
+# FLAT_REF_OUT=build/eco/checks/flat_timing_top_reference.
+FLAT_REF_OUT ?= $(TOP13_CHECKS)/flat_timing_top_reference
+FLAT_REF_TOP_SIGNOFF ?= $(TOP13_SIGNOFF)
+FLAT_REF_CORNERS := slow fast
+
+# mode, corner
+flat_ref_sdc_stage = $(STAGE) $(FLAT_REF_OUT)/sdc/$(1)_$(TILE_CORNER_NAME_$(2)) \
+	--inputs $(FLAT_REF_TOP_SIGNOFF)/layout/final.v $(FLAT_REF_TOP_SIGNOFF)/parasitics/$(TILE_CORNER_NAME_$(2)).spef \
+	constraints/kamsack_abe_$(1).sdc flow/common/handoff_sdc.tcl $(call handoff_sdc_libs_kamsack_abe,$(2),$(ECO_TILE)/views) \
+	--outputs kamsack_abe_$(1)_$(TILE_CORNER_NAME_$(2)).sdc -- \
+	env SDC_LIBS="$(call handoff_sdc_libs_kamsack_abe,$(2),$(ECO_TILE)/views)" \
+	SDC_NETLIST=$(FLAT_REF_TOP_SIGNOFF)/layout/final.v SDC_TOP=kamsack_abe \
+	SDC_SPEF=$(FLAT_REF_TOP_SIGNOFF)/parasitics/$(TILE_CORNER_NAME_$(2)).spef \
+	SDC_IN=constraints/kamsack_abe_$(1).sdc SDC_CORNER=$(TILE_CORNER_NAME_$(2)) \
+	SDC_OUT=$(FLAT_REF_OUT)/sdc/$(1)_$(TILE_CORNER_NAME_$(2))/kamsack_abe_$(1)_$(TILE_CORNER_NAME_$(2)).sdc \
+	$(HANDOFF_SDC_TIMER_$(1)) flow/common/handoff_sdc.tcl
+
+.PHONY: flat-timing-top-reference
+flat-timing-top-reference: eco-tile-views
+	$(foreach corner,$(FLAT_REF_CORNERS),$(foreach mode,$(HANDOFF_MODES),$(call flat_ref_sdc_stage,$(mode),$(corner)) &&)) true
+	@grep -h '^#   core_clk' $(foreach corner,SS FF,$(foreach mode,$(HANDOFF_MODES),$(FLAT_REF_OUT)/sdc/$(mode)_$(corner)/kamsack_abe_$(mode)_$(corner).sdc))
+	$(MAKE) --no-print-directory flat-timing FLAT_OUT=$(FLAT_REF_OUT)/flat FLAT_TOP_SIGNOFF=$(FLAT_REF_TOP_SIGNOFF) \
+		FLAT_TILE_SIGNOFF=$(ECO_TILE_SIGNOFF) FLAT_SDC_DIR=$(FLAT_REF_OUT)/sdc
 
 # hand-off views of the 1.3 top
 TOP13_HANDOFF := $(TOP13)/handoff

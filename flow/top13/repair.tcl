@@ -9,6 +9,10 @@
 # is locked, and only their nets are routed again.
 
 source flow/common/open.tcl
+set base_settings $settings
+source $::env(FLOW_SETTINGS_13)
+set repair_settings [dict get $settings repair]
+set settings $base_settings
 read_db $::env(FLOW_IN)
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
@@ -27,6 +31,12 @@ proc slew_misses {} {
     report_check_types -max_slew -max_capacitance -violators
     set text [sta::redirect_string_end]
     return [llength [regexp -all -inline {\(VIOLATED\)} $text]]
+}
+# A register's core_clk arrival at a corner, midway between early and late
+proc core_arrival {pin corner} {
+    with_output_to_variable text { report_arrival -scene $corner -digits 4 $pin }
+    if {![regexp {\(core_clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} { return "" }
+    return [expr {($early + $late) / 2}]
 }
 proc open_nets {changed} {
     sta::redirect_string_begin
@@ -50,32 +60,13 @@ set bottom [lindex [split [dict get $settings route signal_layers] -] 0]
 set all_changed 0
 set all_nets [dict create]
 
-# A round repairs the misses on the extracted wires and routes the changed
-# nets again. The new wires can put a neighbour over the limit, so up to
-# three rounds run.
-for {set round 1} {$round <= 3} {incr round} {
-    report_check_types -max_slew -max_capacitance -violators > $reports/misses_round_$round.txt
-    set handle [open $reports/misses_round_$round.txt]
-    set report_text [read $handle]
-    close $handle
-    set free_nets [dict create]
-    foreach {- pin} [regexp -all -inline -line {^(\S+/\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $report_text] {
-        set net [get_nets -quiet -of_objects [get_pins $pin]]
-        if {$net ne ""} { dict set free_nets [get_full_name $net] 1 }
-    }
-    if {[dict size $free_nets] == 0} break
-    puts "repair: round $round, [dict size $free_nets] nets with a miss"
+# One ECO round on the routed wires: the given repair runs with every
+# other cell and net held, the added and resized cells are legalised with
+# the rest locked, their nets lose their wires and are routed again, and
+# the new wires are extracted. It gives the number of cells changed.
+proc eco_round {tag free_cells free_nets repair} {
+    global block reports bottom settings all_nets
     global_route -start_incremental
-
-    # Repair reaches only the nets with a miss and their drivers. The
-    # clock network and the held cells stay as they are.
-    set free_cells [dict create]
-    foreach name [dict keys $free_nets] {
-        set net [$block findNet $name]
-        if {$net eq "NULL"} { error "repair: no net $name" }
-        set driver [$net getFirstOutput]
-        if {$driver ne "NULL"} { dict set free_cells [[$driver getInst] getName] 1 }
-    }
     set held_nets {}
     set held_cells {}
     foreach net [$block getNets] {
@@ -93,7 +84,7 @@ for {set round 1} {$round <= 3} {incr round} {
         $inst setDoNotTouch 1
         lappend held_cells $inst
     }
-    repair_design
+    uplevel #0 $repair
     foreach net $held_nets { $net setDoNotTouch 0 }
     foreach inst $held_cells { $inst setDoNotTouch 0 }
 
@@ -125,8 +116,7 @@ for {set round 1} {$round <= 3} {incr round} {
         if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
     }
     global_route -end_incremental
-    incr all_changed [llength $changed]
-    puts "repair: round $round, [llength $changed] cells added or resized, [dict size $nets] nets to route again"
+    puts "repair: $tag, [llength $changed] cells added or resized, [dict size $nets] nets to route again"
     detailed_route -bottom_routing_layer $bottom -top_routing_layer [dict get $settings route top_layer] \
         -output_drc $reports/drc.rpt
 
@@ -150,7 +140,35 @@ for {set round 1} {$round <= 3} {incr round} {
     extract_parasitics -ext_model_file $::env(FLOW_PLATFORM)/rcx_patterns.rules
     write_spef $reports/round.spef
     read_spef $reports/round.spef
+    return [llength $changed]
 }
+
+# A round repairs the misses on the extracted wires and routes the changed
+# nets again. The new wires can put a neighbour over the limit, so up to
+# three rounds run. Repair reaches only the nets with a miss and their
+# drivers. The clock network and the held cells stay as they are.
+for {set round 1} {$round <= 3} {incr round} {
+    report_check_types -max_slew -max_capacitance -violators > $reports/misses_round_$round.txt
+    set handle [open $reports/misses_round_$round.txt]
+    set report_text [read $handle]
+    close $handle
+    set free_nets [dict create]
+    foreach {- pin} [regexp -all -inline -line {^(\S+/\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $report_text] {
+        set net [get_nets -quiet -of_objects [get_pins $pin]]
+        if {$net ne ""} { dict set free_nets [get_full_name $net] 1 }
+    }
+    if {[dict size $free_nets] == 0} break
+    puts "repair: round $round, [dict size $free_nets] nets with a miss"
+    set free_cells [dict create]
+    foreach name [dict keys $free_nets] {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} { error "repair: no net $name" }
+        set driver [$net getFirstOutput]
+        if {$driver ne "NULL"} { dict set free_cells [[$driver getInst] getName] 1 }
+    }
+    incr all_changed [eco_round "round $round" $free_cells $free_nets repair_design]
+}
+
 set changed_count $all_changed
 set nets $all_nets
 
@@ -170,11 +188,6 @@ proc flavor_twin {master suffix} {
     set twin ${base}_ASAP7_75t_$suffix
     if {[get_lib_cells -quiet */$twin] eq ""} { return "" }
     return $twin
-}
-proc core_arrival {pin corner} {
-    with_output_to_variable text { report_arrival -scene $corner -digits 4 $pin }
-    if {![regexp {\(core_clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} { return "" }
-    return [expr {($early + $late) / 2}]
 }
 proc port_registers {} {
     set clock_ports {}
@@ -208,7 +221,7 @@ proc port_skew_report {registers tag} {
     return $lines
 }
 set_case_analysis 0 [get_ports scan_en]
-set trim_limit [expr {0.05 * [get_property [get_clocks core_clk] period] - 10.0}]
+set trim_limit [expr {0.05 * [get_property [get_clocks core_clk] period] - [dict get $repair_settings trim_inside_limit_ps]}]
 set registers [port_registers]
 if {[dict size $registers] == 0} { error "repair: no core_clk port registers found" }
 set trim_lines [port_skew_report $registers before]
@@ -262,4 +275,100 @@ report_tns >> $reports/summary.txt
 report_wns >> $reports/summary.txt
 report_worst_slack -max >> $reports/summary.txt
 report_worst_slack -min >> $reports/summary.txt
+# Port budgets against a register on another branch
+# The port budgets count from the core_clk register that the sign-off's
+# helper finds nearest the mean arrival, and that register may sit on any
+# branch. With one on the corner's branch, the collector's out_* paths
+# share the hub's delay and the corner's pad with it (+175.7 ps on the
+# first 1.3 layout at this stage). With one on a node branch they share
+# only the trunk's first hop, and a timer that takes the reference's early
+# arrival read out_data[34] at -12.7 ps at SS on the sign-off's parasitics
+# of the first 1.3 layout, after the leakage recovery had set its cells to
+# RVT against a corner register's budget. So the stage names the register
+# nearest the mean that does not share the corner's branch driver, and
+# writes the mode constraints with the core_clk budgets counted from it
+# for the recovery after it.
+proc clock_drivers {pin} {
+    set names {}
+    for {set step 0} {$step < 64} {incr step} {
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net eq ""} break
+        set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+        if {$driver eq ""} break
+        set cell [get_cells -of_objects $driver]
+        lappend names [get_full_name $cell]
+        set pin ""
+        foreach input [get_pins -quiet -of_objects $cell -filter "direction == input"] {
+            if {[get_property $input lib_pin_name] in {A CLK}} { set pin $input }
+        }
+        if {$pin eq ""} break
+    }
+    return $names
+}
+set_case_analysis 0 [get_ports scan_en]
+set outputs {}
+foreach port [all_outputs] {
+    with_output_to_variable text { report_checks -to $port -path_delay max -format end }
+    if {[regexp {group core_clk} $text]} { lappend outputs $port }
+}
+if {[llength $outputs] == 0} { error "repair: no core_clk output ports" }
+set launch [lindex [get_fanin -to [get_ports out_data*] -startpoints_only -only_cells] 0]
+set corner_driver ""
+foreach name [clock_drivers [get_pins -of_objects $launch -filter "lib_pin_name == CLK"]] {
+    if {[regexp {^clock_delay_.*_drive_} $name]} { set corner_driver $name; break }
+}
+if {$corner_driver eq ""} { error "repair: no branch driver on the clock of [get_full_name $launch]" }
+set mean [mean_clock_arrival core_clk slow]
+set ranked {}
+foreach pin [all_registers -rise_clock core_clk -edge_triggered -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    if {![string match {*DF[FH]*} [get_property $cell ref_name]]} continue
+    set at [core_arrival $pin slow]
+    if {$at eq ""} continue
+    lappend ranked [list [expr {abs($at - $mean)}] [get_full_name $pin]]
+}
+set node_reference ""
+foreach entry [lsort -real -index 0 $ranked] {
+    lassign $entry gap name
+    if {$corner_driver ni [clock_drivers [get_pins $name]]} { set node_reference $name; break }
+}
+if {$node_reference eq ""} { error "repair: every core_clk register shares $corner_driver" }
+puts [format "repair: port budgets against %s (%.2f ps from the mean of %.2f ps at SS), off the corner's %s" \
+    $node_reference $gap $mean $corner_driver]
+
+# The mode constraints with the helper's core_clk pick replaced by that
+# register, for the leakage recovery after this stage. With the mode
+# constraints it gave back to RVT the cells that these paths need: it
+# reads the constraints before any parasitics, with three corners loaded,
+# and its helper then picked a corner register.
+set handle [open $::env(FLOW_SDC)]
+set text [read $handle]
+close $handle
+set pick {\[at_mean_arrival\s+core_clk\s*\]}
+if {[regexp -all $pick $text] != 1} { error "repair: $::env(FLOW_SDC) does not call at_mean_arrival core_clk once" }
+regsub -all $pick $text [string map {\\ \\\\ & \\&} "\[list -clock core_clk -reference_pin \[get_pins {$node_reference}\]\]"] text
+set handle [open $reports/port_budget.sdc w]
+puts $handle "# generated from $::env(FLOW_SDC) by flow/top13/repair.tcl: core_clk's port budgets count from"
+puts $handle "# $node_reference, the register nearest the mean arrival off the corner's branch"
+puts -nonewline $handle $text
+close $handle
+read_sdc $reports/port_budget.sdc
+set_propagated_clock [all_clocks]
+set_case_analysis 0 [get_ports scan_en]
+proc port_slack {} {
+    set worst ""
+    foreach port $::outputs {
+        set slack [get_property $port slack_max]
+        if {$slack eq "INF"} continue
+        if {$worst eq "" || $slack < [lindex $worst 0]} { set worst [list $slack [get_full_name $port]] }
+    }
+    return $worst
+}
+set budget_lines [list [format "port budgets against %s: worst setup of %d core_clk outputs %+.2f ps at %s" \
+    $node_reference [llength $outputs] {*}[port_slack]]]
+foreach line $budget_lines { puts "repair: $line" }
+set summary [open $reports/summary.txt a]
+foreach line $budget_lines { puts $summary $line }
+close $summary
+
 if {$after > 0} { error "repair: $after slew and load misses left, see $reports/misses_after.txt" }
