@@ -715,7 +715,7 @@ the same outline, pins, pin order and LEF (*Kamsack-ABE release 1.3*). Its
 views (``make top13-handoff``, read by ``make top13-pins``) move the
 core_clk side of the interface, so an integrator who timed against
 release 1.2's views must time again. The figures are from the views of
-the 1.3 layout built at the release commit.
+the 1.3 layout of commit c085bf8 (``make top13-pins``).
 
 .. list-table::
    :header-rows: 1
@@ -737,19 +737,19 @@ the 1.3 layout built at the release commit.
      - 82.0 to 116.3
    * - out_data clock-to-output, min and max
      - 808.3, 1,127.2
-     - 900.5, 1,179.6
+     - 900.5, 1,136.2
      - 446.0, 609.3
-     - 488.1, 621.9
+     - 488.1, 607.4
    * - out_valid clock-to-output, min and max
      - 927.6, 1,081.5
-     - 895.8, 1,050.2
+     - 905.0, 1,062.6
      - 494.4, 566.9
-     - 489.3, 560.2
+     - 492.7, 565.0
    * - out_ready setup and hold
      - −342.2, 609.0
-     - −255.7, 588.7
+     - −264.5, 601.7
      - −181.5, 326.7
-     - −140.8, 331.3
+     - −143.9, 336.5
    * - s_axis_tdata setup and hold, worst bit
      - 158.3, 104.9
      - 61.2, 102.7
@@ -759,10 +759,17 @@ the 1.3 layout built at the release commit.
 The mean core_clk arrival at the top's registers, from which every
 core_clk port budget counts, stays within 10 ps of release 1.2's
 (699.7 against 707.1 ps at SS, 401.6 against 401.5 ps at FF, in the
-sign-off of the first 1.3 layout), but the registers at the ports moved
-by up to 92 ps (``signoff/pending``, pins_top13), and the sign-off's port
-skew check reads 46.1 ps against its 45 ps limit on the collector's
-port registers. Power at the sustained workload is 167.8 mW for the
+sign-off), but the pin windows moved by up to 92 ps
+(``signoff/pending``, pins_top13). The sign-off's port skew reads 37.6 ps
+at SS against its 45 ps limit, after the repair stage's trim of the
+corner's leaves (*Kamsack-ABE specification*, release 1.3, *Port
+register trim*). The budgets count from the register nearest the mean,
+which in 1.3 can sit on a branch that shares only the trunk's first hop
+with the collector. A timer that takes that register's early arrival
+for setup and removes the common path's pessimism then reads the out_*
+paths up to 190 ps tighter than against a corner register, and the
+layout keeps them met against such a register (*Port budgets and their
+reference register*). Power at the sustained workload is 167.8 mW for the
 block (170.98 mW in release 1.2), with the clock network's part at
 5.64 mW (6.66 mW), both at TT from that sign-off run.
 

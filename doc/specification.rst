@@ -861,6 +861,116 @@ repair reach only the nets with a miss and their drivers, locks every
 other cell, routes the changed nets again, and repeats up to three rounds
 until the router's own extraction shows no slew or load miss.
 
+Port register trim
+~~~~~~~~~~~~~~~~~~
+
+The sign-off holds every register on a core_clk port path within 5% of
+the period (45.0 ps) of the mean arrival of all core_clk registers, at
+every corner. The first 1.3 layouts missed this at SS by 1.0 ps: the
+collector's control registers (beat, read_pointer, out_valid and their
+like) and the reset pin's first synchronizer stage sit on five short
+leaves of the corner's tree, which the tree builder balanced on its own
+cells, and arrived 653.6 to 657.4 ps against a mean of 699.6 ps. The
+repair stage now finds the core_clk port registers by their paths to and
+from the ports, with scan_en held low as in the functional constraints
+(89 registers), and sets the leaf driver of each register that stands
+more than 35 ps off the mean at SS from LVT to RVT where it is early and
+to SLVT where it is late. The cell keeps its footprint and pins, so no
+wire changes. The 10 ps kept inside the limit cover the stage's own
+extraction, whose mean sat 5.4 ps before the sign-off's (694.2 against
+699.6 ps). On the 1.3 layout the stage set the five corner leaf drivers
+to RVT (+8.5 ps at SS and +3.5 ps at FF on their registers) and one
+driver of stage 4's tree to SLVT (−3.9 ps at SS). In the sign-off the
+port skew reads 37.6 ps at SS, 33.9 ps at TT and 31.7 ps at FF (46.0,
+39.2 and 35.3 ps before), with setup at SS +27.03 ps and hold at FF
++7.69 ps (``signoff run ... --only slack,clocks,electrical`` in the
+main checkout, commit c085bf8's layout).
+
+Port budgets and their reference register
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The core_clk port budgets count from the register that the sign-off's
+SDC helper finds nearest the mean arrival. In release 1.3 that register
+may sit on the hub's branch, with the corner, or on a node branch, which
+shares only the trunk's first hop (92 ps at SS) with the collector, and
+which one it is depends on the parasitics and the corners loaded. The
+route stage and the leakage recovery read the constraints before any
+parasitics with several corners loaded and picked corner registers; the
+sign-off picked g_spine[0].u_stage.ld_data_out[12] on the hub's branch;
+the hand-off's script picked stage 5 registers, on the router's
+extraction and on the sign-off's.
+
+The timers also read a reference pin differently. The router takes the
+reference's early arrival for a setup check and removes the pessimism of
+the clock path that the reference shares with the launching register;
+the stand-alone timer takes its late arrival and removes none. So the
+budget of the collector's outputs moves by almost 190 ps with the
+register picked under the router's reading: before the change below it
+read out_data[34] at +175.7 ps against a corner register at the repair
+stage and at −12.71 ps against g_spine[5].u_stage.bc_v_out[21] on the
+sign-off's parasitics, where the stand-alone timer read +66.9 ps against
+a stage 5 register. The leakage recovery had set that path's cells to RVT against
+its corner register's budget. The repair stage therefore names the
+register nearest the mean whose clock path does not pass the corner's
+branch driver (g_spine[5].u_stage.bc_v_out[26] on the 1.3 layout) and
+writes the mode constraints with core_clk's budgets counted from it
+(``port_budget.sdc`` in the stage's folder), and the 1.3 recovery reads
+those. The recovery then kept out_data[34]'s register at LVT, and the
+worst path to a core_clk output in flat timing is scan_out[46] from tile
+5 at +9.43 ps.
+
+Flat timing of release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Flat timing reads the top's and the tiles' netlists with the sign-off's
+parasitics. Under the mode constraints the helper then picks its
+reference among every register of the flat netlist, whose mean is the
+tiles' (a tile 5 register at 774 ps at SS, against the top's mean of
+699.6 ps), so the ports are timed against a register from which neither
+the sign-off nor the hand-off counts. Releases 1.1 and 1.2 were read that
+way. The 1.3 check (``make top13-flat-timing``) writes stand-alone
+constraints with the hand-off's script on the sign-off's top netlist and
+parasitics, with the tile as its model, so that the reference is a top
+register as in the sign-off, and times the flat netlist under them. The
+old reading stays as ``make top13-flat-timing-helper``, and ``make
+flat-timing-top-reference`` gives the new one for release 1.2's top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reading (functional, setup SS / hold FF, ps)
+     - Release 1.2
+     - Release 1.3
+   * - helper on the flat netlist
+     - +4.39 / +3.67 (scan_in[67] into stage 0)
+     - −1.14 / +7.63 (scan_in[63] into tile 7)
+   * - reference among the top's registers
+     - +15.52 / +3.67 (scan_in[67] into stage 0; s_axis_tdata[89])
+     - +9.43 / +7.68 (tile 5 to scan_out[46]; s_axis_tdata[175])
+
+The release 1.2 figures of the second row come from its sign-off run of
+its layout in the main checkout, the release 1.3 figures from the
+sign-off of commit c085bf8's layout (``--only slack,clocks,electrical``).
+By either reading, 1.3's flat setup is 5.5 to 6.1 ps below release 1.2's
+and its flat hold 4.0 ps above. The worst 1.3 setup path runs from a
+tile 5 register through the top's scan-out buffers to scan_out[46],
+against a stage 5 reference, so it shares only the trunk's first hop.
+
+Hand-off model of s_axis_tvalid
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The read-back of the 1.3 views finds the SS model's setup at
+s_axis_tvalid 14.5 ps above the netlist's (+1044.3 against +1029.8 ps,
+limit 10). The netlist's worst path from that port runs through the
+unpacker's full adder from its carry output into its own sum output
+(FAx1 CON to SN, a timing arc that starts at an output pin), and the
+timing model writer leaves such arcs out: with them disabled, the netlist
+reads +1046.93 ps for a falling and +1044.33 ps for a rising input, the
+model's two figures exactly. No other port of either level is more than
+10 ps apart. The arc is in the cell library and the adder is release
+1.2's logic, so the row stays open (``signoff/pending``,
+handoff_check_top13).
+
 Release 1.2's flat-timing setup drop
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -163,3 +163,43 @@ handoff-selftest               eco-function  3.4
 eco-top-early                  layout        3.0
 tile-signoff-function          function      2.8
 =============================  ============  =======
+
+Release 1.3, five lanes
+-----------------------
+
+The CI run on record for 024acdb failed 13 steps after 899 s with "No
+space left on device": the machine's disk then had 9.5 GB free. With the
+space freed, a clean clone of 024acdb ran ``.ci/run`` with an empty HOME
+and a bare environment (PATH, FLOW_HOME, PDK_ROOT and PYTHON_EXE alone;
+a first try without FLOW_HOME failed in synthesis, so the flow now
+defaults it). All 47 steps passed in 1,123 s (18 min 43 s for the lanes),
+within the 30-minute aim, and the clone's ``build/`` held 11 GB at the
+end. Other work ran beside it at four threads::
+
+    ci: function lane done after 18m16s
+    ci: eco-function lane done after 18m41s
+    ci: every lane done after 18m42s, times in build/ci/times.txt
+    47 passed, 0 failed
+
+=============================  ============  =======
+Step                           Lane          Minutes
+=============================  ============  =======
+eco-top-signoff-function       eco-function  9.5
+top-signoff-function           function      9.3
+top13-flow                     top13         6.2
+eco-tile-equivalence-selftest  function      6.0
+eco-top-flow                   eco           5.2
+handoff                        eco-function  4.5
+tile-flow                      layout        4.4
+eco-tile-flow                  eco           3.8
+top-flow                       layout        3.6
+handoff-selftest               eco-function  3.3
+eco-top-early                  layout        2.9
+top13-early                    top13         2.8
+=============================  ============  =======
+
+``.ci/run`` now stops before make when the checkout's file system has
+less than 20 GB free, with the reason; a copy that asked for 20,000 GB
+stopped so ("ci: only 40 GB free ..., not started"). The repair stage of
+the 1.3 flow changed after this run (c085bf8), which adds well under a
+minute to the top13 lane.

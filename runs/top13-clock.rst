@@ -276,3 +276,56 @@ the trees came out slower: tile 3 needed three pads of its own to reach
 stage 3 at 754.7 ps before any delay, and the corner stood at 751.9 ps
 at SS after the repairs, 65 ps over its aim. M was stopped at the clock
 stage.
+
+Port register trim and port budgets (ca649de, c085bf8)
+------------------------------------------------------
+
+The release run of b63a864 failed the sign-off's port skew at SS by
+1.0 ps, on the collector's control registers. The repair stage's trim
+(specification, *Port register trim*) was first tried with a limit of
+40 ps off the mean, which set only stage 4's driver, since the stage's
+extraction put the mean 5.4 ps before the sign-off's; at 35 ps it set
+the corner's five leaf drivers::
+
+    port registers before slow: 89, mean core_clk arrival 694.24 ps, worst +40.27 ps at g_spine[4].u_stage.g_result[1].p[7]$_DFF_P_
+    port register trim: clkbuf_leaf_46_clock_tap_corner_out BUFx12_ASAP7_75t_L -> BUFx12_ASAP7_75t_R (for u_collector.read_pointer[3]$_DFFE_PP_, -39.7 ps at slow)
+    ... four more corner leaves to RVT, clkbuf_0_g_spine_4__u_stage__0003_ to SLVT
+    port registers after slow: 89, mean core_clk arrival 694.29 ps, worst +36.39 ps at g_spine[4].u_stage.g_result[1].p[7]$_DFF_P_
+
+A first version found the port registers with scan_en free and took
+8,191 registers, nearly all of them on scan paths alone, and was corrected to hold
+scan_en low. The sign-off on the trimmed layout (``signoff run -j 4
+signoff/kamsack_abe_13.toml --only slack,clocks,electrical``, main
+checkout)::
+
+    port_skew/func/SS/core_clk 0.037584 ns (at most 0.045045), u_collector.beat[1]$_DFFE_PP_/CLK at 0.6621, mean 0.6997; 0 of 88 port registers over
+    port_skew/func/TT/core_clk 0.03385 ns (at most 0.045045)
+    port_skew/func/FF/core_clk 0.031691 ns (at most 0.045045)
+    setup/func/SS 0.027029 ns, scan_in[63] to g_tile[7].u_tile/scan_in[7]
+    hold/func/FF 0.007688 ns, s_axis_tdata[175] to u_stream_in.u_unpacker.spare_data[175]$_DFF_P_/D
+
+Flat timing of that layout then read −1.14 ps at SS with the helper on
+the flat netlist (scan_in[63] into tile 7, from a tile 5 reference at
+774 ps), and −12.71 ps with a top register as reference (out_data[34],
+out_data[38] and out_data[54] under 0, against
+g_spine[5].u_stage.bc_v_out[21]). Release 1.2's layout read +15.52 ps by
+the second method. The out_data paths had 175.7 ps to spare at the
+repair stage, whose reference was a corner register, and the recovery,
+with a corner register too, had set their cells to RVT (out_data[34]'s
+register, inverter and two buffers: 144, 94, 77 and 79 ps at SS).
+
+A first attempt let the repair stage repair setup on the paths to the
+core_clk outputs against a reference off the corner's branch, with a
+margin of 15 and then 25 ps. Before the recovery those paths read
++58.4 ps at worst, so it changed nothing, and it was taken out. What
+stands is the constraints file with that reference, which the recovery
+now reads (c085bf8)::
+
+    port budgets against g_spine[5].u_stage.bc_v_out[26]$_DFF_P_/CLK: worst setup of 137 core_clk outputs +58.48 ps at out_data[47]
+    recover: setup WNS SS func 19.92 -> 19.95 ps, hold FF func -3.44 -> 9.47 ps, own leakage SS 299.50 -> 245.30 uW, TT 36.20 -> 28.10 uW
+
+The sign-off of that layout (same ``--only`` run) passed slack, clocks
+and electrical with the figures above unchanged, and flat timing
+(``make top13-flat-timing``) passed at +9.43 ps setup at SS (tile 5 to
+scan_out[46]) and +7.68 ps hold at FF (s_axis_tdata[175]); the helper's
+reading (``make top13-flat-timing-helper``) stayed at −1.14 ps.
