@@ -769,9 +769,9 @@ with the collector. A timer that takes that register's early arrival
 for setup and removes the common path's pessimism then reads the out_*
 paths up to 190 ps tighter than against a corner register, and the
 layout keeps them met against such a register (*Port budgets and their
-reference register*). Power at the sustained workload is 167.8 mW for the
+reference register*). Power at the sustained workload is 167.78 mW for the
 block (170.98 mW in release 1.2), with the clock network's part at
-5.64 mW (6.66 mW), both at TT from that sign-off run.
+5.63 mW (6.66 mW), both at TT from the release run of c085bf8.
 
 Views
 -----

@@ -306,6 +306,28 @@ the figure.
      - 526, listed (notch)
      - 36,085 placed; flat timing −0.14 setup, +7.63 hold
 
+   * - `Make signoff from a clean clone`_, eleventh run
+     - c085bf8
+     - kamsack_abe_13
+     - release run: 1.1, 1.2 and the 1.3 top SIGNOFF PASS (31 passed); project checks: hand-off read-back and hold-buffer target FAIL, listed
+     - +27.03
+     - 0
+     - +7.69 (FF)
+     - 0
+     - 526, listed (notch)
+     - 36,085 placed; port skew 37.6 ps; flat timing +9.43 setup, +7.68 hold (top register reference)
+
+   * - `CI from a clean clone`_, five lanes
+     - 024acdb
+     - all
+     - ``.ci/run``: 47 of 47 steps passed in 1,123 s, 11 GB in build/
+     - −
+     - −
+     - −
+     - −
+     - −
+     - −
+
 .. _Tile first synthesis: tile-first-synthesis.rst
 .. _Tile placed and routed: tile-routed.rst
 .. _Top, four core chains: top-four-chains.rst

@@ -728,3 +728,117 @@ all 32 files of the 1.3 hand-off set, the two GDS files included
 run's release 1.2 set equals release 1.2's own manifest in 30 of 32
 files; the two GDS files differ in their headers, which carry the
 commit's time.
+
+Release 1.3, a run stopped for a later fix
+------------------------------------------
+
+A clean clone of 4febaa3 (the port register trim) started ``make signoff
+SIGNOFF_FLAGS=--release SIGNOFF="signoff run -j 7"`` and was stopped
+after about ten minutes, in the tile's flow, when flat timing of the
+trimmed layout showed the out_data paths below zero against a reference
+off the corner's branch (*Release 1.3 core clock trials*, *Port register
+trim and port budgets*). The fix went into c085bf8.
+
+Eleventh run, release 1.3
+-------------------------
+
+A clean clone of c085bf8, beside the specification's locked limits and
+testbench, ran ``make signoff SIGNOFF_FLAGS=--release SIGNOFF="signoff
+run -j 7"`` from an empty build folder. It took 152 minutes on that one
+commit and ended::
+
+    signoff-base: kab_tile: SIGNOFF PASS kab_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    signoff-base: kamsack_abe: SIGNOFF PASS kamsack_abe: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    signoff-base: scan-tile: pass
+    signoff-base: scan-top: pass
+    signoff-base: xcheck-tile: pass
+    signoff-base: xcheck-top: pass
+    signoff-base: vt-mix-tile: pass
+    signoff-base: vt-mix-top: pass
+    signoff-base: utilization-tile: pass
+    signoff-base: utilization-top: pass
+    signoff-base: tile-clock-ports: pass
+    signoff-base: flat-timing: pass
+    signoff-base: handoff-check: pass
+    signoff-eco: kab_tile_eco: SIGNOFF PASS kab_tile_eco: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+    signoff-eco: kamsack_abe_eco: SIGNOFF PASS kamsack_abe_eco: 31 passed; not applicable: antenna, rebuilt, faults
+    signoff-eco: eco-scan-tile: pass
+    signoff-eco: eco-scan-top: pass
+    signoff-eco: eco-xcheck-tile: pass
+    signoff-eco: eco-xcheck-top: pass
+    signoff-eco: eco-vt-mix-tile: pass
+    signoff-eco: eco-vt-mix-top: pass
+    signoff-eco: eco-utilization-tile: pass
+    signoff-eco: eco-utilization-top: pass
+    signoff-eco: eco-scan-links: pass
+    signoff-eco: eco-tile-clock-ports: pass
+    signoff-eco: eco-flat-timing: pass
+    signoff-eco: eco-handoff-check: pass
+    signoff-13: kamsack_abe_13: SIGNOFF PASS kamsack_abe_13: 31 passed; not applicable: antenna, rebuilt, faults
+    signoff-13: top13-scan-shift: pass
+    signoff-13: top13-xcheck: pass
+    signoff-13: top13-vt-mix: pass
+    signoff-13: top13-utilization: pass
+    signoff-13: top13-scan-links: pass
+    signoff-13: top13-tile-clock-ports: pass
+    signoff-13: top13-flat-timing: pass
+    signoff-13: top13-handoff-check: FAIL
+    signoff-13: top13-targets: FAIL
+    signoff-13: top13-uncommon: pass
+    signoff-13: top13-pins: pass
+    signoff: not signed off: 1.3 
+
+Releases 1.1 and 1.2 passed every level and check again. The 1.3 top
+gave SIGNOFF PASS against the release bars, with its level (the ECO'd
+tile's PASS), its frozen table, its goals and the locked limits and
+testbench judged; the record check compared its figures with
+``runs/signoff.csv``. Of its project checks, flat timing passed, now with
+the port budgets counted from a top register (functional setup +9.43 ps
+at SS, hold +7.68 ps at FF; shift +466.65 and +7.63 ps), and two failed,
+both listed in ``signoff/pending``: the read-back of its views (one port
+of the SS model, s_axis_tvalid, 14.5 ps from the netlist, through an arc
+that the model writer leaves out) and its own targets (4,671 functional
+hold buffers against release 1.2's 3,955).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, kamsack_abe_13
+     - Release run of c085bf8
+     - Release run of b63a864
+   * - setup at SS, func and shift
+     - +27.03 ps, +475.29 ps
+     - +28.31 ps, +475.29 ps
+   * - hold at FF, func and shift
+     - +7.69 ps
+     - +7.69 ps
+   * - port skew at SS, TT and FF (limit 45.0)
+     - 37.6, 33.9, 31.7 ps
+     - 46.0 (failed), 39.2, 35.3 ps
+   * - mean core_clk arrival, SS and FF
+     - 699.7, 401.6 ps
+     - 699.6, 401.6 ps
+   * - top register skew
+     - 170.3 ps
+     - 170.3 ps
+   * - power at the workload, TT; clock network
+     - 167.78 mW; 5.63 mW
+     - 167.79 mW; 5.64 mW
+   * - top's own leakage at TT (sign-off)
+     - 28.5 uW
+     - 28.6 uW
+   * - worst static drop
+     - 1.44% (VSS), 1.33% (VDD)
+     - 1.44%
+   * - mutants, all and control; line and branch coverage
+     - 29 of 30, 20 of 20; 99.22%, 97.52%
+     - 29 of 30, 20 of 20; 99.2%, 97.5%
+
+A second clean clone of c085bf8 built ``make top13-handoff`` alone
+(1,057 s at 4 threads, beside the release run). Its 1.3 manifest lists the
+same 32 files with the same sha256 as the release run's, the two GDS
+files included (``kab_tile.gds`` b24158d7, ``kamsack_abe.gds`` 49210913;
+SS views 9d15adf5 and fd7c4f72). The release run's release 1.2 set equals
+the main checkout's release 1.2 set in 30 of 32 files; the two GDS files
+differ in their headers, which carry the commit's time, and the tile's SS
+view keeps release 1.2's checksum (9d15adf5).
