@@ -127,7 +127,11 @@ the specification's release 1.3 section.
 Open rows
 ---------
 
-``signoff/pending`` lists hold_buffers_top13 (the functional hold
+``signoff/pending`` lists route_setup_top (the 1.3 top's routed-flow
+gate, a CI step, reads the paths from tile 5 to scan_out[41] to
+scan_out[47] at up to −25.7 ps against the corner register that its
+helper picks, since the recovery counted their budget from a node 5
+register), hold_buffers_top13 (the functional hold
 buffers rose, since the stage hops' uncommon clock path grew),
 handoff_check_top13 (the SS model's s_axis_tvalid setup 14.5 ps from the
 netlist's, through an arc that the model writer leaves out), pins_top13

@@ -917,7 +917,13 @@ writes the mode constraints with core_clk's budgets counted from it
 (``port_budget.sdc`` in the stage's folder), and the 1.3 recovery reads
 those. The recovery then kept out_data[34]'s register at LVT, and the
 worst path to a core_clk output in flat timing is scan_out[46] from tile
-5 at +9.43 ps.
+5 at +9.43 ps. The same mechanism works the other way: against that
+node 5 register the recovery set the paths from tile 5 to scan_out[41]
+to scan_out[47] to RVT, and the routed-flow gate, whose helper picks a
+corner register, reads them at up to −25.7 ps (``signoff/pending``,
+route_setup_top). Constraints for the recovery that count each output's
+budget from a register off its own launching branch would meet every
+pick; they are not built.
 
 Flat timing of release 1.3
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

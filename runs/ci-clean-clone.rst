@@ -203,3 +203,25 @@ less than 20 GB free, with the reason; a copy that asked for 20,000 GB
 stopped so ("ci: only 40 GB free ..., not started"). The repair stage of
 the 1.3 flow changed after this run (c085bf8), which adds well under a
 minute to the top13 lane.
+
+Release 1.3 after the release run
+---------------------------------
+
+A clean clone of 7eeb480 (the release commit c085bf8 with its records)
+ran ``.ci/run`` the same way, beside other work. 46 of 47 steps passed in
+1,389 s (23 min 8 s for the lanes, top13-flow 7 min 10 s); the 1.3 top's
+routed-flow gate failed setup::
+
+    route gate: setup failed; a row route_setup_top in signoff/pending would list it
+        setup slow_slack_ns -0.0257
+        setup slow_tns_ns -0.0931
+    46 passed, 1 failed
+
+The gate reads the constraints before parasitics with two corners, so
+its port reference is a corner register, against which the paths from
+tile 5 to scan_out[41] to scan_out[47] miss by up to 25.7 ps in the
+router's reading, since the leakage recovery of c085bf8 counted their
+budget from a node 5 register (specification, release 1.3, *Port budgets
+and their reference register*). The sign-off passes them. The miss
+stands in ``signoff/pending`` as route_setup_top, and the gate then
+passes with it listed (main checkout).
