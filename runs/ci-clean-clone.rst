@@ -225,3 +225,12 @@ budget from a node 5 register (specification, release 1.3, *Port budgets
 and their reference register*). The sign-off passes them. The miss
 stands in ``signoff/pending`` as route_setup_top, and the gate then
 passes with it listed (main checkout).
+
+A clean clone of 44dc886, which lists that miss, ran ``.ci/run`` again
+with an empty HOME and FLOW_HOME unset, so that the flow took its
+default: all 47 steps passed in 1,153 s (19 min 12 s for the lanes),
+the 1.3 route gate with its two listed rows::
+
+    route gate: setup failed, listed in signoff/pending as route_setup_top
+    route gate: top passed, 2 listed as pending
+    47 passed, 0 failed
