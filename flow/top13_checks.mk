@@ -147,13 +147,13 @@ $(TOP13)/views/kamsack_abe_views.sdc: $(TOP_SDC_FUNC)
 
 top13-views: top13-spef top13-abstract eco-tile-views $(TOP13)/views/kamsack_abe_views.sdc
 	$(foreach corner,$(TILE_CORNERS),$(STAGE) $(TOP13)/views/$(corner) \
-		--inputs $(TOP13)/recover/recovered.odb $(TOP13)/views/spef/kamsack_abe.spef flow/top/timing_model.tcl \
+		--inputs $(TOP13)/recover/recovered.odb $(TOP13)/views/spef/kamsack_abe.spef flow/top/timing_model.tcl flow/top13/timing_model.tcl \
 		$(TOP13)/views/kamsack_abe_views.sdc $(ECO_TOP_VIEW_LIBS_$(corner)) \
 		--outputs kamsack_abe_$(TILE_CORNER_NAME_$(corner)).lib -- env $(ECO_TOP_VIEWS_ENV) \
 		FLOW_LIBS="$(ECO_TOP_VIEW_LIBS_$(corner))" FLOW_SDC=$(TOP13)/views/kamsack_abe_views.sdc \
 		FLOW_SPEF=$(TOP13)/views/spef/kamsack_abe.spef FLOW_CORNER=$(TILE_CORNER_NAME_$(corner)) \
 		FLOW_IN=$(TOP13)/recover/recovered.odb FLOW_OUT=$(TOP13)/views/$(corner) \
-		$(ROUTER) flow/top/timing_model.tcl &&) true
+		$(ROUTER) flow/top13/timing_model.tcl &&) true
 
 top13-sdc: top13-spef eco-tile-views
 	$(foreach corner,$(TILE_CORNERS),$(foreach mode,$(HANDOFF_MODES),$(call handoff_sdc_stage,kamsack_abe,$(TOP13),$(mode),$(corner),$(TOP13_NETLIST),$(ECO_TILE)/views) &&) \

@@ -275,19 +275,22 @@ report_tns >> $reports/summary.txt
 report_wns >> $reports/summary.txt
 report_worst_slack -max >> $reports/summary.txt
 report_worst_slack -min >> $reports/summary.txt
-# Port budgets against a register on another branch
-# The port budgets count from the core_clk register that the sign-off's
-# helper finds nearest the mean arrival, and that register may sit on any
-# branch. With one on the corner's branch, the collector's out_* paths
-# share the hub's delay and the corner's pad with it (+175.7 ps on the
-# first 1.3 layout at this stage). With one on a node branch they share
-# only the trunk's first hop, and a timer that takes the reference's early
-# arrival read out_data[34] at -12.7 ps at SS on the sign-off's parasitics
-# of the first 1.3 layout, after the leakage recovery had set its cells to
-# RVT against a corner register's budget. So the stage names the register
-# nearest the mean that does not share the corner's branch driver, and
-# writes the mode constraints with the core_clk budgets counted from it
-# for the recovery after it.
+# Port budgets against registers on other branches
+# The port budgets count from the core_clk register that a timer's helper
+# finds nearest the mean arrival, and which register that is depends on the
+# parasitics and the corners loaded: the route stage and the recovery picked
+# corner registers, the sign-off one on the hub's branch, the route gate a
+# corner register again. The router's timer takes the reference's early
+# arrival and removes the clock path that it shares with the port's own
+# registers. So a recovery against one pick can set to RVT the cells of a
+# port path that another pick reads short: against a corner register the
+# collector's out_data (-12.7 ps at SS in flat timing of the first 1.3
+# layout), against a node 5 register the paths from tile 5 to scan_out[41]
+# to scan_out[47] (-25.7 ps in the route gate of c085bf8's layout). The
+# stage therefore gives each core_clk port its own reference, the register
+# nearest the mean whose clock path shares no more with the port's
+# registers than every core_clk register does, and writes the mode
+# constraints with those budgets for the recovery after this stage.
 proc clock_drivers {pin} {
     set names {}
     for {set step 0} {$step < 64} {incr step} {
@@ -305,70 +308,130 @@ proc clock_drivers {pin} {
     }
     return $names
 }
-set_case_analysis 0 [get_ports scan_en]
-set outputs {}
-foreach port [all_outputs] {
-    with_output_to_variable text { report_checks -to $port -path_delay max -format end }
-    if {[regexp {group core_clk} $text]} { lappend outputs $port }
+set chains [dict create]
+proc clock_chain {pin} {
+    global chains
+    set net [get_full_name [get_nets -of_objects $pin]]
+    if {![dict exists $chains $net]} { dict set chains $net [clock_drivers $pin] }
+    return [dict get $chains $net]
 }
-if {[llength $outputs] == 0} { error "repair: no core_clk output ports" }
-set launch [lindex [get_fanin -to [get_ports out_data*] -startpoints_only -only_cells] 0]
-set corner_driver ""
-foreach name [clock_drivers [get_pins -of_objects $launch -filter "lib_pin_name == CLK"]] {
-    if {[regexp {^clock_delay_.*_drive_} $name]} { set corner_driver $name; break }
+
+# The clock drivers that every core_clk register shares
+set clock_pins [all_registers -rise_clock core_clk -clock_pins]
+set shared ""
+foreach pin $clock_pins {
+    set drivers [clock_chain $pin]
+    if {$shared eq ""} { set shared $drivers; continue }
+    set shared [lmap name $shared { if {$name ni $drivers} continue; set name }]
 }
-if {$corner_driver eq ""} { error "repair: no branch driver on the clock of [get_full_name $launch]" }
+if {[llength $shared] == 0} { error "repair: the core_clk registers share no clock driver" }
+proc own_branch {pin} {
+    return [lmap name [clock_chain $pin] { if {$name in $::shared} continue; set name }]
+}
+
+# Candidates, nearest the mean at SS first
 set mean [mean_clock_arrival core_clk slow]
 set ranked {}
-foreach pin [all_registers -rise_clock core_clk -edge_triggered -clock_pins] {
+foreach pin $clock_pins {
     set cell [get_cells -of_objects $pin]
     if {![string match {*DF[FH]*} [get_property $cell ref_name]]} continue
     set at [core_arrival $pin slow]
     if {$at eq ""} continue
-    lappend ranked [list [expr {abs($at - $mean)}] [get_full_name $pin]]
+    lappend ranked [list [expr {abs($at - $mean)}] [get_full_name $pin] $at]
 }
-set node_reference ""
-foreach entry [lsort -real -index 0 $ranked] {
-    lassign $entry gap name
-    if {$corner_driver ni [clock_drivers [get_pins $name]]} { set node_reference $name; break }
-}
-if {$node_reference eq ""} { error "repair: every core_clk register shares $corner_driver" }
-puts [format "repair: port budgets against %s (%.2f ps from the mean of %.2f ps at SS), off the corner's %s" \
-    $node_reference $gap $mean $corner_driver]
+set ranked [lsort -real -index 0 $ranked]
 
-# The mode constraints with the helper's core_clk pick replaced by that
-# register, for the leakage recovery after this stage. With the mode
-# constraints it gave back to RVT the cells that these paths need: it
-# reads the constraints before any parasitics, with three corners loaded,
-# and its helper then picked a corner register.
+# The port delays as the timer holds them, one line a port and bound
+write_sdc -no_timestamp $reports/mode_written.sdc
+set handle [open $reports/mode_written.sdc]
+set port_lines {}
+foreach line [split [read $handle] "\n"] {
+    if {[regexp {^set_(input|output)_delay .*-clock \[get_clocks \{core_clk\}\].*-reference_pin \[get_pins \{[^\}]+\}\] \[get_ports \{([^\}]+)\}\]$} \
+            $line -> kind port]} {
+        lappend port_lines [list $kind $port $line]
+    }
+}
+close $handle
+if {[llength $port_lines] == 0} { error "repair: no core_clk port delay with a reference pin in the written constraints" }
+
+# A port's registers are its startpoints (outputs) or endpoints (inputs),
+# a tile counting by its clock pin.
+set picks [dict create]
+set budget_lines {}
+foreach entry $port_lines {
+    lassign $entry kind port line
+    if {![dict exists $picks $port]} {
+        if {$kind eq "output"} {
+            set cells [get_fanin -to [get_ports $port] -startpoints_only -only_cells]
+        } else {
+            set cells [get_fanout -from [get_ports $port] -endpoints_only -only_cells]
+        }
+        set branches [dict create]
+        foreach cell $cells {
+            foreach pin [get_pins -quiet -of_objects $cell -filter "is_register_clock"] {
+                foreach name [own_branch $pin] { dict set branches $name 1 }
+            }
+        }
+        set found ""
+        foreach candidate $ranked {
+            lassign $candidate gap name at
+            set clash 0
+            foreach driver [own_branch [get_pins $name]] {
+                if {[dict exists $branches $driver]} { set clash 1; break }
+            }
+            if {!$clash} { set found [list $name $at]; break }
+        }
+        if {$found eq ""} { error "repair: no core_clk register off the clock branches of $port" }
+        dict set picks $port $found
+    }
+    set reference [lindex [dict get $picks $port] 0]
+    regsub { -add_delay} $line {} line
+    regsub {\-reference_pin \[get_pins \{[^\}]+\}\]} $line "-reference_pin \[get_pins {$reference}\]" line
+    lappend budget_lines $line
+}
+set references [dict create]
+dict for {port pick} $picks { dict lappend references [lindex $pick 0] $port }
+
+# The mode constraints with the helper's core_clk pick replaced by the
+# reference of most ports, then each port's own budgets
+set common_reference ""
+dict for {name ports} $references {
+    if {$common_reference eq "" || [llength $ports] > [llength [dict get $references $common_reference]]} { set common_reference $name }
+}
 set handle [open $::env(FLOW_SDC)]
 set text [read $handle]
 close $handle
 set pick {\[at_mean_arrival\s+core_clk\s*\]}
 if {[regexp -all $pick $text] != 1} { error "repair: $::env(FLOW_SDC) does not call at_mean_arrival core_clk once" }
-regsub -all $pick $text [string map {\\ \\\\ & \\&} "\[list -clock core_clk -reference_pin \[get_pins {$node_reference}\]\]"] text
+regsub -all $pick $text [string map {\\ \\\\ & \\&} "\[list -clock core_clk -reference_pin \[get_pins {$common_reference}\]\]"] text
 set handle [open $reports/port_budget.sdc w]
-puts $handle "# generated from $::env(FLOW_SDC) by flow/top13/repair.tcl: core_clk's port budgets count from"
-puts $handle "# $node_reference, the register nearest the mean arrival off the corner's branch"
+puts $handle "# generated from $::env(FLOW_SDC) by flow/top13/repair.tcl: each core_clk port budget counts"
+puts $handle "# from the register nearest the mean arrival off the clock branches of the port's registers"
 puts -nonewline $handle $text
+puts $handle "\n# core_clk port budgets, each against its own reference"
+puts $handle [join $budget_lines "\n"]
 close $handle
 read_sdc $reports/port_budget.sdc
 set_propagated_clock [all_clocks]
 set_case_analysis 0 [get_ports scan_en]
-proc port_slack {} {
+proc port_slack {ports} {
     set worst ""
-    foreach port $::outputs {
-        set slack [get_property $port slack_max]
+    foreach port $ports {
+        set slack [get_property [get_ports $port] slack_max]
         if {$slack eq "INF"} continue
-        if {$worst eq "" || $slack < [lindex $worst 0]} { set worst [list $slack [get_full_name $port]] }
+        if {$worst eq "" || $slack < [lindex $worst 0]} { set worst [list $slack $port] }
     }
     return $worst
 }
-set budget_lines [list [format "port budgets against %s: worst setup of %d core_clk outputs %+.2f ps at %s" \
-    $node_reference [llength $outputs] {*}[port_slack]]]
-foreach line $budget_lines { puts "repair: $line" }
+set budget_summary {}
+dict for {name ports} $references {
+    set at [lindex [dict get $picks [lindex $ports 0]] 1]
+    lappend budget_summary [format "port budgets against %s (%.2f ps at SS, mean %.2f): %d ports, worst setup %+.2f ps at %s" \
+        $name $at $mean [llength $ports] {*}[port_slack $ports]]
+}
+foreach line $budget_summary { puts "repair: $line" }
 set summary [open $reports/summary.txt a]
-foreach line $budget_lines { puts $summary $line }
+foreach line $budget_summary { puts $summary $line }
 close $summary
 
 if {$after > 0} { error "repair: $after slew and load misses left, see $reports/misses_after.txt" }
