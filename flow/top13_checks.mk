@@ -164,7 +164,8 @@ TOP13_HANDOFF_ENTRIES = $(call handoff_entries,kab_tile,$(ECO_TILE),$(ECO_TILE_N
 TOP13_HANDOFF_SOURCES = $(foreach index,$(shell seq 4 5 $(words $(TOP13_HANDOFF_ENTRIES))),$(word $(index),$(TOP13_HANDOFF_ENTRIES)))
 TOP13_HANDOFF_NOTES = $(subst --note "*:netlist" "The recovered netlist.",,$(HANDOFF_NOTES)) \
 	--note "kab_tile:netlist" "The netlist of the release 1.2 ECO on the recovered layout." \
-	--note "kamsack_abe:netlist" "The recovered netlist of release 1.3, whose top is rebuilt from the patched sources around the release 1.2 tile."
+	--note "kamsack_abe:netlist" "The recovered netlist of release 1.3, whose top is rebuilt from the patched sources around the release 1.2 tile." \
+	--note "kamsack_abe:liberty" "Where an input's paths take a timing arc that starts at an output pin (a full adder's carry into its sum), which the model writer leaves out, the slack that those arcs take in the netlist is added to that input's setup or hold tables (the views stage's summary.txt)."
 
 top13-handoff: eco-tile-gds eco-tile-views eco-tile-spef eco-tile-sdc top13-gds top13-views top13-sdc
 	$(STAGE) $(TOP13_HANDOFF) --inputs $(TOP13_HANDOFF_SOURCES) flow/common/handoff.py --outputs manifest.json manifest.txt \
