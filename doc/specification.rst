@@ -818,6 +818,59 @@ about the chained trunk's, and the hub branch's delay for the corner is
 unchanged. The form also needs a second trunk wire along each leg on M7
 over the tiles.
 
+Hold buffers by kind of path
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The hold buffers of both tops, each counted by the units that the
+shortest path through it joins (``make top13-hold-kinds``, scan-link
+buffers included, release 1.2's ECO'd top and c085bf8's routed
+layout):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind of path
+     - 1.2
+     - 1.3
+   * - stage to stage
+     - 1,682
+     - 2,199
+   * - stream unit and FIFO (fabric_clk)
+     - 873
+     - 1,017
+   * - corner and stage
+     - 658
+     - 583
+   * - stream pins and stream unit
+     - 477
+     - 572
+   * - within the corner
+     - 582
+     - 369
+   * - corner and SRAM
+     - 398
+     - 548
+   * - all, with scan links
+     - 5,023
+     - 5,628
+
+The shared hub branch paid off where planned, in the corner's own paths
+and its paths to the stages. Three things cost more than it saved. Stage
+6 to stage 7 took 571 buffers (230 in 1.2), since stage 7's registers
+came 18.4 ps after stage 6's at FF while within 5.3 ps at SS: node 7's
+branch has fewer pads and more trunk wire than node 6's, and so falls
+less from SS to FF. Stages 0 and 1 sit on the hub's branch and node 1's,
+which part at the trunk's first hop, and took 686 buffers between them
+(380). The SRAMs came 15.3 ps (SS) and 2.9 ps (FF) after the corner,
+where release 1.2 clocked them 17.5 and 19.0 ps before it. The trials
+that sized the far branches' pads for FF and gave the SRAMs their lead
+took up to 545 functional buffers off, but moved tile 7 earlier at SS and
+took the setup path that sets the top's worst slack (scan_in[63] into
+tile 7) from +26.72 to +8.62 ps at the route stage, below release 1.2's
++17.29 ps, so they were not kept (``runs/``, release 1.3 core clock
+trials N to R). With RVT pads, a branch can fall at FF only by falling
+about 1.7 times as much at SS.
+
 Hold margins
 ~~~~~~~~~~~~
 
@@ -920,10 +973,23 @@ worst path to a core_clk output in flat timing is scan_out[46] from tile
 5 at +9.43 ps. The same mechanism works the other way: against that
 node 5 register the recovery set the paths from tile 5 to scan_out[41]
 to scan_out[47] to RVT, and the routed-flow gate, whose helper picks a
-corner register, reads them at up to −25.7 ps (``signoff/pending``,
-route_setup_top). Constraints for the recovery that count each output's
-budget from a register off its own launching branch would meet every
-pick; they are not built.
+corner register, read them at up to −25.7 ps.
+
+So the repair stage now gives each core_clk port a reference of its own.
+It collects the clock drivers from the pin to every core_clk register,
+takes those that all registers share (the root and the trunk's first
+hop), and for each port picks the register nearest the mean whose other
+clock drivers belong to none of the port's own registers (its
+startpoints for an output, its endpoints for an input, a tile by its
+clock pin). Against such a reference the router's timer removes only the
+shared part, as it would against any other pick, so the recovery keeps
+what every reading needs. On the 1.3 layout two registers serve: a node
+5 register (g_spine[5].u_stage.bc_v_out[26]) for 159 ports and a corner
+register (u_collector.g_tile[5].g_entry[6].pair[17]) for the 49 ports
+whose registers sit on node 5's branch. The constraints are the mode
+constraints with one pair of port delays a port appended
+(``port_budget.sdc``), and the recovery reads them. The route gate then
+reads setup clean on the same layout.
 
 Flat timing of release 1.3
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -973,9 +1039,20 @@ unpacker's full adder from its carry output into its own sum output
 timing model writer leaves such arcs out: with them disabled, the netlist
 reads +1046.93 ps for a falling and +1044.33 ps for a rising input, the
 model's two figures exactly. No other port of either level is more than
-10 ps apart. The arc is in the cell library and the adder is release
-1.2's logic, so the row stays open (``signoff/pending``,
-handoff_check_top13).
+10 ps apart.
+
+The 1.3 views stage (``flow/top13/timing_model.tcl``) therefore writes
+the model as before, finds every arc between two outputs of one cell in
+the netlist (FAx1 CON to SN, in its three flavors), times each port with
+those arcs and without them, and adds what an input loses to them to its
+setup or hold tables in the model, for a rising and a falling input
+apart. An output that loses slack stops the stage, since its one delay
+table serves the early and the late timing. On the 1.3 layout only
+s_axis_tvalid loses, in setup: 4.50 and 17.10 ps at SS, 3.77 and
+10.42 ps at TT, 5.00 and 7.01 ps at FF (rise and fall). The read-back then
+passes at all three corners (940 port slacks within 10 ps). The same
+constant is added over the whole table, so the figure holds at the
+read-back's slews and is an estimate at others.
 
 Release 1.2's flat-timing setup drop
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

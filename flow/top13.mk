@@ -137,6 +137,20 @@ top13-uncommon: eco-top top13-route
 		FLOW_OUT=$(TOP13_UNCOMMON)/release_13 $(ROUTER) flow/top13/uncommon.tcl
 	@cat $(TOP13_UNCOMMON)/release_12/uncommon.txt $(TOP13_UNCOMMON)/release_13/uncommon.txt
 
+# Hold buffers of each top by the units that their shortest paths join
+TOP13_HOLD_KINDS ?= $(TOP13)/hold_kinds
+TOP13_HOLD_KINDS_INPUTS = flow/top13/hold_paths.tcl $(TOP13_COMMON)
+.PHONY: top13-hold-kinds
+top13-hold-kinds: eco-top top13-repair
+	$(STAGE) $(TOP13_HOLD_KINDS)/release_12 --inputs $(ECO_TOP)/eco/eco.odb $(TOP13_HOLD_KINDS_INPUTS) \
+		--outputs hold_paths.txt -- env $(TOP13_ENV) FLOW_IN=$(ECO_TOP)/eco/eco.odb \
+		FLOW_OUT=$(TOP13_HOLD_KINDS)/release_12 $(ROUTER) flow/top13/hold_paths.tcl
+	$(STAGE) $(TOP13_HOLD_KINDS)/release_13 --inputs $(TOP13_REPAIR)/routed.odb $(TOP13_HOLD_KINDS_INPUTS) \
+		--outputs hold_paths.txt -- env $(TOP13_ENV) FLOW_IN=$(TOP13_REPAIR)/routed.odb \
+		FLOW_OUT=$(TOP13_HOLD_KINDS)/release_13 $(ROUTER) flow/top13/hold_paths.tcl
+	python3 flow/top13/hold_kinds.py $(TOP13_HOLD_KINDS)/release_12/hold_paths.txt \
+		$(TOP13_HOLD_KINDS)/release_13/hold_paths.txt --names 1.2 1.3 | tee $(TOP13_HOLD_KINDS)/hold_kinds.txt
+
 # Targets of release 1.3 that the sign-off's figures do not carry, each
 # against release 1.2's ECO'd top: the top's own leakage at SS at or below
 # release 1.0's 662.7 uW, fewer clock buffers, and fewer hold buffers of

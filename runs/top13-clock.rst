@@ -329,3 +329,106 @@ and electrical with the figures above unchanged, and flat timing
 (``make top13-flat-timing``) passed at +9.43 ps setup at SS (tile 5 to
 scan_out[46]) and +7.68 ps hold at FF (s_axis_tdata[175]); the helper's
 reading (``make top13-flat-timing-helper``) stayed at −1.14 ps.
+
+Hold buffers by kind of path, and trials N to R
+-----------------------------------------------
+
+``make top13-hold-kinds`` times the shortest functional path through
+every hold buffer of release 1.2's ECO'd top and of the 1.3 repair
+stage's routed database (c085bf8's layout), and counts the buffers by
+the units that the path joins (``flow/top13/hold_paths.tcl``,
+``flow/top13/hold_kinds.py``). Scan-link buffers are counted with the
+rest, 5,023 and 5,628 in all::
+
+    kind of path                    1.2  1.3
+    stage to stage                 1682 2199
+    stream unit and FIFO            873 1017
+    corner and stage                658  583
+    port and stream                 477  572
+    within the corner               582  369
+    corner and SRAM                 398  548
+    launch to capture, stages       1.2  1.3
+    stage_6 to stage_7              230  571
+    stage_1 to stage_0              302  423
+    stage_0 to stage_1               78  263
+    stage_1 to stage_2              241   50
+
+The corner's own paths and its paths to the stages gained from the
+shared hub branch, as planned. The loss is in three places. Stage 6 to
+stage 7 alone took 341 more: after the repairs stage 7's registers came
+18.4 ps after stage 6's at FF (421.8 against 403.4 ps) though within
+5.3 ps at SS, because node 7's branch has three pads and more trunk wire
+than node 6's four, and the pads are sized at SS and only their last two
+against the latest FF arrival, which no branch reached. Stage 0 and
+stage 1 part at the trunk's first hop (hub branch against node 1's), so
+that pair took 306 more in both directions. The SRAMs, which release
+1.2 clocked 17.5 ps (SS) and 19.0 ps (FF) before the corner, came
+15.3 ps and 2.9 ps after it, since the hub branch pads every group up to
+its latest. The fabric_clk side (stream unit, FIFO and stream pins)
+took 239 more, on a tree that the flow builds as in release 1.1 on the
+new placement.
+
+Five trials of the clock stage went through the route and repair stages
+side by side at four threads, in ``build/top13_trials`` of the main
+checkout. ``runs/top13-clock-trials.patch`` (written by ``git diff``
+against e5087c3) holds the clock stage and settings of P. Q and R are its
+settings with ``hub_stages_vertical = 1`` and ``branch_fast_to_hub =
+false``; N and O ran an earlier version that padded the SRAMs up to the
+corner's arrival instead of sizing them for a lead.
+
+* N sized the last three pads of each node branch, one pad at a time,
+  against the hub branch's FF arrival, and padded the SRAMs only to the
+  corner.
+* O was N with the FF sizing off, which rebuilt c085bf8's tree exactly
+  (the SRAM change had no effect: the corner is padded to the branch's
+  latest first, and the SRAMs' third pad overshot to 457.8 ps as before).
+* P was N with the SRAMs sized against release 1.2's lead on the corner
+  at both corners, and stages 0 and 1 (with tiles 0 and 1) on the hub's
+  branch. R was P without the FF sizing.
+* Q was N with the SRAM lead.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - stage 7 after stage 6, FF
+     - route setup / hold (ps)
+     - functional / scan-link hold buffers
+   * - O (release 1.3)
+     - 18.4
+     - +26.72 / +13.21
+     - 4,671 / 957
+   * - N
+     - 9.8
+     - +8.62 / +13.18
+     - 4,204 / 925
+   * - Q
+     - 9.8
+     - +2.50 / +2.96
+     - 4,126 / 963
+   * - P, R
+     - (stopped)
+     - repair stage left 3 slew misses
+     - 
+
+The FF sizing took 176 buffers off stage 6 to stage 7 (571 to 395), but
+node 7's branch can only fall at FF by falling 1.7 times as much at SS,
+since its pads are RVT already and RVT falls most from SS to FF. Node 7's
+branch went 14.4 ps earlier at SS, the tile balance took tile 7 with it
+(715.1 to 703.1 ps), and the route stage's worst setup fell to +8.62 ps on
+scan_in[63] into tile 7, the path that also sets the sign-off's worst
+(+27.03 ps on c085bf8's layout, against +17.29 ps in release 1.2). The
+SRAM lead in Q brought the SRAMs to 20.6 ps (SS) and 15.8 ps (FF) before
+the corner and took 78 buffers more, while the route stage read setup
++2.50 ps and hold +2.96 ps on scan_in paths, since its reference register
+moved. In P and R the hub branch's taps of stage 1 and tile 1 sat on the
+hub's trunk net, 175 um up the vertical leg, before the branch's driver
+went in, so every later group measured 45 ps slower, all delays were set
+against a latest arrival of 737.5 ps, the mean core_clk arrival came to
+733.7 ps (694.3 ps in release 1.3), and scan_in[53] read −12.1 ps against
+its port budget at the repair stage. Neither met the hold-buffer target
+without losing the setup target, so the release keeps c085bf8's clock
+stage, and the trials stand as the second attempt at hold_buffers_top13.
+A fix would need the far branches' FF arrival to fall without their SS
+arrival, which the RVT pads cannot give, or the balanced tree along each
+leg.
