@@ -806,17 +806,25 @@ derate at FF). This is the limit that the review foresaw for the chained
 trunk (R31), made worse because the hub's branch and the node branches
 carry the delay that release 1.2 kept nearer the taps.
 
-The other form, a balanced tree along each leg, was derived and not
-built. With the four tiles of a leg at the leaves of a two-level tree from
-the hub, each node is two arms of about 200 um from the leg's root, so
-the near tiles need no delay. Tiles 0 and 1 (and 2 and 3) share the clock
-to their split point, one arm and a tap on each side beside the stages'
-leaves, about 2 x (60 + 30) ps plus the leaves at SS, against the chained
-trunk's one hop plus the branch delays. The middle pair (stages 1 and 2)
-shares only to the leg's root, two arms a side, so its uncommon path is
-about the chained trunk's, and the hub branch's delay for the corner is
-unchanged. The form also needs a second trunk wire along each leg on M7
-over the tiles.
+The other form, a balanced tree along each leg, was derived first and
+then built as a trial (trial S in ``runs/``). Each leg's four tiles form
+two pairs of neighbours with a split point midway between each pair's
+clock pins, and the leg's root sits midway between the splits, so every
+node is four BUFx16f and about 466 um (vertical leg) or 412 um
+(horizontal leg) from the hub and the nodes need no delay of their own.
+Every stage joins its tile's branch, and the corner and the SRAMs hang on
+the split of tiles 0 and 1. On the routed trial the uncommon path fell
+for every kind of path, the stage hops' median to 665 ps at SS and
+394 ps at FF, corner to stage 0 to 744 ps and corner to SRAM to 557 ps
+at SS, and the top took 3,356 functional and 867 scan-link hold buffers.
+The form misses R33, though. Its insertion is wire for a larger share,
+and wire delay does not fall from SS to FF as cell delay does, so the
+mean core_clk arrival at FF is 0.617 of its SS value against 0.568 for
+release 1.2's tree. It stood about 48 ps before release 1.2's mean at SS
+and 8 ps after it at FF, and a root delay, whose RVT pads move FF by
+about 0.55 of what they move SS, leaves it at best about 22 ps off at
+both corners. The release keeps the chained trunk, which holds the mean
+within 10 ps at both corners, and the hold-buffer target stays open.
 
 Hold buffers by kind of path
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -432,3 +432,73 @@ stage, and the trials stand as the second attempt at hold_buffers_top13.
 A fix would need the far branches' FF arrival to fall without their SS
 arrival, which the RVT pads cannot give, or the balanced tree along each
 leg.
+
+Trials S and T: a balanced tree along each leg
+----------------------------------------------
+
+The third attempt built the other form that the specification derives.
+``runs/top13-clock-legs.patch`` (written by ``diff -u`` against the
+release's ``flow/top13/clock_tree.tcl``) replaces the chained trunk: each
+leg's four tiles form two pairs of neighbours (tiles 0 and 1, 2 and 3 up
+the vertical leg, each column of the horizontal leg), each pair has a
+split point midway between its clock pins, and the leg's root sits midway
+between its two splits, so every node is four BUFx16f and about 466 um
+(vertical leg) or 412 um (horizontal leg) from the hub. Every stage joins
+its own tile's branch. In S the corner and the SRAMs hang on the split of
+tiles 0 and 1, beside stages 0 and 1, whose results the collector takes.
+In T (setting ``corner_on_hub``) they stay on the hub. Both ran at the
+release's settings::
+
+    S  branch delay node_2  none, 705.5 (latest 705.5)
+    S  branch delay node_3..7  0 pads; node_0, node_1, hub 1 pad each
+    S  root delay 0 pads, corner 705.0 SS 441.2 FF after the repairs (targets 686.4, 382.7)
+    S  repair: port registers final: mean core_clk arrival 653.25 ps SS, 403.12 ps FF
+    T  repair: worst slack max -26.39, port budgets worst setup -50.32 ps at scan_in[52]
+
+T put every leg 40 to 45 ps after the corner at FF and failed setup on
+its port paths; it was stopped there. S, against the release (the
+repair stage's routed database, ``make top13-hold-kinds`` and
+``flow/top13/uncommon.tcl`` on the route stage's database):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.3
+     - Trial S
+   * - functional / scan-link hold buffers
+     - 4,671 / 957
+     - 3,356 / 867
+   * - clock buffers (tree builder's, trunk, taps and pads)
+     - 1,111
+     - 1,092
+   * - uncommon path, stage to stage, median SS / FF
+     - 1,227 / 716 ps
+     - 665 / 394 ps
+   * - uncommon path, corner to stage 0 / corner to SRAM, SS
+     - 787 / 755 ps
+     - 744 / 557 ps
+   * - hold buffers: stage to stage / corner and SRAM
+     - 2,199 / 548
+     - 1,415 / 99
+   * - route stage setup / hold
+     - +26.72 / +13.21 ps
+     - +35.52 / +9.63 ps
+   * - mean core_clk arrival at the repair stage, SS / FF
+     - 694.3 / 395.6 ps
+     - 653.3 / 403.1 ps
+
+S meets the hold-buffer, scan-link and clock-cell targets with room, and
+shortens every kind of uncommon path. It misses R33. Its insertion runs
+through about 466 um of M7 wire and four repeaters with no pads, and
+wire delay does not fall from SS to FF as cell delay does, so its mean
+arrival falls only to 0.617 of its SS value at FF, against 0.568 for
+release 1.2's tree. Against release 1.2's 707.1 and 401.5 ps (the
+sign-off's figures, about 5.4 and 6.0 ps above the repair stage's) S
+stands about 48 ps early at SS and 8 ps late at FF. A root delay of RVT
+pads moves FF by about 0.55 of what it moves SS, so the best it can do
+is about 22 ps off at both corners, and shorter repeater hops move FF by
+0.45 of SS. The sign-off's goals hold the mean arrival within 10 ps at
+both, so S would fail its sign-off, and the release keeps c085bf8's
+clock stage. The choice between R33's arrival and the balanced tree's
+hold margin is a question for the specification.
