@@ -715,7 +715,8 @@ the same outline, pins, pin order and LEF (*Kamsack-ABE release 1.3*). Its
 views (``make top13-handoff``, read by ``make top13-pins``) move the
 core_clk side of the interface, so an integrator who timed against
 release 1.2's views must time again. The figures are from the views of
-the 1.3 layout of commit c085bf8 (``make top13-pins``).
+the 1.3 layout of commit c085bf8, which release commit 7ec7bfe rebuilds
+with the same clock tree and routing (``make top13-pins``).
 
 .. list-table::
    :header-rows: 1
@@ -769,8 +770,11 @@ with the collector. A timer that takes that register's early arrival
 for setup and removes the common path's pessimism then reads the out_*
 paths up to 190 ps tighter than against a corner register, and the
 layout keeps them met against such a register (*Port budgets and their
-reference register*). Power at the sustained workload is 167.78 mW for the
-block (170.98 mW in release 1.2), with the clock network's part at
+reference register*). Since 7ec7bfe the 1.3 models also carry the
+timing arcs from a full adder's carry output to its sum output, which the
+model writer leaves out, so s_axis_tvalid needs 182.5 ps of setup at SS
+(17.1 ps more than the writer gave) and 82.7 ps at FF. Power at the
+sustained workload is 167.78 mW for the block (170.98 mW in release 1.2), with the clock network's part at
 5.63 mW (6.66 mW), both at TT from the release run of c085bf8.
 
 Views

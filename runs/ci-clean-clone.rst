@@ -234,3 +234,19 @@ the 1.3 route gate with its two listed rows::
     route gate: setup failed, listed in signoff/pending as route_setup_top
     route gate: top passed, 2 listed as pending
     47 passed, 0 failed
+
+Per-port budgets (7ec7bfe)
+--------------------------
+
+A clean clone of 7ec7bfe, whose repair stage gives each core_clk port a
+reference register off its own registers' clock branches, ran
+``.ci/run`` with an empty HOME beside the release run of the same commit
+and two trial flows (15 cores shared). All 47 steps passed in 29 min
+41 s, within the 30-minute aim but near it because of the other work;
+top13-flow took 9 min 33 s. The 1.3 route gate now reads setup clean,
+and route_setup_top has left ``signoff/pending``::
+
+    route gate: setup clean
+    route gate: hold clean
+    route gate: top passed, 1 listed as pending
+    47 passed, 0 failed

@@ -328,6 +328,39 @@ the figure.
      - −
      - −
 
+   * - `Release 1.3 core clock trials`_, N and Q
+     - e5087c3 with the trial patch
+     - kamsack_abe_13
+     - clock stage to repair stage: far branches' pads sized for FF, SRAM lead (not kept: setup into tile 7)
+     - +8.62, +2.50 (route)
+     - 0
+     - +13.18, +2.96 (route)
+     - 0
+     - −
+     - functional hold buffers 4,204 and 4,126 (release 4,671)
+
+   * - `Release 1.3 core clock trials`_, S
+     - e5087c3 with the legs patch
+     - kamsack_abe_13
+     - clock stage to repair stage: balanced tree along each leg (not kept: mean arrival 48 ps early at SS)
+     - +35.52 (route)
+     - 0
+     - +9.63 (route)
+     - 0
+     - −
+     - functional and scan-link hold buffers 3,356 and 867; stage hops' uncommon path 665 ps at SS
+
+   * - `CI from a clean clone`_, per-port budgets
+     - 7ec7bfe
+     - all
+     - ``.ci/run``: 47 of 47 steps passed in 29 min 41 s beside the release run; 1.3 route gate setup clean
+     - −
+     - −
+     - −
+     - −
+     - −
+     - −
+
 .. _Tile first synthesis: tile-first-synthesis.rst
 .. _Tile placed and routed: tile-routed.rst
 .. _Top, four core chains: top-four-chains.rst
