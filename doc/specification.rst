@@ -1100,7 +1100,9 @@ own data and a window of 4096 (``tests/cases/power_window``, written by
 ``tests/gen_power_window_cases.py``), the sign-off's power step
 (``make power-window``) gives for release 1.2 the tile 13.27 mW and the
 block 170.98 mW at TT, the same as with no window. A workload that masks
-far more pairs (329 of 512 at the tile) gives 13.19 mW.
+far more pairs (329 of 512 at the tile) gives 13.19 mW. The 1.3 top gives
+167.78 mW with the window, as with none (the layout of release commit
+7ec7bfe in the main checkout).
 
 Targets
 ~~~~~~~
