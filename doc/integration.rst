@@ -775,7 +775,7 @@ timing arcs from a full adder's carry output to its sum output, which the
 model writer leaves out, so s_axis_tvalid needs 182.5 ps of setup at SS
 (17.1 ps more than the writer gave) and 82.7 ps at FF. Power at the
 sustained workload is 167.78 mW for the block (170.98 mW in release 1.2), with the clock network's part at
-5.63 mW (6.66 mW), both at TT from the release run of c085bf8.
+5.63 mW (6.66 mW), both at TT from the release runs of c085bf8 and 7ec7bfe.
 
 Views
 -----

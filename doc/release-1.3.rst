@@ -11,33 +11,32 @@ buffers, so the LEF that the integrator holds does not change.
 Release run
 -----------
 
-The release commit is c085bf8. A clean clone of it, beside the
+The release commit is 7ec7bfe. A clean clone of it, beside the
 specification's locked limits and testbench, ran ``make signoff
 SIGNOFF_FLAGS=--release SIGNOFF="signoff run -j 7"`` from an empty build
-folder, with release 1.3's sign-off after release 1.2's (eleventh run of
-*Make signoff from a clean clone*, 152 minutes). Releases 1.1 and 1.2
-passed again, every level and check, and the 1.3 top gave SIGNOFF PASS
-against the release bars, its level, frozen table, goals and record
-judged::
+folder, with release 1.3's sign-off after release 1.2's (twelfth run of
+*Make signoff from a clean clone*, 182 minutes beside other work).
+Releases 1.1 and 1.2 passed again, every level and check, and the 1.3 top
+gave SIGNOFF PASS against the release bars, its level, frozen table,
+goals and record judged::
 
     signoff-13: kamsack_abe_13: SIGNOFF PASS kamsack_abe_13: 31 passed; not applicable: antenna, rebuilt, faults
 
 Of its project checks, scan shift, four-state, Vt mix, utilization,
-scan-link count, tile clock ports, flat timing, uncommon path and pin
-tables passed. Two failed, both listed in ``signoff/pending``: the views'
-read-back (one port of the SS model, s_axis_tvalid, 14.5 ps from the
-netlist, through a full adder's carry-to-sum arc that the model writer
-leaves out) and the release's own targets (4,671 functional hold buffers
-against release 1.2's 3,955). So release 1.3 is signed off by the
-sign-off command, and it is not clean of the project's own checks. A
-second clean build of c085bf8 (``make top13-handoff``, 18 minutes) gave
-the same sha256 for all 32 files of the 1.3 hand-off set, GDS included,
-and the release run's release 1.2 set equals release 1.2's but for the
-two GDS files, whose headers carry the commit's time.
+scan-link count, tile clock ports, flat timing, the views' read-back,
+uncommon path and pin tables passed. One failed, the release's own
+targets, on 4,671 functional hold buffers against release 1.2's 3,955,
+and it stands in ``signoff/pending`` after three attempts (see below). So
+release 1.3 is signed off by the sign-off command, and it is not clean
+of the project's own checks. A second clean build of 7ec7bfe (``make
+top13-handoff``) gave the same sha256 for all 32 files of the 1.3
+hand-off set, GDS included.
 
-The release run of b63a864 before it failed the sign-off's port skew by
-1.0 ps and flat timing by 0.14 ps (tenth run); the two changes after it
-are in *The change* below.
+The release run of c085bf8 before it (eleventh run) gave the same
+sign-off figures on the same clock tree and routing, but its views' SS
+model read s_axis_tvalid's setup 14.5 ps from the netlist and its route
+gate, in CI, read −25.7 ps on tile 5's scan_out paths. The two changes
+after it are at the end of *The change*.
 
 The change
 ----------
@@ -67,6 +66,18 @@ paths met whichever register the budgets count from. Flat timing of the
 1.3 top counts the port budgets from a top register, as the sign-off
 does; under the mode constraints the flat netlist's helper picked a tile
 register.
+After the eleventh run the repair stage gives each core_clk port a
+reference register of its own for the recovery, the register nearest the
+mean whose clock path shares with the port's own registers only what
+every core_clk register shares, so that the recovery keeps what every
+timer's pick needs. The route gate then reads setup clean, and flat
+timing with a top register rose from +9.43 to +16.15 ps. The 1.3 views
+stage adds to the model's setup and hold tables what the timing arcs from
+an output pin (a full adder's carry into its sum) take from each input,
+since the model writer leaves them out: 4.50 and 17.10 ps of setup on
+s_axis_tvalid at SS (rise and fall). The read-back then passes at all
+three corners.
+
 The specification's release 1.3 section gives the structure, the
 uncommon clock path of each kind of path before and after, the hold
 margins by cause, the R20 gap's cause and the targets. Review findings
@@ -89,9 +100,9 @@ Releases 1.2 and 1.3
    * - core_clk insertion, views (min to max)
      - 592 to 802 ps SS, 331 to 445 ps FF
      - 528 to 821 ps SS, 316 to 472 ps FF
-   * - own leakage SS / TT (``make top13-leakage``)
+   * - own leakage SS / TT (``make top13-targets``)
      - 679.2 / 94.5 uW
-     - 245.3 / 28.1 uW
+     - 246.5 / 28.2 uW
    * - functional hold buffers
      - 3,955
      - 4,671 (target missed)
@@ -108,7 +119,8 @@ Releases 1.2 and 1.3
      - 23.5%
      - 20.8%
 
-Sign-off figures of the 1.3 top in the release run of c085bf8, against
+Sign-off figures of the 1.3 top in the release run of 7ec7bfe, the same as
+in that of c085bf8, against
 release 1.2's: setup at SS +27.03 ps (+17.29) in functional mode and
 +475.29 ps (+475.29) in shift; hold at FF +7.69 ps (+3.62) in both; mean
 core_clk arrival at the registers 699.7 ps at SS and 401.6 ps at FF
@@ -118,28 +130,32 @@ its clock network 5.63 mW (6.66); 167.79 mW with a window of 4096 on the
 first 1.3 layout (make power-window); top's own leakage at TT 28.5 uW
 (96.4); static IR drop 1.44% (1.49%); mutants 29 of 30 and 20 of 20,
 coverage 99.2 and 97.5%. Flat timing with the port budgets counted from
-a top register: functional setup +9.43 ps at SS and hold +7.68 ps at FF
+a top register: functional setup +16.15 ps at SS and hold +7.68 ps at FF
 (release 1.2 by the same method +15.52 and +3.67 ps; by the helper on
 the flat netlist, release 1.2's own reading, +4.39 and +3.67 ps against
-1.3's −1.14 and +7.63 ps). The uncommon clock path of each kind is in
+1.3's −1.14 and +7.63 ps). With a window of 4096 the block draws
+167.78 mW, as with none. The uncommon clock path of each kind is in
 the specification's release 1.3 section.
 
 Open rows
 ---------
 
-``signoff/pending`` lists route_setup_top (the 1.3 top's routed-flow
-gate, a CI step, reads the paths from tile 5 to scan_out[41] to
-scan_out[47] at up to −25.7 ps against the corner register that its
-helper picks, since the recovery counted their budget from a node 5
-register), hold_buffers_top13 (the functional hold
-buffers rose, since the stage hops' uncommon clock path grew),
-handoff_check_top13 (the SS model's s_axis_tvalid setup 14.5 ps from the
-netlist's, through an arc that the model writer leaves out), pins_top13
-(the pin windows moved by more than 10 ps) and flat_timing_top13 (flat
-setup 6.09 ps below release 1.2's by the same method), beside the rows of
-release 1.2. The port skew row is closed by the trim, and the leakage
-row of release 1.2 by this release's figure. *Kamsack-ABE integration
-notes* give the 1.3 views' pin timing.
+``signoff/pending`` lists, beside the rows of release 1.2,
+hold_buffers_top13, pins_top13 and flat_timing_top13. The functional
+hold buffers rose from 3,955 to 4,671, mostly on the stage hops (stage 6
+to stage 7 alone took 571, since stage 7 comes 18.4 ps after stage 6 at
+FF). Three attempts were built and routed: release 1.3's structure,
+trials that sized the far branches' pads for FF and gave the SRAMs
+release 1.2's lead (4,126 at best, with the route stage's setup into
+tile 7 at +2.50 ps), and the balanced tree along each leg (3,356, but the
+mean core_clk arrival 48 ps before release 1.2's at SS, which the
+sign-off's goals hold within 10 ps at both corners). The pin windows
+moved by more than 10 ps, and by release 1.2's own reading of flat timing
+1.3 stands 5.5 ps below it. The port skew row is closed by the trim, the
+leakage row of release 1.2 by this release's figure, and the rows of the
+route gate's setup and the views' read-back by the changes after the
+eleventh run. *Kamsack-ABE integration notes* give the 1.3 views' pin
+timing.
 
 Rebuilding
 ----------

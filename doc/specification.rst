@@ -1026,15 +1026,20 @@ flat-timing-top-reference`` gives the new one for release 1.2's top.
      - −1.14 / +7.63 (scan_in[63] into tile 7)
    * - reference among the top's registers
      - +15.52 / +3.67 (scan_in[67] into stage 0; s_axis_tdata[89])
-     - +9.43 / +7.68 (tile 5 to scan_out[46]; s_axis_tdata[175])
+     - +16.15 / +7.68 (inside each tile; s_axis_tdata[175])
 
 The release 1.2 figures of the second row come from its sign-off run of
-its layout in the main checkout, the release 1.3 figures from the
-sign-off of commit c085bf8's layout (``--only slack,clocks,electrical``).
-By either reading, 1.3's flat setup is 5.5 to 6.1 ps below release 1.2's
-and its flat hold 4.0 ps above. The worst 1.3 setup path runs from a
-tile 5 register through the top's scan-out buffers to scan_out[46],
-against a stage 5 reference, so it shares only the trunk's first hop.
+its layout in the main checkout, the release 1.3 figures from the release
+run of 7ec7bfe. On c085bf8's layout the second reading was +9.43 ps, on
+a path from a tile 5 register through the top's scan-out buffers to
+scan_out[46], which the recovery had set to RVT against a node 5
+reference. With each port's own reference (above) the recovery kept those
+cells, and the worst setup path of the flat netlist is now the tile's own
+(u_softcap.u_exp.base_y[1] to lookup_square[10]), so by the top-register
+reading 1.3's flat timing is no worse than release 1.2's, and its hold is
+4.0 ps better. The helper's reading still puts 1.3 5.5 ps below release
+1.2, on scan_in[63] into tile 7 against a tile 5 register 27 ps after
+the sign-off's reference (``signoff/pending``, flat_timing_top13).
 
 Hand-off model of s_axis_tvalid
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -361,6 +361,17 @@ the figure.
      - −
      - −
 
+   * - `Make signoff from a clean clone`_, twelfth run
+     - 7ec7bfe
+     - kamsack_abe_13
+     - release run: 1.1, 1.2 and the 1.3 top SIGNOFF PASS (31 passed); project checks: all pass but the hold-buffer target, listed
+     - +27.03
+     - 0
+     - +7.69 (FF)
+     - 0
+     - 526, listed (notch)
+     - 36,085 placed; views' read-back passes; flat timing +16.15 setup, +7.68 hold (top register reference)
+
 .. _Tile first synthesis: tile-first-synthesis.rst
 .. _Tile placed and routed: tile-routed.rst
 .. _Top, four core chains: top-four-chains.rst

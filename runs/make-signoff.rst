@@ -842,3 +842,99 @@ SS views 9d15adf5 and fd7c4f72). The release run's release 1.2 set equals
 the main checkout's release 1.2 set in 30 of 32 files; the two GDS files
 differ in their headers, which carry the commit's time, and the tile's SS
 view keeps release 1.2's checksum (9d15adf5).
+
+Twelfth run, release 1.3
+------------------------
+
+A clean clone of 7ec7bfe, beside the specification's locked limits and
+testbench, ran ``make signoff SIGNOFF_FLAGS=--release SIGNOFF="signoff
+run -j 7"`` from an empty build folder. It took 182 minutes on that one
+commit, beside a CI run, a second clean build, five clock-stage trials
+and a power run on the same 15 cores (the eleventh run took 152 minutes
+beside less), and ended::
+
+    signoff-base: kab_tile: SIGNOFF PASS kab_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    signoff-base: kamsack_abe: SIGNOFF PASS kamsack_abe: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    signoff-base: scan-tile: pass
+    signoff-base: scan-top: pass
+    signoff-base: xcheck-tile: pass
+    signoff-base: xcheck-top: pass
+    signoff-base: vt-mix-tile: pass
+    signoff-base: vt-mix-top: pass
+    signoff-base: utilization-tile: pass
+    signoff-base: utilization-top: pass
+    signoff-base: tile-clock-ports: pass
+    signoff-base: flat-timing: pass
+    signoff-base: handoff-check: pass
+    signoff-eco: kab_tile_eco: SIGNOFF PASS kab_tile_eco: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+    signoff-eco: kamsack_abe_eco: SIGNOFF PASS kamsack_abe_eco: 31 passed; not applicable: antenna, rebuilt, faults
+    signoff-eco: eco-scan-tile: pass
+    signoff-eco: eco-scan-top: pass
+    signoff-eco: eco-xcheck-tile: pass
+    signoff-eco: eco-xcheck-top: pass
+    signoff-eco: eco-vt-mix-tile: pass
+    signoff-eco: eco-vt-mix-top: pass
+    signoff-eco: eco-utilization-tile: pass
+    signoff-eco: eco-utilization-top: pass
+    signoff-eco: eco-scan-links: pass
+    signoff-eco: eco-tile-clock-ports: pass
+    signoff-eco: eco-flat-timing: pass
+    signoff-eco: eco-handoff-check: pass
+    signoff-13: kamsack_abe_13: SIGNOFF PASS kamsack_abe_13: 31 passed; not applicable: antenna, rebuilt, faults
+    signoff-13: top13-scan-shift: pass
+    signoff-13: top13-xcheck: pass
+    signoff-13: top13-vt-mix: pass
+    signoff-13: top13-utilization: pass
+    signoff-13: top13-scan-links: pass
+    signoff-13: top13-tile-clock-ports: pass
+    signoff-13: top13-flat-timing: pass
+    signoff-13: top13-handoff-check: pass
+    signoff-13: top13-targets: FAIL
+    signoff-13: top13-uncommon: pass
+    signoff-13: top13-pins: pass
+    signoff: not signed off: 1.3 
+
+Against the eleventh run, the repair stage now gives each core_clk port
+its own reference register for the leakage recovery (specification,
+*Port budgets and their reference register*), and the 1.3 views stage
+adds to the model's constraints what the arcs from output pins take
+(*Hand-off model of s_axis_tvalid*). The clock tree and the routing are
+c085bf8's, and the sign-off's figures of the 1.3 top are the same to the
+last digit: setup at SS +27.03 ps (functional) and +475.29 ps (shift),
+hold at FF +7.69 ps, mean core_clk arrival 699.7 ps at SS and 401.6 ps
+at FF, port skew 37.6 ps, power at the workload 167.78 mW with 5.63 mW in
+the clock network, the top's own leakage 28.6 uW at TT, static drop
+1.44%, 36,085 cells placed.
+
+The read-back of the views now passes, the top's models at all three
+corners included::
+
+    PASS  kamsack_abe func SS worst setup +19.92 ps, sign-off +27.03 ps (within 10 ps)
+    PASS  kamsack_abe model SS: 940 port slacks of the model within 10 ps of the netlist's, 0 apart, 0 timed on one side only
+    PASS  kamsack_abe model TT: 940 port slacks of the model within 10 ps of the netlist's, 0 apart, 0 timed on one side only
+    PASS  kamsack_abe model FF: 940 port slacks of the model within 10 ps of the netlist's, 0 apart, 0 timed on one side only
+    handoff check: 0 failed, 0 not compared
+
+Flat timing with the port budgets counted from a top register passed at
++16.15 ps setup at SS, now on a path inside each tile
+(u_softcap.u_exp.base_y[1] to lookup_square[10]), and +7.68 ps hold at
+FF (eleventh run +9.43 ps, on tile 5 to scan_out[46]; release 1.2 by the
+same method +15.52 ps). With the helper on the flat netlist, release 1.2's
+own reading (``make top13-flat-timing-helper`` in the same clone), 1.3
+still reads −1.14 ps on scan_in[63] into tile 7 against a tile 5
+reference. The one project check that failed is the release's own
+targets::
+
+    PASS  own leakage 246.5 uW at SS (28.2 at TT), at most 662.7
+    PASS  clock buffers 1111 against release 1.2's 1349
+    FAIL  hold buffers, other: 4671 against release 1.2's 3955
+    PASS  hold buffers on scan links: 957 against release 1.2's 1074
+
+Three attempts at that target are recorded in *Release 1.3 core clock
+trials*, and the miss stands in ``signoff/pending`` as
+hold_buffers_top13. A second clean clone of 7ec7bfe built ``make
+top13-handoff`` alone, beside the release run; its 1.3 manifest equals
+the release run's in all 32 files, the GDS included (``kab_tile.gds``
+5c8b657c, ``kamsack_abe.gds`` bf2a1ccf, SS views 9d15adf5 and 76c7a483).
+The GDS headers carry the commit's time, so both GDS files differ from
+c085bf8's, while the tile's views keep their checksums.
