@@ -114,7 +114,7 @@ Releases 1.2 and 1.3
      - 36,107
    * - Vt mix RVT / LVT / SLVT
      - 96.0 / 0.2 / 3.8%
-     - 96.1 / 3.0 / 0.9%
+     - 96.1 / 3.0 / 1.0% (7ec7bfe; 0.9% SLVT on c085bf8)
    * - utilization
      - 23.5%
      - 20.8%
