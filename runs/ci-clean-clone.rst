@@ -250,3 +250,8 @@ and route_setup_top has left ``signoff/pending``::
     route gate: hold clean
     route gate: top passed, 1 listed as pending
     47 passed, 0 failed
+
+A clean clone of 6d5d6b4 (the release commit 7ec7bfe with its records
+and the hold-buffer report) then ran ``.ci/run`` alone with an empty
+HOME: all 47 steps passed in 16 min 55 s, the 1.3 route gate with setup
+clean.

@@ -372,6 +372,17 @@ the figure.
      - 526, listed (notch)
      - 36,085 placed; views' read-back passes; flat timing +16.15 setup, +7.68 hold (top register reference)
 
+   * - `CI from a clean clone`_, release records
+     - 6d5d6b4
+     - all
+     - ``.ci/run``: 47 of 47 steps passed in 16 min 55 s, alone
+     - −
+     - −
+     - −
+     - −
+     - −
+     - −
+
 .. _Tile first synthesis: tile-first-synthesis.rst
 .. _Tile placed and routed: tile-routed.rst
 .. _Top, four core chains: top-four-chains.rst
