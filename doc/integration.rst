@@ -431,12 +431,10 @@ Stream order
 
 Every legal stream runs to its end, but only the order given in the
 interface's sustained workload keeps the tiles busy at two Q groups a pass.
-A sender that cannot follow it should send more groups a pass. The block
-holds ``s_axis_tready`` low while a legal packet waits for its buffer and
-for at most one cycle while it discards after an error. The one exception
-is a CONFIG that ends a discard while the stream FIFO is full, which waits
-with ``s_axis_tready`` low until the core side has read the entries ahead
-of it.
+A sender that cannot follow it should send more groups a pass. When
+``s_axis_tready`` is low while a packet waits for its buffer, or while the
+block discards after an error, is given in *Kamsack-ABE interface*, under
+Jobs and the legal packet order and under Errors.
 
 Sliding window
 --------------

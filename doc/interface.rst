@@ -46,6 +46,10 @@ port               dir    width  clock       function
 ``scan_out``       out    71                 chain outputs
 =================  =====  =====  ==========  ===========================================
 
+Either clock may run slower than rated, at any ratio. The reset lengths
+then count cycles of each clock, and the reset timing figures are those of
+the rated clocks.
+
 A transfer on either interface happens on a rising clock edge where valid
 and ready are both high. ``s_axis_tdata`` bit 0 is the least significant
 bit, and a BF16 or FP32 field is packed with its sign at the highest bit.
@@ -150,7 +154,11 @@ of the buffers. A job's packets are legal when
 Rules 3 and 4 are what the two K/V halves and the two Q/dO buffers can
 hold, so every legal stream runs to its end without deadlock. A legal
 packet that finds its buffer still in use waits for it, and
-``s_axis_tready`` is then low once the stream FIFO is full.
+``s_axis_tready`` is then low once the stream FIFO is full. Chunks take the
+two K/V halves and groups the two Q/dO buffers in turn, counted across
+jobs, and after an abort the next one takes the first after those still in
+use. The feeder holds two jobs, so a CONFIG waits until the job two before
+it has sent its last key to the tiles or been aborted.
 
 The order below sustains one pair per core cycle with two or more groups a
 pass, and the testbench's sustained workload uses it::
@@ -202,14 +210,20 @@ Each of the following aborts the job that the stream is in:
   positive normal FP32 number below 4096 (2^12), or a ``scale`` with exponent field 255;
 * TLAST before the packet's last beat (early), or not on its last beat
   (late or missing);
-* a KV_CHUNK or Q_GROUP with no job open (before any CONFIG, after an abort,
-  or after all of the job's packets);
+* a KV_CHUNK or Q_GROUP beyond the job's ``kv_blocks`` × 8 chunks or
+  ``kv_blocks`` × ``groups`` groups, or with no job open (before any CONFIG,
+  after an abort, or after all of the job's packets);
 * a chunk whose block or chunk index is not the next expected;
 * a packet that breaks rules 3 or 4 of the legal order;
 * a CONFIG before the open job's last packet (the CONFIG then starts the
   next job).
 
-On an abort the block sets ``out_error``, discards every later beat until a
+An error with no job open aborts no job, but sets ``out_error`` and starts a
+discard in the same way.
+
+On an abort the block sets ``out_error`` when the core side reads the
+abort, after the entries ahead of it in the stream FIFO, and so before any
+pair of a later job is offered. It discards every later beat until a
 beat that is a complete CONFIG packet (type 1 with the signature and TLAST
 high), and discards the aborted job's buffered K/V blocks and Q groups and
 any of its keys not yet issued to the tiles. Keys already in the tiles
@@ -225,9 +239,13 @@ in which the abort is passed on to the core side. The abort marker follows
 the aborted job's beats through the stream FIFO. If the FIFO is full when
 the error is found, because legal beats ahead of the marker wait for their
 buffer, the marker waits for a free entry. Discarded beats are still taken
-meanwhile, and only a CONFIG that ends the discard waits behind the marker,
-with ``s_axis_tready`` low, until the core side has read the entries ahead of
-it.
+meanwhile, and only a CONFIG that ends the discard waits behind the marker:
+it is taken, at most one more beat is taken after it, and ``s_axis_tready``
+then stays low until the core side has read the entries ahead of it. An
+error in the packet that directly follows a job's last packet is found only
+once that last packet's final beat has entered the stream FIFO, so until
+then ``s_axis_tready`` stays low as for a legal packet that waits for its
+buffer.
 
 Resets
 ------
