@@ -304,15 +304,38 @@ Routed-flow gate
 ----------------
 
 CI holds each routed level to the requirements' list of faults with
-``make tile-route-gate`` and ``make top-route-gate``.
+``make tile-route-gate`` and ``make top-route-gate``, and the routed levels
+of the later releases with ``eco-tile-route-gate``, ``eco-top-route-gate``
+(release 1.2) and ``top13-route-gate`` (release 1.3), all against the same
+rows.
 ``flow/common/route_report.tcl`` reads the routed database in the router,
 with the constraints and extracted wires, and writes one line for each item
-of every class. ``flow/check_routed.py`` then fails on any class that is
-not clean, unless ``signoff/pending`` lists its key ``route_CLASS_LEVEL``
-(``LEVEL`` is ``tile`` or ``top``). A report that is missing, empty, lacks
-a class or holds a line it cannot parse fails whatever the pending list
-says. ``make gate-selftest`` runs the check on seven bad reports in
-``tests/cases/gate`` and passes only if each fails.
+of every class. The router's markers are counted by type and by place:
+at notch pins (a port's pin clear of the die's bounding box, which on the
+top puts it on an inner edge of the notch), at other port pins, or away
+from the pins. ``flow/check_routed.py`` then fails on any class that is
+not clean, unless ``signoff/pending`` has a row ``route_CLASS_LEVEL``
+(``LEVEL`` is ``tile`` or ``top``) whose reason begins with the figures it
+covers, and every failing item stays within them. A figure is a value and
+an item of the class, or for the router a count, a marker type and a
+place, as in::
+
+    route_drc_top    covers 263 Lef58SpacingEndOfLine at notch pins and 263 Short at notch pins; ...
+    route_hold_top   covers -0.004 fast_slack_ns and -0.010 fast_tns_ns; ...
+
+A count of faults or markers may not rise above its figure, and a slack or
+TNS may not fall below it. A failing item with no figure, a row with no
+figures, and a report whose marker lines do not add up to its total fail
+the gate. A report that is missing, empty, lacks a class or holds a line
+it cannot parse fails whatever the pending list says.
+
+``make gate-selftest`` runs the check on the cases in
+``tests/cases/gate``. It must fail on twelve of them: eight bad reports,
+the top's report with the markers that ``signoff/pending`` lists and one
+more, a setup miss beyond its row's figure, a row with no figures and a
+row whose figure names no marker type and place. It must pass on three
+whose rows cover their faults exactly, one of them the top's report held
+to ``signoff/pending``.
 
 .. list-table::
    :header-rows: 1
@@ -330,7 +353,7 @@ says. ``make gate-selftest`` runs the check on seven bad reports in
    * - ``route_unrouted``
      - a net of two or more pins has no wire or misses a pin
    * - ``route_drc``
-     - the router's report holds a marker
+     - the router's report holds a marker, counted by type and place
    * - ``route_parasitics``
      - extraction is refused
    * - ``route_setup``, ``route_hold``

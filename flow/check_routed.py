@@ -10,9 +10,10 @@ CORNERS = ("slow", "fast")
 
 # Each class of items, its keys, and what a key counts. A "fault" key must be
 # zero, a "done" key must be 1, a "slack" key must not be negative, and a
-# "count" key only says how much was looked at. A class fails as a whole,
-# and a row of signoff/pending whose key is route_CLASS_LEVEL lets it fail.
-# Where extraction was refused, the slack comes from placement estimates.
+# "count" key only says how much was looked at. A row of signoff/pending
+# whose key is route_CLASS_LEVEL lets the class fail only within the figures
+# that the row states (see read_figures). Where extraction was refused, the
+# slack comes from placement estimates.
 CLASSES = {
     "sdc": {"warnings": "fault"},
     "unconstrained": {
@@ -44,6 +45,18 @@ REQUIRED = {
 }
 
 NUMBER = re.compile(r"^-?\d+(\.\d+)?$")
+
+# The router's markers come as detail lines "COUNT TYPE PLACE", one for
+# each type and place, and must add up to the class's total.
+PLACES = ("at notch pins", "at port pins", "away from the pins")
+MARKER = re.compile(r"^(\d+) (\S.*?) (" + "|".join(PLACES) + r")$")
+
+# A row's figures lead its reason: "covers FIGURE, FIGURE and FIGURE;"
+# where a figure is "VALUE NAME", NAME being a key of the row's class or,
+# for the router's markers, "TYPE PLACE" as in the report.
+COVERS = re.compile(r"^covers (.+?);")
+FIGURE_SEPARATOR = re.compile(r",\s*(?:and\s+)?|\s+and\s+(?=-?\d)")
+FIGURE = re.compile(r"^(-?\d+(?:\.\d+)?) (\S.*)$")
 
 
 class Unreadable(Exception):
@@ -95,17 +108,68 @@ def read_report(path, design):
     return items, details
 
 
+def read_markers(details, items, path):
+    """The router's markers as {"TYPE PLACE": count}, checked against the total."""
+    markers = {}
+    for text in details.get("drc", []):
+        match = MARKER.match(text)
+        if not match:
+            raise Unreadable(f"{path}: cannot read the marker line 'detail drc {text}'")
+        count, kind, place = match.groups()
+        name = f"{kind} {place}"
+        if name in markers:
+            raise Unreadable(f"{path}: markers '{name}' given twice")
+        markers[name] = int(count)
+    total = items.get(("drc", "violations"))
+    if total is not None and sum(markers.values()) != total:
+        raise Unreadable(f"{path}: the marker lines add up to {sum(markers.values())}, not to drc violations {total}")
+    return markers
+
+
 def read_pending(path):
-    """The keys of signoff/pending, one row each, with # for comments."""
+    """The rows of signoff/pending as (key, reason), with # for comments."""
     try:
         lines = open(path).read().splitlines()
     except OSError as error:
         raise Unreadable(f"{path}: {error.strerror}")
-    keys = []
+    rows = []
     for line in lines:
         if line.strip() and not line.lstrip().startswith("#"):
-            keys.append(line.split()[0])
-    return keys
+            fields = line.split(None, 1)
+            rows.append((fields[0], fields[1].strip() if len(fields) > 1 else ""))
+    return rows
+
+
+def read_figures(name, row, reason, path):
+    """The figures that a route row covers, as {NAME: value}, or None if it states none."""
+    match = COVERS.match(reason)
+    if not match:
+        return None
+    figures = {}
+    for text in FIGURE_SEPARATOR.split(match.group(1)):
+        figure = FIGURE.match(text.strip())
+        if not figure:
+            raise Unreadable(f"{path}: row {row}: cannot read the figure '{text.strip()}'")
+        value, item = figure.groups()
+        if name == "drc" and item != "violations":
+            marker = MARKER.match(f"0 {item}")
+            if not marker or "." in value or value.startswith("-"):
+                raise Unreadable(f"{path}: row {row}: '{text.strip()}' is not a count of markers of a type and place")
+        elif item not in CLASSES[name] or CLASSES[name][item] == "count":
+            raise Unreadable(f"{path}: row {row}: '{item}' is not an item of the class {name}")
+        if item in figures:
+            raise Unreadable(f"{path}: row {row}: '{item}' given twice")
+        figures[item] = float(value) if "." in value else int(value)
+    return figures
+
+
+def beyond(kind, value, figure):
+    """Whether a failing item goes beyond the figure that a row covers."""
+    if kind == "slack":
+        return value < figure
+    if kind == "done":
+        return value != figure
+    return value > figure
 
 
 def judge(items):
@@ -118,6 +182,13 @@ def judge(items):
     return failures
 
 
+def print_failures(name, failures, details):
+    for text in failures.get(name, []):
+        print(f"    {text}")
+    for text in details.get(name, []):
+        print(f"    {text}")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--report", required=True)
@@ -127,6 +198,7 @@ def main():
 
     try:
         items, details = read_report(args.report, DESIGNS[args.level])
+        markers = read_markers(details, items, args.report)
         pending = read_pending(args.pending)
     except Unreadable as error:
         print(f"route gate: could not read {error}")
@@ -138,10 +210,10 @@ def main():
     wanted = [(name, key) for name, keys in CLASSES.items() for key in keys]
     missing = [f"{name} {key}" for name, key in wanted if (name, key) not in items]
     if missing:
-        problems.append(f"no item {', '.join(missing)}")
+        problems.append(f"{args.report}: no item {', '.join(missing)}")
     unread = [(name, key) for (name, key), test in REQUIRED.items()
               if test and (name, key) in items and not test(items[(name, key)])]
-    problems.extend(f"{name} {key} is {items[(name, key)]}" for name, key in unread)
+    problems.extend(f"{args.report}: {name} {key} is {items[(name, key)]}" for name, key in unread)
 
     failures = judge(items)
     failed = 0
@@ -151,27 +223,69 @@ def main():
         key = f"route_{name}_{args.level}"
         if estimated and name in ("setup", "hold"):
             print(f"route gate: {name} slack below is on placement estimates, since extraction was refused")
-        rows = [row for row in pending if fnmatch.fnmatchcase(key, row)]
+        rows = [(row, reason) for row, reason in pending if fnmatch.fnmatchcase(key, row)]
         if any((name, item) not in items for item in keys):
             print(f"route gate: {name} not measured")
-        elif name not in failures:
+            continue
+        if name not in failures:
             print(f"route gate: {name} clean")
-            for row in rows:
+            for row, _ in rows:
                 print(f"route gate: note: nothing fails under the row {row} of {args.pending}")
             continue
-        elif rows:
-            listed.append(key)
-            print(f"route gate: {name} failed, listed in {args.pending} as {rows[0]}")
-        else:
+        if not rows:
             failed += 1
             print(f"route gate: {name} failed; a row {key} in {args.pending} would list it")
-        for text in failures.get(name, []):
-            print(f"    {text}")
-        for text in details.get(name, []):
-            print(f"    {text}")
+            print_failures(name, failures, details)
+            continue
+
+        # The row covers the class only up to its figures. Each failing
+        # item, and for the router each type and place of marker, needs a
+        # figure that it stays within.
+        row, reason = rows[0]
+        try:
+            figures = read_figures(name, row, reason, args.pending)
+        except Unreadable as error:
+            problems.append(str(error))
+            print_failures(name, failures, details)
+            continue
+        if figures is None:
+            failed += 1
+            print(f"route gate: {name} failed; the row {row} of {args.pending} states no figure "
+                  f"('covers VALUE NAME, ...;'), so it lists nothing")
+            print_failures(name, failures, details)
+            continue
+        measured = {item: (CLASSES[name][item], items[(name, item)]) for item in keys
+                    if (name, item) in items and CLASSES[name][item] != "count"}
+        if name == "drc":
+            measured.pop("violations")
+            if "violations" in figures:
+                measured["violations"] = ("fault", items[("drc", "violations")])
+            measured.update({marker: ("fault", count) for marker, count in markers.items()})
+        over = []
+        for item, (kind, value) in measured.items():
+            failing = kind == "fault" and value != 0 or kind == "done" and value != 1 or kind == "slack" and value < 0
+            if not failing:
+                continue
+            if item not in figures:
+                over.append(f"{value} {item}, which the row does not cover")
+            elif beyond(kind, value, figures[item]):
+                over.append(f"{value} {item}, beyond the row's {figures[item]}")
+        for item, figure in figures.items():
+            value = measured.get(item, (None, 0))[1]
+            if value != figure:
+                print(f"route gate: note: the row {row} covers {figure} {item}, and {value} was measured")
+        if over:
+            failed += 1
+            print(f"route gate: {name} failed beyond the row {row} of {args.pending}:")
+            for text in over:
+                print(f"    {text}")
+        else:
+            listed.append(key)
+            print(f"route gate: {name} failed within the row {row} of {args.pending}")
+        print_failures(name, failures, details)
 
     if problems:
-        print(f"route gate: could not read {args.report}: {'; '.join(problems)}")
+        print(f"route gate: could not read {'; '.join(problems)}")
         return 1
     if failed:
         print(f"route gate: {failed} failed")

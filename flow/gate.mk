@@ -29,16 +29,22 @@ top-route-gate:
 
 # The check must fail on each bad report, and on one that it cannot read.
 # A case counts only if the check printed its own verdict line, so that a
-# crash is not taken for a caught fault. The last case lists its fault in a
-# pending file and must pass.
+# crash is not taken for a caught fault. The cases that list their faults in
+# a pending file must pass, and fail once the report goes beyond the row's
+# figures or the row states none. The top's cases are held to the project's
+# own signoff/pending.
 ROUTE_GATE_SELFTEST := $(ROUTE_GATE)/selftest
-route_gate_check = python3 flow/check_routed.py --report $(2) --pending $(3) --level tile \
+route_gate_check = python3 flow/check_routed.py --report $(2) --pending $(3) --level $(or $(4),tile) \
 	> $(ROUTE_GATE_SELFTEST)/$(1).log 2>&1
-route_gate_fails = if $(call route_gate_check,$(1),$(2),$(ROUTE_GATE_CASES)/pending_unrelated); then \
+route_gate_fails = if $(call route_gate_check,$(1),$(2),$(or $(4),$(ROUTE_GATE_CASES)/pending_unrelated),$(5)); then \
 		echo "gate-selftest: $(1) passed a bad report"; exit 1; \
 	elif ! grep -q -E '$(3)' $(ROUTE_GATE_SELFTEST)/$(1).log; then \
 		echo "gate-selftest: $(1) stopped without its verdict, see $(ROUTE_GATE_SELFTEST)/$(1).log"; exit 1; \
 	else echo "gate-selftest: $(1) failed as it should"; fi
+route_gate_passes = if $(call route_gate_check,$(1),$(2),$(3),$(4)) \
+		&& grep -q '^route gate: $(4) passed, 1 listed as pending$$' $(ROUTE_GATE_SELFTEST)/$(1).log; then \
+		echo "gate-selftest: $(1) passed with its row"; \
+	else echo "gate-selftest: $(1) failed with its row, see $(ROUTE_GATE_SELFTEST)/$(1).log"; exit 1; fi
 ROUTE_GATE_FAILED := ^route gate: [1-9][0-9]* failed$$
 ROUTE_GATE_UNREAD := ^route gate: could not read
 
@@ -52,10 +58,14 @@ gate-selftest:
 	@$(call route_gate_fails,unparsed,$(ROUTE_GATE_CASES)/unparsed.txt,$(ROUTE_GATE_UNREAD))
 	@$(call route_gate_fails,empty,$(ROUTE_GATE_SELFTEST)/empty.txt,$(ROUTE_GATE_UNREAD))
 	@$(call route_gate_fails,absent,$(ROUTE_GATE_SELFTEST)/absent.txt,$(ROUTE_GATE_UNREAD))
-	@if $(call route_gate_check,listed,$(ROUTE_GATE_CASES)/drc.txt,$(ROUTE_GATE_CASES)/pending_drc) \
-		&& grep -q '^route gate: tile passed, 1 listed as pending$$' $(ROUTE_GATE_SELFTEST)/listed.log; then \
-		echo "gate-selftest: listed passed with its row"; \
-	else echo "gate-selftest: listed failed with its row, see $(ROUTE_GATE_SELFTEST)/listed.log"; exit 1; fi
+	@$(call route_gate_fails,unsummed,$(ROUTE_GATE_CASES)/drc_unsummed.txt,$(ROUTE_GATE_UNREAD))
+	@$(call route_gate_fails,no-figure,$(ROUTE_GATE_CASES)/drc.txt,$(ROUTE_GATE_FAILED),$(ROUTE_GATE_CASES)/pending_no_figure)
+	@$(call route_gate_fails,bad-figure,$(ROUTE_GATE_CASES)/drc.txt,$(ROUTE_GATE_UNREAD),$(ROUTE_GATE_CASES)/pending_bad_figure)
+	@$(call route_gate_fails,setup-beyond,$(ROUTE_GATE_CASES)/setup.txt,$(ROUTE_GATE_FAILED),$(ROUTE_GATE_CASES)/pending_setup_beyond)
+	@$(call route_gate_fails,notch-extra,$(ROUTE_GATE_CASES)/top_notch_extra.txt,$(ROUTE_GATE_FAILED),$(ROUTE_GATE_PENDING),top)
+	@$(call route_gate_passes,listed,$(ROUTE_GATE_CASES)/drc.txt,$(ROUTE_GATE_CASES)/pending_drc,tile)
+	@$(call route_gate_passes,setup-listed,$(ROUTE_GATE_CASES)/setup.txt,$(ROUTE_GATE_CASES)/pending_setup,tile)
+	@$(call route_gate_passes,notch,$(ROUTE_GATE_CASES)/top_notch.txt,$(ROUTE_GATE_PENDING),top)
 
 # The gate on two copies of the routed tile, each with one segment taken out
 # of one signal net's wire. In the first the net's pins fall into two groups,

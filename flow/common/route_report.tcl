@@ -363,20 +363,62 @@ item unrouted no_wire $no_wire
 item unrouted pins_not_reached $not_reached
 
 # router DRC
-# The router writes three lines a violation, starting with its type.
+# The router writes three lines a marker: its type, the objects and the
+# box. Each marker is counted by type and by place, so that a pending row
+# can name the markers it lists. A marker is at notch pins where it touches
+# a port's pin that lies clear of the die's bounding box, which on the top's
+# outline puts the pin on an inner edge of the notch, and at port pins where
+# it touches any other port's pin on its layer.
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set port_pins {}
+foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            set inner [expr {[$box xMin] > [$die xMin] && [$box yMin] > [$die yMin]
+                             && [$box xMax] < [$die xMax] && [$box yMax] < [$die yMax]}]
+            lappend port_pins [list [[$box getTechLayer] getName] [bounds $box] $inner]
+        }
+    }
+}
+
+proc marker_place {layer box} {
+    set place "away from the pins"
+    foreach pin $::port_pins {
+        lassign $pin pin_layer pin_box inner
+        if {$pin_layer ne $layer || ![box_touches $box $pin_box]} continue
+        if {$inner} { return "at notch pins" }
+        set place "at port pins"
+    }
+    return $place
+}
+
 set drc_file [open $::env(FLOW_DRC)]
 set violations 0
-set kinds {}
+set markers {}
+set kind ""
 while {[gets $drc_file line] >= 0} {
-    if {[regexp {^violation type:\s*(.*\S)} $line -> kind]} {
+    if {[regexp {^violation type:\s*(.*\S)} $line -> next_kind]} {
+        if {$kind ne ""} { error "$::env(FLOW_DRC): marker '$kind' has no box" }
+        set kind $next_kind
         incr violations
-        dict incr kinds $kind
-    } elseif {![regexp {^\s*$|^\s+(srcs:|bbox =)} $line]} {
+    } elseif {[regexp {^\s+bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)\s*$} $line \
+                   -> x0 y0 x1 y1 layer]} {
+        if {$kind eq ""} { error "$::env(FLOW_DRC): box without a marker: '$line'" }
+        set box {}
+        foreach value [list $x0 $y0 $x1 $y1] { lappend box [expr {round($value * $dbu)}] }
+        dict incr markers "$kind [marker_place $layer $box]"
+        set kind ""
+    } elseif {![regexp {^\s*$|^\s+srcs:} $line]} {
         error "$::env(FLOW_DRC): cannot read '$line'"
     }
 }
 close $drc_file
-dict for {kind count} $kinds { detail drc "$count $kind" }
+if {$kind ne ""} { error "$::env(FLOW_DRC): marker '$kind' has no box" }
+
+# Every type and place is written, with no limit, since the gate compares
+# them with the pending rows and requires them to add up to the total.
+dict for {name count} $markers { puts $report "detail drc $count $name" }
 item drc violations $violations
 
 # timing
