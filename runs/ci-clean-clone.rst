@@ -255,3 +255,21 @@ A clean clone of 6d5d6b4 (the release commit 7ec7bfe with its records
 and the hold-buffer report) then ran ``.ci/run`` alone with an empty
 HOME: all 47 steps passed in 16 min 55 s, the 1.3 route gate with setup
 clean.
+
+Route gate with figures (f917b4c)
+---------------------------------
+
+A clean clone of f917b4c, whose route gate holds each pending row to the
+figures it states (*Route gate held to its rows' figures*), ran
+``.ci/run`` with an empty HOME beside the thirteenth release run (15
+cores shared). All 47 steps passed in 1,472 s (24 min 30 s for the
+lanes, top13-flow 7 min 56 s). The gates of the three routed tops each
+read 526 markers at notch pins within ``route_drc_top``, the tiles none,
+and the gate's self-test failed its twelve bad cases and passed its three
+listed ones::
+
+    route gate: drc failed within the row route_drc_top of signoff/pending
+    route gate: top passed, 1 listed as pending
+    gate-selftest: notch-extra failed as it should
+    gate-selftest: notch passed with its row
+    47 passed, 0 failed

@@ -383,6 +383,28 @@ the figure.
      - −
      - −
 
+   * - `Route gate held to its rows' figures`_
+     - b400be0
+     - all tops
+     - route gate on the routed base, ECO'd and 1.3 tops: 526 markers each, all at notch pins, within route_drc_top
+     - −
+     - −
+     - −
+     - −
+     - 526, listed (notch)
+     - −
+
+   * - `CI from a clean clone`_, route gate with figures
+     - f917b4c
+     - all
+     - ``.ci/run``: 47 of 47 steps passed in 24 min 32 s beside the release run; three top gates within route_drc_top
+     - −
+     - −
+     - −
+     - −
+     - −
+     - −
+
 .. _Tile first synthesis: tile-first-synthesis.rst
 .. _Tile placed and routed: tile-routed.rst
 .. _Top, four core chains: top-four-chains.rst
@@ -400,3 +422,4 @@ the figure.
 .. _Scan chains in clock-leaf order: scan-leaf-order.rst
 .. _The sliding-window ECO: eco-window.rst
 .. _Release 1.3 core clock trials: top13-clock.rst
+.. _Route gate held to its rows' figures: route-gate-rows.rst
