@@ -405,6 +405,17 @@ the figure.
      - −
      - −
 
+   * - `Make signoff from a clean clone`_, thirteenth run
+     - f917b4c
+     - kamsack_abe_13
+     - release run on a new machine: 1.1, 1.2 and the 1.3 top SIGNOFF PASS (31 passed); project checks as in the twelfth run, all pass but the hold-buffer target, listed
+     - +27.03
+     - 0
+     - +7.69 (FF)
+     - 0
+     - 526, listed (notch)
+     - 36,085 placed; figures and views' checksums equal to the twelfth run's
+
 .. _Tile first synthesis: tile-first-synthesis.rst
 .. _Tile placed and routed: tile-routed.rst
 .. _Top, four core chains: top-four-chains.rst

@@ -938,3 +938,43 @@ the release run's in all 32 files, the GDS included (``kab_tile.gds``
 5c8b657c, ``kamsack_abe.gds`` bf2a1ccf, SS views 9d15adf5 and 76c7a483).
 The GDS headers carry the commit's time, so both GDS files differ from
 c085bf8's, while the tile's views keep their checksums.
+
+Thirteenth run, a new machine
+-----------------------------
+
+The build folder and every earlier database were gone with the machine,
+so a clean clone of f917b4c (release 1.3's sources and layouts as in
+7ec7bfe, with the route gate held to its rows' figures) ran ``make
+signoff SIGNOFF_FLAGS=--release SIGNOFF="signoff run -j 7"`` from an
+empty build folder beside the locked limits and testbench. It took 190
+minutes, beside a CI run of the same commit, and ended as the twelfth
+run did::
+
+    signoff-base: kab_tile: SIGNOFF PASS kab_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    signoff-base: kamsack_abe: SIGNOFF PASS kamsack_abe: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    signoff-eco: kab_tile_eco: SIGNOFF PASS kab_tile_eco: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+    signoff-eco: kamsack_abe_eco: SIGNOFF PASS kamsack_abe_eco: 31 passed; not applicable: antenna, rebuilt, faults
+    signoff-13: kamsack_abe_13: SIGNOFF PASS kamsack_abe_13: 31 passed; not applicable: antenna, rebuilt, faults
+    signoff-13: top13-targets: FAIL
+    signoff: not signed off: 1.3
+
+Every other project check of the three releases passed, 33 in all. The
+1.3 top's sign-off figures equal the twelfth run's to the last digit:
+setup at SS +27.03 ps (functional) and +475.29 ps (shift), hold at FF
++7.69 ps, mean core_clk arrival 699.7 ps at SS, power at the workload
+167.78 mW with 5.63 mW in the clock network, leakage 28.6 uW at TT,
+static drop 1.44%, 36,085 cells placed. Flat timing gave +16.15 ps setup
+and +7.68 ps hold again, the views' read-back passed at all three
+corners, and the targets check failed on the hold buffers alone::
+
+    PASS  own leakage 246.5 uW at SS (28.2 at TT), at most 662.7
+    PASS  clock buffers 1111 against release 1.2's 1349
+    FAIL  hold buffers, other: 4671 against release 1.2's 3955
+    PASS  hold buffers on scan links: 957 against release 1.2's 1074
+
+The 1.3 manifest keeps the twelfth run's checksums for the views that it
+recorded (SS views 9d15adf5 and 76c7a483), and the top's LEF keeps
+c91a8542. The GDS files differ only by the commit's time in their
+headers. The layout is the one in ``runs/images/top13_small.png``, which
+was not drawn again. The route gate is not part of this run; CI ran it on
+the same commit (*CI from a clean clone*).

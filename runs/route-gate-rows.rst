@@ -57,7 +57,9 @@ other::
      - pass
      - pass, no marker
 
-No layout changed, so no level was routed or signed off again for this.
+No layout changed, so no level was routed again for this. The thirteenth
+release run, on the same commit as CI's run of the gate, gave the same
+sign-off figures as the twelfth (*Make signoff from a clean clone*).
 The first two rows' reports are written by hand from the base top's
 report; the 42-marker case is not kept in ``tests/cases/gate``, since
 ``top_notch_extra`` makes the same point with one marker.
